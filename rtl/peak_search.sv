@@ -1,0 +1,115 @@
+// Strongest bin of one transform, from the last-stage result stream
+module peak_search #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+  input  logic [LANES-1:0]       in_valid,
+  input  logic [LANES-1:0][9:0]  in_bin,
+  input  logic [LANES-1:0][15:0] in_re,
+  input  logic [LANES-1:0][15:0] in_im,
+  output logic [9:0]             peak_bin,
+  output logic [15:0]            peak_re,
+  output logic [15:0]            peak_im,
+  output logic [16:0]            peak_magnitude
+);
+
+  localparam int LEVELS = $clog2(LANES);
+
+  typedef struct packed {
+    logic        valid;
+    logic [9:0]  bin;
+    logic        negative_re;
+    logic        negative_im;
+    logic [15:0] abs_re;
+    logic [15:0] abs_im;
+  } sample_t;
+
+  typedef struct packed {
+    sample_t     sample;
+    logic [16:0] magnitude;
+  } candidate_t;
+
+  // Absolute values, kept as sign and magnitude to avoid carrying re and im
+  sample_t [LANES-1:0] absolute;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absolute <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        absolute[lane].valid <= in_valid[lane];
+        absolute[lane].bin <= in_bin[lane];
+        absolute[lane].negative_re <= in_re[lane][15];
+        absolute[lane].negative_im <= in_im[lane][15];
+        absolute[lane].abs_re <= in_re[lane][15] ? 16'(-in_re[lane]) : in_re[lane];
+        absolute[lane].abs_im <= in_im[lane][15] ? 16'(-in_im[lane]) : in_im[lane];
+      end
+    end
+  end
+
+  // Alpha-max-beta-min magnitude
+  candidate_t [LANES-1:0] measured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measured <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        measured[lane].sample <= absolute[lane];
+        if (absolute[lane].abs_re > absolute[lane].abs_im) begin
+          measured[lane].magnitude <= {1'b0, absolute[lane].abs_re} + {2'b0, absolute[lane].abs_im[15:1]};
+        end else begin
+          measured[lane].magnitude <= {1'b0, absolute[lane].abs_im} + {2'b0, absolute[lane].abs_re[15:1]};
+        end
+      end
+    end
+  end
+
+  // Lane tournament, the lower lane wins a tie
+  candidate_t [LEVELS:0][LANES-1:0] round;
+
+  always_comb begin
+    round = '0;
+    round[0] = measured;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int pair = 0; pair < (LANES >> (level + 1)); pair++) begin
+        if (round[level][2 * pair + 1].sample.valid && (!round[level][2 * pair].sample.valid || round[level][2 * pair + 1].magnitude > round[level][2 * pair].magnitude)) begin
+          round[level + 1][pair] = round[level][2 * pair + 1];
+        end else begin
+          round[level + 1][pair] = round[level][2 * pair];
+        end
+      end
+    end
+  end
+
+  candidate_t winner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      winner <= '0;
+    end else begin
+      winner <= round[LEVELS][0];
+    end
+  end
+
+  // Running best, strictly greater replaces
+  candidate_t best;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best <= '0;
+    end else if (clear) begin
+      best.sample.valid <= 1'b0;
+    end else if (winner.sample.valid && (!best.sample.valid || winner.magnitude > best.magnitude)) begin
+      best <= winner;
+    end
+  end
+
+  assign peak_bin = best.sample.bin;
+  assign peak_re = best.sample.negative_re ? 16'(-best.sample.abs_re) : best.sample.abs_re;
+  assign peak_im = best.sample.negative_im ? 16'(-best.sample.abs_im) : best.sample.abs_im;
+  assign peak_magnitude = best.magnitude;
+
+endmodule
