@@ -120,17 +120,17 @@ module config_regs #(
     if (!rst_n) begin
       mode_cruise <= 1'b0;
       kp_wide <= 6'd2;
-      kf_wide <= 6'd14;
-      kr_wide <= 6'd24;
-      kp_cruise <= 6'd2;
-      kf_cruise <= 6'd13;
+      kf_wide <= 6'd13;
+      kr_wide <= 6'd22;
+      kp_cruise <= 6'd3;
+      kf_cruise <= 6'd14;
       kr_cruise <= 6'd22;
       center_freq <= '0;
       rate_base <= '0;
       rate_step <= '0;
       hypotheses <= 5'(8 * BUTTERFLIES);
       threshold <= 17'h400;
-      turn_ratio <= 32'h3411_F100;
+      turn_ratio <= 32'h3420_6F34;
       ramp_rate <= '0;
     end else if (apply_now && apply_command[0]) begin
       mode_cruise <= held_mode_cruise;

@@ -269,14 +269,14 @@ module ring_node #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_cruise <= 1'b0;
-      gains_wide <= {6'd24, 6'd14, 6'd2};
-      gains_cruise <= {6'd22, 6'd13, 6'd2};
+      gains_wide <= {6'd22, 6'd13, 6'd2};
+      gains_cruise <= {6'd22, 6'd14, 6'd3};
       center_freq <= '0;
       rate_base <= '0;
       rate_step <= '0;
       hypotheses <= 5'(8 * BUTTERFLIES);
       threshold <= 17'h400;
-      turn_ratio <= 32'h3411_F100;
+      turn_ratio <= 32'h3420_6F34;
       ramp_rate <= '0;
       load_freq <= '0;
       load_rate <= '0;
