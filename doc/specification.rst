@@ -1,0 +1,1020 @@
+=========================
+Loddon-TBB specification
+=========================
+
+Loddon-TBB is the carrier baseband of the deep-space transponder. It
+takes uplink samples from the ADC, finds the carrier with an FFT search
+over Doppler rate, tracks it with a third-order loop, and synthesizes
+the coherent downlink carrier for the modulator. It is one flat sky130hd
+block, ``loddon_tbb``, with seven SRAM macros, and it is sized by one
+parameter, ``BUTTERFLIES`` (1 or 2, default 2). Unless a figure says
+otherwise it is for two butterflies.
+
+What the chip sees at the pins and registers is in the interface
+specification, and what chip integration provides and receives is in
+the integration notes. This document is the design behind both. Its
+figures are derived from the plan and are estimates until a run in
+runs/ measures them. SRAM timing figures rest on the macros'
+typical-only Liberty and are estimates.
+
+Frequency plan
+==============
+
+The core clock runs at 78 MHz in wide mode and at 39 MHz in cruise, and
+ADC samples arrive at 19.5 Msps. The front end therefore sees one sample
+every 4 core cycles in wide and every 2 in cruise. Decimation by 16 in
+wide and by 32 in cruise gives a loop sample every 64 core cycles in
+both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Wide
+     - Cruise
+   * - Core clock
+     - 78 MHz
+     - 39 MHz
+   * - Core cycles per ADC sample
+     - 4
+     - 2
+   * - Decimation D
+     - 16
+     - 32
+   * - Loop sample rate
+     - 1.21875 MHz
+     - 609.375 kHz
+   * - Capture block of 1,024 loop samples
+     - 840.2 us
+     - 1,680.4 us
+   * - FFT bin width (loop rate / 1,024)
+     - 1,190.2 Hz
+     - 595.1 Hz
+   * - Search range (loop rate)
+     - 1.219 MHz
+     - 609.4 kHz
+
+A block is 65,536 core cycles in either mode. We never count cycles to
+find a loop-sample boundary. ``clk_adc`` is asynchronous to the core,
+so boundaries follow the decimator's output, and a front end limited to
+the nominal rate would overflow the FIFO in cruise on any ppm offset.
+The front end instead accepts one sample every core cycle whenever the
+FIFO holds one. The substitute boundary (interface specification,
+section Applying settings) covers the case where no samples arrive.
+
+Units and pipeline
+==================
+
+Samples flow from the ADC port through a 16-word FIFO into the core
+domain. The front end mixes them with the carrier NCO's cosine and sine
+and decimates them in a CIC filter. Each decimated sample goes to the
+phase detector, whose error drives the loop filter, and the loop
+filter's frequency integrator steps the NCO. During acquisition the
+capture unit also writes decimated samples into the capture buffers.
+For each rate hypothesis the dechirp reads them back, removes the
+quadratic phase and writes into the FFT banks, and the FFT engine and
+peak search find the strongest bin. The sequencer then hands
+frequency, rate and phase over to the loop. At every boundary the
+turnaround scales the tracked frequency into a downlink word for the
+downlink NCO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 44 10
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Instances
+   * - ADC port
+     - ``adc_port``
+     - ``clk_adc``
+     - pin registers, FIFO write side, drop counter
+     - 400
+   * - ADC FIFO
+     - ``async_fifo``
+     - both
+     - 16 words of 25 bits, Gray pointers
+     - 600
+   * - front end
+     - ``front_end``
+     - core
+     - mixer, CIC decimator, flush, boundaries
+     - 6,500
+   * - carrier NCO
+     - ``carrier_nco``
+     - core
+     - 48-bit phase accumulator, sine and cosine
+     - 2,000
+   * - phase detector
+     - ``phase_detector``
+     - core
+     - CORDIC vectoring
+     - 1,200
+   * - loop filter
+     - ``loop_filter``
+     - core
+     - third-order filter, frequency and rate integrators
+     - 2,000
+   * - capture
+     - ``acq_capture``
+     - core
+     - 1,024 samples into the capture buffers
+     - 500
+   * - dechirp
+     - ``dechirp``
+     - core
+     - quadratic phase, complex multiply, bit-reversed write
+     - 4,000
+   * - FFT engine
+     - ``fft_engine``, ``butterfly``
+     - core
+     - bank addressing, butterflies, twiddle fetch
+     - 12,000
+   * - peak search
+     - ``peak_search``
+     - core
+     - strongest bin of each transform
+     - 800
+   * - sequencer
+     - ``acq_sequencer``
+     - core
+     - twiddle fill, capture and sweep, threshold, handover
+     - 2,500
+   * - turnaround
+     - ``turnaround``
+     - core
+     - downlink word and ramp
+     - 2,500
+   * - downlink NCO
+     - ``downlink_nco``
+     - ``clk_dac``
+     - phase accumulator, 12-bit cosine and sine
+     - 2,000
+   * - register ring
+     - ``ring_node``, ``config_regs``
+     - ring, core
+     - frames, staging, apply and snapshot handshakes
+     - 2,500
+   * - clocks and resets
+     - ``clock_gen``, ``reset_sync``
+     - all
+     - glitch-free mux, test muxes, reset synchronizers
+     - 300
+
+The total is about 38,000 placed instances, counting scan, the clock
+tree and repair buffers. Kit cells for clock gating, clock selection and
+synchronization, and the SRAMs, appear only inside the wrappers
+``clock_gate``, ``clock_mux``, ``clock_nand_mux``, ``sync_cell``,
+``sram_512x32`` and ``sram_256x32``.
+
+Front end and loop
+------------------
+
+For each sample it takes from the FIFO, the front end steps the carrier
+NCO and mixes the sample with the cosine and sine of the phase before
+that step, which arrive one cycle later from ``sincos``. The mixer forms
+I cos + Q sin and Q cos - I sin, rounds them by 12 bits and saturates
+to 16 bits, with two pipeline stages for the multiplies. The CIC has
+three integrators and three combs with 31-bit registers, so that the
+gain of 16^3 = 2^12 (wide) or 32^3 = 2^15 (cruise) fits above the
+16-bit input. Its output is rounded by 12 or 15 bits to 16 bits and
+saturated.
+
+A flush, at a mode switch, a handover or a loop-state load, clears the
+mixer pipeline and the CIC and withholds the first decimated outputs
+from the loop and from capture (interface specification, section What
+an apply does). We flush because any CIC of two or more stages keeps
+history. Take two stages, zero Q input and a value a left in the first
+Q integrator. The second integrator grows by a on every sample, so
+after a change from decimation 16 to 32 the comb sees 16a and 32a and
+puts out 16a instead of zero. After a handover the first outputs would
+likewise mix samples rotated by the old and the new NCO phase. The
+first outputs after a flush cover only part of the filter's window of
+3D - 2 input samples, which is why they are withheld.
+
+The carrier NCO updates its 48-bit phase every cycle as
+
+    phase = load ? load_phase : phase + (step ? freq : 0) + (add ? add_phase : 0)
+
+in one cycle, with no split carry. ``freq`` is the loop filter's
+frequency integrator, which is the only frequency register in the
+block. ``add_phase`` carries the loop's proportional kick or the
+sequencer's handover phase.
+
+The phase detector is a CORDIC in vectoring mode with 16 iterations,
+two per cycle, and a fixed latency of 10 cycles. It gives a 16-bit
+phase (one turn = 2^16) and a magnitude. A second input takes the
+sequencer's peak bin while the loop is open.
+
+For each valid error e with the loop closed, the loop filter forms
+E = e << 32 (sign-extended to 48 bits) and updates
+
+    kick = E >>> kp,   freq = freq + (E >>> kf) + rate,   rate = rate + (E >>> kr)
+
+where the old rate enters the frequency sum and kp, kf and kr are the
+gain set of the applied mode. A load writes both integrators in one
+cycle and the NCO phase in the same cycle. At a mode switch the rate
+integrator is rescaled, because it counts per loop sample (interface
+specification, section What an apply does).
+
+Acquisition units
+-----------------
+
+The capture unit writes 1,024 consecutive decimated samples n = 0 to
+1,023 through port 0, samples below 512 into ``u_capture0`` and the rest
+into ``u_capture1`` at address n mod 512. Capture is held off during a
+sweep because the two buffers hold exactly one block.
+
+For hypothesis rate rho, the dechirp runs two second-order phase
+generators, A for n = c and B for n = c + 512, over c = 0 to 511. Each
+steps phi(n + 1) = phi(n) + d(n) and d(n + 1) = d(n) + rho, from
+phi(0) = 0 and d(0) = rho >>> 1, so that phi(n) = rho n^2 / 2. B starts
+at phi(512) = rho << 17 and d(512) = (rho >>> 1) + (rho << 9). The
+dechirp reads both buffers on port 1 at address c, multiplies each
+sample by exp(-j 2 pi phi / 2^48) using ``sincos`` of phi[47:38], rounds
+by 15 bits, saturates to 16 bits, and writes the pair to the FFT engine
+at bitrev10(c) and bitrev10(c + 512). A pass takes 512 cycles.
+
+The FFT engine computes a 1,024-point radix-2 decimation-in-time
+transform in place, from bit-reversed input to natural-order output, in
+10 stages. A butterfly forms X = (A + W B) / 2 and Y = (A - W B) / 2,
+with W B rounded to 16 bits (by 15 bits, half up) and the halving
+rounded half up, both saturated to 16 bits. In the stage with span
+h = 2^s and pair (i, i + h), the twiddle index is
+k = (i mod h) (512 / h) and W = exp(-j 2 pi k / 1024). Table entry k
+serves k below 256, and k of 256 or more uses entry k - 256 times -j.
+
+The peak search forms max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >>> 1) as a
+17-bit magnitude for each bin of the last stage's write-back, and keeps
+the strongest bin of the transform. Only a strictly greater magnitude
+replaces the best, so a tie keeps the bin that came first. The
+sequencer keeps the best over the sweep by the same rule, so a tie
+keeps the earlier hypothesis.
+
+Sequencer, turnaround and downlink
+----------------------------------
+
+After a core reset the sequencer fills the twiddle table with 256
+entries and then waits for a command. An acquisition is a capture
+followed by a sweep over the hypotheses h = 0 to H - 1, each with
+rho = RATE_BASE + h RATE_STEP. After the sweep the sequencer compares
+the best magnitude with THRESHOLD and either hands over or starts a new
+capture. The handover values are in section Acquisition arithmetic, and
+the order of commands and the cases where they meet are in the
+interface specification.
+
+The turnaround forms one downlink word at every boundary with a 48 by
+32 bit multiply, pipelined or sequential. TURN_RATIO folds the
+turnaround ratio 240/221 and the change from ADC samples to ``clk_dac``
+cycles (19.5/52) into one factor, 0.4072398 x 2^31 at reset. The word
+passes to the ``clk_dac`` domain through a request/acknowledge handshake
+with held data. The downlink NCO adds the word to its phase every ``clk_dac``
+cycle and drives cosine and sine from registers at the pins.
+
+Latency budgets
+---------------
+
+Stages are cut against the logic budget in section Timing budgets. The
+latencies below are budgets. Those marked fixed are part of the
+function and must be met exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Budget (core cycles)
+     - Note
+   * - ``sincos``, phase in to cosine and sine out
+     - 1
+     - fixed
+   * - mixer, sample and sine in to rounded product
+     - 3
+     -
+   * - phase detector
+     - 10
+     - fixed
+   * - loop filter, error in to integrator update
+     - 8
+     -
+   * - register transfer to the NCO
+     - 2
+     -
+   * - loop transport, phase detector input to new frequency
+     - 20
+     - limit 24
+   * - dechirp pass, first read to last write
+     - 512 + 16
+     -
+   * - FFT stage, with pipeline drain
+     - 256 + 24 (one butterfly 512 + 24)
+     -
+   * - peak search after the last write
+     - 4
+     -
+   * - handover values after the decision
+     - 60
+     - handover at the next decimator output
+   * - twiddle fill after core reset
+     - 300
+     -
+   * - turnaround, boundary to word
+     - 48
+     - below 64, one word per loop sample
+
+The transport budget is 10 cycles of phase detector, 8 of loop filter
+and 2 of register transfer, 20 of the 24 that the loop design assumes.
+The telemetry register TRANSPORT reports the worst value seen.
+
+Number formats
+==============
+
+Model and RTL agree bit for bit on the formats below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - phase
+     - 48-bit unsigned, one turn = 2^48
+   * - carrier frequency word
+     - 48-bit two's complement, turns per ADC sample x 2^48
+   * - rate integrator
+     - 48-bit two's complement, carrier frequency word change per loop
+       sample
+   * - hypothesis rate rho
+     - 48-bit two's complement, turns per loop sample squared x 2^48
+   * - downlink word
+     - 48-bit two's complement, turns per ``clk_dac`` cycle x 2^48
+   * - turnaround ratio
+     - 32-bit unsigned, value / 2^31
+   * - phase error and handover angle
+     - 16-bit two's complement, one turn = 2^16
+   * - ADC sample
+     - 12-bit two's complement I and Q
+   * - mixer, CIC and memory samples
+     - 16-bit two's complement, memory word [31:16] real, [15:0]
+       imaginary
+   * - peak magnitude
+     - 17-bit unsigned
+   * - gains kp, kf, kr
+     - 6-bit unsigned right-shift amounts
+
+A right shift by n that is said to round adds 2^(n - 1) first and
+then shifts arithmetically, which rounds half up. Saturation is to the
+stated width. All 48-bit sums wrap.
+
+The sine table holds T[i] = floor(32767 sin(2 pi i / 1024) + 0.5) for
+i = 0 to 256. It is generated into ``rtl/sine_table_pkg.sv`` by
+``model/gen_sine_table.py``. ``sincos`` takes a 10-bit phase p, splits
+it into quadrant q = p[9:8] and index i = p[7:0], and registers the sine
+and cosine given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - sine
+     - cosine
+   * - 0
+     - T[i]
+     - T[256 - i]
+   * - 1
+     - T[256 - i]
+     - -T[i]
+   * - 2
+     - -T[i]
+     - -T[256 - i]
+   * - 3
+     - -T[256 - i]
+     - T[i]
+
+Users pass bits 47:38 of a 48-bit phase, truncated.
+
+For scale, one unit of the carrier frequency word is 69.3 nHz, so 1 Hz
+is about 14,434,614 units. One unit of the rate integrator is 84.4 mHz/s
+in wide and 42.2 mHz/s in cruise, and one unit of rho is 5.28 mHz/s in
+wide and 1.32 mHz/s in cruise.
+
+Memories
+========
+
+All seven macros are sky130 OpenRAM 1rw1r macros. Port 0 reads and
+writes and has its data pins on the macro's south edge. Port 1 only
+reads and has its data pins on the north edge. Both ports are clocked by
+``clk_core``. Read data leave the macro after the falling edge, so a
+read has half a period before the register that takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 16 26
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_capture0``, ``u_capture1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.5
+     - samples 0 to 511 and 512 to 1,023
+   * - ``u_bank0`` to ``u_bank3``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.8 x 397.5
+     - FFT working store
+   * - ``u_twiddle``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.8 x 397.5
+     - twiddle table
+
+Each wrapper instance in the top holds one macro named ``u_macro``, with
+the write mask tied to all ones, both clock pins on ``clk_core``, chip
+select the inverse of enable and write enable the inverse of write.
+
+The twiddle table entry k holds {cos, sin} = {T[256 - k], T[k]} for k =
+0 to 255, both non-negative, so W = cos - j sin. The sequencer fills it
+after each core reset, and the FFT engine reads it on both ports.
+
+Bank mapping
+------------
+
+Two butterflies need four reads and four writes a cycle. With four banks
+that is exactly one port-1 read and one port-0 write per bank, so the
+mapping must be free of conflicts in every stage. A 10-bit address a
+maps to
+
+* bank bit 0 = XOR of all ten bits of a,
+* bank bit 1 = XOR of bits 1, 3, 5, 7 and 9 of a,
+* word = a[9:2].
+
+For a given word, the four values of a[1:0] give four different banks,
+so the map is one to one. In stage s (span 2^s) the pair of a butterfly
+differs in bit s, and the second butterfly of a cycle differs from the
+first in bit t = s XOR 1. Of bits s and t one is odd and one is even.
+Flipping the even bit changes bank bit 0 only, flipping the odd bit
+changes both bank bits, and flipping both changes bank bit 1 only, so
+the four addresses of a cycle always fall in four banks. Each address is
+read once and written once in a stage, always at a later cycle, and a
+stage is drained before the next one reads, so a read never meets a
+write to the same address.
+
+As an example, take stage 5 (s = 4, t = 5, span 16) and the cycle whose
+base address is 0x203.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Role
+     - Address
+     - Bank
+     - Word
+     - Twiddle
+   * - butterfly 0, A
+     - 0x203
+     - 1
+     - 128
+     - k = 96
+   * - butterfly 0, B
+     - 0x213
+     - 0
+     - 132
+     -
+   * - butterfly 1, A
+     - 0x223
+     - 2
+     - 136
+     - k = 96
+   * - butterfly 1, B
+     - 0x233
+     - 3
+     - 140
+     -
+
+Both butterflies use table entry 96 here. In odd-numbered s the two
+twiddle indices differ by 256, so they still share one table entry, the
+second one times -j. The dechirp's two writes a cycle, at bitrev10(c)
+and bitrev10(c + 512), differ in bit 0 and so in bank bit 0 (for c = 5,
+addresses 0x280 and 0x281 in banks 0 and 1).
+
+The read-data registers sit at the port-1 pins with nothing else on
+that path, because that read has only half a period. The write-back to
+port 0 crosses to the other edge of the macro, and has a pipeline stage
+of its own.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 34
+
+   * - SDC clock
+     - Source
+     - Period (ns)
+     - Modes
+   * - ``clk_hi``
+     - port ``clk_hi``
+     - 12.820
+     - wide, cruise, shift (clock generator only)
+   * - ``clk_lo``
+     - port ``clk_lo``, rising edges aligned with ``clk_hi``
+     - 25.640
+     - wide, cruise, shift (clock generator only)
+   * - ``clk_core``
+     - mux output, from ``clk_hi`` (wide) or ``clk_lo`` (cruise)
+     - 12.820 or 25.640
+     - wide, cruise
+   * - ``clk_adc``
+     - port ``clk_adc``
+     - 51.280
+     - wide, cruise
+   * - ``clk_dac``
+     - port ``clk_dac``
+     - 19.230
+     - wide, cruise
+   * - ``clk_ring``
+     - port ``clk_ring``
+     - 100.000
+     - wide, cruise
+   * - ``test_clk``
+     - port ``test_clk``
+     - 50.000
+     - shift
+
+Uncertainty is 0.4 ns for setup and 0.05 ns for hold on all clocks.
+Setup is timed at ss_100C_1v60 and hold at ss and ff_n40C_1v95, with 5%
+OCV. No multicycle paths are planned.
+
+Glitch-free mux
+---------------
+
+``clk_lo`` comes from the chip synthesizer beside ``clk_hi``, so there
+is no divider in our clock path. The mux in ``clock_gen`` gates each leg
+with a NAND2 (``clk_hi``, ``clk_lo`` and ``test_clk``) and combines the
+three legs in a NAND3. The four cells (three sky130_fd_sc_hd__nand2_4
+and one sky130_fd_sc_hd__nand3_4) sit in the wrapper
+``clock_nand_mux``, and the NAND3 output net ``clk_core`` is the
+measuring point. Each clock edge then passes one rising and one falling
+NAND transition, so their delays nearly cancel. Drives and loads are
+matched for that reason, and nothing non-inverting sits before the
+measuring point.
+
+The margin is small. In wide each half period is 6.410 ns and the
+minimum pulse is 6.4 ns, so the mux may distort the duty cycle by 10 ps
+at ss, tt and ff, with a 50% duty cycle at the pins. An AND-OR mux would
+lose 0.2 to 0.6 ns of the low phase at ss, and a mux2 in the path
+another 0.25 ns, which is why none is used.
+
+Each leg has two enable flops on the falling edge of its own clock. A
+leg turns on only after it has seen the other leg off
+(break-before-make), and it changes while its clock is low, so
+``clk_core`` stays low between the last pulse of the old leg and the
+first of the new one. A switch from wide to cruise takes two falling
+edges of ``clk_hi``, two of ``clk_lo`` and one more ``clk_lo`` cycle,
+about 103 ns. In ``test_mode`` the ``clk_hi`` and ``clk_lo`` enables are
+forced low and the test leg is on. The enable flops have no reset.
+From an unknown state they settle within a few cycles, since the
+request is for wide during a core reset.
+
+The mux switches only at a boundary, on the applied MODE. The enables
+are not held constant by case analysis, so the gating checks of both
+legs are timed in wide and in cruise, at ss and at ff.
+
+``clk_core_mon`` taps the measuring point through a
+sky130_fd_sc_hd__clkbuf_4 in the same wrapper. The testbench cannot look
+inside the design, so it measures pulse widths there. The buffer adds
+a rise and fall difference, so the annotated netlist simulation
+takes its figure at the net ``clk_core`` itself.
+
+Test muxes
+----------
+
+``clk_adc``, ``clk_dac`` and ``clk_ring`` each pass a test mux (the
+wrapper ``clock_mux`` around one sky130_fd_sc_hd__mux2_2, selected by
+``test_mode`` with ``test_clk`` on A1). In shift mode all domains run
+on ``test_clk``. ``clk_core`` has one tree behind the glitch-free mux,
+which must meet 0.6 ns skew and 3.5 ns insertion from the clock pin in
+all three modes, at ss and at ff.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Mode
+     - ``clk_core``
+     - Decimation
+     - Also changes
+   * - wide
+     - ``clk_hi``
+     - 16
+     - CIC output shift 12, gain set GAINS_WIDE
+   * - cruise
+     - ``clk_lo``
+     - 32
+     - CIC output shift 15, gain set GAINS_CRUISE
+   * - shift
+     - ``test_clk``
+     -
+     - all domains on ``test_clk``, reset synchronizers bypassed
+
+Wide serves launch and flyby dynamics, and cruise saves power with half
+the core clock. The mode is a setting and changes at a boundary, where
+the rate integrator is rescaled and the front end flushed. Shift is
+entered by ``test_mode`` alone.
+
+Resets
+======
+
+Each domain has its own asynchronous active-low reset pin and a
+``reset_sync`` (two flops cleared by the pin, D tied high, output
+bypassed to the pin in ``test_mode``). Where one side of a crossing
+must also restart when the other side is reset, the two pins are ANDed
+before that side's synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Logic
+     - Reset pins
+     - Clock
+   * - core
+     - ``rst_core_n``
+     - ``clk_core``
+   * - FIFO read side
+     - ``rst_core_n``, ``rst_adc_n``
+     - ``clk_core``
+   * - ring crossing, core side
+     - ``rst_core_n``, ``rst_ring_n``
+     - ``clk_core``
+   * - downlink crossing, core side
+     - ``rst_core_n``, ``rst_dac_n``
+     - ``clk_core``
+   * - ADC port, drop counter
+     - ``rst_adc_n``
+     - ``clk_adc``
+   * - FIFO write side
+     - ``rst_adc_n``, ``rst_core_n``
+     - ``clk_adc``
+   * - ring node, staging registers
+     - ``rst_ring_n``
+     - ``clk_ring``
+   * - ring crossing, ring side
+     - ``rst_ring_n``, ``rst_core_n``
+     - ``clk_ring``
+   * - downlink NCO and its crossing side
+     - ``rst_dac_n``, ``rst_core_n``
+     - ``clk_dac``
+
+A core reset never clears the mux's enable flops, since that would cut
+a clock phase short (a 4.4 ns low pulse in cruise, or 0.7 ns high in
+wide). The core's select register is cleared to wide instead, which
+makes a synchronous request carried out on each leg's falling edge.
+``clk_hi`` and ``clk_lo`` keep running during the reset, so ``clk_core``
+returns on ``clk_hi`` within a few ``clk_lo`` cycles and the core's
+synchronizer can release.
+
+The held data of the handshakes have no reset. They change only while
+no request is pending, requests are levels, and the receiving side
+clears its state synchronously to its clock. A ring reset alone
+therefore cannot tear a setting in the core. If the ring side falls out
+of a request just as the core reaches a boundary, the core either sees
+the request and copies data that are still stable, or it sees the
+request gone and copies nothing.
+
+What each reset does at the pins is specified in the interface
+specification (sections Resets of one domain and The first cycle after
+a reset).
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - From, to
+     - What
+     - Scheme and bound
+   * - ``clk_adc``, core
+     - samples
+     - FIFO of 16 words with 5-bit Gray pointers and two-flop
+       synchronizers. Pointer bits are bounded by the smaller period of
+       the two clocks, so at most one bit is in flight.
+   * - ``clk_adc``, core
+     - drop count
+     - 16-bit Gray counter, bounded like the pointers
+   * - ``clk_ring``, core
+     - staged settings, commands
+     - level request and acknowledge, data held stable, bounded by the
+       core period
+   * - core, ``clk_ring``
+     - telemetry snapshot
+     - level request and acknowledge, data held stable, bounded by the
+       ``clk_ring`` period
+   * - core, ``clk_dac``
+     - downlink word
+     - level request and acknowledge, data held stable, bounded by the
+       ``clk_dac`` period, one word per boundary
+   * - core, ``clk_hi`` and ``clk_lo``
+     - mux select
+     - two falling-edge enable flops on each leg
+   * - reset pins, each domain
+     - reset release
+     - reset synchronizers
+
+Each crossing path has a ``set_max_delay -ignore_clock_latency`` with
+its bound and a ``set_false_path -hold``. Bounding the Gray pointers by
+the destination period is not enough. A read pointer bounded by 51.28 ns
+could carry bits of four successive values into ``clk_adc`` (2 = 011
+and 4 = 110 read as 111 = 5), and the writer could overrun a word not
+yet read.
+
+An apply waits for a boundary, at most 128 core cycles, which in cruise
+is 3.28 us or 33 ``clk_ring`` cycles. The request needs about 3 core
+cycles to reach the core, the acknowledge 3 ``clk_ring`` cycles to
+return, and the return to idle the same again, so the apply is pending
+for about 41 ``clk_ring`` cycles at most. A snapshot does not wait for
+a boundary and is pending for about 8.
+
+Floorplan
+=========
+
+Utilization is the area of standard cells, taps and SRAMs over the core
+area, as the placer and the sign-off command count it. It is 45% at
+placement with scan flops, before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (mm2)
+   * - standard cells, about 38,000 at 13 um2 (estimate)
+     - 0.50
+   * - tap cells
+     - 0.08
+   * - 2 x 683.1 x 416.54 um + 5 x 479.78 x 397.5 um of SRAM
+     - 1.52
+   * - total
+     - 2.10
+   * - core at 45%
+     - 4.67
+
+At 3:2 that is 2,647 x 1,765 um. We take 2,644 x 1,763 um (4.66 mm2,
+45.1%). The standard cells and taps fill only about 18% of the 3.14 mm2
+left beside the SRAMs, which is why the SRAMs can keep wide open bands.
+The outline is fixed at RTL freeze from the measured cell area.
+
+The SRAMs stand in two rows across the north. The upper row is flipped
+(MX) and holds the two capture buffers in the west and banks 2 and 3 in
+the east. The lower row (R0) holds the twiddle table under the capture
+buffers and banks 0 and 1 under banks 2 and 3. Port 1 of each macro,
+whose read has half a period, faces the middle band between the rows.
+The read registers, the dechirp and the butterflies sit there, with the
+butterflies between the bank rows. Port 0 faces the north band (upper
+row) or the south band (lower row), where the write-back stage sits. No
+macro is flush with the core edge, because all macros have pins on all
+four sides, and the bands are open rows, not blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Band, from south to north
+     - Height (um)
+     - Holds
+   * - south band
+     - 640
+     - FIFO, front end, NCO, loop, ring, turnaround, downlink
+   * - lower macro row
+     - 397.5
+     - ``u_twiddle``, ``u_bank0``, ``u_bank1``
+   * - middle band
+     - 250
+     - read registers, dechirp, butterflies
+   * - upper macro row
+     - 416.5
+     - ``u_capture0``, ``u_capture1``, ``u_bank2``, ``u_bank3``
+   * - north band
+     - 59
+     - port-0 write registers of the upper row
+
+The upper row is the widest, with 2 x 683.1 + 2 x 479.78 = 2,325.8 um of
+macros. With 60 um between macros and at least 20 um to each core edge
+it needs 2,546 um, so the core cannot be narrower than that whatever the
+measured cell area, and at 2,644 um it has 98 um to spare. The middle
+band's 0.66 mm2 holds about 16,000 instances (0.21 mm2), 32% local
+density. The south band's 1.69 mm2 holds about 22,000 (0.29 mm2), 17%.
+In the south band the ADC FIFO, front end, NCO and loop sit in the west
+beside the ADC pins, the ring node and configuration registers behind
+the south pins, and the turnaround and downlink NCO in the east behind
+their pins. ``clock_gen`` sits at the southwest corner beside the clock
+pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ADC
+     - 25
+   * - east
+     - downlink
+     - 25
+   * - south
+     - ring
+     - 20
+   * - south, west end
+     - resets, test
+     - 22
+   * - southwest corner
+     - clocks, ``clk_core_mon``
+     - 7
+
+Power grid and IR budget
+========================
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal
+straps, with met5 crossing the SRAMs to reach their met4 rings (SRAM
+supplies vccd1 and vssd1 on VPWR and VGND). Signals use met1 to met4.
+The chip grid joins the block at both ends of every met5 strap, and
+those points are the sign-off power sources.
+
+Static IR drop is at most 2.5% on VPWR and on VGND, which is 45 mV of
+1.80 V each at the typical corner, where sign-off computes it. For the budget we take 8 mW for each SRAM (56 mW), as the
+requirements give it at 78 MHz, and about 30 mW for the logic in wide
+(an estimate until the workload run gives its figure), 86 mW or 48 mA
+in all. Most of it is drawn in the macro rows and the middle band, about
+13 mA/mm2 there. A met5 strap fed at both ends and loaded evenly drops
+most at its middle, by
+
+    dV = J rho (p / w) L^2 / 8
+
+with J the current density, rho the sheet resistance (0.0285 ohm per
+square on met5), p the strap pitch, w its width and L = 2,644 um. For
+30 mV, leaving 15 mV for met4, the vias, the rails and the SRAM rings,
+p / w must stay below 92, for example 1.6 um straps no more than 148 um
+apart. The rails and met4 straps carry current over much shorter runs
+and add little. The sign-off figure is computed with the workload's
+activity.
+
+Clock-tree insertion
+====================
+
+The farthest ``clk_core`` sinks are the clock pins of banks 2 and 3, in
+the northeast. Between the macros they lie about 3.9 mm from the clock
+pins by Manhattan distance, and we allow 4.2 mm for the route through
+the channels. A clkbuf_16 every millimetre of met4 costs about 0.37 ns
+per millimetre at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Insertion at ss (ns)
+   * - pin to mux output
+     - 0.4
+   * - trunk, 4.2 mm
+     - 1.6
+   * - two leaf levels and a clock gate
+     - 1.2
+   * - total
+     - 3.2
+   * - margin to 3.5 ns
+     - 0.3
+
+The tree is therefore a planned trunk from the mux toward the sink
+centroid, with as few levels as slew allows. It is tried at placement,
+with insertion and skew over every sink (SRAM clock pins and gated
+branches included) in each mode at ss and ff, before the floorplan is
+frozen.
+
+Timing budgets
+==============
+
+At ss a 12.82 ns cycle loses 0.4 ns of uncertainty, up to 0.6 ns of
+skew, about 1.15 ns of scan-flop clock-to-output and setup, and 0.15 ns
+of clock-path OCV. That leaves 10.52 ns, and 5% data OCV takes it to
+about 10.0 ns of logic a stage. Pipeline stages are cut against 10.0 ns.
+At ss a full adder or a mux4 takes about 1.2 ns, so a stage holds about
+eight such levels, and a full 16 by 16 multiply takes two stages. The
+48-bit phase and frequency accumulators, each with its load mux, close
+in one cycle without a split carry. Placed timing at ss, with scan
+flops, clock gates, OCV and uncertainty, must be within 5% of the
+period before the floorplan is frozen.
+
+The SRAM read has half a period. The macros give read data about
+0.48 ns after the falling edge (typical, 0.53 ns with the 10% derate
+for their typical-only view). In wide, 6.41 ns less that, 0.4 ns of
+uncertainty, 0.6 ns of skew and about 0.15 ns of register setup leaves
+about 4.7 ns for the wire to the read register beside the pin
+(estimate). In cruise everything has twice the time, and the core's
+timing is set by wide.
+
+The port budgets (integration notes, section Port budgets) leave these
+margins. The ADC input has 51.28 - 23 - 0.4 = 27.9 ns to the first flop,
+and the 2 ns hold at the pin allows at most about 1.9 ns of ``clk_adc``
+insertion at the port registers before hold buffers are needed. The
+downlink output has 19.23 - 9.6 - 0.4 = 9.2 ns from the port register's
+clock to the pin. The ring has 60 ns either way.
+
+Test
+====
+
+There are eight scan chains, balanced within 2%, stitched by location
+after placement, with lockup latches where a chain changes clock tree.
+The flops of ``clock_gen``, both stages of every reset synchronizer and
+the first stage of every data synchronizer stay off the chains, and no
+chain ends on a synchronizer. The reset synchronizers must stay off,
+because a shifted 0 in a second stage would clear its whole domain in
+the middle of a shift. In ``test_mode`` each synchronizer passes its
+pin instead. With about 6,500 flops (estimate) a chain holds about 810
+and 2% is about 16 flops, and one load at 20 MHz takes about 41 us. The
+scan ports are in the RTL, with ``scan_out`` tied low until insertion.
+
+Acquisition arithmetic
+======================
+
+Cycles
+------
+
+With B butterflies a stage takes 1,024 / (2B) cycles, so a transform is
+2,560 cycles of butterflies at two and 5,120 at one, plus a drain of at
+most 24 cycles a stage. A hypothesis adds the dechirp pass (528) and the
+peak search (4), and the decision takes at most 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Core cycles
+     - B = 2
+     - B = 1
+   * - transform, first stage-1 read to last stage-10 write
+     - 2,800
+     - 5,360
+   * - hypothesis (dechirp, transform, peak)
+     - 3,400
+     - 6,000
+   * - hypotheses per sweep
+     - 16
+     - 8
+   * - sweep with decision
+     - 54,500
+     - 48,100
+
+The bounds that the testbench checks are: a transform of at most
+5,600 / B cycles, at least 8 B hypotheses in a sweep, and a sweep with
+its decision of at most 64,000 cycles. The last is one block of 65,536
+cycles less 2.3%, which covers a fast ADC clock (100 ppm gives 65,529)
+and the decision, and leaves 9,500 cycles of margin at two butterflies.
+The dechirp runs ahead of each transform rather than inside stage 1,
+since folding it in would need four chirp generators and four more
+complex multipliers a cycle.
+
+Handover
+--------
+
+The handover is made at the first decimator output after the handover
+values are ready, never at a substitute boundary. Its index N counts
+decimator outputs from the first captured sample (N = 0). Let k be the best bin as a signed
+number (k - 1024 for k of 512 or more), rho the best hypothesis's rate,
+D the decimation during the capture and d = log2 D (4 or 5). Then, all
+mod 2^48,
+
+    freq = CENTER_FREQ + (k << 38 >>> d) + ((rho N) >>> d)
+
+    rate = rho >>> d
+
+    NCO phase = NCO phase + theta0 + ((k N) << 38) + ((rho N^2) >>> 1)
+
+where theta0 is the angle of the peak bin's value, from the phase
+detector's second input, shifted left by 32. A bin is 1/1,024 turn per
+loop sample, which is 2^38 / D per ADC sample, and rho is per loop
+sample, so both are divided by D for the per-sample NCO. The phase
+terms carry the carrier's phase from the first captured sample to
+sample N. The loop filter and phase detector drop the samples they hold
+and the front end is flushed in the same cycle, and the loop tracks
+from there.
+
+For example, in wide with the best bin at 1,000 (k = -24), rho = 4,096
+and N = 1,100, the frequency moves by -24 x 2^34 + 281,600 =
+-412,316,578,816 units (-28.56 kHz), the rate becomes 256, and the NCO
+phase advances by theta0 plus 0x3800_93B4_8000 (0.21876 turn).
