@@ -1,0 +1,127 @@
+# Physical flow settings, by stage
+
+# Kit
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set power_net VPWR
+set ground_net VGND
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+}
+
+# Routing layers
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set grid_layers {met1 met4 met5}
+
+# Floorplan
+# Cells (0.50 mm2 with scan), taps (0.08 mm2) and SRAMs (2 x 683.1 x 416.54 plus
+# 5 x 479.78 x 397.5 um, 1.52 mm2) add up to 2.10 mm2, which at 45% utilization
+# needs a core of 4.66 mm2. At 3:2 that is 2,644 x 1,763 um, taken as 5,748 sites
+# of 0.46 um by 648 rows of 2.72 um.
+set core_width 2644.08
+set core_height 1762.56
+set core_margin_x 10.12
+set core_margin_y 10.88
+set utilization_target 45.0
+set utilization_tolerance 3.0
+
+# Cells that no step may resize or replace: the glitch-free mux, whose NAND
+# drives are matched, and the test muxes of the other clocks. Instance patterns
+# here and below put / between levels, whichever separator synthesis used.
+set fixed_cells {u_clock_gen/*mux*/*}
+
+# Macro rows, listed west to east
+# The upper row is flipped (MX) and the lower row unflipped (R0), so that port 1
+# of every macro faces the middle band. Each lower macro is centred under the
+# upper macro in the same place of lower_row_under.
+set upper_row {u_capture0 u_capture1 u_bank2 u_bank3}
+set lower_row {u_twiddle u_bank0 u_bank1}
+set lower_row_under {u_capture1 u_bank2 u_bank3}
+set port1_pins {addr1* dout1* clk1 csb1}
+set south_band 640.0
+set middle_band 250.0
+set macro_edge_gap 40.0
+set macro_channel 60.0
+set macro_halo 10.0
+set soft_channel_max 150.0
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their pins route.
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+
+# Pins, as {side first_position pitch patterns}, positions in um along the edge
+# from its south or west end
+set pin_groups {
+    clocks  {south   24.0  8.0 {clk_hi clk_lo test_clk clk_adc clk_dac clk_ring clk_core_mon}}
+    resets  {south   88.0  8.0 {rst_core_n rst_adc_n rst_dac_n rst_ring_n}}
+    test    {south  128.0  8.0 {test_mode scan_en scan_in* scan_out*}}
+    ring    {south 1230.0 10.0 {ring_in_sof ring_in_valid ring_in_data* ring_out_sof ring_out_valid ring_out_data*}}
+    adc     {west   120.0 16.0 {adc_valid adc_i* adc_q*}}
+    downlink {east  120.0 16.0 {dl_valid dl_cos* dl_sin*}}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# Taps
+set tap_distance 14.0
+
+# Scan
+set scan_chains 8
+set scan_balance 0.02
+
+# Plain flops and their scan twins
+set scan_pairs {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+    sky130_fd_sc_hd__edfxtp sky130_fd_sc_hd__sedfxtp
+}
+
+# Lockup latches, for rising and for falling launch
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set lockup_master_high sky130_fd_sc_hd__dlxtp_1
+
+# Scan ports
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Flops kept off the chains: the clock generator, both stages of every reset
+# synchronizer and the first stage of every data synchronizer. No chain may end
+# on any synchronizer stage.
+set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1*}
+set synchronizer_flops {*u_sync*/stage*}
+
+# Global placement
+set place_density 0.55
+set place_pad 1
+
+# Clock-tree trial
+# The trunk runs from the glitch-free mux to the sink centroid with a clkbuf_16
+# about every millimetre. The monitor buffer stays on the measuring point.
+set core_clock_driver u_clock_gen/*/u_nand_out
+set core_clock_keep {*u_monitor}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 1000.0
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_cluster_size 40
+set tree_cluster_diameter 150
+set tree_max_insertion 3.5
+set tree_max_skew 0.6

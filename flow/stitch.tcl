@@ -1,0 +1,166 @@
+# Scan chains stitched by location after the first global placement
+
+set from_db 4_global.odb
+source [file dirname [info script]]/open.tcl
+
+# Root of a register's clock, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set inversions 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return [list [$net getName] $inversions]
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {__(clk)?inv_} $cell]} {
+            incr inversions
+            set input A
+        } elseif {[regexp {__(clk)?buf_} $cell]} {
+            set input A
+        } elseif {[regexp {__s?dlclkp_} $cell]} {
+            set input CLK
+        } else {
+            return [list [$inst getName] $inversions]
+        }
+        set net [[$inst findITerm $input] getNet]
+    }
+    return [list none $inversions]
+}
+
+proc clock_pin {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    return $pin
+}
+
+# Scan flops with their places and clock roots
+set table [open $flow_dir/scan_flops.tsv w]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [clock_root [clock_pin $inst]] root inversions
+    if {[$inst findITerm CLK] eq "NULL"} {
+        incr inversions
+    }
+    puts $table [join [list [$inst getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        $root [expr {$inversions % 2}]] \t]
+}
+close $table
+
+# Chain order
+exec $::env(PYTHON) $flow_scripts/scan.py $flow_scripts/settings.tcl \
+    $flow_dir/scan_flops.tsv $flow_dir/scan_plan.tcl $flow_dir/reports/scan_chains.txt
+source $flow_dir/scan_plan.tcl
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set latch_low [[ord::get_db] findMaster $lockup_master]
+set latch_high [[ord::get_db] findMaster $lockup_master_high]
+set lockups 0
+set chain_index 0
+foreach chain $chains {
+    set in_port [$block findBTerm "$scan_in_port\[$chain_index\]"]
+    set data [$in_port getNet]
+    if {$data eq "NULL"} {
+        set data [odb::dbNet_create $block "$scan_in_port\[$chain_index\]"]
+        $in_port connect $data
+    }
+    set clock ""
+    foreach element $chain {
+        lassign $element kind name x y
+        if {$kind eq "flop"} {
+            set flop [$block findInst $name]
+            [$flop findITerm SCD] connect $data
+            set clock [[clock_pin $flop] getNet]
+            set falling [expr {[$flop findITerm CLK] eq "NULL"}]
+            set data [net_of [$flop findITerm Q] "scan_${chain_index}_$lockups"]
+        } else {
+            # Lockup latch, open while the launching flop's clock pin is idle
+            if {$falling} {
+                set latch [odb::dbInst_create $block $latch_high "scan_lockup_$lockups"]
+                [$latch findITerm GATE] connect $clock
+            } else {
+                set latch [odb::dbInst_create $block $latch_low "scan_lockup_$lockups"]
+                [$latch findITerm GATE_N] connect $clock
+            }
+            [$latch findITerm D] connect $data
+            set data [odb::dbNet_create $block "scan_lockup_$lockups"]
+            [$latch findITerm Q] connect $data
+            $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+    }
+
+    # Chain end: the port's buffer, or the port itself, takes the last output
+    set out_port [$block findBTerm "$scan_out_port\[$chain_index\]"]
+    set out_net [$out_port getNet]
+    set driver "NULL"
+    if {$out_net ne "NULL"} {
+        foreach candidate [$out_net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+    }
+    if {$driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $data
+    } else {
+        $out_port disconnect
+        $out_port connect $data
+    }
+    incr chain_index
+}
+
+# Tie cells left without loads
+foreach inst [$block getInsts] {
+    if {![string match *__conb_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+global_connect
+puts "scan: [llength $chains] chains, $lockups lockup latches"
+
+write_db $flow_dir/5_stitch.odb

@@ -1,0 +1,42 @@
+# clk_core insertion from the clock pin and skew over every sink, in one mode and corner
+
+set from_db 7_trial.odb
+source [file dirname [info script]]/open.tcl
+source $flow_scripts/clock_walk.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+read_sdc $::env(SDC_DIR)/$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set latest -1e9
+set earliest 1e9
+set counted 0
+set unclocked 0
+foreach sink [dict get [clock_walk [clock_root_net $core_clock_driver]] sinks] {
+    lassign $sink iterm inverted
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        incr unclocked
+        continue
+    }
+    if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+    }
+    incr counted
+}
+
+set skew [expr {$latest - $earliest}]
+set verdict [expr {$latest <= $tree_max_insertion && $skew <= $tree_max_skew ? "meets" : "misses"}]
+set report [open $flow_dir/reports/tree_${mode}_$corner.txt w]
+puts $report [format "%-6s %-2s  sinks %5d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns  %s the limits (%.1f, %.1f)" \
+    $mode $corner $counted $latest $earliest $skew $verdict $tree_max_insertion $tree_max_skew]
+puts $report "  latest $latest_pin, earliest $earliest_pin, $unclocked sinks without a clock"
+close $report
+report_clock_skew > $flow_dir/reports/skew_${mode}_$corner.txt
