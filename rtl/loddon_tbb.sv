@@ -6,7 +6,7 @@
 // turnaround scales the tracked frequency for the downlink NCO on clk_dac, and
 // settings and telemetry ride the register ring on clk_ring.
 module loddon_tbb #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        clk_hi,
   input  logic        clk_lo,

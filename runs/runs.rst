@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at ss_100C_1v60 in
+wide mode unless the row says otherwise, and every SRAM timing figure is an
+estimate (typical-only Liberty with a 10% derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2, cells)
+     - record
+   * - synthesis, BUTTERFLIES 2
+     - 2a9555b
+     - synthesis
+     - n/a (ideal clocks, no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.478
+     - sizing.rst
+   * - synthesis, BUTTERFLIES 1
+     - 2a9555b
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.432
+     - sizing.rst
