@@ -1,0 +1,239 @@
+# Project checks that sign-off does not make
+#
+# Included by the top Makefile after flow/flow.mk, whose FLOW_DIR it reads. The simulator
+# runs as SIM_RUN, which takes a file list and plusargs with tb as the top.
+
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_SCRIPTS := checks
+CHECK_BENCHES := tb/netlist
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
+CORNER_LIB_ss := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIB_tt := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_ff := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SDF_CORNERS := ss tt ff
+
+.PHONY: checks check-cases check-mux check-reset check-reset-stitched check-scan check-switch \
+    check-switch-netlist check-switch-sdf check-gating check-tree
+
+checks: check-mux check-reset check-reset-stitched check-scan check-switch check-switch-netlist \
+    check-switch-sdf check-gating check-tree
+
+# A check fails when the simulator is not configured
+define need_simulator
+	@test -n "$(SIM_RUN)" || { echo "$@: SIM_RUN is not set by the tools include" >&2; exit 1; }
+endef
+
+# Run a testbench file list, keep the log, and pass only on its PASS line
+# arguments: file list, log, plusargs
+define simulate
+	@echo "simulation: log in $(2)"
+	@$(SIM_RUN) $(1) $(3) > $(2) 2>&1 || { tail -30 $(2); echo "$@: the simulation failed" >&2; exit 1; }
+	@grep -q '^PASS' $(2) || { tail -30 $(2); echo "$@: the testbench gave no PASS" >&2; exit 1; }
+endef
+
+# Glitch-free mux, annotated
+# The clock generator is synthesized on its own by the project's synthesis script, and
+# simulated with SDF at three corners, each with its minimum and maximum delays.
+MUX_DIR := $(CHECK_DIR)/mux
+MUX_RTL := rtl/clock_nand_mux.sv rtl/clock_mux.sv rtl/clock_gen.sv
+MUX_NETLIST := $(MUX_DIR)/synth/clock_gen.v
+MUX_RUNS := $(foreach corner,$(SDF_CORNERS),$(corner)_max $(corner)_min)
+
+$(MUX_NETLIST): TOP := clock_gen
+$(MUX_NETLIST): SYNTH_DIR := $(MUX_DIR)/synth
+$(MUX_NETLIST): RTL_FILES := $(MUX_RTL)
+$(MUX_NETLIST): RESET_INPUTS :=
+$(MUX_NETLIST): SRAM_LIBS :=
+$(MUX_NETLIST): SRAM_LEFS :=
+$(MUX_NETLIST): SYNTH_SDC := $(CHECK_SCRIPTS)/clock_gen.sdc
+$(MUX_NETLIST): $(MUX_RTL) $(CHECK_SCRIPTS)/clock_gen.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synthesis of the clock generator: log in $(@D)/synth.log"
+	@rm -f $@
+	@$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@test -s $@ || { echo "$@: no netlist" >&2; exit 1; }
+
+$(MUX_DIR)/clock_gen_%.sdf: $(MUX_NETLIST) $(CHECK_SCRIPTS)/clock_gen_sdf.tcl
+	@CORNER_LIB=$(CORNER_LIB_$*) CLOCK_GEN_NETLIST=$< SDF_FILE=$@ \
+	    $(ROUTER) -exit -no_init $(CHECK_SCRIPTS)/clock_gen_sdf.tcl > $(MUX_DIR)/sdf_$*.log 2>&1 \
+	    || { tail -20 $(MUX_DIR)/sdf_$*.log; exit 1; }
+	@test -s $@ || { echo "$@: no SDF written" >&2; exit 1; }
+
+$(MUX_DIR)/files.f: $(MUX_NETLIST) $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_BENCHES)/clock_gen_pulse_tb.sv
+	@printf '%s\n' -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(abspath $(MUX_NETLIST) $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_BENCHES)/clock_gen_pulse_tb.sv) > $@
+
+# corner, delays
+define mux_run
+$(MUX_DIR)/run_$(1)_$(2).log: $(MUX_DIR)/files.f $(MUX_DIR)/clock_gen_$(1).sdf
+	$$(need_simulator)
+	$$(call simulate,$$<,$$@.new,+sdf=$$(abspath $(MUX_DIR)/clock_gen_$(1).sdf) +mtm=$(3) +label=$(1)_$(2))
+	@mv $$@.new $$@
+endef
+
+$(foreach corner,$(SDF_CORNERS),$(eval $(call mux_run,$(corner),max,MAXIMUM)))
+$(foreach corner,$(SDF_CORNERS),$(eval $(call mux_run,$(corner),min,MINIMUM)))
+
+check-mux: $(foreach run,$(MUX_RUNS),$(MUX_DIR)/run_$(run).log)
+	@grep -h 'shortest high' $^ | tee $(MUX_DIR)/report.txt
+
+# Zero-delay file lists: kit cell and SRAM models, then the sources and the testbench
+# arguments: sources, flop delay, more defines
+# Flops of a placed netlist take 1 ns, because its clock buffers would otherwise race
+# the data in a zero-delay simulation.
+define zero_delay_list
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY=$(2) $(3) -v $(CELL_MODELS)/primitives.v \
+	    -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(addprefix -v ,$(SRAM_MODELS)) $(abspath $(1)) > $@
+endef
+
+# Four-state reset check
+RESET_DIR := $(CHECK_DIR)/reset
+RESET_BENCH := $(CHECK_BENCHES)/reset_x_tb.sv
+
+$(RESET_DIR)/rtl.f: $(RTL_FILES) $(RESET_BENCH)
+	$(call zero_delay_list,$(RTL_FILES) $(RESET_BENCH),)
+
+$(RESET_DIR)/netlist.f: $(NETLIST) $(RESET_BENCH)
+	$(call zero_delay_list,$(NETLIST) $(RESET_BENCH),)
+
+$(RESET_DIR)/%.log: $(RESET_DIR)/%.f
+	$(need_simulator)
+	$(call simulate,$<,$@.new,)
+	@mv $@.new $@
+	@grep -h '^reset check' $@
+
+check-reset: $(RESET_DIR)/rtl.log $(RESET_DIR)/netlist.log
+
+# Customer results: in-lock start, wide to cruise and back
+SWITCH_DIR := $(CHECK_DIR)/switch
+SWITCH_CASE := tests/cases/mode_switch.hex
+SWITCH_BENCH := $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_BENCHES)/mode_switch_tb.sv
+
+$(SWITCH_DIR)/rtl.f: $(RTL_FILES) $(SWITCH_BENCH)
+	$(call zero_delay_list,$(RTL_FILES) $(SWITCH_BENCH),)
+
+$(SWITCH_DIR)/netlist.f: $(NETLIST) $(SWITCH_BENCH)
+	$(call zero_delay_list,$(NETLIST) $(SWITCH_BENCH),,-DNETLIST)
+
+$(SWITCH_DIR)/%.log: $(SWITCH_DIR)/%.f $(SWITCH_CASE)
+	$(need_simulator)
+	$(call simulate,$<,$@.new,+case=$(abspath $(SWITCH_CASE)) +label=$*)
+	@mv $@.new $@
+	@grep -h '^$*[ :]' $@
+
+check-switch: $(SWITCH_DIR)/rtl.log
+check-switch-netlist: $(SWITCH_DIR)/netlist.log
+
+# The case comes from the loop model and is committed, so it is written only on request
+check-cases:
+	$(PYTHON) $(CHECK_SCRIPTS)/gen_mode_switch_case.py
+
+# Scan shift through every chain of the stitched layout
+# The chains are traced in the database and compared with the flow's plan and report.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_DB ?= $(FLOW_DIR)/6_place.odb
+SCAN_PLAN ?= $(FLOW_DIR)/scan_plan.tcl
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_NETLIST := $(SCAN_DIR)/scan.v
+
+# The plan and report come with the stitched database
+$(SCAN_PLAN) $(SCAN_REPORT): $(SCAN_DB) ;
+
+$(SCAN_DIR)/chains.tsv: $(SCAN_DB) $(CHECK_SCRIPTS)/scan_trace.tcl
+	@mkdir -p $(@D)
+	@echo "scan: tracing the chains of $(SCAN_DB)"
+	@LAYOUT_DB=$(SCAN_DB) SCAN_CHAINS=8 SCAN_NETLIST=$(SCAN_NETLIST) SCAN_TRACE=$@.new \
+	    $(ROUTER) -exit -no_init -threads $(THREADS) $(CHECK_SCRIPTS)/scan_trace.tcl > $(SCAN_DIR)/trace.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/trace.log; exit 1; }
+	@mv $@.new $@
+
+$(SCAN_NETLIST): $(SCAN_DIR)/chains.tsv
+
+$(SCAN_DIR)/chains.hex: $(SCAN_DIR)/chains.tsv $(SCAN_PLAN) $(SCAN_REPORT) $(CHECK_SCRIPTS)/scan_chains.py
+	@$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --trace $< --plan $(SCAN_PLAN) --report $(SCAN_REPORT) \
+	    --out $@.new | tee $(SCAN_DIR)/chains.txt
+	@mv $@.new $@
+
+$(SCAN_DIR)/shift.f: $(SCAN_NETLIST) $(CHECK_BENCHES)/scan_shift_tb.sv
+	$(call zero_delay_list,$(SCAN_NETLIST) $(CHECK_BENCHES)/scan_shift_tb.sv,#1)
+
+$(SCAN_DIR)/shift.log: $(SCAN_DIR)/shift.f $(SCAN_DIR)/chains.hex
+	$(need_simulator)
+	$(call simulate,$<,$@.new,+chains=$(abspath $(SCAN_DIR)/chains.hex))
+	@mv $@.new $@
+	@grep -h '^scan chain' $@
+
+check-scan: $(SCAN_DIR)/shift.log
+
+# The reset check again on the stitched netlist, where scan_out is no longer tied low
+$(RESET_DIR)/stitched.f: $(SCAN_NETLIST) $(RESET_BENCH)
+	$(call zero_delay_list,$(SCAN_NETLIST) $(RESET_BENCH),#1)
+
+check-reset-stitched: $(RESET_DIR)/stitched.log
+
+# The same run annotated, on a database whose clock tree is built
+# The synthesized netlist has every core flop on the mux output, so its delays mean nothing.
+SDF_DB ?= $(FLOW_DIR)/7_trial.odb
+SDF_DIR := $(SWITCH_DIR)/sdf
+SDF_NETLIST := $(SDF_DIR)/tree.v
+
+$(SDF_DIR)/tree_%.sdf: $(SDF_DB) $(SRAM_LIBS) $(CHECK_SCRIPTS)/netlist_sdf.tcl $(CHECK_SCRIPTS)/sdf_delays_only.py
+	@mkdir -p $(@D)
+	@echo "sdf: $* corner of $(SDF_DB)"
+	@CORNER_LIB=$(CORNER_LIB_$*) SRAM_LIBS="$(SRAM_LIBS)" LAYOUT_DB=$(SDF_DB) SDF_NETLIST=$(SDF_DIR)/tree_$*.v \
+	    SDF_FILE=$(SDF_DIR)/full_$*.sdf $(ROUTER) -exit -no_init -threads $(THREADS) \
+	    $(CHECK_SCRIPTS)/netlist_sdf.tcl > $(SDF_DIR)/sdf_$*.log 2>&1 || { tail -20 $(SDF_DIR)/sdf_$*.log; exit 1; }
+	@$(PYTHON) $(CHECK_SCRIPTS)/sdf_delays_only.py $(SDF_DIR)/full_$*.sdf $@
+	@rm $(SDF_DIR)/full_$*.sdf
+
+.SECONDARY: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/tree_$(corner).sdf)
+
+$(SDF_NETLIST): $(SDF_DIR)/tree_ss.sdf
+	@cp $(SDF_DIR)/tree_ss.v $@
+
+$(SDF_DIR)/files.f: $(SDF_NETLIST) $(SWITCH_BENCH)
+	@printf '%s\n' -DNETLIST -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(addprefix -v ,$(SRAM_MODELS)) $(abspath $(SDF_NETLIST) $(SWITCH_BENCH)) > $@
+
+$(SDF_DIR)/%.log: $(SDF_DIR)/files.f $(SDF_DIR)/tree_%.sdf $(SWITCH_CASE)
+	$(need_simulator)
+	$(call simulate,$<,$@.new,+case=$(abspath $(SWITCH_CASE)) +sdf=$(abspath $(SDF_DIR)/tree_$*.sdf) \
+	    +mtm=MAXIMUM +label=$*)
+	@mv $@.new $@
+	@grep -h '^$*[ :]' $@
+
+check-switch-sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log)
+
+# Clock-gating checks on the mux legs, from sign-off's timing results
+GATING_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+
+check-gating:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) $(CHECK_SCRIPTS)/gating_report.py --timing $(GATING_TIMING) --out $(CHECK_DIR)/gating.txt
+
+# clk_core tree: insertion from the clock pin and skew over every sink, by mode at ss and ff
+# A routed layout is read with its extracted parasitics when TREE_SPEF_ss and TREE_SPEF_ff
+# name them, and a placed one with wires estimated from the placement.
+TREE_DIR := $(CHECK_DIR)/tree
+TREE_LAYOUT ?= $(FLOW_DIR)/7_trial.odb
+TREE_MODES := wide cruise shift
+TREE_CORNERS := ss ff
+TREE_REPORTS := $(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(mode)_$(corner).txt))
+
+$(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(SRAM_LIBS) $(CHECK_SCRIPTS)/clock_tree.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    CORNER_LIB=$(CORNER_LIB_$(word 2,$(subst _, ,$*))) SRAM_LIBS="$(SRAM_LIBS)" \
+	    TREE_LAYOUT=$(TREE_LAYOUT) TREE_SPEF=$(TREE_SPEF_$(word 2,$(subst _, ,$*))) SDC_DIR=$(SDC_DIR) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
+	    CORE_CLOCK_DRIVER=u_clock_gen.u_nand_mux.u_nand_out MAX_INSERTION=3.5 MAX_SKEW=0.6 TREE_REPORT=$@.new \
+	    $(ROUTER) -exit -no_init -threads $(THREADS) $(CHECK_SCRIPTS)/clock_tree.tcl > $(TREE_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(TREE_DIR)/$*.log; exit 1; }
+	@test -s $@.new || { tail -20 $(TREE_DIR)/$*.log; echo "$@: no report" >&2; exit 1; }
+	@mv $@.new $@
+
+check-tree: $(TREE_REPORTS)
+	@cat $^ > $(TREE_DIR)/report.txt
+	@grep -h 'sinks' $(TREE_DIR)/report.txt
+	@! grep -q ' misses ' $(TREE_DIR)/report.txt || { echo "$@: clk_core misses its limits" >&2; exit 1; }
