@@ -14,11 +14,20 @@ CORNERS := ss ff
 SLOW_LIBS ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 FAST_LIBS ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
+# The layout reads copies of the SRAM LEFs with a gate area on every input pin, which
+# the kit's views lack, so that antenna repair protects the nets into the macros.
+SRAM_ANTENNA_GATE_AREA := 0.06
+FLOW_SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lef/$(sram).lef)
+
+$(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;" }' $< > $@
+
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) THREADS=$(THREADS) \
     PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-    SRAM_LEFS="$(SRAM_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+    SRAM_LEFS="$(FLOW_SRAM_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
     SDC_DIR=$(SDC_DIR) PLACE_MODE=$(PLACE_MODE)
-FLOW_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/settings.tcl
+FLOW_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/wire_rc.tcl
 FLOW_SDCS = $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 
 # script, log name, extra environment
@@ -42,7 +51,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(if $(3),$(FLOW_DIR)/$(3).odb)
 	    | tee -a $(FLOW_DIR)/reports/run_times.txt
 endef
 
-$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(SRAM_LIBS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/floorplan.py,))
+$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(SRAM_LIBS) $(FLOW_SRAM_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/floorplan.py,))
 $(eval $(call flow_stage,2_grid,$(FLOW_DIR)/1_floorplan.key $(FLOW_SCRIPTS)/grid.tcl,1_floorplan))
 $(eval $(call flow_stage,3_swap,$(FLOW_DIR)/2_grid.key $(FLOW_SCRIPTS)/swap.tcl,2_grid))
 $(eval $(call flow_stage,4_global,$(FLOW_DIR)/3_swap.key $(FLOW_SCRIPTS)/global.tcl $(FLOW_SDCS),3_swap))
@@ -86,3 +95,96 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/picture.tcl
 floorplan-check: $(FLOW_DIR)/6_place.odb
 	$(PYTHON) checks/floorplan_check.py --def $(FLOW_DIR)/placed.def \
 	    --settings $(FLOW_SCRIPTS)/settings.tcl $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS))
+
+# Clock tree, routing and finishing
+# 7_cts takes the trial's trunk and trees as built and repairs timing on them.
+FLOW_MODE_SCRIPTS := $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SDCS)
+$(eval $(call flow_stage,7_cts,$(FLOW_DIR)/7_trial.key $(FLOW_SCRIPTS)/cts.tcl $(FLOW_MODE_SCRIPTS),7_trial))
+$(eval $(call flow_stage,8_route,$(FLOW_DIR)/7_cts.key $(FLOW_SCRIPTS)/route.tcl $(FLOW_MODE_SCRIPTS),7_cts))
+$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_route.key $(FLOW_SCRIPTS)/finish.tcl,8_route))
+
+.PHONY: cts route finish handoff wire-rc full-signoff-inputs
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+finish: $(FLOW_DIR)/9_finish.odb
+
+# Hand-off views
+# Parasitics and Liberty come from a session for each corner, because with both corners
+# loaded the fast view would take the slow corner's clock-to-output.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR)
+EXTRACTION_RULES_ss := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+EXTRACTION_RULES_ff := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+HANDOFF_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+    $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+    $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+
+handoff: $(HANDOFF_VIEWS) $(BUILD)/layout_routed.png
+	@cat $(FLOW_DIR)/reports/timing_final.txt
+
+$(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_MODE_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call flow_run,views.tcl,views_$*,$(HANDOFF_ENV) CORNER=$* EXTRACTION_RULES=$(EXTRACTION_RULES_$*))
+
+$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) &: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	    $(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_MODE_SCRIPTS)
+	$(call flow_run,final_timing.tcl,final_timing,$(HANDOFF_ENV))
+
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/9_finish.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/9_finish.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/abstract.lef $@
+
+# GDS with the kit's cell and SRAM layouts merged in
+KLAYOUT ?= klayout
+GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(FLOW_SRAM_LEFS)
+GDS_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/gds.py
+	@mkdir -p $(@D)
+	@echo "gds: log in $(FLOW_DIR)/logs/gds.log"
+	@$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ \
+	    -rd lef_files="$(GDS_LEFS)" -rd layout_files="$(GDS_LAYOUTS)" -rd map_file=$(GDS_MAP) -rd top=$(TOP) \
+	    > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the routed block
+$(BUILD)/layout_routed.png: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/picture_routed.tcl
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_SCRIPTS)/picture_routed.tcl \
+	    > $(FLOW_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+	@echo "picture: $@"
+
+# Wire estimates fitted to the last extraction. The fit is rerun by hand when the
+# layout changes in kind, because the stages that read it come before the extraction.
+wire-rc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(FLOW_SCRIPTS)/fit_wire_rc.py
+	$(PYTHON) $(FLOW_SCRIPTS)/fit_wire_rc.py $(FLOW_DIR)/final.def $(TECH_LEF) $(FLOW_SCRIPTS)/wire_rc.tcl \
+	    $(foreach corner,$(CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+# Everything that sign-off reads: the netlist, the final DEF and the GDS
+full-signoff-inputs: $(NETLIST) $(FLOW_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP).gds handoff
+
+# Setup checks of the placed design
+# A mode fails on a constraint that matches nothing, a warning of check_setup (an
+# unconstrained endpoint among them), an illegal macro or an unconnected supply.
+SETUP_CHECK_STAGE ?= 6_place
+SETUP_CHECK_FAULTS := not found|matches nothing|does nothing|illegal macro|unconnected supply|ERROR
+
+.PHONY: setup-check
+
+setup-check: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_$(mode).ok)
+
+$(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_%.ok: $(FLOW_DIR)/$(SETUP_CHECK_STAGE).odb \
+	    $(FLOW_SCRIPTS)/setup_check.tcl $(FLOW_SDCS)
+	@rm -f $@
+	$(call flow_run,setup_check.tcl,setup_check_$(SETUP_CHECK_STAGE)_$*,STAGE=$(SETUP_CHECK_STAGE) MODE=$*)
+	@if grep -E '$(SETUP_CHECK_FAULTS)' $(FLOW_DIR)/logs/setup_check_$(SETUP_CHECK_STAGE)_$*.log; then \
+	    echo "setup check: $* fails, log in $(FLOW_DIR)/logs/setup_check_$(SETUP_CHECK_STAGE)_$*.log" >&2; exit 1; fi
+	@if [ -s $(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_$*.txt ]; then \
+	    cat $(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_$*.txt; \
+	    echo "setup check: $* fails on check_setup" >&2; exit 1; fi
+	@echo "setup check: $* is clean"
+	@touch $@

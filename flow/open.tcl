@@ -42,3 +42,6 @@ proc plain_name {name} {
 
 set_wire_rc -signal -layers {met3 met2}
 set_wire_rc -clock -layers {met3 met4}
+
+# Estimates fitted to the extracted layout, by corner
+source $flow_scripts/wire_rc.tcl

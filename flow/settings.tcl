@@ -125,3 +125,22 @@ set tree_cluster_size 40
 set tree_cluster_diameter 150
 set tree_max_insertion 3.5
 set tree_max_skew 0.6
+
+# Clock tree and repair
+# The functional modes come first, the first of them is the main one.
+set timing_modes {wide cruise shift}
+set functional_modes {wide cruise}
+set setup_margin 0.05
+set hold_margin 0.10
+set lockup_cells scan_lockup_*
+
+# Routing
+set route_layer_adjustments {met1 0.20 met2 0.10 met3 0.0 met4 0.0}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_threads 8
+set cap_margin 10
+
+# Finishing
+set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

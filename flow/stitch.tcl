@@ -54,10 +54,17 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm CLK] eq "NULL"} {
         incr inversions
     }
+    set cleared 0
+    foreach pin_name {RESET_B SET_B} {
+        set pin [$inst findITerm $pin_name]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            set cleared 1
+        }
+    }
     puts $table [join [list [$inst getName] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-        $root [expr {$inversions % 2}]] \t]
+        $root [expr {$inversions % 2}] $cleared] \t]
 }
 close $table
 

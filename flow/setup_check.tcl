@@ -1,0 +1,55 @@
+# Constraints, macros and supplies of the placed design in one mode
+
+set from_db $::env(STAGE).odb
+source [file dirname [info script]]/open.tcl
+set mode $::env(MODE)
+set report $flow_dir/reports/setup_check_$::env(STAGE)_$mode.txt
+
+# Constraints: every name matches and every endpoint is timed. The caller reads
+# the log for names that matched nothing.
+read_sdc $::env(SDC_DIR)/$mode.sdc
+check_setup -verbose > $report
+
+# Macros inside the core, on the manufacturing grid and clear of each other
+set grid [expr {round([$tech getManufacturingGrid])}]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+        puts "illegal macro: $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "illegal macro: $name lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        puts "illegal macro: $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $macros {
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            puts "illegal macro: $name overlaps $other"
+        }
+    }
+    lappend macros $name $box
+}
+
+# Supplies: every supply pin on its net, and each net's grid in one piece
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
