@@ -1,0 +1,122 @@
+# Loddon-TBB build: synthesis, checks and the physical flow
+#
+# build/ is a link to a scratch folder, made by hand before the first run.
+
+TOP := loddon_tbb
+BUILD := build
+THREADS := 4
+SYNTH_THREADS := 8
+PYTHON := python3
+
+ifeq ($(wildcard $(BUILD)/.),)
+$(error $(BUILD)/ is missing: link it to a scratch folder first)
+endif
+
+# Kit views
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
+
+# The SRAM Liberty views limit address and mask pins to 0.04 ns, which no cell meets.
+# Synthesis and the flow read copies without that limit, and sign-off reads the originals.
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+
+$(BUILD)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Design
+# The RTL files, in compile order, come from design.json, which sign-off reads too.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_INPUTS := rst_core_n rst_adc_n rst_dac_n rst_ring_n
+SDC_DIR := constraints
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
+SYNTH_SDC := $(SDC_DIR)/wide.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := $(BUILD)/equiv
+LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
+
+include tools/tools.mk
+
+.PHONY: synth equiv lint model bench early clean FORCE
+
+FORCE:
+
+# Stage keys
+# A stage reruns only when the hash of its inputs and settings changes, whatever the file dates say.
+define stage_key
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.key: $(RTL_FILES) $(SDC_FILES) $(SLOW_LIB) $(SRAM_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stage_key,$(SYNTH_ENV))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.key
+	@echo "synthesis: log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY)
+
+# Equivalence of the netlist with the RTL
+equiv: $(EQUIV_DIR)/equivalent
+
+$(EQUIV_DIR)/inputs.key: $(NETLIST) $(RTL_FILES) $(SRAM_LIBS) tools/equiv.yaml tools/tools.mk FORCE
+	$(call stage_key,$(EQUIV_REFERENCE))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.key
+	@rm -rf $(EQUIV_DIR)/in $@
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: log in $(EQUIV_DIR)/run.log"
+	@($(EQUIV_RUN)) || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+	@$(EQUIV_SUMMARY)
+	@touch $@
+
+# Lint
+lint: $(LINT_OURS)
+	$(LINT_RUN)
+
+$(BUILD)/lint/cells.v: $(SLOW_LIB)
+	@mkdir -p $(@D)
+	$(LINT_MODELS) -o $@
+
+# The kit's SRAM models do not pass lint themselves, so lint reads their ports alone.
+$(BUILD)/lint/srams.v: $(SRAM_MODELS)
+	@mkdir -p $(@D)
+	awk '/^ *reg /{ print "endmodule"; nextfile } { print }' $^ > $@
+
+# Reference model outputs
+model:
+	@for script in model/gen_*.py; do echo "$$script"; $(PYTHON) $$script || exit 1; done
+
+# Sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+EARLY_INPUT ?= $(NETLIST)
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# Everything under build/ is made by these rules, and the link itself stays.
+clean:
+	rm -rf $(BUILD)/*
+
+# Physical flow, which provides place, and the project's own checks
+include flow/flow.mk
+include checks/checks.mk

@@ -1,0 +1,24 @@
+# Operating conditions, all modes
+
+set_clock_uncertainty -setup 0.400 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM macros
+# The SRAMs come with a typical Liberty view only, so their delays get 10% either way in place of 5%.
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Design rules
+# The SRAM Liberty limits address and mask pins to 0.04 ns, which no cell meets. The flow reads a copy of that view without the limit, and sign-off holds those pins to this one.
+set_max_transition 1.500 [current_design]
