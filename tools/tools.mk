@@ -15,6 +15,7 @@ SYNTH_SUMMARY = grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 # Equivalence
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with its inputs one level below.
 EQUIV_REFERENCE = $(SYNTHESIS) ref --top $(TOP) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) \
+    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
     --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 comma := ,
 space := $(subst x, ,x)
