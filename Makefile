@@ -47,7 +47,7 @@ LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
 
 include tools/tools.mk
 
-.PHONY: synth equiv lint model bench early clean FORCE
+.PHONY: synth equiv equiv-placed lint model bench early clean ci FORCE
 
 FORCE:
 
@@ -88,6 +88,27 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.key
 	@$(EQUIV_SUMMARY)
 	@touch $@
 
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# The chains drive scan_out, which the RTL ties low, so the port leaves both
+# designs, and scan_en is held low as in every functional mode.
+PLACED_NETLIST := $(BUILD)/$(TOP)/placed.v
+PLACED_EQUIV_DIR := $(BUILD)/equiv_placed
+
+equiv-placed: $(PLACED_EQUIV_DIR)/equivalent
+
+$(PLACED_EQUIV_DIR)/equivalent: EQUIV_DIR = $(PLACED_EQUIV_DIR)
+$(PLACED_EQUIV_DIR)/equivalent: EQUIV_REMOVED_PORTS = scan_out
+$(PLACED_EQUIV_DIR)/equivalent: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES) tools/equiv.yaml tools/tools.mk flow/netlist_without_ports.py
+	@rm -rf $(PLACED_EQUIV_DIR) && mkdir -p $(PLACED_EQUIV_DIR)/in
+	@$(EQUIV_REFERENCE) > $(PLACED_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(PLACED_EQUIV_DIR)/reference.log; exit 1; }
+	$(PYTHON) flow/netlist_without_ports.py $(PLACED_NETLIST) $(PLACED_EQUIV_DIR)/in/netlist.v scan_out
+	@cp -r $(SYNTH_DIR)/stages $(PLACED_EQUIV_DIR)/in/stages
+	@$(EQUIV_JOB) > $(PLACED_EQUIV_DIR)/job.yaml
+	@echo "equivalence of the placed netlist: log in $(PLACED_EQUIV_DIR)/run.log"
+	@($(EQUIV_RUN)) || { tail -20 $(PLACED_EQUIV_DIR)/run.log; exit 1; }
+	@$(EQUIV_SUMMARY)
+	@touch $@
+
 # Lint
 lint: $(LINT_OURS)
 	$(LINT_RUN)
@@ -109,6 +130,16 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Continuous integration: the testbench through sign-off, unit benches, synthesis
+# and the flow through placement with its setup check, equivalence of the
+# synthesized and placed netlists, early sign-off on the placed DEF, and the
+# floorplan check
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	$(MAKE) unit
+	$(MAKE) synth equiv place setup-check floorplan-check equiv-placed
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/ci_early
+
 EARLY_INPUT ?= $(NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -120,3 +151,4 @@ clean:
 # Physical flow, which provides place, and the project's own checks
 include flow/flow.mk
 include checks/checks.mk
+include tests/unit/unit.mk

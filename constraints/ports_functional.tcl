@@ -23,12 +23,25 @@ set_input_delay {*}$ring_clock -min 0.000 $ring_inputs
 set_output_delay {*}$ring_clock -max 40.000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.000 $ring_outputs
 
-# Scan ports
-# The chains do not shift here, but their ends stay constrained. They get the tester's shift budget against the core clock, and a chain end in another domain falls under that domain's crossing bound.
-set scan_clock [at_mean_arrival clk_core]
+# Scan ports and scan data inputs
+# scan_en is held low here, so every scan data input (SCD) is deselected and
+# the scan ports carry nothing. We bound them like asynchronous inputs, one
+# core period with no hold check, instead of timing a shift that never happens.
+# This also covers the chain links through lockup latches, which join flops of
+# unrelated clocks. Scan flops exist from the swap after the floorplan on.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$scan_clock -max 10.000 $scan_inputs
-set_input_delay {*}$scan_clock -min 0.000 $scan_inputs
-set_output_delay {*}$scan_clock -max 10.000 $scan_outputs
-set_output_delay {*}$scan_clock -min 0.000 $scan_outputs
+set scan_data_pins [get_pins -quiet */SCD]
+
+# scan_in and the SCD pins, one core period
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs ;# deselected by scan_en, no hold check
+if {[llength $scan_data_pins] > 0} {
+    # scan data inputs, one core period
+    set_max_delay $core_period -ignore_clock_latency -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins ;# deselected by scan_en, no hold check
+}
+
+# scan_out, one core period from its chain's last flop
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs ;# chain end is a functional flop here, no hold budget

@@ -6,9 +6,43 @@ set mode $::env(MODE)
 set report $flow_dir/reports/setup_check_$::env(STAGE)_$mode.txt
 
 # Constraints: every name matches and every endpoint is timed. The caller reads
-# the log for names that matched nothing.
+# the log for names that matched nothing. Port delays are not asked for, since
+# the reset pins and, in wide and cruise, the scan ports are bounded by
+# set_max_delay instead; a port left without either shows as an unconstrained
+# endpoint.
+# check_setup also lists an endpoint whose only paths have their hold check cut
+# (a scan data input fed by scan_in, for example); such an endpoint counts as
+# constrained when a setup or max-delay path reaches it.
 read_sdc $::env(SDC_DIR)/$mode.sdc
-check_setup -verbose > $report
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+    -generated_clocks
+set found [sta::redirect_string_end]
+
+set listing ""
+set endpoints 0
+foreach line [split $found \n] {
+    if {[regexp {unconstrained endpoints} $line]} {
+        set endpoints 1
+        continue
+    }
+    if {$endpoints && [regexp {^  (\S+)$} $line -> name]} {
+        sta::redirect_string_begin
+        report_checks -to [get_pins -quiet [string map {[ \\[ ] \\]} $name]] -path_delay max -format end
+        set path [sta::redirect_string_end]
+        if {[regexp {No paths found} $path] || $path eq ""} {
+            append listing "unconstrained endpoint: $name\n"
+        }
+        continue
+    }
+    set endpoints 0
+    if {[string trim $line] ne ""} {
+        append listing "$line\n"
+    }
+}
+set out [open $report w]
+puts -nonewline $out $listing
+close $out
 
 # Macros inside the core, on the manufacturing grid and clear of each other
 set grid [expr {round([$tech getManufacturingGrid])}]

@@ -363,7 +363,7 @@ module tb;
 
   // Applied values are checked whole when the pulse comes
   logic [47:0] expect_center = '0;
-  logic [31:0] expect_ratio = 32'h3411_F100;
+  logic [31:0] expect_ratio = 32'h3420_6F34;
   logic [47:0] expect_ramp = '0;
   logic [16:0] expect_threshold = 17'h400;
   bit          expect_cruise = 1'b0;
@@ -424,8 +424,8 @@ module tb;
 
     // Reads and writes
     check_read(7'h00, 32'h4C54_4202);
-    check_read(7'h05, {10'd0, 6'd24, 2'd0, 6'd14, 2'd0, 6'd2});
-    check_read(7'h10, 32'h3411_F100);
+    check_read(7'h05, {10'd0, 6'd22, 2'd0, 6'd13, 2'd0, 6'd2});
+    check_read(7'h10, 32'h3420_6F34);
     check_read(7'h0E, 32'd16);
     write_register(7'h08, 32'h89AB_CDEF);
     write_register(7'h09, 32'hFFFF_4567);
@@ -489,7 +489,7 @@ module tb;
     check_read(7'h08, 32'h89AB_CDEF);
     check_read(7'h10, 32'h1234_5678);
     check_read(7'h14, 32'h0000_0000);
-    if (kf_wide !== 6'd14 || hypotheses !== 5'd16) begin
+    if (kf_wide !== 6'd13 || hypotheses !== 5'd16) begin
       $error("applied gains or hypotheses wrong");
       errors++;
     end
@@ -546,7 +546,7 @@ module tb;
     rst_core_n = 1'b0;
     transact(1'b0, 7'h00, 32'h0, NOT_READY, value);
     transact(1'b1, 7'h02, 32'h1, NOT_READY, value);
-    if (mode_cruise !== 1'b0 || turn_ratio !== 32'h3411_F100) begin
+    if (mode_cruise !== 1'b0 || turn_ratio !== 32'h3420_6F34) begin
       $error("core reset did not restore defaults");
       errors++;
     end
@@ -580,15 +580,15 @@ module tb;
     end
     rst_ring_n = 1'b1;
     idle_ring(4);
-    check_read(7'h10, 32'h3411_F100);
+    check_read(7'h10, 32'h3420_6F34);
     check_read(7'h08, 32'h0000_0000);
     expect_cruise = 1'b0;
     expect_center = '0;
-    expect_ratio = 32'h3411_F100;
+    expect_ratio = 32'h3420_6F34;
     expect_threshold = 17'h400;
     write_register(7'h02, 32'h0000_0001);
     wait_idle();
-    if (mode_cruise !== 1'b0 || turn_ratio !== 32'h3411_F100) begin
+    if (mode_cruise !== 1'b0 || turn_ratio !== 32'h3420_6F34) begin
       $error("apply after the ring reset wrong");
       errors++;
     end
