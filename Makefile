@@ -47,7 +47,7 @@ LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
 
 include tools/tools.mk
 
-.PHONY: synth equiv equiv-placed lint model bench early clean ci FORCE
+.PHONY: synth equiv equiv-placed lint model bench early clean ci signoff FORCE
 
 FORCE:
 
@@ -139,6 +139,15 @@ ci:
 	$(MAKE) unit
 	$(MAKE) synth equiv place setup-check floorplan-check equiv-placed
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/ci_early
+
+# Sign-off of the whole design from a clean checkout: the layout to GDS, the
+# sign-off command, then the project's own checks. Every part runs, and the
+# target fails if any of them failed.
+signoff: full-signoff-inputs
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 EARLY_INPUT ?= $(NETLIST)
 early: $(EARLY_INPUT)
