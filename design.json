@@ -95,7 +95,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mode_switch",
+      "+test=reset_core",
+      "+test=reset_adc",
+      "+test=reset_dac",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=fifo"
     ]
   },
   "spec": "doc/specification.rst",

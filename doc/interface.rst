@@ -267,7 +267,7 @@ Forwarding
 ----------
 
 Each byte that the node samples at a rising edge *n* of ``clk_ring`` is
-driven on ``ring_out_data`` from edge *n* + 2, with ``ring_out_valid``
+driven on ``ring_out_data`` from edge *n* + 1, with ``ring_out_valid``
 and ``ring_out_sof`` travelling with it. The delay is the same for every
 byte, whether the frame is served or not, and gaps are kept. Only
 three fields of a frame are ever changed: the hop count of each frame,
@@ -467,14 +467,14 @@ restored by ``rst_ring_n`` and the telemetry values by ``rst_core_n``.
      - LOOP_SAMPLES
      - R
      - 0
-     - decimator outputs since core reset
+     - decimated samples passed to the loop since core reset
 
 Any other address, 0x01, 0x07, 0x13, 0x1A to 0x1F and 0x2F to 0x7F
 among them, answers with error. All counters wrap except SWEEP_CYCLES.
 DROPS[15:0] is cleared by ``rst_adc_n`` and DROPS[31:16] by
-``rst_core_n``. LOOP_SAMPLES counts decimator outputs only, withheld
-ones included and substitute boundaries not, so a host can see from it
-whether uplink samples arrive.
+``rst_core_n``. LOOP_SAMPLES counts the decimated samples passed to the
+loop. The three withheld after a flush and the substitute boundaries are
+not counted, so a host can see from it whether uplink samples arrive.
 
 HYPOTHESES takes 1 to 8 x ``BUTTERFLIES``. When applied, 0 is used as 1
 and a larger value as 8 x ``BUTTERFLIES``, while the register keeps what
@@ -676,9 +676,9 @@ The first cycle after a reset
        with ``rst_adc_n`` high
      - Dropped and counted. A sample offered at *e2* or later is
        stored.
-   * - Frame whose byte 1 arrives at *e1* or *e2* of ``clk_ring``
-       after ``rst_core_n`` rises
-     - Answered not-ready. From *e3* on, frames are served normally,
+   * - Frame whose byte 1 arrives at *e1* of ``clk_ring`` after
+       ``rst_core_n`` rises
+     - Answered not-ready. From *e2* on, frames are served normally,
        and an APPLY waits for the core if it is not yet released.
    * - Byte at *e1* or *e2* of ``clk_ring`` after ``rst_ring_n``
        rises
