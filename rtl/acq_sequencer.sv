@@ -67,6 +67,12 @@ module acq_sequencer #(
   // The handover is aimed three loop samples ahead, because the multiplier needs about
   // 35 cycles and samples can come 16 cycles apart while the ADC FIFO drains.
   localparam logic [15:0] LEAD = 16'd3;
+
+  // The loop state is extrapolated two loop samples past the handover sample,
+  // because the NCO phase that the handover adds to already runs that far ahead
+  // of the decimated sample (CIC group delay and pipeline). Without it the phase
+  // step at the handover grows by about 0.35 degrees per bin.
+  localparam logic [15:0] EXTRAPOLATION = 16'd2;
   localparam logic [4:0] MAX_HYPOTHESES = 5'(8 * BUTTERFLIES);
 
   typedef enum logic [3:0] {
@@ -403,7 +409,7 @@ module acq_sequencer #(
           nco_add_phase <= nco_add_phase + {bin_accumulator, 38'd0};
           multiplicand <= {15'd0, accumulator[48:0]};
           accumulator <= '0;
-          multiplier <= target;
+          multiplier <= target + EXTRAPOLATION;
         end
         MULTIPLY_FINISH: begin
           nco_add_phase <= nco_add_phase + accumulator[48:1];
@@ -413,7 +419,7 @@ module acq_sequencer #(
       endcase
       if (multiply_step == MULTIPLY_INIT || target_reached) begin
         target <= next_target;
-        multiplier <= next_target;
+        multiplier <= next_target + EXTRAPOLATION;
         multiplicand <= 64'($signed(sweep_rate));
         accumulator <= '0;
         bin_shifted <= sweep_bin;

@@ -52,13 +52,18 @@ def signed_bin(index):
     return index - BLOCK if index >= BLOCK // 2 else index
 
 
+EXTRAPOLATION = 2
+
+
 def handover(center, rate, index, pd_phase, sample, cruise):
     """Loop state for a handover at loop sample `sample` (first captured = 0).
 
     Returns (freq, rate, phase_add), each 48 bits: the frequency and rate
     integrators' new values and the step added to the NCO phase.
-    pd_phase is the phase detector's 16-bit answer for the peak bin.
+    pd_phase is the phase detector's 16-bit answer for the peak bin. The state
+    is extrapolated to EXTRAPOLATION loop samples past the handover sample.
     """
+    sample = sample + EXTRAPOLATION
     shift = 5 if cruise else 4
     rho = to_signed(rate, 48)
     k = signed_bin(index)
