@@ -113,18 +113,50 @@ set synchronizer_flops {*u_sync*/stage*}
 set place_density 0.55
 set place_pad 1
 
-# Clock-tree trial
-# The trunk runs from the glitch-free mux to the sink centroid with a clkbuf_16
-# about every millimetre. The monitor buffer stays on the measuring point.
+# Clock tree
+# clk_core leaves the NAND3 at the measuring point through one clkbuf_16, the root,
+# placed a few microns from it. Below the root, each level of clkbuf_16 splits its
+# parent's sinks in the given number of parts (powers of two) by repeated halving
+# across the longer side, where the estimated loads of the halves (Liberty pin loads
+# and tree_wire_cap fF/um of wire) come closest. Leaves over tree_leaf_sinks are
+# halved once more. The other clocks' trees are left to the tree builder.
 set core_clock_driver u_clock_gen/*/u_nand_out
 set core_clock_keep {*u_monitor}
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing 1000.0
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_levels {trunk 2 tap 4 branch 4 leaf 8}
+set tree_leaf_sinks 30
+set tree_wire_cap 0.17
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set tree_cluster_size 40
-set tree_cluster_diameter 150
+set tree_cluster_size 24
+set tree_cluster_diameter 120
 set tree_max_insertion 3.5
 set tree_max_skew 0.6
+
+# Clock generator cells beside the clock pins, lower left corners in um, clear of the
+# taps. The legs abut u_nand_out (hi to the west, lo below, test above). The root and
+# u_monitor sit 5 and 30 um east of it, which puts the 20 to 40 um of wire on clk_core
+# that the mux's rise and fall balance needs, and u_monitor_out about 45 um of wire from
+# the clk_core_mon pin (5 to 10 fF).
+set clock_gen_places {
+    */u_nand_out    {44.62 19.04}
+    */u_nand_hi     {38.18 19.04}
+    */u_nand_lo     {44.62 16.32}
+    */u_nand_test   {44.62 21.76}
+    */u_monitor     {82.80 16.32}
+    */u_monitor_out {74.00 43.52}
+    u_clock_gen/hi_sync*   {23.00 19.04}
+    u_clock_gen/hi_enable* {30.36 19.04}
+    u_clock_gen/lo_enable* {38.18 13.60}
+    u_clock_gen/lo_sync*   {45.54 13.60}
+    */u_mux_adc/*   {42.32 10.88}
+    */u_mux_dac/*   {52.44 10.88}
+    */u_mux_ring/*  {59.80 10.88}
+}
+set clock_leg_load_places {
+    */u_nand_hi {20.24 21.76}
+    */u_nand_lo {33.58 13.60}
+}
+set core_clock_root_place {55.66 19.04}
 
 # Clock tree and repair
 # The functional modes come first, the first of them is the main one.

@@ -112,7 +112,7 @@ foreach chain $chains {
                 [$latch findITerm GATE_N] connect $clock
             }
             [$latch findITerm D] connect $data
-            set data [odb::dbNet_create $block "scan_lockup_$lockups"]
+            set data [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
             [$latch findITerm Q] connect $data
             $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $latch setPlacementStatus PLACED

@@ -38,5 +38,18 @@ set report [open $flow_dir/reports/tree_${mode}_$corner.txt w]
 puts $report [format "%-6s %-2s  sinks %5d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns  %s the limits (%.1f, %.1f)" \
     $mode $corner $counted $latest $earliest $skew $verdict $tree_max_insertion $tree_max_skew]
 puts $report "  latest $latest_pin, earliest $earliest_pin, $unclocked sinks without a clock"
+
+# Loads at the measuring point: clk_core, the leg outputs into it and the monitor port
+set mux [get_cells -of_objects [get_pins -of_objects [get_nets [[clock_root_net $core_clock_driver] getName]] -filter "direction == output"]]
+foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+    lappend mux_nets [get_nets -of_objects $pin]
+}
+lappend mux_nets [get_nets [[clock_root_net $core_clock_driver] getName]] [get_nets clk_core_mon]
+set corner_object [sta::cmd_corner]
+foreach net $mux_nets {
+    set total [expr {[$net capacitance $corner_object max] * 1e15}]
+    set pins [expr {[$net pin_capacitance $corner_object max] * 1e15}]
+    puts $report [format "  net %-14s wire %5.2f fF  pins %5.2f fF" [get_full_name $net] [expr {$total - $pins}] $pins]
+}
 close $report
 report_clock_skew > $flow_dir/reports/skew_${mode}_$corner.txt

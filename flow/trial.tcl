@@ -1,4 +1,4 @@
-# Clock-tree trial on the placed design: a planned trunk for clk_core, then the trees
+# Clock trees: clk_core by planned buffer levels, the other clocks by the tree builder
 
 set from_db 6_place.odb
 source [file dirname [info script]]/open.tcl
@@ -6,10 +6,66 @@ source $flow_scripts/clock_walk.tcl
 read_sdc $::env(SDC_DIR)/$::env(PLACE_MODE).sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Loads that leave the measuring point for the trunk
-set root [clock_root_net $core_clock_driver]
-set loads {}
-foreach iterm [$root getITerms] {
+# Cell at a point in um, snapped to the site grid, in its row's orientation
+set core_box [$block getCoreArea]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc place_cell {inst x y status} {
+    global block dbu core_box site_width row_height
+    set x0 [expr {[$core_box xMin] / double($dbu)}]
+    set y0 [expr {[$core_box yMin] / double($dbu)}]
+    set column [expr {round(($x - $x0) / $site_width)}]
+    set row [expr {max(0, int(floor(($y - $y0) / $row_height + 0.01)))}]
+    set orient [[lindex [$block getRows] $row] getOrient]
+    $inst setOrient $orient
+    $inst setLocation [expr {round(($x0 + $column * $site_width) * $dbu)}] \
+        [expr {round(($y0 + $row * $row_height) * $dbu)}]
+    $inst setPlacementStatus $status
+}
+
+proc find_cell {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [plain_name [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] instances match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+# Clock generator beside the clock pins
+# The global placer left the mux about 160 um east of the pins, so clk_hi and clk_core
+# carried 60 and 160 fF. Locked cells make detailed placement move the others away.
+foreach {pattern place} $clock_gen_places {
+    place_cell [find_cell $pattern] {*}$place LOCKED
+}
+
+# The other loads of the clk_hi and clk_lo pins (the enable flops' clock inverters) go
+# beside the legs, because 160 um away they doubled the load on the input port.
+foreach {pattern place} $clock_leg_load_places {
+    set leg [find_cell $pattern]
+    lassign $place x y
+    foreach iterm [[[$leg findITerm A] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $leg || [$iterm isOutputSignal]} {
+            continue
+        }
+        place_cell $inst $x $y LOCKED
+        set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+    }
+}
+
+# Root buffer, the only load on clk_core besides the monitor
+set core_net [clock_root_net $core_clock_driver]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set root [odb::dbInst_create $block $buffer_master clk_core_root]
+place_cell $root {*}$core_clock_root_place LOCKED
+set root_net [odb::dbNet_create $block clk_core_root_out]
+$root_net setSigType CLOCK
+foreach iterm [$core_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
@@ -20,32 +76,91 @@ foreach iterm [$root getITerms] {
         }
     }
     if {!$keep} {
-        lappend loads $iterm
+        $iterm disconnect
+        $iterm connect $root_net
     }
 }
+[$root findITerm A] connect $core_net
+[$root findITerm X] connect $root_net
 
-# Sink centroid
-set sum_x 0.0
-set sum_y 0.0
-set sinks [dict get [clock_walk $root] sinks]
-foreach sink $sinks {
-    set box [[lindex $sink 0] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set centroid_x [expr {$sum_x / [llength $sinks]}]
-set centroid_y [expr {$sum_y / [llength $sinks]}]
-
-# Mux location
-foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
+# Sinks with their places
+set sinks {}
+foreach sink [dict get [clock_walk $root_net] sinks] {
+    set iterm [lindex $sink 0]
+    if {[$iterm getNet] ne $root_net} {
+        error "sink [[$iterm getInst] getName] is not on the bare clock net"
     }
+    set box [$iterm getBBox]
+    set port [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] liberty_port]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm [expr {[get_property $port capacitance] * 1000.0}]]
 }
-set source_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-set source_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
-# Macro keep-outs that trunk buffers must stay out of
+# Load of a group in fF: its clock pins and a Steiner estimate of the wire between them
+proc group_load {count pins width height} {
+    set wire [expr {0.7 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
+    return [expr {$pins + $wire * $::tree_wire_cap}]
+}
+
+# Halve a group across its longer side until there are count groups. The cut sits where
+# the two halves' loads come closest, within the middle half of the sinks, so that sparse
+# regions get fewer sinks per buffer than dense ones.
+proc split_sinks {group count} {
+    if {$count <= 1} {
+        return [list $group]
+    }
+    set xs [lsort -real [lmap sink $group {lindex $sink 0}]]
+    set ys [lsort -real [lmap sink $group {lindex $sink 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set other [expr {1 - $axis}]
+    set sorted [lsort -real -index $axis $group]
+    set size [llength $sorted]
+
+    # Pin load and extent across the cut on each side of every position
+    set low {}
+    set high {}
+    set pins {}
+    set sum 0.0
+    set minimum 1e9
+    set maximum -1e9
+    foreach sink $sorted {
+        set sum [expr {$sum + [lindex $sink 3]}]
+        lappend pins $sum
+        set value [lindex $sink $other]
+        set minimum [expr {min($minimum, $value)}]
+        set maximum [expr {max($maximum, $value)}]
+        lappend low [expr {$maximum - $minimum}]
+    }
+    set minimum 1e9
+    set maximum -1e9
+    foreach sink [lreverse $sorted] {
+        set value [lindex $sink $other]
+        set minimum [expr {min($minimum, $value)}]
+        set maximum [expr {max($maximum, $value)}]
+        lappend high [expr {$maximum - $minimum}]
+    }
+    set high [lreverse $high]
+
+    set best_cut [expr {$size / 2}]
+    set best_gap 1e9
+    set first [lindex $sorted 0 $axis]
+    set last [lindex $sorted end $axis]
+    for {set cut [expr {max(1, $size / 4)}]} {$cut <= min($size - 1, 3 * $size / 4)} {incr cut} {
+        set left_pins [lindex $pins [expr {$cut - 1}]]
+        set left [group_load $cut $left_pins \
+            [expr {[lindex $sorted [expr {$cut - 1}] $axis] - $first}] [lindex $low [expr {$cut - 1}]]]
+        set right [group_load [expr {$size - $cut}] [expr {$sum - $left_pins}] \
+            [expr {$last - [lindex $sorted $cut $axis]}] [lindex $high $cut]]
+        if {abs($left - $right) < $best_gap} {
+            set best_gap [expr {abs($left - $right)}]
+            set best_cut $cut
+        }
+    }
+    return [concat [split_sinks [lrange $sorted 0 [expr {$best_cut - 1}]] [expr {$count / 2}]] \
+        [split_sinks [lrange $sorted $best_cut end] [expr {$count / 2}]]]
+}
+
+# Macro keep-outs, so that no clock buffer lands on an SRAM
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -56,69 +171,108 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Trunk buffers, north from the mux and then east, evenly spread up to the centroid
-set rise [expr {abs($centroid_y - $source_y)}]
-set length [expr {$rise + abs($centroid_x - $source_x)}]
-set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-set net $root
-for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$length * $index / $count}]
-    if {$distance <= $rise} {
-        set x $source_x
-        set y [expr {$source_y + ($centroid_y > $source_y ? 1 : -1) * $distance}]
-    } else {
-        set x [expr {$source_x + ($centroid_x > $source_x ? 1 : -1) * ($distance - $rise)}]
-        set y $centroid_y
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    foreach keepout $keepouts {
+    set x [expr {$sum_x / [llength $points]}]
+    set y [expr {$sum_y / [llength $points]}]
+    foreach keepout $::keepouts {
         lassign $keepout x0 y0 x1 y1
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
                 [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
-            set best [lindex [lsort -real -stride 2 -index 0 $moves] 1]
-            lassign $best x y
+            lassign [lindex [lsort -real -stride 2 -index 0 $moves] 1] x y
         }
     }
-    set buffer [odb::dbInst_create $block $trunk_master "clk_core_trunk_$index"]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clk_core_trunk_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    puts [format "trunk: clk_core_trunk_%d at (%.0f, %.0f)" $index $x $y]
+    return [list $x $y]
 }
-foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
+
+# Buffer levels, each at the centroid of the sinks that it serves
+# A level's buffers split their parent's sinks in as many parts, so every buffer of a
+# level drives about the same load. The last level drives the sinks.
+proc build_level {net group levels name report} {
+    set levels [lassign $levels level count]
+
+    # Each SRAM clock pin gets a leaf of its own beside it, since clk0 and clk1 sit on
+    # opposite edges of the macro and a shared leaf wire reached 200 ps there. Dense
+    # leaves are halved again, because over tree_leaf_sinks sinks the clock-pin slew at
+    # the typical corner passes 150 ps.
+    if {[llength $levels] == 0} {
+        set cells {}
+        set parts {}
+        foreach sink $group {
+            if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK"} {
+                lappend parts [list $sink]
+            } else {
+                lappend cells $sink
+            }
+        }
+        set pending [split_sinks $cells $count]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending part]
+            if {[llength $part] > $::tree_leaf_sinks} {
+                lappend pending {*}[split_sinks $part 2]
+            } else {
+                lappend parts $part
+            }
+        }
+    } else {
+        set parts [split_sinks $group $count]
+    }
+    set index 0
+    foreach part $parts {
+        incr index
+        set child ${name}_$index
+        set buffer [odb::dbInst_create $::block $::buffer_master clk_core_${level}$child]
+        lassign [centroid $part] x y
+        place_cell $buffer $x $y PLACED
+        set child_net [odb::dbNet_create $::block clk_core_${level}${child}_out]
+        $child_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $child_net
+        dict incr ::level_counts $level
+        if {[llength $levels] > 0} {
+            puts $report [format "%-28s (%6.0f, %6.0f)  %5d sinks" clk_core_${level}$child $x $y [llength $part]]
+            build_level $child_net $part $levels $child $report
+        } else {
+            foreach sink $part {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $child_net
+            }
+        }
+    }
 }
+
+set level_counts [dict create]
+set report [open $flow_dir/reports/clock_trunk.txt w]
+build_level $root_net $sinks $tree_levels "" $report
+dict for {level count} $level_counts {
+    puts $report [format "%-8s %4d buffers" $level $count]
+}
+close $report
 global_connect
-puts [format "trunk: %.0f um from (%.0f, %.0f) to the centroid of %d sinks at (%.0f, %.0f)" \
-    $length $source_x $source_y [llength $sinks] $centroid_x $centroid_y]
+detailed_placement
 
-# Leaf trees from the trunk's end, and trees for the other clocks. The trunk and
-# the measuring point stay as planned, and gated branches are balanced with the rest.
-for {set index 1} {$index <= $count} {incr index} {
-    [$block findInst "clk_core_trunk_$index"] setDoNotTouch 1
-}
-$root setDoNotTouch 1
-
-# The enable flops of the mux stay on the bare clock legs, since a tree that
-# balanced them against clk_core would move their edges by the whole insertion.
-# The nets into the clock generator are left alone, and the test mux outputs get trees.
+# Planned cells and the measuring point stay as built
 foreach inst [$block getInsts] {
-    if {![string match u_clock_gen/* [plain_name [$inst getName]]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL"} {
-            $net setDoNotTouch 1
-        }
+    if {[string match clk_core_* [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer \
+$core_net setDoNotTouch 1
+
+# Trees of the test-muxed clocks. The nets into the clock generator get none, because a
+# tree on a leg would move the enable flops' edges by the whole insertion.
+set tree_nets {}
+foreach pattern {*/u_mux_adc/* */u_mux_dac/* */u_mux_ring/*} {
+    lappend tree_nets [[[[find_cell $pattern] findITerm X] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $clock_buffer \
     -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter
 detailed_placement
 check_placement
