@@ -7,9 +7,10 @@ design work, by working concrete cases through it and recomputing its
 budgets. Each row below is a fault that a case showed, with the fix now
 in the specification, or the reason for none, and the run that must
 cover it. Rows 1 to 12 come from the first review of the plan, rows 13
-to 16 from a second one, and row 17 is a change made since. Bench runs
-are named as in the testbench. Whether a run has passed is recorded in
-runs/, not here.
+to 16 from a second one, and row 17 is a change made since. Rows 18 to
+22 are faults that the project's own checks and runs found in the
+design as built. Bench runs are named as in the testbench. Whether a
+run has passed is recorded in runs/, not here.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,11 @@ runs/, not here.
        (6.27 ns at tt, 6.32 ns at ff), and a mux2 test mux in the path
        costs another 0.25 ns.
      - high
-     - A NAND2 per leg (``test_clk`` the third) and a NAND3 to combine
-       them, with matched drives and loads, nothing non-inverting ahead
-       of the measuring point, and a 10 ps distortion budget at ss, tt
-       and ff.
+     - A NAND gate per leg (``test_clk`` the third) and a NAND3 to
+       combine them, with matched drives and loads, nothing
+       non-inverting ahead of the measuring point, and a 10 ps
+       distortion budget at ss, tt and ff. The legs were NAND2 at
+       first and are NAND3 since row 18.
      - mode_switch (min_core_pulse_ns), the annotated netlist
        simulation of the mode switch at ss, tt and ff
    * - 2
@@ -71,7 +73,8 @@ runs/, not here.
      - high (not adopted)
      - The 2,800 cycles bound the transform itself, and the hypothesis
        count is set by the sweep budget (16 of about 3,400 cycles in
-       64,000). Folding the dechirp into stage 1 would need four chirp
+       64,000 with two butterflies, 8 of about 6,000 with one, as
+       built). Folding the dechirp into stage 1 would need four chirp
        generators and four more complex multipliers.
      - workload (fft_cycles, sweep_cycles, hypotheses)
    * - 6
@@ -149,7 +152,8 @@ runs/, not here.
        makes a substitute boundary, and another every 128 cycles, so
        settings, loads, commands and mode changes apply without uplink
        samples.
-     - ring (settings applied without any ADC samples), reset_adc
+     - bench run ring (settings applied without any uplink samples),
+       reset_adc
    * - 14
      - A ring reset alone can corrupt live core settings. If it clears
        the held data while the core waits for a boundary, the core can
@@ -160,8 +164,9 @@ runs/, not here.
        pending, requests are levels, and the core side clears
        synchronously to its own clock. Settings apply whole or not at
        all.
-     - reset_ring (``rst_ring_n`` during a pending apply, settings read
-       back whole), the constraints as read by sign-off
+     - bench run reset_ring (``rst_ring_n`` during a pending apply,
+       values applied whole or not at all), the constraints as read by
+       sign-off
    * - 15
      - Old decimator contents reach the loop after a mode switch or a
        handover. In a two-stage CIC with zero Q input and a value a in
@@ -172,8 +177,8 @@ runs/, not here.
      - At each mode switch, handover and loop-state load the mixer
        pipeline and the CIC are cleared, and the next three decimated
        outputs are withheld from the loop.
-     - mode_switch (with a non-zero input before each switch), workload
-       (handover)
+     - the loop unit testbench, bit-exact against the model that
+       clears the CIC, and bench run mode_switch
    * - 16
      - The downlink during a reset of the core alone was undefined. One
        reading keeps ``dl_valid`` high with a frozen cosine and sine,
@@ -184,15 +189,65 @@ runs/, not here.
        with ``dl_valid`` low until the first new word after release
        reaches the ``clk_dac`` domain, and the phase restarts from
        zero.
-     - reset_core, reset_dac
+     - bench run reset_core (downlink during a core-only reset), and
+       reset_dac for the downlink reset
    * - 17
      - The testbench may not look inside the design, so it cannot see
        the mux output for the pulse-width figure.
      - low
-     - The mux output is brought out as ``clk_core_mon``, a
-       sky130_fd_sc_hd__clkbuf_4 tap after the measuring point, inside
-       the mux's wrapper. The buffer adds a rise and fall
-       difference, so the annotated simulation takes its figure at the
-       internal net.
+     - The mux output is brought out as ``clk_core_mon``, tapped after
+       the measuring point inside the mux's wrapper. The tap is two
+       inverters (clkinv_2, then clkinv_4), because a kit buffer adds
+       15 to 30 ps of distortion at ss. The annotated simulation
+       measures both the internal net and the port.
      - mode_switch (min_core_pulse_ns on ``clk_core_mon``), the
        annotated netlist simulation of the mode switch
+   * - 18
+     - The mux with NAND2 legs missed the 10 ps duty-cycle budget. A
+       NAND3 falls much more slowly than it rises, and a NAND2 leg
+       does not cancel that, so the distortion was +66, +33 and +30 ps
+       at ss, tt and ff. The low phase was 6.353 ns at ss with 20 fF on
+       ``clk_core`` and 6.219 ns with the trunk on the mux output.
+     - high
+     - Each leg is a nand3_4 with the clock on A and the enable on B
+       and C, so every edge passes one rise and one fall of the same
+       stack. The distortion is now +1.7, -2.6 and +0.9 ps, and the
+       shortest pulse 6.408 ns. The layout keeps the loads that this
+       needs (specification, section Glitch-free mux).
+     - ``make check-mux``, and the annotated mode-switch netlist run
+       (``make check-switch-sdf``)
+   * - 19
+     - The clock insertion estimate did not hold. With wire capacitance
+       fitted to extraction, the first clock-tree trial gave 4.41 ns of
+       insertion at ss, against the 3.5 ns limit.
+     - high
+     - In progress. The tree is being redesigned, and no trial has met
+       the limit yet.
+     - the clock-tree trial at placement, ``make check-tree``
+   * - 20
+     - The handover extrapolated to the wrong sample. The NCO phase runs
+       about two loop samples ahead of the decimated sample N, so the
+       state extrapolated to N left a phase step that grows with the
+       bin, 69 degrees at bin 100 in the workload case, and a worst
+       tracking error of 2.3 degrees after the handover.
+     - medium
+     - The state is extrapolated to N + 2. The model's step in that case
+       is 5.2 degrees, and the worst tracking error after the handover
+       1.0 degree.
+     - bench run workload (handover against the model)
+   * - 21
+     - Sign-off times the scan data inputs even with ``scan_en`` held
+       low, so chain links through lockup latches between unrelated
+       clocks failed setup in the functional modes by about 2.5 ns.
+     - medium
+     - In wide and cruise ``scan_in``, ``scan_out`` and every scan data
+       input are bounded by one core period with no hold check. The
+       placed, scan-stitched netlist is proved equivalent to the RTL
+       with ``scan_en`` held at 0, so the exception hides nothing.
+     - the constraints as read by sign-off, ``make equiv-placed``
+   * - 22
+     - Scan chains that ended on flops without a reset left
+       ``scan_out`` unknown after reset in the functional modes.
+     - low
+     - Every chain now ends on a flop with a reset.
+     - ``make check-reset-stitched``

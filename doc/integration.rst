@@ -15,9 +15,9 @@ Outline and pins
 ================
 
 The core is planned at 2,644 x 1,763 um (specification, section
-Floorplan). The outline is fixed at RTL freeze from the measured cell
-area, and the LEF of the hand-off is the reference for size and pin
-positions.
+Floorplan), which the placed design at one butterfly fills to 44.4%.
+The outline is fixed at RTL freeze from the measured cell area, and the
+LEF of the hand-off is the reference for size and pin positions.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +60,13 @@ Clocks
      - Relation and needs
    * - ``clk_hi``
      - 78 MHz
-     - From the chip synthesizer. Duty cycle 50%.
+     - From the chip synthesizer. Duty cycle 50%, slew 0.08 to
+       0.12 ns at the pin.
    * - ``clk_lo``
      - 39 MHz
      - The synthesizer's divide-by-two of ``clk_hi``, rising edges
-       aligned with those of ``clk_hi``. Duty cycle 50%.
+       aligned with those of ``clk_hi``. Duty cycle 50%, slew 0.08 to
+       0.12 ns at the pin.
    * - ``clk_adc``
      - 19.5 MHz
      - Asynchronous to the other clocks.
@@ -83,7 +85,9 @@ is 6.41 ns, the specification's minimum pulse is 6.4 ns, and the
 block's mux uses the 10 ps between them. Any duty-cycle error that
 ``clk_hi`` brings to the pin therefore shows up, undiminished, as a
 shorter pulse on ``clk_core``. The same holds for ``clk_lo`` in cruise,
-with far more margin.
+with far more margin. The mux is balanced for a pin slew of 0.08 to
+0.12 ns. At the ff corner its 10 ps budget is used up at about 0.13 ns,
+so the chip must keep the slew of both clocks in that range.
 
 ``clk_hi`` and ``clk_lo`` must keep running while ``rst_core_n`` is
 low, because a core reset moves the core clock back to ``clk_hi``
@@ -121,7 +125,10 @@ pin.
      - Asynchronous.
    * - test ports
      - ``test_clk``
-     - Shift at 20 MHz only.
+     - Shift at 20 MHz only, 10 ns input and output delay. In wide and
+       cruise the chip holds ``scan_en`` at 0, and the block's
+       constraints bound ``scan_in`` and ``scan_out`` by one core
+       period with no hold check.
 
 The chip must drive each input with a sky130_fd_sc_hd__buf_2 or
 stronger and load each output with at most 10 fF. The budgets assume
@@ -186,12 +193,13 @@ Clock monitor
 =============
 
 ``clk_core_mon`` is a copy of the core clock, taken after the
-glitch-free mux through one sky130_fd_sc_hd__clkbuf_4. It exists so that
-the core clock's pulse widths can be measured in simulation and on a
-tester. It carries no timing budget, may be left unconnected or taken to
-a test point with at most 10 fF, and must never clock chip logic. Its
-pulse widths differ from those inside the block by the buffer's rise and
-fall difference.
+glitch-free mux through two inverters (a sky130_fd_sc_hd__clkinv_2 and
+a sky130_fd_sc_hd__clkinv_4). It exists so that the core clock's pulse
+widths can be measured in simulation and on a tester. It carries no
+timing budget, may be left unconnected or taken to a test point with
+at most 10 fF, and must never clock chip logic. With 10 fF on the pin
+its pulses differ from those inside the block by a few picoseconds
+(6.403 ns shortest at ss, against 6.408 ns on the mux output).
 
 Shift mode
 ==========
@@ -199,7 +207,9 @@ Shift mode
 With ``test_mode`` high all domains run on ``test_clk``, and each
 reset pin acts directly on its domain. ``scan_en`` high shifts the
 eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``test_mode``
-is static and must be low in functional operation.
+is static and must be low in functional operation, and ``scan_en`` must
+be held low there too. Each chain ends on a flop with a reset, so
+``scan_out`` is known after reset in wide and cruise.
 
 Hand-off views
 ==============
@@ -230,7 +240,9 @@ carry that status.
      - Extracted parasitics, one file per corner.
    * - SDC
      - The block's constraints in each mode: ``wide``, ``cruise`` and
-       ``shift``.
+       ``shift``. They have no multicycle paths and no blanket false
+       paths. Their exceptions are listed in the specification
+       (section Timing exceptions).
 
 The Liberty views are written with one corner loaded at a time, and
 from constraints without a driving cell on the clock ports, so that the

@@ -7,7 +7,8 @@ carrier, and drives the downlink NCO's cosine and sine to the modulator.
 The chip configures it and reads its telemetry over a daisy-chained
 register ring. This document gives everything that can be seen at the
 pins, so that a testbench can be written from it. The top module is
-``loddon_tbb`` with one parameter, ``BUTTERFLIES`` (1 or 2, default 2).
+``loddon_tbb`` with one parameter, ``BUTTERFLIES`` (1 or 2, default 1).
+Where a value depends on it, the value for the default is given too.
 Number formats and the arithmetic behind the register values are in the
 specification (sections Number formats and Acquisition arithmetic).
 
@@ -161,7 +162,7 @@ Clocks and modes
 The core clock ``clk_core`` is made inside the block by a glitch-free
 mux. It runs on ``clk_hi`` in wide mode and on ``clk_lo`` in cruise
 mode. In shift mode (``test_mode`` high) all domains, the core
-included, runs on ``test_clk``. The ADC, downlink and ring domains keep
+included, run on ``test_clk``. The ADC, downlink and ring domains keep
 their own clocks in wide and cruise.
 
 .. list-table::
@@ -193,8 +194,8 @@ cycles of the slower clock. No high or low pulse of ``clk_core`` is
 shorter than 6.4 ns, in normal operation, during a switch or during a
 core reset.
 
-``clk_core_mon`` shows ``clk_core`` as it leaves the mux, through one
-buffer, so that a testbench can measure its pulse widths. It carries
+``clk_core_mon`` shows ``clk_core`` as it leaves the mux, through two
+inverters, so that a testbench can measure its pulse widths. It carries
 no timing budget and must not clock anything outside the block.
 
 ADC input
@@ -324,8 +325,8 @@ restored by ``rst_ring_n`` and the telemetry values by ``rst_core_n``.
    * - 0x00
      - ID
      - R
-     - 0x4C54_4202
-     - 0x4C54_4200 + ``BUTTERFLIES``
+     - 0x4C54_4201
+     - 0x4C54_4200 + ``BUTTERFLIES`` (0x4C54_4202 with two)
    * - 0x02
      - APPLY
      - W
@@ -371,8 +372,9 @@ restored by ``rst_ring_n`` and the telemetry values by ``rst_core_n``.
    * - 0x0E
      - HYPOTHESES
      - RW
-     - 8 x ``BUTTERFLIES``
-     - [4:0] rate hypotheses per sweep
+     - 8
+     - [4:0] rate hypotheses per sweep, reset value
+       8 x ``BUTTERFLIES`` (16 with two)
    * - 0x0F
      - THRESHOLD
      - RW
@@ -476,13 +478,13 @@ DROPS[15:0] is cleared by ``rst_adc_n`` and DROPS[31:16] by
 loop. The three withheld after a flush and the substitute boundaries are
 not counted, so a host can see from it whether uplink samples arrive.
 
-HYPOTHESES takes 1 to 8 x ``BUTTERFLIES``. When applied, 0 is used as 1
-and a larger value as 8 x ``BUTTERFLIES``, while the register keeps what
-was written. FFT_CYCLES counts from the first stage-1 read to the last
-stage-10 write, and SWEEP_CYCLES from the end of a capture to the
-sweep's decision. TRANSPORT counts from a decimated sample entering the
-phase detector to the update of the frequency integrator for that
-sample.
+HYPOTHESES takes 1 to 8 x ``BUTTERFLIES`` (1 to 8 as built). When
+applied, 0 is used as 1 and a larger value as 8 x ``BUTTERFLIES``, while
+the register keeps what was written. FFT_CYCLES counts from the first
+stage-1 read to the last stage-10 write, and SWEEP_CYCLES from the end
+of a capture to the sweep's decision. TRANSPORT counts from a decimated
+sample entering the phase detector to the update of the frequency
+integrator for that sample.
 
 Applying settings
 =================
@@ -522,7 +524,7 @@ request at the next boundary, in one core cycle, in this order:
 The apply is pending from byte 6 of the APPLY frame until the core has
 acted on it and the handshake has returned to idle. That takes at most
 45 ``clk_ring`` cycles, and all frames that this node serves in the
-meantime is answered not-ready. A host therefore repeats a frame that
+meantime are answered not-ready. A host therefore repeats a frame that
 came back not-ready.
 
 What an apply does
@@ -531,9 +533,9 @@ What an apply does
 A change of the applied MODE is a mode switch. At the boundary the
 decimation changes, the rate integrator is doubled (to cruise) or halved
 by an arithmetic shift (to wide), since it counts per loop sample, and
-the gain set of the new mode takes over. The front end is flushed (see below) and the
-clock mux is asked to change legs. An apply that leaves MODE as it was
-is not a mode switch.
+the gain set of the new mode takes over. The front end is flushed
+(see below) and the clock mux is asked to change legs. An apply that
+leaves MODE as it was is not a mode switch.
 
 A loop-state load takes the three values as they are, in the units of
 the mode applied in the same cycle, without rate scaling.
@@ -700,3 +702,7 @@ each reset pin acts directly on its domain. ``scan_en`` high shifts the
 eight chains from ``scan_in`` to ``scan_out``. The function of the block
 is not defined in shift mode. ``test_mode`` must be held constant
 outside of test, and is low in wide and cruise.
+
+In wide and cruise ``scan_en`` must be held low. Each bit of
+``scan_out`` then follows the last flop of its chain, which has a reset,
+so it is known after reset but carries no meaning for the function.

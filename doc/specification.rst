@@ -7,14 +7,16 @@ takes uplink samples from the ADC, finds the carrier with an FFT search
 over Doppler rate, tracks it with a third-order loop, and synthesizes
 the coherent downlink carrier for the modulator. It is one flat sky130hd
 block, ``loddon_tbb``, with seven SRAM macros, and it is sized by one
-parameter, ``BUTTERFLIES`` (1 or 2, default 2). Unless a figure says
-otherwise it is for two butterflies.
+parameter, ``BUTTERFLIES`` (1 or 2, default 1). We build with one
+butterfly, and unless a figure says otherwise it is for one. Two
+butterflies remain an accepted alternative, and their figures are given
+beside those for one.
 
 What the chip sees at the pins and registers is in the interface
 specification, and what chip integration provides and receives is in
-the integration notes. This document is the design behind both. Its
-figures are derived from the plan and are estimates until a run in
-runs/ measures them. SRAM timing figures rest on the macros'
+the integration notes. This document is the design behind both. Figures
+derived from the plan are estimates, and a measured figure names the
+run or commit that produced it. SRAM timing figures rest on the macros'
 typical-only Liberty and are estimates.
 
 Frequency plan
@@ -87,7 +89,7 @@ downlink NCO.
      - Module
      - Clock
      - Function
-     - Instances
+     - Planned instances
    * - ADC port
      - ``adc_port``
      - ``clk_adc``
@@ -164,11 +166,46 @@ downlink NCO.
      - glitch-free mux, test muxes, reset synchronizers
      - 300
 
-The total is about 38,000 placed instances, counting scan, the clock
-tree and repair buffers. Kit cells for clock gating, clock selection and
-synchronization, and the SRAMs, appear only inside the wrappers
-``clock_gate``, ``clock_mux``, ``clock_nand_mux``, ``sync_cell``,
-``sram_512x32`` and ``sram_256x32``.
+The plan put the total at about 38,000 placed instances with two
+butterflies, counting scan, the clock tree and repair buffers. The
+design came out larger, so we build with one butterfly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - Planned, B = 2
+     - Measured, B = 2
+     - Measured, B = 1
+   * - synthesized cells
+     -
+     - 47,287
+     - 42,355
+   * - registers
+     -
+     - 8,182
+     - 7,521
+   * - placed cells, before the clock tree
+     - 38,000
+     - 49,019
+     - about 45,700
+
+The synthesized counts come from the sizing runs (commit "Build with one
+butterfly, nearer the planned size") and the synthesis of the current
+RTL. The placed count at two butterflies is from the first placement
+trial, and the one at one butterfly from early sign-off on the placed
+DEF, which finds 45,743 cells on rows. Most of the growth is in three
+units. The dechirp has about 10,600 cells against 4,000, because its
+two complex multipliers are built from 16 by 8 partial products. The
+phase detector has about 4,800 against 1,200, because its CORDIC
+datapath is 21 bits wide. The register ring has about 4,500 against
+2,500, because the settings exist as staged, held and applied copies
+so that a ring reset can never tear an apply.
+
+Kit cells for clock gating, clock selection and synchronization, and the
+SRAMs, appear only inside the wrappers ``clock_gate``, ``clock_mux``,
+``clock_nand_mux``, ``sync_cell``, ``sram_512x32`` and ``sram_256x32``.
 
 Front end and loop
 ------------------
@@ -310,14 +347,14 @@ function and must be met exactly.
      - 512 + 16
      -
    * - FFT stage, with pipeline drain
-     - 256 + 24 (one butterfly 512 + 24)
+     - 512 + 24 (two butterflies 256 + 24)
      -
    * - peak search after the last write
      - 4
      -
    * - handover values after the decision
      - 60
-     - handover at the next decimator output
+     - handover at a decimator output aimed three ahead
    * - twiddle fill after core reset
      - 300
      -
@@ -327,7 +364,8 @@ function and must be met exactly.
 
 The transport budget is 10 cycles of phase detector, 8 of loop filter
 and 2 of register transfer, 20 of the 24 that the loop design assumes.
-The telemetry register TRANSPORT reports the worst value seen.
+The telemetry register TRANSPORT reports the worst value seen, and the
+testbench measured 13 cycles (commit a7bbd35 and later).
 
 Number formats
 ==============
@@ -443,10 +481,13 @@ after each core reset, and the FFT engine reads it on both ports.
 Bank mapping
 ------------
 
-Two butterflies need four reads and four writes a cycle. With four banks
-that is exactly one port-1 read and one port-0 write per bank, so the
-mapping must be free of conflicts in every stage. A 10-bit address a
-maps to
+The bank map is designed for two butterflies, which need four reads and
+four writes a cycle. With four banks that is exactly one port-1 read
+and one port-0 write per bank, so the mapping must be free of conflicts
+in every stage. One butterfly uses the same map and the same groups of
+four addresses, taking one pair of a group in each of two cycles, so
+its two reads and two writes a cycle always fall in two different
+banks. A 10-bit address a maps to
 
 * bank bit 0 = XOR of all ten bits of a,
 * bank bit 1 = XOR of bits 1, 3, 5, 7 and 9 of a,
@@ -549,21 +590,22 @@ Clocking
 
 Uncertainty is 0.4 ns for setup and 0.05 ns for hold on all clocks.
 Setup is timed at ss_100C_1v60 and hold at ss and ff_n40C_1v95, with 5%
-OCV. No multicycle paths are planned.
+OCV. The timing exceptions are listed in section Timing exceptions.
 
 Glitch-free mux
 ---------------
 
 ``clk_lo`` comes from the chip synthesizer beside ``clk_hi``, so there
-is no divider in our clock path. The mux in ``clock_gen`` gates each leg
-with a NAND2 (``clk_hi``, ``clk_lo`` and ``test_clk``) and combines the
-three legs in a NAND3. The four cells (three sky130_fd_sc_hd__nand2_4
-and one sky130_fd_sc_hd__nand3_4) sit in the wrapper
-``clock_nand_mux``, and the NAND3 output net ``clk_core`` is the
-measuring point. Each clock edge then passes one rising and one falling
-NAND transition, so their delays nearly cancel. Drives and loads are
-matched for that reason, and nothing non-inverting sits before the
-measuring point.
+is no divider in our clock path. The mux in ``clock_gen`` gates each of
+its three legs (``clk_hi``, ``clk_lo`` and ``test_clk``) with a
+sky130_fd_sc_hd__nand3_4 that has the clock on A and the leg's enable
+on both B and C. A fourth nand3_4 combines the legs, with ``test_clk``'s
+leg on A, ``clk_lo``'s on B and ``clk_hi``'s on C. The four cells sit in
+the wrapper ``clock_nand_mux``, and the combining NAND's output net
+``clk_core`` is the measuring point. Each clock edge passes one rising
+and one falling transition of the same cell type, so their delays
+nearly cancel, and nothing non-inverting sits before the measuring
+point.
 
 The margin is small. In wide each half period is 6.410 ns and the
 minimum pulse is 6.4 ns, so the mux may distort the duty cycle by 10 ps
@@ -571,8 +613,80 @@ at ss, tt and ff, with a 50% duty cycle at the pins. An AND-OR mux would
 lose 0.2 to 0.6 ns of the low phase at ss, and a mux2 in the path
 another 0.25 ns, which is why none is used.
 
+A rising clock edge passes the leg's fall and the combine's rise, and a
+falling edge the leg's rise and the combine's fall. The low phase of
+``clk_core`` is therefore the half period less the duty-cycle
+distortion
+
+    DCD = (out fall - out rise) - (leg fall - leg rise)
+
+and a high phase is longer by the same amount. The first mux had NAND2
+legs, and they did not cancel. A NAND3 falls through three series
+transistors and its fall is much slower than its rise, which a NAND2
+leg does not match. DCD was +66, +33 and +30 ps at ss, tt and ff, and
+the annotated check (``make check-mux``) gave a low phase of 6.353 ns at
+ss with 20 fF on ``clk_core`` and 6.219 ns with the trunk on the mux
+output. A NAND3 leg with its enable on two inputs pulls down through the
+same stack as the combine, so its difference cancels the combine's.
+
+The table gives the annotated figures with NAND3 legs (commit "Balance
+the glitch-free mux with NAND3 legs"), at 0.1 ns pin slew, 13 fF on
+``clk_core``, no wire on the leg nets and 10 fF on the monitor port.
+Each delay is that of one cell, leg or combining NAND, on the edge
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 16 12 12
+
+   * - Corner
+     - Leg fall (ns)
+     - Leg rise (ns)
+     - Out rise (ns)
+     - Out fall (ns)
+     - DCD (ps)
+     - Monitor DCD (ps)
+   * - ss
+     - 0.1332
+     - 0.1117
+     - 0.1815
+     - 0.2047
+     - +1.7
+     - +1.3
+   * - tt
+     - 0.0734
+     - 0.0832
+     - 0.1084
+     - 0.0960
+     - -2.6
+     - -5.8
+   * - ff
+     - 0.0452
+     - 0.0677
+     - 0.0801
+     - 0.0585
+     - +0.9
+     - -0.6
+
+The shortest pulse is now 6.408 ns on ``clk_core`` at ss, tt and ff, and
+6.403 ns on ``clk_core_mon`` (ss, minimum SDF). The balance depends on
+the loads. At ss DCD grows by 1.5 ps per fF on ``clk_core`` and falls by
+3.3 ps per fF on a leg net, and at ff the 10 ps budget holds only up to
+about 0.13 ns of pin slew. The layout must therefore keep these rules:
+
+* each leg abuts the combining NAND, so that a leg net is at most about
+  3 um long,
+* ``clk_core`` drives only the monitor inverter and one clkbuf_16 at the
+  root of the tree, with 11 to 15 fF on the net besides the monitor
+  input,
+* the four NANDs and the two monitor inverters are never resized or
+  buffered,
+* ``clk_core_mon`` is loaded with 5 to 10 fF,
+* the clock pins are driven at 50% duty cycle with 0.08 to 0.12 ns of
+  slew (integration notes, section Clocks).
+
 Each leg has two enable flops on the falling edge of its own clock. A
-leg turns on only after it has seen the other leg off
+leg turns on only after it has seen both flops of the other leg low
 (break-before-make), and it changes while its clock is low, so
 ``clk_core`` stays low between the last pulse of the old leg and the
 first of the new one. A switch from wide to cruise takes two falling
@@ -586,11 +700,13 @@ The mux switches only at a boundary, on the applied MODE. The enables
 are not held constant by case analysis, so the gating checks of both
 legs are timed in wide and in cruise, at ss and at ff.
 
-``clk_core_mon`` taps the measuring point through a
-sky130_fd_sc_hd__clkbuf_4 in the same wrapper. The testbench cannot look
-inside the design, so it measures pulse widths there. The buffer adds
-a rise and fall difference, so the annotated netlist simulation
-takes its figure at the net ``clk_core`` itself.
+``clk_core_mon`` taps the measuring point through two inverters in the
+same wrapper, a sky130_fd_sc_hd__clkinv_2 (``u_monitor``) and a
+sky130_fd_sc_hd__clkinv_4 (``u_monitor_out``). The testbench cannot look
+inside the design, so it measures pulse widths there. We use an
+inverter pair because a kit buffer adds 15 to 30 ps of distortion at
+ss, while the pair stays within a few picoseconds (table above). The
+annotated checks measure both ``clk_core`` and ``clk_core_mon``.
 
 Test muxes
 ----------
@@ -638,7 +754,10 @@ Each domain has its own asynchronous active-low reset pin and a
 ``reset_sync`` (two flops cleared by the pin, D tied high, output
 bypassed to the pin in ``test_mode``). Where one side of a crossing
 must also restart when the other side is reset, the two pins are ANDed
-before that side's synchronizer.
+before that side's synchronizer. The core side of the ring crossing is
+the exception. A ring reset reaches it only as a request that falls
+through the request synchronizer, so that an apply is made whole or not
+at all.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +773,7 @@ before that side's synchronizer.
      - ``rst_core_n``, ``rst_adc_n``
      - ``clk_core``
    * - ring crossing, core side
-     - ``rst_core_n``, ``rst_ring_n``
+     - ``rst_core_n``
      - ``clk_core``
    * - downlink crossing, core side
      - ``rst_core_n``, ``rst_dac_n``
@@ -746,34 +865,89 @@ return, and the return to idle the same again, so the apply is pending
 for about 41 ``clk_ring`` cycles at most. A snapshot does not wait for
 a boundary and is pending for about 8.
 
+Timing exceptions
+=================
+
+The constraints have no multicycle paths and no blanket false paths.
+Every exception is one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Paths
+     - Modes
+     - Exception and reason
+   * - crossings, by clock pair
+     - all
+     - ``set_max_delay -ignore_clock_latency`` with no hold check.
+       Gray-coded and synchronized bits are bounded by the shorter
+       period of the two clocks, held data by the destination period
+       (section Crossings).
+   * - reset pins
+     - all
+     - ``set_max_delay`` of one period (``clk_hi`` in wide and cruise,
+       ``test_clk`` in shift) with no hold check, because the pins are
+       asynchronous and reach only the reset synchronizers outside
+       shift.
+   * - ``scan_in``, ``scan_out`` and every scan data input (SCD)
+     - wide, cruise
+     - One core period with no hold check, because ``scan_en`` is held
+       at 0 and no shift happens.
+
+The scan exception needs a word. Sign-off times the scan data inputs
+even with ``scan_en`` held low, and chain links through lockup latches
+join flops of unrelated clocks. Timed as ordinary paths they failed
+setup by about 2.5 ns in the functional modes. The bound and the hold
+false path to the SCD pins inside ``clk_core`` hide nothing as long as
+those pins cannot change the function while ``scan_en`` is 0, and that
+is proved twice. The placed, scan-stitched netlist is proved equivalent
+to the RTL with ``scan_en`` held at 0 and ``scan_out``, which the RTL
+ties low, left out of both (``make equiv-placed``, equivalent in 35 s).
+Sign-off's own RTL and equivalence checks also run on the inserted scan
+with ``scan_en`` = 0. In shift ``scan_en`` is free, and shift and
+capture are both timed against ``test_clk``.
+
 Floorplan
 =========
 
 Utilization is the area of standard cells, taps and SRAMs over the core
-area, as the placer and the sign-off command count it. It is 45% at
-placement with scan flops, before the clock tree.
+area, as the placer and the sign-off command count it. The target is 45%
+at placement with scan flops, before the clock tree. The plan sized the
+core from the estimate below, and the first routed run measured the
+placed design at one butterfly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Area (mm2)
-   * - standard cells, about 38,000 at 13 um2 (estimate)
+     - Planned (mm2)
+     - Placed, B = 1 (mm2)
+   * - standard cells (planned 38,000 at 13 um2)
      - 0.50
+     - 0.496
    * - tap cells
      - 0.08
+     - 0.050
    * - 2 x 683.1 x 416.54 um + 5 x 479.78 x 397.5 um of SRAM
      - 1.52
+     - 1.523
    * - total
      - 2.10
-   * - core at 45%
-     - 4.67
+     - 2.069
+   * - core
+     - 4.67 (at 45%)
+     - 4.660
+   * - utilization
+     - 45%
+     - 44.4%
 
-At 3:2 that is 2,647 x 1,765 um. We take 2,644 x 1,763 um (4.66 mm2,
-45.1%). The standard cells and taps fill only about 18% of the 3.14 mm2
-left beside the SRAMs, which is why the SRAMs can keep wide open bands.
-The outline is fixed at RTL freeze from the measured cell area.
+At 3:2 the planned area is 2,647 x 1,765 um. We take 2,644 x 1,763 um
+(4.66 mm2), which the placed design fills to 44.4%. The standard cells
+and taps fill only about 17% of the 3.14 mm2 left beside the SRAMs,
+which is why the SRAMs can keep wide open bands. The outline is fixed
+at RTL freeze from the measured cell area.
 
 The SRAMs stand in two rows across the north. The upper row is flipped
 (MX) and holds the two capture buffers in the west and banks 2 and 3 in
@@ -812,9 +986,10 @@ four sides, and the bands are open rows, not blockages.
 The upper row is the widest, with 2 x 683.1 + 2 x 479.78 = 2,325.8 um of
 macros. With 60 um between macros and at least 20 um to each core edge
 it needs 2,546 um, so the core cannot be narrower than that whatever the
-measured cell area, and at 2,644 um it has 98 um to spare. The middle
-band's 0.66 mm2 holds about 16,000 instances (0.21 mm2), 32% local
-density. The south band's 1.69 mm2 holds about 22,000 (0.29 mm2), 17%.
+measured cell area, and at 2,644 um it has 98 um to spare. The plan
+put about 16,000 instances (0.21 mm2) into the middle band's 0.66 mm2,
+32% local density, and about 22,000 (0.29 mm2) into the south band's
+1.69 mm2, 17%.
 In the south band the ADC FIFO, front end, NCO and loop sit in the west
 beside the ADC pins, the ring node and configuration registers behind
 the south pins, and the turnaround and downlink NCO in the east behind
@@ -857,12 +1032,13 @@ The chip grid joins the block at both ends of every met5 strap, and
 those points are the sign-off power sources.
 
 Static IR drop is at most 2.5% on VPWR and on VGND, which is 45 mV of
-1.80 V each at the typical corner, where sign-off computes it. For the budget we take 8 mW for each SRAM (56 mW), as the
-requirements give it at 78 MHz, and about 30 mW for the logic in wide
-(an estimate until the workload run gives its figure), 86 mW or 48 mA
-in all. Most of it is drawn in the macro rows and the middle band, about
-13 mA/mm2 there. A met5 strap fed at both ends and loaded evenly drops
-most at its middle, by
+1.80 V each at the typical corner, where sign-off computes it. For the
+budget we take 8 mW for each SRAM (56 mW), as the requirements give it
+at 78 MHz, and about 30 mW for the logic in wide (an estimate until the
+workload run gives its figure), 86 mW or 48 mA in all. Most of it is
+drawn in the macro rows and the middle band, about 13 mA/mm2 there. A
+met5 strap fed at both ends and loaded evenly drops most at its middle,
+by
 
     dV = J rho (p / w) L^2 / 8
 
@@ -904,7 +1080,12 @@ The tree is therefore a planned trunk from the mux toward the sink
 centroid, with as few levels as slew allows. It is tried at placement,
 with insertion and skew over every sink (SRAM clock pins and gated
 branches included) in each mode at ss and ff, before the floorplan is
-frozen.
+frozen (``make check-tree``).
+
+The estimate above does not hold. Once the wire capacitance per layer
+was fitted to extraction, the first clock-tree trial gave 4.41 ns of
+insertion at ss, against the specification's 3.5 ns. The tree is being
+redesigned, and no trial has met the limit yet.
 
 Timing budgets
 ==============
@@ -935,6 +1116,43 @@ insertion at the port registers before hold buffers are needed. The
 downlink output has 19.23 - 9.6 - 0.4 = 9.2 ns from the port register's
 clock to the pin. The ring has 60 ns either way.
 
+Measured timing
+---------------
+
+The placement run of commit c703d5a, with ideal clocks at ss, gives a
+WNS of -0.160 ns in wide, within 5% of the period (0.64 ns), +2.35 ns in
+cruise and +11.5 ns in shift. The first routed run timed all three modes
+with extracted parasitics in the flow, with the results below. Router
+DRC and antenna violations were both 0. All these slacks, placed and
+routed, include paths to and from the SRAMs, whose timing rests on the
+typical-only view, so they are estimates. They are the flow's figures,
+not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup at ss (ns)
+     - Setup at ff (ns)
+     - Hold at ss (ns)
+     - Hold at ff (ns)
+   * - wide
+     - +0.984
+     - +5.135
+     - +0.093
+     - 0.000
+   * - cruise
+     - +1.850
+     - +5.257
+     - +0.104
+     - +0.004
+   * - shift
+     - +11.178
+     - +12.046
+     - +0.128
+     - +0.013
+
 Test
 ====
 
@@ -945,9 +1163,17 @@ the first stage of every data synchronizer stay off the chains, and no
 chain ends on a synchronizer. The reset synchronizers must stay off,
 because a shifted 0 in a second stage would clear its whole domain in
 the middle of a shift. In ``test_mode`` each synchronizer passes its
-pin instead. With about 6,500 flops (estimate) a chain holds about 810
-and 2% is about 16 flops, and one load at 20 MHz takes about 41 us. The
-scan ports are in the RTL, with ``scan_out`` tied low until insertion.
+pin instead. Synthesis at one butterfly gives 7,521 registers, a few of
+which stay off the chains, so a chain holds about 940 flops, 2% is
+about 19, and one load at 20 MHz takes about 47 us.
+
+The scan ports are in the RTL, with ``scan_out`` tied low until
+insertion. Every chain ends on a flop with a reset, so ``scan_out`` is
+known after reset in the functional modes, where the chains carry
+functional flops and ``scan_en`` is held at 0. The four-state reset
+check on the scan-stitched netlist covers this
+(``make check-reset-stitched``). How the scan paths are timed outside
+shift is in section Timing exceptions.
 
 Acquisition arithmetic
 ======================
@@ -956,65 +1182,136 @@ Cycles
 ------
 
 With B butterflies a stage takes 1,024 / (2B) cycles, so a transform is
-2,560 cycles of butterflies at two and 5,120 at one, plus a drain of at
+5,120 cycles of butterflies at one and 2,560 at two, plus a drain of at
 most 24 cycles a stage. A hypothesis adds the dechirp pass (528) and the
-peak search (4), and the decision takes at most 100 cycles.
+peak search (4), and the decision takes at most 100 cycles. The
+measured figures come from the testbench (commit a7bbd35 and later) at
+one butterfly and from the FFT unit testbench at two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Core cycles
-     - B = 2
-     - B = 1
+     - B = 1, planned
+     - B = 1, measured
+     - B = 2, planned
+     - B = 2, measured
    * - transform, first stage-1 read to last stage-10 write
-     - 2,800
      - 5,360
+     - 5,190
+     - 2,800
+     - 2,630
    * - hypothesis (dechirp, transform, peak)
-     - 3,400
      - 6,000
+     - about 5,710
+     - 3,400
+     -
    * - hypotheses per sweep
-     - 16
      - 8
+     - 8
+     - 16
+     -
    * - sweep with decision
-     - 54,500
      - 48,100
+     - 45,713
+     - 54,500
+     -
 
-The bounds that the testbench checks are: a transform of at most
-5,600 / B cycles, at least 8 B hypotheses in a sweep, and a sweep with
-its decision of at most 64,000 cycles. The last is one block of 65,536
-cycles less 2.3%, which covers a fast ADC clock (100 ppm gives 65,529)
-and the decision, and leaves 9,500 cycles of margin at two butterflies.
-The dechirp runs ahead of each transform rather than inside stage 1,
-since folding it in would need four chirp generators and four more
-complex multipliers a cycle.
+The bounds on these figures are in section Testbench figures. The
+sweep's bound of 64,000 cycles is one block of 65,536 cycles less 2.3%,
+which covers a fast ADC clock (100 ppm gives 65,529) and the decision. The measured sweep leaves 18,287 cycles of margin at
+one butterfly, and the planned one 9,500 at two. HYPOTHESES resets to
+8 x B, which is 8 as built. The dechirp runs ahead of each transform
+rather than inside stage 1, since folding it in would need four chirp
+generators and four more complex multipliers a cycle.
 
 Handover
 --------
 
-The handover is made at the first decimator output after the handover
-values are ready, never at a substitute boundary. Its index N counts
-decimator outputs from the first captured sample (N = 0). Let k be the best bin as a signed
-number (k - 1024 for k of 512 or more), rho the best hypothesis's rate,
-D the decimation during the capture and d = log2 D (4 or 5). Then, all
-mod 2^48,
+When the handover multiplies start, the sequencer aims the handover at
+the decimator output three loop samples ahead, because the multiplies
+take about 35 cycles and samples can come 16 cycles apart while the
+ADC FIFO drains. If that output arrives before the values are ready,
+the sequencer aims again at a later one. The handover is never made at
+a substitute boundary. Its index N counts decimator outputs from the
+first captured sample (N = 0). Let k be the best bin as a signed number
+(k - 1024 for k of 512 or more), rho the best hypothesis's rate, D the
+decimation during the capture and d = log2 D (4 or 5). Then, all mod
+2^48,
 
-    freq = CENTER_FREQ + (k << 38 >>> d) + ((rho N) >>> d)
+    freq = CENTER_FREQ + (k << 38 >>> d) + ((rho (N + 2)) >>> d)
 
     rate = rho >>> d
 
-    NCO phase = NCO phase + theta0 + ((k N) << 38) + ((rho N^2) >>> 1)
+    NCO phase = NCO phase + theta0 + ((k (N + 2)) << 38) + ((rho (N + 2)^2) >>> 1)
 
 where theta0 is the angle of the peak bin's value, from the phase
 detector's second input, shifted left by 32. A bin is 1/1,024 turn per
 loop sample, which is 2^38 / D per ADC sample, and rho is per loop
 sample, so both are divided by D for the per-sample NCO. The phase
 terms carry the carrier's phase from the first captured sample to
-sample N. The loop filter and phase detector drop the samples they hold
-and the front end is flushed in the same cycle, and the loop tracks
-from there.
+sample N + 2. The loop filter and phase detector drop the samples they
+hold and the front end is flushed in the same cycle, and the loop
+tracks from there.
+
+The state is extrapolated two loop samples past N because the NCO
+phase that the handover adds to already runs about that far ahead of
+the decimated sample N, through the CIC's group delay and the
+pipeline. Extrapolated to N, the handover left a phase step that grows
+with the bin, 69 degrees at bin 100 in the workload case. At N + 2 the
+reference model's step in that case is 5.2 degrees, and the worst
+tracking error after the handover falls from 2.3 to 1.0 degrees
+(commit "Extrapolate the handover state two loop samples ahead").
 
 For example, in wide with the best bin at 1,000 (k = -24), rho = 4,096
-and N = 1,100, the frequency moves by -24 x 2^34 + 281,600 =
--412,316,578,816 units (-28.56 kHz), the rate becomes 256, and the NCO
-phase advances by theta0 plus 0x3800_93B4_8000 (0.21876 turn).
+and N = 1,100, so N + 2 = 1,102, the frequency moves by
+-24 x 2^34 + 282,112 = -412,316,578,304 units (-28.56 kHz), the rate
+becomes 256, and the NCO phase advances by theta0 plus
+0x2C00_943E_2000 (0.17188 turn).
+
+Testbench figures
+=================
+
+The self-checking testbench prints the figures below, and sign-off
+holds them to their bounds. The measured values are from the testbench
+at one butterfly (commit a7bbd35 and later). The pulse is measured on
+``clk_core_mon`` and the phase error in the mode-switch run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - Figure
+     - Meaning
+     - Bound
+     - Measured
+   * - ``fft_cycles``
+     - core cycles of one transform, first stage-1 read to last
+       stage-10 write
+     - at most 5,600 / B
+     - 5,190
+   * - ``sweep_cycles``
+     - core cycles from the end of a capture to the sweep's decision
+     - at most 64,000
+     - 45,713
+   * - ``hypotheses``
+     - rate hypotheses in that sweep
+     - at least 8 B
+     - 8
+   * - ``butterflies``
+     - ``BUTTERFLIES`` as built
+     -
+     - 1
+   * - ``transport_cycles``
+     - worst loop transport delay
+     - at most 24
+     - 13
+   * - ``min_core_pulse_ns``
+     - shortest high or low pulse of the core clock
+     - at least 6.4
+     - 6.410
+   * - ``max_phase_error_deg``
+     - worst loop phase error
+     - at most 5
+     - 0.176
