@@ -5,7 +5,7 @@
 // detector for the peak's phase, work out the loop state with a shift-and-add multiplier
 // and hand it over at a later loop sample, otherwise we capture again.
 module acq_sequencer #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

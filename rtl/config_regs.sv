@@ -4,7 +4,7 @@
 // with the new values. A snapshot request loads every telemetry word in one cycle. Both
 // handshakes are four-phase, so a ring reset reaches this side only as a request that falls.
 module config_regs #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,

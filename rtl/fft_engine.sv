@@ -4,7 +4,7 @@
 // of four addresses per cycle, differing only in bits s and s ^ 1 so that the bank map spreads them
 // over the four banks, and write the results back seven cycles later, draining before each stage.
 module fft_engine #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -5,7 +5,7 @@
 // an acknowledged write takes effect with byte 6. APPLY copies the staging registers into held
 // registers and raises a level request to the core, and SNAPSHOT asks the core for telemetry.
 module ring_node #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -19,9 +19,9 @@ out.
      - 8,182
      - 49,019
    * - 1
-     - 42,614
+     - 42,355
      - 7,521
-     - about 44,300 (scaled from the run above)
+     - 45,743
 
 The plan estimated 38,000 placed instances at two butterflies. Most of the
 difference is in three units that came out larger than estimated: the
@@ -36,5 +36,6 @@ one or two. We therefore build with ``BUTTERFLIES = 1``. The transform then
 takes 5,190 core cycles (limit 5,600) and a sweep holds eight rate
 hypotheses per capture block instead of sixteen.
 
-Not checked here: the placed count at one butterfly is scaled, not
-measured. The next placement run measures it.
+The one-butterfly figures are from the build at commit c703d5a (the first
+count, 42,614 cells, was taken before the mux and sequencer changes). The
+placed count is the early sign-off's count of cells on rows, taps left out.
