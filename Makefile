@@ -39,6 +39,7 @@ SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 SYNTH_SDC := $(SDC_DIR)/wide.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -47,7 +48,7 @@ LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
 
 include tools/tools.mk
 
-.PHONY: synth equiv equiv-placed lint model bench early clean ci signoff FORCE
+.PHONY: synth equiv equiv-placed lint model bench early clean ci $(CI_STEPS) signoff FORCE
 
 FORCE:
 
@@ -134,10 +135,22 @@ bench:
 # and the flow through placement with its setup check, equivalence of the
 # synthesized and placed netlists, early sign-off on the placed DEF, and the
 # floorplan check
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
-	$(MAKE) unit
-	$(MAKE) synth equiv place setup-check floorplan-check equiv-placed
+CI_STEPS := ci-bench ci-unit ci-synth ci-place ci-equiv-placed ci-early
+
+ci: $(CI_STEPS)
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_bench
+
+ci-unit: unit
+
+ci-synth: synth equiv
+
+ci-place: place setup-check floorplan-check
+
+ci-equiv-placed: equiv-placed
+
+ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/ci_early
 
 # Sign-off of the whole design from a clean checkout: the layout to GDS, the
