@@ -38,3 +38,33 @@ estimate (typical-only Liberty with a 10% derate).
      - n/a
      - 0.432
      - sizing.rst
+   * - placement, one butterfly
+     - c703d5a
+     - detailed placement
+     - -0.160 (ideal clocks)
+     - -0.160
+     - -0.050 (monitor output, ideal clocks)
+     - n/a
+     - n/a
+     - 0.496
+     - sizing.rst
+   * - clock-tree trial, first trunk
+     - 6cb89c8
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.496
+     - clock_tree.rst
+   * - first full pass
+     - 3ef8de2 (tree script of c3eb051)
+     - routed GDS, sign-off
+     - +0.984
+     - 0
+     - -0.691 (shift, ss)
+     - 0
+     - 0 router markers
+     - 0.496
+     - signoff_first.rst
