@@ -102,7 +102,9 @@
       "+test=reset_dac",
       "+test=reset_ring",
       "+test=ring",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=handover",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from loddon import acquisition, fft  # noqa: E402
-from loddon.loop import Run, Uplink, IDLE_INPUTS, DEFAULT_GAINS_WIDE, DEFAULT_GAINS_CRUISE  # noqa: E402
+from loddon.loop import Loop, Run, Uplink, IDLE_INPUTS, DEFAULT_GAINS_WIDE, DEFAULT_GAINS_CRUISE  # noqa: E402
 from loddon.phase_detector import cordic  # noqa: E402
 from loddon.sincos import SINE_TABLE, sincos  # noqa: E402
 
@@ -27,7 +27,9 @@ FIELDS = {
     "turn_ratio": 13, "gains_wide": 14, "gains_cruise": 15, "ramp_rate": 16, "load_freq": 17,
     "load_rate": 18, "load_phase": 19, "start_min": 20, "start_max": 21, "bin": 24, "hypothesis": 25,
     "mag_min": 26, "mag_max": 27, "freq_tol": 28, "rate_tol": 29, "settle_error": 30, "track_error": 31,
-    "settle_min": 32,
+    "settle_min": 32, "capture_samples": 33, "target_samples": 34, "bursts": 35, "peak": 36, "peak_mag": 37,
+    "wait_phase": 38, "wait_samples": 39, "handover_freq": 40, "handover_rate": 41, "handover_phase": 42,
+    "track_freq": 43, "track_rate": 44, "track_phase": 45, "track_phase_error": 46, "track_samples": 47,
 }
 WORDS = 64
 
@@ -361,6 +363,111 @@ def ring_case():
     return values, "settings and a loop state for loads without samples"
 
 
+# Handover: a capture from the first ADC sample after the start, so that every value is exact
+
+class OpenRun:
+    """Core loop fed one sample every four cycles, with the bench's pauses between offers."""
+
+    def __init__(self, signal, gains_wide):
+        self.loop = Loop()
+        self.signal = signal
+        self.index = 0
+        self.enable = 0
+        self.base = dict(IDLE_INPUTS, gains_wide=gains_wide, gains_cruise=DEFAULT_GAINS_CRUISE)
+        self.outputs = []
+
+    def cycle(self, **drive):
+        inputs = dict(self.base, enable=self.enable)
+        inputs.update(drive)
+        seen = self.loop.cycle(inputs)
+        if seen["loop_valid"]:
+            self.outputs.append((seen["loop_i"], seen["loop_q"]))
+
+    def offer(self, count):
+        for _ in range(count):
+            value_i, value_q = self.signal.sample(self.index)
+            self.index += 1
+            self.cycle(fifo_valid=1, fifo_data=((value_i & 0xFFF) << 12) | (value_q & 0xFFF))
+            for _ in range(3):
+                self.cycle()
+        for _ in range(100):
+            self.cycle()
+
+    def state(self):
+        loop_filter = self.loop.filter
+        error = ((loop_filter.err_worst & 0xFFFF) << 16) | (loop_filter.err_last & 0xFFFF)
+        return loop_filter.freq & MASK48, loop_filter.rate & MASK48, self.loop.nco.phase & MASK48, error
+
+
+def handover_case():
+    center = freq_word(250e3)
+    step = 1 << 28
+    hypotheses = 2
+    rho = step
+    adc_rate = rho // 256
+    target_bin = 77
+    captured = 1024 + 4
+    lead = 3
+    bursts = 24
+    gains_wide = (2, 15, 22)
+    freq0 = (center + (target_bin << 34) - adc_rate * 16 * 3) & MASK48
+    signal = Signal(1400, 0x3C3C_5A5A_0F0F, freq0, adc_rate, noise_bits=7, seed=0x6A09E667)
+
+    # Start with no sample in flight, so the NCO phase is still zero and the capture opens
+    # with the fourth decimator output
+    run = OpenRun(signal, gains_wide)
+    run.cycle(load=1, load_freq=center, load_rate=0, flush=1, squash=1)
+    run.offer(16 * (captured + 3))
+    if len(run.outputs) != captured:
+        raise SystemExit(f"handover: {len(run.outputs)} loop samples, expected {captured}")
+    block = [word(pair) for pair in run.outputs[:1024]]
+    bests = {acquisition.sweep(block, 0, step, hypotheses, butterflies=count)[1] for count in (1, 2)}
+    if len(bests) != 1:
+        raise SystemExit(f"handover: one and two butterflies disagree: {bests}")
+    found_hypothesis, found_bin, peak_word, magnitude, found_rate = bests.pop()
+    if found_hypothesis != 1 or magnitude < 2 * 0x1000:
+        raise SystemExit(f"handover: peak at hypothesis {found_hypothesis}, magnitude {magnitude}")
+    run.cycle(snapshot=1)
+    _, _, wait_phase, _ = run.state()
+
+    # The sequencer aims at the third loop sample after the last one seen
+    target = captured - 1 + lead
+    if (signed48(found_rate) * (target + acquisition.EXTRAPOLATION)) >> 4 & (1 << 32):
+        raise SystemExit("handover: bit 32 of the rate term is set, pick another capture length")
+    pd_phase, _ = cordic(*fft.unpack(peak_word))
+    loaded = acquisition.handover(center, found_rate, found_bin, pd_phase, target, False)
+    run.offer(16 * lead)
+    run.enable = 1
+    run.cycle(load=1, load_freq=loaded[0], load_rate=loaded[1], flush=1, squash=1, add_valid=1,
+              add_phase=loaded[2])
+    for _ in range(8):
+        run.cycle()
+    run.cycle(snapshot=1)
+    handover_state = run.state()
+
+    # Closed loop, one loop sample per offer, each settled before the next begins
+    for _ in range(bursts):
+        run.offer(16)
+    track = run.state()
+    values = {
+        "amplitude": signal.amplitude, "phase": signal.start[0], "freq": freq0, "rate": adc_rate,
+        "noise_bits": 7, "noise_seed": signal.start[3], "center": center, "rate_base": 0, "rate_step": step,
+        "hypotheses": hypotheses, "threshold": 0x1000, "turn_ratio": TURN_RATIO,
+        "gains_wide": (gains_wide[2] << 16) | (gains_wide[1] << 8) | gains_wide[0], "gains_cruise": GAINS_CRUISE,
+        "bin": found_bin, "hypothesis": found_hypothesis,
+        "capture_samples": 16 * (captured + 3), "target_samples": 16 * lead, "bursts": bursts,
+        "peak": (found_hypothesis << 16) | found_bin, "peak_mag": magnitude,
+        "wait_phase": wait_phase, "wait_samples": captured,
+        "handover_freq": handover_state[0], "handover_rate": handover_state[1],
+        "handover_phase": handover_state[2],
+        "track_freq": track[0], "track_rate": track[1], "track_phase": track[2], "track_phase_error": track[3],
+        "track_samples": captured + lead + bursts - 3,
+    }
+    notes = (f"bin {found_bin}, hypothesis {found_hypothesis}, magnitude {magnitude}, handover at loop sample "
+             f"{target}, phase error {degrees(signed_bits(track[3], 16)):.2f} deg after {bursts} offers")
+    return values, notes
+
+
 def main():
     root = pathlib.Path(__file__).resolve().parent.parent
     target = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else root / "tests" / "cases"
@@ -375,6 +482,8 @@ def main():
         "fifo": fifo_case,
         "mode_switch": mode_switch_case,
         "workload": workload_case,
+        "handover": handover_case,
+        "test_clock": plain_case,
     }
     for name, make in cases.items():
         values, notes = make()

@@ -98,6 +98,21 @@ module loddon_tbb_tb;
   localparam int C_SETTLE_ERROR = 30;
   localparam int C_TRACK_ERROR = 31;
   localparam int C_SETTLE_MIN = 32;
+  localparam int C_CAPTURE_SAMPLES = 33;
+  localparam int C_TARGET_SAMPLES = 34;
+  localparam int C_BURSTS = 35;
+  localparam int C_PEAK = 36;
+  localparam int C_PEAK_MAG = 37;
+  localparam int C_WAIT_PHASE = 38;
+  localparam int C_WAIT_SAMPLES = 39;
+  localparam int C_HANDOVER_FREQ = 40;
+  localparam int C_HANDOVER_RATE = 41;
+  localparam int C_HANDOVER_PHASE = 42;
+  localparam int C_TRACK_FREQ = 43;
+  localparam int C_TRACK_RATE = 44;
+  localparam int C_TRACK_PHASE = 45;
+  localparam int C_TRACK_PHASE_ERROR = 46;
+  localparam int C_TRACK_SAMPLES = 47;
   localparam int CASE_WORDS = 64;
 
   typedef struct {
@@ -353,6 +368,7 @@ module loddon_tbb_tb;
 
   // ADC stimulus, a tone with a Doppler rate, indexed by sample
   bit adc_run = 1'b0;
+  bit adc_hold = 1'b0;
   int adc_spacing = 1;
   int adc_slot = 0;
   longint adc_budget = 0;
@@ -398,7 +414,7 @@ module loddon_tbb_tb;
       signal_phase = signal_phase + signal_freq;
       signal_freq = signal_freq + signal_rate;
       if (adc_budget > 0) adc_budget--;
-    end else begin
+    end else if (!adc_hold) begin
       adc_valid = 1'b0;
       adc_i = 12'h000;
       adc_q = 12'h000;
@@ -1996,6 +2012,172 @@ module loddon_tbb_tb;
     check(outcomes[1] > 0 && outcomes[0] > 0, "ring resets did not meet both outcomes of a pending load");
   endtask
 
+  function automatic void expect_word(input logic [47:0] value, input int field, input string what);
+    check(value == case_data[field][47:0], $sformatf("%s %h, model %h", what, value, case_data[field][47:0]));
+  endfunction
+
+  // Every sample is offered at a known point, so capture, peak, handover and the closed
+  // loop after it are compared bit for bit with the model. Each closed-loop offer is one
+  // loop sample, and the pause after it lets the loop settle before the next begins.
+  task automatic test_handover();
+    telemetry_t t;
+    logic [31:0] status_word;
+    realtime deadline;
+    int samples;
+
+    start_up();
+    read_id();
+    signal_from_case();
+    write_case_settings();
+    apply(APPLY_SETTINGS);
+
+    note("Start before the first ADC sample, then one capture's samples");
+    apply(APPLY_START);
+    adc_offer(longint'(case_data[C_CAPTURE_SAMPLES]));
+    deadline = $realtime + 1000000.0;
+    do begin
+      wait_ns(10000.0);
+      read_status(status_word);
+    end while (status_word[9] == 1'b0 && status_word[8:4] == 5'd0 && $realtime < deadline);
+    wait_ns(3000.0);
+    read_telemetry(t);
+    check(int'(t.status[1:0]) == SWEEP && t.status[9] == 1'b1,
+          $sformatf("STATUS %h while waiting for the handover sample", t.status));
+    check(int'(t.status[8:4]) == hypotheses_done(int'(case_data[C_HYPOTHESES])),
+          $sformatf("%0d hypotheses done", t.status[8:4]));
+    check(t.peak == case_data[C_PEAK][31:0], $sformatf("PEAK %h, model %h", t.peak, case_data[C_PEAK][31:0]));
+    check(t.peak_mag == case_data[C_PEAK_MAG][31:0],
+          $sformatf("PEAK_MAG %0d, model %0d", t.peak_mag, case_data[C_PEAK_MAG]));
+    check(t.freq == case_data[C_CENTER][47:0] && t.rate == 48'h0, "loop state moved before the handover");
+    expect_word(t.phase, C_WAIT_PHASE, "PHASE before the handover");
+    samples = int'(case_data[C_WAIT_SAMPLES]);
+    check(int'(t.loop_samples) == samples, $sformatf("%0d loop samples, expected %0d", t.loop_samples, samples));
+
+    note("Samples up to the handover target");
+    adc_offer(longint'(case_data[C_TARGET_SAMPLES]));
+    wait_ns(3000.0);
+    read_telemetry(t);
+    check(int'(t.status[1:0]) == TRACK, $sformatf("state %0d after the handover sample", t.status[1:0]));
+    expect_word(t.freq, C_HANDOVER_FREQ, "FREQ at the handover");
+    expect_word(t.rate, C_HANDOVER_RATE, "RATE at the handover");
+    expect_word(t.phase, C_HANDOVER_PHASE, "PHASE at the handover");
+
+    note("Closed loop, one loop sample at a time");
+    repeat (int'(case_data[C_BURSTS])) begin
+      adc_offer(16);
+      wait_ns(1500.0);
+    end
+    read_telemetry(t);
+    expect_word(t.freq, C_TRACK_FREQ, "FREQ in tracking");
+    expect_word(t.rate, C_TRACK_RATE, "RATE in tracking");
+    expect_word(t.phase, C_TRACK_PHASE, "PHASE in tracking");
+    check(t.phase_error == case_data[C_TRACK_PHASE_ERROR][31:0],
+          $sformatf("PHASE_ERROR %h in tracking, model %h", t.phase_error, case_data[C_TRACK_PHASE_ERROR][31:0]));
+    samples = int'(case_data[C_TRACK_SAMPLES]);
+    check(int'(t.loop_samples) == samples, $sformatf("%0d loop samples, expected %0d", t.loop_samples, samples));
+  endtask
+
+  // Test mode with scan_en low: every domain runs its function on test_clk
+  bit test_watch = 1'b0;
+  realtime test_rise = 0;
+  int test_changes = 0;
+  logic [7:0] test_ring_out [$];
+
+  always @(posedge test_clk) test_rise = $realtime;
+
+  always @(dl_cos or dl_sin or dl_valid or ring_out_valid or ring_out_data) begin
+    if (test_watch) begin
+      test_changes++;
+      if ($realtime != test_rise) begin
+        errors++;
+        $display("%0t ERROR an output of the downlink or the ring moved away from a test_clk rise", $time);
+      end
+    end
+  end
+
+  always @(negedge test_clk) begin
+    if (test_watch && ring_out_valid === 1'b1) test_ring_out.push_back(ring_out_data);
+  end
+
+  // Inputs held from just after a falling edge of test_clk to just after the rising one,
+  // so that a domain clocked on the wrong edge of test_clk misses them
+  task automatic test_clock_adc(input int count);
+    adc_hold = 1'b1;
+    repeat (count) begin
+      @(negedge test_clk);
+      #5;
+      adc_i = 12'd300;
+      adc_q = -12'sd200;
+      adc_valid = 1'b1;
+      @(posedge test_clk);
+      #5;
+      adc_valid = 1'b0;
+      adc_i = 12'h000;
+      adc_q = 12'h000;
+    end
+    adc_hold = 1'b0;
+  endtask
+
+  task automatic test_clock_frame(input logic [6:0] address, input logic [31:0] value);
+    logic [7:0] frame [0:6];
+    frame = '{8'h00, {1'b1, address}, 8'h00, value[31:24], value[23:16], value[15:8], value[7:0]};
+    for (int index = 0; index < 7; index++) begin
+      @(negedge test_clk);
+      #5;
+      ring_in_data = frame[index];
+      ring_in_sof = index == 0;
+      ring_in_valid = 1'b1;
+      @(posedge test_clk);
+      #5;
+      ring_in_valid = 1'b0;
+      ring_in_sof = 1'b0;
+      ring_in_data = 8'h00;
+    end
+  endtask
+
+  task automatic test_test_clock();
+    telemetry_t t;
+
+    start_up();
+    read_id();
+    signal_from_case();
+    write_case_settings();
+    apply(APPLY_SETTINGS);
+    apply(APPLY_START);
+
+    // Switch while test_clk and clk_hi are both low, so that the core clock keeps whole pulses
+    note("Test mode");
+    ring_watch = 1'b0;
+    @(negedge test_clk);
+    @(negedge clk_hi);
+    #1;
+    test_mode = 1'b1;
+    wait_ns(500.0);
+    test_watch = 1'b1;
+    wait_ns(500.0);
+    check(core_rise_period > 49.9 && core_rise_period < 50.1,
+          $sformatf("core period %0.3f ns in test mode", core_rise_period));
+    test_clock_adc(16 * 8);
+    test_clock_frame(R_THRESHOLD, 32'h0000_3A5C);
+    wait_ns(2000.0);
+    test_watch = 1'b0;
+    @(negedge test_clk);
+    #1;
+    test_mode = 1'b0;
+    wait_ns(1000.0);
+    ring_watch = 1'b1;
+
+    check(test_changes > 100, $sformatf("only %0d output changes in test mode", test_changes));
+    check(test_ring_out.size() == 7 && test_ring_out[2] == ACK,
+          $sformatf("%0d ring bytes out in test mode, status %h", test_ring_out.size(),
+                    test_ring_out.size() > 2 ? test_ring_out[2] : 8'hXX));
+    expect_reg(R_THRESHOLD, 32'h0000_3A5C, "write in test mode");
+    read_telemetry(t);
+    check(t.loop_samples == 32'd5, $sformatf("%0d loop samples from 128 samples in test mode", t.loop_samples));
+    check(t.drops == 32'h0, $sformatf("DROPS %h in test mode", t.drops));
+    check(int'(t.status[1:0]) == CAPTURE, $sformatf("state %0d after test mode", t.status[1:0]));
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
@@ -2052,6 +2234,8 @@ module loddon_tbb_tb;
       "reset_ring": test_reset_ring();
       "ring": test_ring();
       "fifo": test_fifo();
+      "handover": test_handover();
+      "test_clock": test_test_clock();
       default: begin
         errors++;
         $display("ERROR unknown test %s", test);
