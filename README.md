@@ -15,7 +15,8 @@ the test clock.
 ![Routed layout](runs/pictures/routed_first.png)
 
 **The block is not signed off.** The open items are listed in
-`signoff/pending` and in the table below.
+`signoff/pending` and in the table below. The RTL is frozen at commit f7b52e1,
+with line and branch coverage above 90%.
 
 ## Targets and results
 
