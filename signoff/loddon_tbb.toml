@@ -1,6 +1,9 @@
 include = ["signoff/loddon_tbb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The DRC deck runs flat on one core and takes most of an hour on this die.
+patience = 3
+
 [files]
 synth = "build/synth/loddon_tbb.v"
 def = "build/loddon_tbb/final.def"
