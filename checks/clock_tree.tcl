@@ -1,9 +1,11 @@
 # clk_core insertion from the clock pin and skew over every sink, one mode and one corner
 
 # Libraries of the corner, then the layout
-read_liberty $::env(CORNER_LIB)
+set tree_corner $::env(CORNER)
+define_corners $tree_corner
+read_liberty -corner $tree_corner $::env(CORNER_LIB)
 foreach lib $::env(SRAM_LIBS) {
-    read_liberty $lib
+    read_liberty -corner $tree_corner $lib
 }
 set layout $::env(TREE_LAYOUT)
 if {[file extension $layout] eq ".def"} {
@@ -20,7 +22,6 @@ set block [ord::get_db_block]
 
 # Constraints of the mode, with the tree's own delays
 set mode $::env(MODE)
-set corner $::env(CORNER)
 read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -31,6 +32,11 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
 } else {
     set_wire_rc -signal -layers {met2 met3}
     set_wire_rc -clock -layers {met3 met4}
+
+    # The flow's wire values fitted to the last extraction, which the LEF's defaults
+    # undercount on the clock trunks
+    set corners [dict create $tree_corner {}]
+    source [file join [file dirname [info script]] .. flow wire_rc.tcl]
     estimate_parasitics -placement
     set wires "estimated from the placement"
 }
@@ -119,7 +125,7 @@ set skew [expr {$latest - $earliest}]
 set verdict [expr {$latest <= $limit_insertion && $skew <= $limit_skew ? "meets" : "misses"}]
 set report [open $::env(TREE_REPORT) w]
 puts $report [format "%-6s %-2s  %5d sinks  insertion %.3f ns  skew %.3f ns  %s %.1f and %.1f ns" \
-    $mode $corner [llength $sinks] $latest $skew $verdict $limit_insertion $limit_skew]
+    $mode $tree_corner [llength $sinks] $latest $skew $verdict $limit_insertion $limit_skew]
 puts $report "  latest $latest_pin, earliest $earliest_pin at $earliest ns"
 puts $report "  [llength $macro_lines] SRAM clock pins, $gated clock gates, wires $wires"
 foreach line [lsort $macro_lines] {

@@ -23,8 +23,18 @@ $(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;" }' $< > $@
 
+# The kit's diode cell gives its pin a gate area as well as a diffusion area. The router's
+# antenna check counts that gate area and passed nets that sign-off's check fails (met4 side
+# ratios of 3,000 to 4,000 against 2,774 to 3,308), so the layout reads a copy without it.
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+FLOW_CELL_LEF := $(BUILD)/lef/cells/$(notdir $(CELL_LEF))
+
+$(FLOW_CELL_LEF): $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO / { macro = $$2 } !(macro == "$(DIODE_CELL)" && /ANTENNAGATEAREA/)' $< > $@
+
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) THREADS=$(THREADS) \
-    PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
     SRAM_LEFS="$(FLOW_SRAM_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
     SDC_DIR=$(SDC_DIR) PLACE_MODE=$(PLACE_MODE)
 FLOW_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/wire_rc.tcl
@@ -51,7 +61,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(if $(3),$(FLOW_DIR)/$(3).odb)
 	    | tee -a $(FLOW_DIR)/reports/run_times.txt
 endef
 
-$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(SRAM_LIBS) $(FLOW_SRAM_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/floorplan.py,))
+$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(SRAM_LIBS) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/floorplan.py,))
 $(eval $(call flow_stage,2_grid,$(FLOW_DIR)/1_floorplan.key $(FLOW_SCRIPTS)/grid.tcl,1_floorplan))
 $(eval $(call flow_stage,3_swap,$(FLOW_DIR)/2_grid.key $(FLOW_SCRIPTS)/swap.tcl,2_grid))
 $(eval $(call flow_stage,4_global,$(FLOW_DIR)/3_swap.key $(FLOW_SCRIPTS)/global.tcl $(FLOW_SDCS),3_swap))

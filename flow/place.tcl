@@ -5,6 +5,13 @@ source [file dirname [info script]]/open.tcl
 read_sdc $::env(SDC_DIR)/$::env(PLACE_MODE).sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Port buffers
+# Every data port that switches gets a buffer of its own. Clock pins are left out, because a
+# buffer ahead of a mux leg would shift the duty-cycle balance, and so is clk_core_mon, whose
+# inverter pair in the mux wrapper already drives the pin.
+set_dont_touch [get_nets -of_objects [get_ports clk_core_mon]]
+buffer_ports
+
 # Slew, load and fanout, including the new scan enable and chain nets
 estimate_parasitics -placement
 repair_design

@@ -41,8 +41,18 @@ check_placement -verbose
 
 # Detailed route on met1 to met4
 set_thread_count $route_threads
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
+set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $flow_dir/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the detailed routes
+# Detailed routing moves wires off their global routes, so the check runs again, and each
+# round of repair is routed once more.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    check_placement
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $flow_dir/reports/antennas.rpt
 
 write_db $flow_dir/8_route.odb

@@ -123,7 +123,12 @@ set place_pad 1
 set core_clock_driver u_clock_gen/*/u_nand_out
 set core_clock_keep {*u_monitor}
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_levels {trunk 2 tap 4 branch 4 leaf 8}
+set tree_levels {trunk 2 tap 2 branch 4 leaf 4}
+
+# Buffers per place on the long levels. Each place gets this many clkbuf_16 side by side,
+# and each drives its own share of the place's sinks. With one trunk buffer for half the die,
+# the routed trunk net reached 350 fF and its stage 0.83 ns at ss.
+set tree_drivers {trunk 2 branch 2}
 set tree_leaf_sinks 30
 set tree_wire_cap 0.17
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -157,6 +162,9 @@ set clock_leg_load_places {
     */u_nand_lo {33.58 13.60}
 }
 set core_clock_root_place {55.66 19.04}
+set test_muxes {*/u_mux_adc/* */u_mux_dac/* */u_mux_ring/*}
+set test_clock_buffer sky130_fd_sc_hd__clkbuf_2
+set test_clock_buffer_place {47.84 10.88}
 
 # Clock tree and repair
 # The functional modes come first, the first of them is the main one.

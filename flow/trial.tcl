@@ -58,6 +58,24 @@ foreach {pattern place} $clock_leg_load_places {
     }
 }
 
+# Test clock into the test muxes
+# test_clk feeds the test leg of the mux and the three test muxes. The test muxes get a
+# buffer of their own, so that the pin meets a buffer, while the leg keeps the bare pin
+# net whose slew sets its duty-cycle balance. The muxes' dont_touch also refuses a new
+# driver on their inputs, so it is lifted around the insertion.
+set test_mux_pins {}
+foreach pattern $test_muxes {
+    set mux [find_cell $pattern]
+    $mux setDoNotTouch 0
+    lappend test_mux_pins "[$mux getName]/A1"
+}
+set test_buffer [insert_buffer -buffer_cell $test_clock_buffer -load_pins [get_pins $test_mux_pins] \
+    -buffer_name test_clk_mux_buffer -net_name test_clk_muxes]
+place_cell [$block findInst [get_full_name $test_buffer]] {*}$test_clock_buffer_place PLACED
+foreach pattern $test_muxes {
+    [find_cell $pattern] setDoNotTouch 1
+}
+
 # Root buffer, the only load on clk_core besides the monitor
 set core_net [clock_root_net $core_clock_driver]
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
@@ -223,12 +241,26 @@ proc build_level {net group levels name report} {
     } else {
         set parts [split_sinks $group $count]
     }
-    set index 0
+
+    # Buffers side by side at each place, each driving its own share of the place's sinks
+    set places {}
     foreach part $parts {
+        set drivers 1
+        if {[dict exists $::tree_drivers $level]} {
+            set drivers [dict get $::tree_drivers $level]
+        }
+        set place [centroid $part]
+        foreach share [split_sinks $part $drivers] {
+            lappend places $share $place
+        }
+    }
+
+    set index 0
+    foreach {part place} $places {
         incr index
         set child ${name}_$index
         set buffer [odb::dbInst_create $::block $::buffer_master clk_core_${level}$child]
-        lassign [centroid $part] x y
+        lassign $place x y
         place_cell $buffer $x $y PLACED
         set child_net [odb::dbNet_create $::block clk_core_${level}${child}_out]
         $child_net setSigType CLOCK
@@ -269,7 +301,7 @@ $core_net setDoNotTouch 1
 # Trees of the test-muxed clocks. The nets into the clock generator get none, because a
 # tree on a leg would move the enable flops' edges by the whole insertion.
 set tree_nets {}
-foreach pattern {*/u_mux_adc/* */u_mux_dac/* */u_mux_ring/*} {
+foreach pattern $test_muxes {
     lappend tree_nets [[[[find_cell $pattern] findITerm X] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $clock_buffer \
