@@ -68,3 +68,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0 router markers
      - 0.496
      - signoff_first.rst
+   * - second back-end round
+     - 49522a2
+     - routed GDS, sign-off subsets
+     - +1.624
+     - 0
+     - +0.057 (shift, ff)
+     - 0
+     - 0 router markers
+     - 0.496
+     - backend_second.rst
