@@ -221,8 +221,11 @@ run has passed is recorded in runs/, not here.
        fitted to extraction, the first clock-tree trial gave 4.41 ns of
        insertion at ss, against the 3.5 ns limit.
      - high
-     - In progress. The tree is being redesigned, and no trial has met
-       the limit yet.
+     - The tree is built by script: the mux group locked beside the
+       pins, one root buffer beside the mux, and trunk, tap, branch and
+       leaf levels of clkbuf_16 at the centroids of their sinks, with two
+       drivers at each trunk and branch point. Routed and extracted,
+       insertion at ss is 3.37 ns and skew 0.46 ns (commit 49522a2).
      - the clock-tree trial at placement, ``make check-tree``
    * - 20
      - The handover extrapolated to the wrong sample. The NCO phase runs

@@ -1086,10 +1086,26 @@ with insertion and skew over every sink (SRAM clock pins and gated
 branches included) in each mode at ss and ff, before the floorplan is
 frozen (``make check-tree``).
 
-The estimate above does not hold. Once the wire capacitance per layer
-was fitted to extraction, the first clock-tree trial gave 4.41 ns of
-insertion at ss, against the specification's 3.5 ns. The tree is being
-redesigned, and no trial has met the limit yet.
+The estimate above did not hold at first. Once the wire capacitance per
+layer was fitted to extraction, the first trial, a two-buffer trunk with
+the tree builder's leaves under it, gave 4.41 ns of insertion at ss
+against the specification's 3.5 ns. Most of it was buffers driving
+capacitance: the mux placed 160 um from the pins, a trunk buffer hung on
+the mux output 1 mm away, and five tree-builder levels that ran from the
+centroid back southwest.
+
+We now build the whole clk_core tree by script. The mux, its enable flops
+and the test muxes are locked beside the clock pins, and one clkbuf_16
+root 5 um from the combine NAND is the only load on the mux output besides
+the monitor. Below it, each level splits its sinks in two across the
+longer side at the point of equal estimated load and places a clkbuf_16
+at the centroid of each part: 4 trunk buffers (two drivers at each of two
+points), 8 taps, 64 branch buffers (two drivers each) and 308 leaves. Every
+SRAM clock pin has a leaf of its own, because the two clock pins of a
+macro sit on opposite edges. Routed and extracted (commit 49522a2),
+insertion at ss is 3.37 ns in wide, 3.34 in cruise and 3.28 in shift, with
+0.46 ns of skew, and 1.24 ns at ff. These figures include the SRAM clock
+pins and are estimates, since the SRAM views are typical only.
 
 Timing budgets
 ==============
