@@ -1335,3 +1335,34 @@ at one butterfly (commit a7bbd35 and later). The pulse is measured on
      - worst loop phase error
      - at most 5
      - 0.176
+
+Known limitations
+=================
+
+These were found by tests, by the mutant draw or by reading the design, and
+are left as they are. Each is either harmless in operation or outside what a
+short test can reach.
+
+* Two mutants survive that change a value by less than the rounding after
+  it: bit 2 of a 31-bit comb register in the front end (one loop sample in
+  about 512 moves by one LSB) and bit 13 of a partial sum in the dechirp
+  (one LSB of a dechirped sample, averaged away by the transform). Only long
+  exact tracking would show them.
+* Without uplink samples the substitute boundaries come every 128 core
+  cycles, so the turnaround's ramp then advances at half its rate with
+  uplink. A host that commands a one-way ramp with no uplink must double
+  RAMP_RATE.
+* A core reset that starts between byte 1 and byte 6 of an APPLY or
+  SNAPSHOT frame drops that command although the frame already showed ack.
+* An ADC reset clears the drop counter in one step, not in Gray code, so a
+  snapshot within a few core cycles of it can read a wrong DROPS[15:0].
+* A ring reset can never tear an apply because an APPLY frame lasts at
+  least nine ring cycles, while the core's request synchronizer falls
+  within three core cycles. This rests on the clock ratio, with a wide
+  margin.
+* The FFT engine does not guard a twiddle fill during a transform. The
+  sequencer fills the table only after reset, before any transform.
+* A second turnaround strobe within nine core cycles restarts the multiply
+  and loses the first word. Boundaries are at least 16 cycles apart.
+* The ten testbench runs take 28 to 40 s together, depending on the load
+  of the machine, against sign-off's aim of 40 s.
