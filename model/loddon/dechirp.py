@@ -51,7 +51,7 @@ def phases(rate):
 
 
 def rotate(word, phase):
-    """Multiply a sample by exp(-j*phase) with the contract's rounding."""
+    """Multiply a sample by exp(-j*phase) with the specification's rounding."""
     i, q = unpack(word)
     cos, sin = sincos48(phase)
     re = saturate((i * cos + q * sin + (1 << 14)) >> 15)
