@@ -174,7 +174,12 @@ check-reset-stitched: $(RESET_DIR)/stitched.log
 
 # The same run annotated, on a database whose clock tree is built
 # The synthesized netlist has every core flop on the mux output, so its delays mean nothing.
-SDF_DB ?= $(FLOW_DIR)/7_trial.odb
+SDF_DB ?= $(FLOW_DIR)/9_finish.odb
+
+# Extracted parasitics of the routed layout: the flow's at ss and ff, sign-off's at tt
+SDF_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
+SDF_SPEF_tt ?= $(BUILD)/signoff/$(TOP)/parasitics/tt_025C_1v80.spef
+SDF_SPEF_ff ?= $(BUILD)/handoff/$(TOP)_ff.spef
 SDF_DIR := $(SWITCH_DIR)/sdf
 SDF_NETLIST := $(SDF_DIR)/tree.v
 
@@ -182,6 +187,7 @@ $(SDF_DIR)/tree_%.sdf: $(SDF_DB) $(SRAM_LIBS) $(CHECK_SCRIPTS)/netlist_sdf.tcl $
 	@mkdir -p $(@D)
 	@echo "sdf: $* corner of $(SDF_DB)"
 	@CORNER_LIB=$(CORNER_LIB_$*) SRAM_LIBS="$(SRAM_LIBS)" LAYOUT_DB=$(SDF_DB) SDF_NETLIST=$(SDF_DIR)/tree_$*.v \
+	    SPEF_FILE=$(SDF_SPEF_$*) \
 	    SDF_FILE=$(SDF_DIR)/full_$*.sdf $(ROUTER) -exit -no_init -threads $(THREADS) \
 	    $(CHECK_SCRIPTS)/netlist_sdf.tcl > $(SDF_DIR)/sdf_$*.log 2>&1 || { tail -20 $(SDF_DIR)/sdf_$*.log; exit 1; }
 	@$(PYTHON) $(CHECK_SCRIPTS)/sdf_delays_only.py $(SDF_DIR)/full_$*.sdf $@

@@ -7,7 +7,8 @@ set chain_count $::env(SCAN_CHAINS)
 write_verilog $::env(SCAN_NETLIST)
 
 # Chain loads of a net: scan flop SCD pins, lockup latch D pins and the scan_out port, found
-# through any buffers and inverters that repair put on the net
+# through the scan_en gate at the chain's end and any buffers and inverters that repair put
+# on the net
 proc chain_loads {net out_port} {
     set found {}
     set queue [list [list $net 0]]
@@ -33,6 +34,12 @@ proc chain_loads {net out_port} {
                 lappend found [list flop $inst $parity]
             } elseif {[regexp {__dlx[tb][np]_} $cell] && $pin eq "D"} {
                 lappend found [list lockup $inst $parity]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+                # The scan_en gate at a chain's end passes the chain while shifting
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next $parity]
+                }
             } elseif {[regexp {__(clk)?buf_} $cell]} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL"} {

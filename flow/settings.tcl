@@ -100,6 +100,7 @@ set lockup_master_high sky130_fd_sc_hd__dlxtp_1
 
 # Scan ports
 set scan_enable_port scan_en
+set scan_out_gate sky130_fd_sc_hd__and2_1
 set scan_in_port scan_in
 set scan_out_port scan_out
 

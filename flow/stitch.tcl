@@ -83,6 +83,8 @@ proc net_of {iterm name} {
 }
 
 set latch_low [[ord::get_db] findMaster $lockup_master]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set latch_high [[ord::get_db] findMaster $lockup_master_high]
 set lockups 0
 set chain_index 0
@@ -119,6 +121,18 @@ foreach chain $chains {
             incr lockups
         }
     }
+
+    # Chain end gated by scan_en, so that scan_out stays low in functional mode
+    # instead of showing a datapath flop, which can be unknown after reset while
+    # SRAM data that nobody has written pass through the pipeline
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $scan_enable
+    set data [odb::dbNet_create $block "scan_out_gate_${chain_index}_x"]
+    [$gate findITerm X] connect $data
+    lassign [$flop getLocation] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
 
     # Chain end: the port's buffer, or the port itself, takes the last output
     set out_port [$block findBTerm "$scan_out_port\[$chain_index\]"]
