@@ -155,10 +155,11 @@ ci-early: place
 
 # Sign-off of the whole design from a clean checkout: the layout to GDS, the
 # sign-off command, then the project's own checks. Every part runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 signoff: full-signoff-inputs
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
