@@ -250,7 +250,10 @@ run has passed is recorded in runs/, not here.
      - the constraints as read by sign-off, ``make equiv-placed``
    * - 22
      - Scan chains that ended on flops without a reset left
-       ``scan_out`` unknown after reset in the functional modes.
+       ``scan_out`` unknown after reset in the functional modes. Ending
+       every chain on a flop with a reset was not enough, because such a
+       flop still takes unknown SRAM data that pass through the pipeline.
      - low
-     - Every chain now ends on a flop with a reset.
+     - Every chain ends in an AND with ``scan_en``, so ``scan_out`` is low
+       in the functional modes.
      - ``make check-reset-stitched``

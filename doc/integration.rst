@@ -208,8 +208,8 @@ With ``test_mode`` high all domains run on ``test_clk``, and each
 reset pin acts directly on its domain. ``scan_en`` high shifts the
 eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``test_mode``
 is static and must be low in functional operation, and ``scan_en`` must
-be held low there too. Each chain ends on a flop with a reset, so
-``scan_out`` is known after reset in wide and cruise.
+be held low there too. Each chain ends in an AND with ``scan_en``, so
+``scan_out`` is low in wide and cruise.
 
 Hand-off views
 ==============

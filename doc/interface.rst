@@ -703,6 +703,5 @@ eight chains from ``scan_in`` to ``scan_out``. The function of the block
 is not defined in shift mode. ``test_mode`` must be held constant
 outside of test, and is low in wide and cruise.
 
-In wide and cruise ``scan_en`` must be held low. Each bit of
-``scan_out`` then follows the last flop of its chain, which has a reset,
-so it is known after reset but carries no meaning for the function.
+In wide and cruise ``scan_en`` must be held low, and ``scan_out`` is
+then low, because each chain ends in an AND with ``scan_en``.

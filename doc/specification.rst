@@ -1188,9 +1188,9 @@ which stay off the chains, so a chain holds about 940 flops, 2% is
 about 19, and one load at 20 MHz takes about 47 us.
 
 The scan ports are in the RTL, with ``scan_out`` tied low until
-insertion. Every chain ends on a flop with a reset, so ``scan_out`` is
-known after reset in the functional modes, where the chains carry
-functional flops and ``scan_en`` is held at 0. The four-state reset
+insertion. Every chain ends in an AND with ``scan_en``, so ``scan_out``
+is low in the functional modes, where the chains carry functional flops
+and ``scan_en`` is held at 0. The four-state reset
 check on the scan-stitched netlist covers this
 (``make check-reset-stitched``). How the scan paths are timed outside
 shift is in section Timing exceptions.
