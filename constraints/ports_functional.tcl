@@ -25,12 +25,12 @@ set_output_delay {*}$ring_clock -min 0.000 $ring_outputs
 
 # Scan ports and scan data inputs
 # scan_en is held low here, so every scan data input (SCD) is deselected and
-# the scan ports carry nothing. We bound them like asynchronous inputs, one
-# core period with no hold check, instead of timing a shift that never happens.
+# scan_out is held low by the gate at each chain's end. We bound scan_in and
+# the scan data inputs like asynchronous inputs, one core period with no hold
+# check, instead of timing a shift that never happens.
 # This also covers the chain links through lockup latches, which join flops of
 # unrelated clocks. Scan flops exist from the swap after the floorplan on.
 set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 set scan_data_pins [get_pins -quiet */SCD]
 
 # scan_in and the SCD pins, one core period
@@ -41,7 +41,3 @@ if {[llength $scan_data_pins] > 0} {
     set_max_delay $core_period -ignore_clock_latency -to $scan_data_pins
     set_false_path -hold -to $scan_data_pins ;# deselected by scan_en, no hold check
 }
-
-# scan_out, one core period from its chain's last flop
-set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs ;# chain end is a functional flop here, no hold budget
