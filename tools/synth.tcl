@@ -13,8 +13,9 @@ foreach sram_lib $::env(SRAM_LIBS) {
 read_lef $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(SRAM_LEFS)
 
 # Cells kept out
-# Clock buffers, delay cells and scan flops are left to the layout flow. Latches, tri-state drivers, isolation and probe cells have no place in this design.
+# Clock buffers, delay cells and scan flops are left to the layout flow. Latches, tri-state drivers, isolation and probe cells have no place in this design. and2_0 abutting some neighbours breaks the kit's npc.2 spacing rule (21 markers in the first DRC run), so it is not used.
 set_dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
     sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
