@@ -6,7 +6,9 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set power_net VPWR
 set ground_net VGND
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+# and2_0 beside some neighbours breaks the kit's npc.2 rule, so repair never picks it
 set dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
 }
