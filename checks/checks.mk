@@ -222,7 +222,9 @@ check-gating:
 # A routed layout is read with its extracted parasitics when TREE_SPEF_ss and TREE_SPEF_ff
 # name them, and a placed one with wires estimated from the placement.
 TREE_DIR := $(CHECK_DIR)/tree
-TREE_LAYOUT ?= $(FLOW_DIR)/7_trial.odb
+TREE_LAYOUT ?= $(FLOW_DIR)/9_finish.odb
+TREE_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
+TREE_SPEF_ff ?= $(BUILD)/handoff/$(TOP)_ff.spef
 TREE_MODES := wide cruise shift
 TREE_CORNERS := ss ff
 TREE_REPORTS := $(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(mode)_$(corner).txt))

@@ -78,3 +78,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0 router markers
      - 0.496
      - backend_second.rst
+   * - second full sign-off
+     - 3edcd44
+     - routed GDS, full sign-off
+     - +1.353
+     - 0
+     - +0.086 (shift, ff)
+     - 0
+     - 21 (npc.2, deck)
+     - 0.521
+     - signoff_second.rst
