@@ -299,11 +299,13 @@ def main():
     synchronizers = items("synchronizer_flops")
     lengths, problems, seen = [], [], set()
     def buffered(net):
-        # The net and every net behind buffers on it, as repair may buffer chain links
+        # The net and every net behind buffers on it, as repair may buffer chain links,
+        # and behind the scan_en gate at a chain's end
         nets = [net]
         for current in nets:
             for comp, pin in members_of[current]:
-                if comp != "PIN" and pin == "A" and re.search(r"__(clk)?buf_", masters.get(comp, "")):
+                passes = re.search(r"__(clk)?buf_", masters.get(comp, "")) or plain(comp).startswith("scan_out_gate_")
+                if comp != "PIN" and pin == "A" and passes:
                     out = net_of.get((comp, "X"))
                     if out and out not in nets:
                         nets.append(out)
