@@ -178,15 +178,27 @@ module front_end (
   end
 
   // combs, one per cycle
-  logic                        comb_valid [0:3];
-  logic signed [CIC_WIDTH-1:0] comb_i     [0:3];
-  logic signed [CIC_WIDTH-1:0] comb_q     [0:3];
-  logic signed [CIC_WIDTH-1:0] delay_i    [0:2];
-  logic signed [CIC_WIDTH-1:0] delay_q    [0:2];
+  // Stage inputs and comb registers are kept in separate arrays, so that each
+  // register of the RTL has a name of its own for the register-by-register
+  // comparison with the netlist.
+  logic                        stage_valid [0:2];
+  logic signed [CIC_WIDTH-1:0] stage_i     [0:2];
+  logic signed [CIC_WIDTH-1:0] stage_q     [0:2];
+  logic                        comb_valid  [1:3];
+  logic signed [CIC_WIDTH-1:0] comb_i      [1:3];
+  logic signed [CIC_WIDTH-1:0] comb_q      [1:3];
+  logic signed [CIC_WIDTH-1:0] delay_i     [0:2];
+  logic signed [CIC_WIDTH-1:0] delay_q     [0:2];
 
-  assign comb_valid[0] = decimated_valid;
-  assign comb_i[0] = decimated_i;
-  assign comb_q[0] = decimated_q;
+  assign stage_valid[0] = decimated_valid;
+  assign stage_i[0] = decimated_i;
+  assign stage_q[0] = decimated_q;
+
+  for (genvar stage = 1; stage < 3; stage++) begin : g_stage_input
+    assign stage_valid[stage] = comb_valid[stage];
+    assign stage_i[stage] = comb_i[stage];
+    assign stage_q[stage] = comb_q[stage];
+  end
 
   for (genvar stage = 0; stage < 3; stage++) begin : g_comb
     always_ff @(posedge clk or negedge rst_n) begin
@@ -199,18 +211,18 @@ module front_end (
         delay_i[stage] <= '0;
         delay_q[stage] <= '0;
       end else begin
-        comb_valid[stage+1] <= comb_valid[stage];
-        if (comb_valid[stage]) begin
-          delay_i[stage] <= comb_i[stage];
-          delay_q[stage] <= comb_q[stage];
+        comb_valid[stage+1] <= stage_valid[stage];
+        if (stage_valid[stage]) begin
+          delay_i[stage] <= stage_i[stage];
+          delay_q[stage] <= stage_q[stage];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (comb_valid[stage]) begin
-        comb_i[stage+1] <= comb_i[stage] - delay_i[stage];
-        comb_q[stage+1] <= comb_q[stage] - delay_q[stage];
+      if (stage_valid[stage]) begin
+        comb_i[stage+1] <= stage_i[stage] - delay_i[stage];
+        comb_q[stage+1] <= stage_q[stage] - delay_q[stage];
       end
     end
   end
