@@ -243,8 +243,9 @@ run has passed is recorded in runs/, not here.
        low, so chain links through lockup latches between unrelated
        clocks failed setup in the functional modes by about 2.5 ns.
      - medium
-     - In wide and cruise ``scan_in``, ``scan_out`` and every scan data
-       input are bounded by one core period with no hold check. The
+     - In wide and cruise ``scan_in`` and every scan data input are
+       bounded by one core period with no hold check, and ``scan_out`` is
+       held low by the gate at each chain's end. The
        placed, scan-stitched netlist is proved equivalent to the RTL
        with ``scan_en`` held at 0, so the exception hides nothing.
      - the constraints as read by sign-off, ``make equiv-placed``
@@ -257,3 +258,29 @@ run has passed is recorded in runs/, not here.
      - Every chain ends in an AND with ``scan_en``, so ``scan_out`` is low
        in the functional modes.
      - ``make check-reset-stitched``
+   * - 23
+     - The kit's and2_0 abutting some neighbours breaks the npc.2 spacing
+       rule. The first deck run found 21 markers, each at an and2_0 edge.
+     - medium
+     - and2_0 is kept out of synthesis and of the flow's repair.
+     - sign-off's drc check (passes from commit 2be0b1b)
+   * - 24
+     - One unpacked array in the front end held both the decimated sample
+       (a wire) and the comb registers, so sign-off's register comparison
+       could not pair the front end's registers and read 54 registers as
+       different, although both equivalence proofs passed.
+     - low
+     - Stage inputs and comb registers are in separate arrays. The phase
+       detector's valid pipeline, which synthesis re-encodes, is listed
+       under ``[[retimed]]`` with its reason.
+     - sign-off's rtl check
+   * - 25
+     - The monitor port adds its own distortion after the measuring
+       point. On the routed netlist with extracted parasitics,
+       ``clk_core_mon`` reads 6.398 ns at ss and 6.396 ns at tt, while the
+       mux output reads 6.408 and 6.405 ns.
+     - low
+     - None yet. The requirement binds the mux output, which passes. The
+       monitor's inverter pair and port load are to be rebalanced; the
+       item stays open.
+     - ``make check-switch-sdf``

@@ -1366,3 +1366,9 @@ short test can reach.
   and loses the first word. Boundaries are at least 16 cycles apart.
 * The ten testbench runs take 28 to 40 s together, depending on the load
   of the machine, against sign-off's aim of 40 s.
+* The monitor port ``clk_core_mon`` adds 9 to 12 ps of duty-cycle
+  distortion after the measuring point, so on the routed netlist with
+  extracted parasitics it reads 6.398 ns at ss and 6.396 ns at tt, below
+  the 6.4 ns that the mux output itself meets (6.408 and 6.405 ns). A
+  testbench that measures the monitor sees this; the mux output is the
+  point the requirement binds.
