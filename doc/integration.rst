@@ -197,9 +197,11 @@ glitch-free mux through two inverters (a sky130_fd_sc_hd__clkinv_2 and
 a sky130_fd_sc_hd__clkinv_4). It exists so that the core clock's pulse
 widths can be measured in simulation and on a tester. It carries no
 timing budget, may be left unconnected or taken to a test point with
-at most 10 fF, and must never clock chip logic. With 10 fF on the pin
-its pulses differ from those inside the block by a few picoseconds
-(6.403 ns shortest at ss, against 6.408 ns on the mux output).
+at most 10 fF, and must never clock chip logic. Its pulses differ from
+those inside the block by up to about 12 ps: on the routed netlist with
+extracted parasitics the shortest is 6.398 ns at ss and 6.396 ns at tt,
+against 6.408 and 6.405 ns on the mux output (runs/signoff_second.rst).
+Measure the core clock's duty cycle on the monitor with that in mind.
 
 Shift mode
 ==========
