@@ -88,3 +88,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 21 (npc.2, deck)
      - 0.521
      - signoff_second.rst
+   * - third full sign-off
+     - acdf7c3
+     - routed GDS, SIGNOFF PASS
+     - +1.281
+     - 0
+     - +0.047 (shift, ff)
+     - 0
+     - 0
+     - 0.529
+     - signoff_final.rst

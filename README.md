@@ -12,42 +12,45 @@ daisy-chained register ring. The core clock comes from a glitch-free mux, on
 78 MHz in wide mode and 39 MHz in cruise, and scan shift runs every domain on
 the test clock.
 
-![Routed layout](runs/pictures/routed_first.png)
+![Routed layout](runs/pictures/routed.png)
 
-**The block is not signed off.** The open items are listed in
-`signoff/pending` and in the table below. The RTL is frozen at commit f7b52e1,
-with line and branch coverage above 90%.
+**The block is not signed off.** The sign-off command passes on the routed
+layout (SIGNOFF PASS at commit acdf7c3), but one of the project's own checks
+fails: the clock monitor port's pulses in the annotated netlist simulation. It
+is listed in `signoff/pending`. The RTL is frozen at commit f7b52e1, with two
+later changes that reports asked for.
 
 ## Targets and results
 
-Figures are from the full sign-off run at commit 3edcd44 (runs/signoff_second.rst)
-unless a row names another run. Timing and power through the SRAMs are estimates,
-because the SRAM views are typical only.
+Figures are from the full sign-off run at commit acdf7c3, which gave
+SIGNOFF PASS (runs/signoff_final.rst), unless a row names another run. Timing
+and power through the SRAMs are estimates, because the SRAM views are typical
+only.
 
 | target | specification | measured |
 |---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.353 ns wide (78 MHz), +2.100 cruise (39 MHz), +11.099 shift (20 MHz) |
-| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.262 ns at ss, +0.086 at ff (worst mode) |
-| clk_core skew, every sink, every mode, ss and ff | at most 0.6 ns | 0.46 ns at ss (routed and extracted, commit 49522a2, runs/backend_second.rst) |
-| clk_core insertion from the clock pin | at most 3.5 ns | 3.37 ns at ss wide, 3.34 cruise, 3.28 shift; 1.24 at ff (same run) |
+| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.281 ns wide (78 MHz), +2.200 cruise (39 MHz), +11.543 shift (20 MHz) |
+| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.334 ns at ss, +0.047 at ff (worst mode, shift) |
+| clk_core skew over every sink, every mode, ss and ff | at most 0.6 ns | 0.427 ns at ss, 0.148 at ff (make check-tree, routed and extracted) |
+| clk_core insertion from the clock pin | at most 3.5 ns | 3.367 ns wide, 3.328 cruise, 3.270 shift at ss; 1.242 at ff |
 | ADC port | valid 23 ns after clk_adc, held 2 ns | met (sign-off slack and sdc checks) |
 | downlink port | 9.6 ns output delay to clk_dac | met |
 | ring ports | 40 ns input and output delay | met |
-| clock-pin slew at tt | at most 150 ps | 138 ps |
-| utilization, outline | 45%, 3:2 | 44.9%; core 2,644.08 x 1,762.56 um (1.500) |
+| clock-pin slew at tt | at most 150 ps | 142 ps |
+| utilization, outline | 45%, 3:2 | 45.1%; core 2,644.08 x 1,762.56 um (1.500) |
 | pin sides | ADC west, downlink east, ring south | met (floorplan check) |
 | layers | signals met1 to met4, grid met4 and met5 | met (routing check) |
 | static IR drop, 8 mW per SRAM | at most 2.5% per rail | 0.39% (7.0 mV) |
-| scan | eight chains | eight chains of 933 and 934 flops, 3 lockup latches, shift simulation passes |
-| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; gating setup +3.867 ns, hold +0.407 ns |
-| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 21,520 cycles; 0.181 degrees; mux output 6.408 / 6.405 / 6.409 ns at ss / tt / ff (annotated, routed); the monitor port clk_core_mon reads 6.398 / 6.396 ns at ss / tt (open item) |
+| scan | eight chains | eight chains of 933 and 934 flops, 3 lockup latches; the shift simulation passes |
+| DRC, LVS | clean | clean (0 deck markers, LVS 11 of 11) |
+| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +3.848 ns, hold at least +0.491 ns |
+| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 21,520 cycles; 0.181 degrees; mux output 6.408 / 6.405 / 6.409 ns at ss / tt / ff (annotated, routed). The monitor port clk_core_mon reads 6.398 / 6.396 ns at ss / tt: open |
 | transform cycles | at most 5,600 / BUTTERFLIES | 5,190 with one butterfly |
 | sweep cycles with the decision | at most 64,000 | 45,713 |
 | rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 |
 | loop transport delay | at most 24 core cycles | 13 |
-| size | about 38,000 placed instances, one or two butterflies | 46,787 placed cells with one butterfly (runs/sizing.rst) |
-| DRC, LVS | clean | LVS clean; the DRC deck found 21 npc.2 markers at and2_0 cells, since kept out (open until the next run) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 86.7% and 85.0% |
+| size | about 38,000 placed instances, one or two butterflies | 47,369 placed cells with one butterfly (runs/sizing.rst) |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 90% and 90% |
 
 ## Using the repository
 
