@@ -54,9 +54,12 @@ only.
 
 ## Using the repository
 
-The test command, as CI runs it:
+The test command:
 
     make ci
+
+CI runs it through `.ci/run`, which takes the six steps of `make ci` one at a
+time and closes with a count of passed and failed steps.
 
 It needs the installed sign-off command `signoff`, OpenROAD, Verilator, KLayout
 and the four tools named in [tools/README.rst](tools/README.rst), which also
