@@ -123,3 +123,10 @@ min = 6.4
 [[goal]]
 figure = "bench_max_phase_error_deg"
 max = 5.0
+
+# Outline at 45% utilization, fixed at RTL freeze: cells, taps and SRAMs
+# of the frozen design (about 2.10 mm2) over 0.45 give a core of about
+# 4.67 mm2 at 3:2, and the die adds the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 4770000
