@@ -4,10 +4,14 @@ design = "design.json"
 # The DRC deck runs flat on one core and takes most of an hour on this die.
 patience = 3
 
+# A second build folder is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/loddon_tbb.v"
-def = "build/loddon_tbb/final.def"
-gds = "build/handoff/loddon_tbb.gds"
+synth = "$build/synth/loddon_tbb.v"
+def = "$build/loddon_tbb/final.def"
+gds = "$build/handoff/loddon_tbb.gds"
 
 [[mode]]
 name = "wide"
@@ -25,11 +29,11 @@ sdc = ["constraints/shift.sdc"]
 # gate area on every input pin, so that antenna repair protects them.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
