@@ -170,16 +170,19 @@ downlink NCO.
      - glitch-free mux, test muxes, reset synchronizers
      - 300
 
-The plan put the total at about 38,000 placed instances with two
-butterflies, counting scan, the clock tree and repair buffers. The
-design came out larger, so we build with one butterfly.
+The planned size is about 47,000 placed cells with one butterfly,
+counting scan, the clock tree and repair buffers: 45,743 on rows before
+the clock tree and 47,369 in the routed layout of the third full
+sign-off run. The original estimate was about 38,000 placed instances
+with two butterflies. The design came out larger, so we build with one
+butterfly, and the estimate is kept below only for comparison.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Count
-     - Planned, B = 2
+     - Original estimate, B = 2
      - Measured, B = 2
      - Measured, B = 1
    * - synthesized cells
@@ -194,6 +197,10 @@ design came out larger, so we build with one butterfly.
      - 38,000
      - 49,019
      - about 45,700
+   * - placed cells, routed
+     -
+     -
+     - 47,369
 
 The synthesized counts come from the sizing runs (commit "Build with one
 butterfly, nearer the planned size") and the synthesis of the current
@@ -928,7 +935,7 @@ placed design at one butterfly.
    * - Item
      - Planned (mm2)
      - Placed, B = 1 (mm2)
-   * - standard cells (planned 38,000 at 13 um2)
+   * - standard cells (original estimate 38,000 at 13 um2)
      - 0.50
      - 0.496
    * - tap cells
