@@ -12,6 +12,12 @@ CORNER_LIB_tt := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CORNER_LIB_ff := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SDF_CORNERS := ss tt ff
 
+# clk_core_mon carries 5 to 10 fF outside the block, so the annotated runs take both ends
+MONITOR_LOADS := 5fF 10fF
+MONITOR_LOAD_5fF := 0.005
+MONITOR_LOAD_10fF := 0.010
+SDF_RUNS := $(foreach corner,$(SDF_CORNERS),$(foreach load,$(MONITOR_LOADS),$(corner)_$(load)))
+
 .PHONY: checks check-cases check-mux check-reset check-reset-stitched check-scan check-switch \
     check-switch-netlist check-switch-sdf check-gating check-tree
 
@@ -33,11 +39,12 @@ endef
 
 # Glitch-free mux, annotated
 # The clock generator is synthesized on its own by the project's synthesis script, and
-# simulated with SDF at three corners, each with its minimum and maximum delays.
+# simulated with SDF at three corners and both monitor loads, each with its minimum and
+# maximum delays.
 MUX_DIR := $(CHECK_DIR)/mux
 MUX_RTL := rtl/clock_nand_mux.sv rtl/clock_mux.sv rtl/clock_gen.sv
 MUX_NETLIST := $(MUX_DIR)/synth/clock_gen.v
-MUX_RUNS := $(foreach corner,$(SDF_CORNERS),$(corner)_max $(corner)_min)
+MUX_RUNS := $(foreach run,$(SDF_RUNS),$(run)_max $(run)_min)
 
 $(MUX_NETLIST): TOP := clock_gen
 $(MUX_NETLIST): SYNTH_DIR := $(MUX_DIR)/synth
@@ -53,8 +60,13 @@ $(MUX_NETLIST): $(MUX_RTL) $(CHECK_SCRIPTS)/clock_gen.sdc tools/synth.tcl
 	@$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@test -s $@ || { echo "$@: no netlist" >&2; exit 1; }
 
+# corner and load from a run name such as ss_5fF
+run_corner = $(word 1,$(subst _, ,$(1)))
+run_load = $(MONITOR_LOAD_$(word 2,$(subst _, ,$(1))))
+
 $(MUX_DIR)/clock_gen_%.sdf: $(MUX_NETLIST) $(CHECK_SCRIPTS)/clock_gen_sdf.tcl
-	@CORNER_LIB=$(CORNER_LIB_$*) CLOCK_GEN_NETLIST=$< SDF_FILE=$@ \
+	@CORNER_LIB=$(CORNER_LIB_$(call run_corner,$*)) MONITOR_LOAD=$(call run_load,$*) \
+	    CLOCK_GEN_NETLIST=$< SDF_FILE=$@ \
 	    $(ROUTER) -exit -no_init $(CHECK_SCRIPTS)/clock_gen_sdf.tcl > $(MUX_DIR)/sdf_$*.log 2>&1 \
 	    || { tail -20 $(MUX_DIR)/sdf_$*.log; exit 1; }
 	@test -s $@ || { echo "$@: no SDF written" >&2; exit 1; }
@@ -63,7 +75,7 @@ $(MUX_DIR)/files.f: $(MUX_NETLIST) $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_B
 	@printf '%s\n' -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	    $(abspath $(MUX_NETLIST) $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_BENCHES)/clock_gen_pulse_tb.sv) > $@
 
-# corner, delays
+# run, delays
 define mux_run
 $(MUX_DIR)/run_$(1)_$(2).log: $(MUX_DIR)/files.f $(MUX_DIR)/clock_gen_$(1).sdf
 	$$(need_simulator)
@@ -71,8 +83,8 @@ $(MUX_DIR)/run_$(1)_$(2).log: $(MUX_DIR)/files.f $(MUX_DIR)/clock_gen_$(1).sdf
 	@mv $$@.new $$@
 endef
 
-$(foreach corner,$(SDF_CORNERS),$(eval $(call mux_run,$(corner),max,MAXIMUM)))
-$(foreach corner,$(SDF_CORNERS),$(eval $(call mux_run,$(corner),min,MINIMUM)))
+$(foreach run,$(SDF_RUNS),$(eval $(call mux_run,$(run),max,MAXIMUM)))
+$(foreach run,$(SDF_RUNS),$(eval $(call mux_run,$(run),min,MINIMUM)))
 
 check-mux: $(foreach run,$(MUX_RUNS),$(MUX_DIR)/run_$(run).log)
 	@grep -h 'shortest high' $^ | tee $(MUX_DIR)/report.txt
@@ -185,18 +197,18 @@ SDF_NETLIST := $(SDF_DIR)/tree.v
 
 $(SDF_DIR)/tree_%.sdf: $(SDF_DB) $(SRAM_LIBS) $(CHECK_SCRIPTS)/netlist_sdf.tcl $(CHECK_SCRIPTS)/sdf_delays_only.py
 	@mkdir -p $(@D)
-	@echo "sdf: $* corner of $(SDF_DB)"
-	@CORNER_LIB=$(CORNER_LIB_$*) SRAM_LIBS="$(SRAM_LIBS)" LAYOUT_DB=$(SDF_DB) SDF_NETLIST=$(SDF_DIR)/tree_$*.v \
-	    SPEF_FILE=$(SDF_SPEF_$*) \
+	@echo "sdf: $(subst _, corner with ,$*) on clk_core_mon, of $(SDF_DB)"
+	@CORNER_LIB=$(CORNER_LIB_$(call run_corner,$*)) SRAM_LIBS="$(SRAM_LIBS)" LAYOUT_DB=$(SDF_DB) \
+	    SDF_NETLIST=$(SDF_DIR)/tree_$*.v SPEF_FILE=$(SDF_SPEF_$(call run_corner,$*)) MONITOR_LOAD=$(call run_load,$*) \
 	    SDF_FILE=$(SDF_DIR)/full_$*.sdf $(ROUTER) -exit -no_init -threads $(THREADS) \
 	    $(CHECK_SCRIPTS)/netlist_sdf.tcl > $(SDF_DIR)/sdf_$*.log 2>&1 || { tail -20 $(SDF_DIR)/sdf_$*.log; exit 1; }
 	@$(PYTHON) $(CHECK_SCRIPTS)/sdf_delays_only.py $(SDF_DIR)/full_$*.sdf $@
 	@rm $(SDF_DIR)/full_$*.sdf
 
-.SECONDARY: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/tree_$(corner).sdf)
+.SECONDARY: $(foreach run,$(SDF_RUNS),$(SDF_DIR)/tree_$(run).sdf)
 
-$(SDF_NETLIST): $(SDF_DIR)/tree_ss.sdf
-	@cp $(SDF_DIR)/tree_ss.v $@
+$(SDF_NETLIST): $(SDF_DIR)/tree_ss_10fF.sdf
+	@cp $(SDF_DIR)/tree_ss_10fF.v $@
 
 $(SDF_DIR)/files.f: $(SDF_NETLIST) $(SWITCH_BENCH)
 	@printf '%s\n' -DNETLIST -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
@@ -209,7 +221,11 @@ $(SDF_DIR)/%.log: $(SDF_DIR)/files.f $(SDF_DIR)/tree_%.sdf $(SWITCH_CASE)
 	@mv $@.new $@
 	@grep -h '^$*[ :]' $@
 
-check-switch-sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log)
+# The same netlist without delays, flops at 1 ns as for any placed netlist
+$(SWITCH_DIR)/routed_zero_delay.f: $(SDF_NETLIST) $(SWITCH_BENCH)
+	$(call zero_delay_list,$(SDF_NETLIST) $(SWITCH_BENCH),#1,-DNETLIST)
+
+check-switch-sdf: $(SWITCH_DIR)/routed_zero_delay.log $(foreach run,$(SDF_RUNS),$(SDF_DIR)/$(run).log)
 
 # Clock-gating checks on the mux legs, from sign-off's timing results
 GATING_TIMING ?= $(BUILD)/signoff/$(TOP)/timing

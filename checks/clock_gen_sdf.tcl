@@ -10,9 +10,10 @@ set_input_transition 0.100 [all_inputs]
 
 # The measuring point drives the monitor and one clkbuf_16 at the root of the tree, about
 # 30 um away, which is the middle of the 11 to 15 fF that the mux is balanced for. The
-# monitor port drives the usual 10 fF.
+# monitor port takes the run's load, and the other outputs the usual 10 fF.
 set_load 0.013 [get_ports clk_core]
-set_load 0.010 [get_ports {clk_core_mon clk_adc_int clk_dac_int clk_ring_int on_lo}]
+set_load 0.010 [get_ports {clk_adc_int clk_dac_int clk_ring_int on_lo}]
+set_load $::env(MONITOR_LOAD) [get_ports clk_core_mon]
 
 # An enable changes only while its leg's clock is low, so its arcs never shape a clock edge.
 # They are left out of the SDF because the timer would otherwise give the clock arcs of the

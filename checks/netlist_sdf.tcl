@@ -19,9 +19,11 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     estimate_parasitics -placement
 }
 
-# Clean clocks with a 50% duty cycle at the pins, as for the clock generator alone
+# Clean clocks with a 50% duty cycle at the pins, as for the clock generator alone.
+# The monitor port takes the run's load, and the other outputs 10 fF.
 set_input_transition 0.100 [all_inputs]
 set_load 0.010 [all_outputs]
+set_load $::env(MONITOR_LOAD) [get_ports clk_core_mon]
 
 # An enable of the mux changes only while its leg's clock is low, so its arcs
 # never shape a clock edge. They are left out of the SDF, because the timer would

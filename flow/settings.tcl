@@ -144,14 +144,14 @@ set tree_max_skew 0.6
 # taps. The legs abut u_nand_out (hi to the west, lo below, test above). The root and
 # u_monitor sit 5 and 30 um east of it, which puts the 20 to 40 um of wire on clk_core
 # that the mux's rise and fall balance needs, and u_monitor_out about 45 um of wire from
-# the clk_core_mon pin (5 to 10 fF).
+# the clk_core_mon pin (5 to 10 fF). u_monitor_out (inv_12) ends short of the tap at 79.12 um.
 set clock_gen_places {
     */u_nand_out    {44.62 19.04}
     */u_nand_hi     {38.18 19.04}
     */u_nand_lo     {44.62 16.32}
     */u_nand_test   {44.62 21.76}
     */u_monitor     {82.80 16.32}
-    */u_monitor_out {74.00 43.52}
+    */u_monitor_out {73.14 43.52}
     u_clock_gen/hi_sync*   {23.00 19.04}
     u_clock_gen/hi_enable* {30.36 19.04}
     u_clock_gen/lo_enable* {38.18 13.60}

@@ -53,14 +53,20 @@ module clock_nand_mux (
   );
 
   // Monitor tap after the measuring point
-  // Two inverters instead of a buffer cell, because a kit buffer adds 15 to 30 ps of duty
-  // distortion at ss and this pair adds less than 5 ps with 5 to 10 fF on the port.
-  sky130_fd_sc_hd__clkinv_2 u_monitor (
+  // Monitor duty-cycle item of the closure work. On the routed layout the clkinv_2 and
+  // clkinv_4 pair cut the high pulse by 5 to 12 ps, because the clkinv_2 had to drive about
+  // 30 um of wire to the second stage. Timed with extracted parasitics, the bufinv_8
+  // lengthens a high pulse by 15 to 17 ps and the inv_12 shortens it by 13 to 16 ps at ss,
+  // tt and ff, since both have the plain inverter's weak pull-up, so the pair stays within
+  // -1 and +2.3 ps with 5 to 10 fF on the port. The bufinv_8 takes 2.3 fF from clk_core
+  // instead of 5.2, which costs the mux output about 2 ps at ss. The inv_12 is 13 sites
+  // wide, so its locked place must clear the tap to its east.
+  sky130_fd_sc_hd__bufinv_8 u_monitor (
     .A (clk_core),
     .Y (monitor_n)
   );
 
-  sky130_fd_sc_hd__clkinv_4 u_monitor_out (
+  sky130_fd_sc_hd__inv_12 u_monitor_out (
     .A (monitor_n),
     .Y (clk_core_mon)
   );
