@@ -20,5 +20,5 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Design rules
-# The SRAM Liberty limits address and mask pins to 0.04 ns, which no cell meets. The flow reads a copy of that view without the limit, and sign-off holds those pins to this one.
+# set_max_transition takes no pins, so the SRAM inputs get their 0.5 ns bound from the copies of the SRAM views that the flow and sign-off read.
 set_max_transition 1.500 [current_design]

@@ -198,3 +198,16 @@ $(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_%.ok: $(FLOW_DIR)/$(SETUP_C
 	    echo "setup check: $* fails on check_setup" >&2; exit 1; fi
 	@echo "setup check: $* is clean"
 	@touch $@
+
+# Worst slew at the SRAM inputs by pin group, routed and extracted at ss. The target
+# fails when a pin is over the bound that the flow's SRAM views give every input.
+.PHONY: sram-slew
+
+sram-slew: $(FLOW_DIR)/reports/sram_slew.txt
+	@cat $<
+
+$(FLOW_DIR)/reports/sram_slew.txt: $(FLOW_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(SRAM_LIBS) \
+	    $(FLOW_SCRIPTS)/sram_slew.tcl $(FLOW_MODE_SCRIPTS)
+	$(call flow_run,sram_slew.tcl,sram_slew,CORNER=ss SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef \
+	    SRAM_INPUT_MAX_TRANSITION=$(SRAM_INPUT_MAX_TRANSITION) REPORT=$@.new)
+	@mv $@.new $@

@@ -26,18 +26,18 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The layout was made with run-time copies of the SRAM abstracts that carry
-# gate area on every input pin, so that antenna repair protects them.
+# gate area on every input pin, so that antenna repair protects them. The
+# Liberty copies hold every SRAM input to 0.5 ns in place of the view's 0.04 ns
+# on address and mask pins, which no cell meets (Makefile, SRAM_LIBS).
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's transition limit holds instead"
+lib = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[allow]]
 what = "latch"
