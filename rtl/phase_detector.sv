@@ -28,7 +28,11 @@ module phase_detector (
     20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
   };
 
-  logic                    stage_valid [0:STAGES];
+  // Packed, so that bit k is stage k in every tool. Read as an unpacked array
+  // with a reset, it can become one vector with stage 0 at the top bit, and the
+  // register-by-register comparison with the netlist then pairs the stages in
+  // reverse.
+  logic [STAGES:0]         stage_valid;
   logic                    stage_seq   [0:STAGES];
   logic signed [WIDTH-1:0] stage_x     [0:STAGES];
   logic signed [WIDTH-1:0] stage_y     [0:STAGES];

@@ -133,8 +133,3 @@ reason = "in test mode every reset synchronizer is bypassed by its pin, which th
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
 reason = "each reset pin reaches only reset synchronizers, which release on the clock of the domain they reset"
-
-# Register pairing
-[[retimed]]
-registers = ["u_phase_detector.stage_valid*", "u_phase_detector.out_valid"]
-reason = "synthesis re-encodes the phase detector's valid pipeline, so its registers cannot be paired one by one with the RTL's; make equiv and make equiv-placed prove the netlists equal to the RTL, and what these registers feed rests on sign-off's random runs"
