@@ -8,8 +8,9 @@ budgets. Each row below is a fault that a case showed, with the fix now
 in the specification, or the reason for none, and the run that must
 cover it. Rows 1 to 12 come from the first review of the plan, rows 13
 to 16 from a second one, and row 17 is a change made since. Rows 18 to
-22 are faults that the project's own checks and runs found in the
-design as built. Bench runs are named as in the testbench. Whether a
+25 are faults that the project's own checks and runs found in the
+design as built, and rows 26 to 32 come from the closure of the first
+signed-off layout. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -271,16 +272,82 @@ run has passed is recorded in runs/, not here.
        different, although both equivalence proofs passed.
      - low
      - Stage inputs and comb registers are in separate arrays. The phase
-       detector's valid pipeline, which synthesis re-encodes, is listed
-       under ``[[retimed]]`` with its reason.
+       detector's valid pipeline is paired since row 28.
      - sign-off's rtl check
    * - 25
      - The monitor port adds its own distortion after the measuring
        point. On the routed netlist with extracted parasitics,
-       ``clk_core_mon`` reads 6.398 ns at ss and 6.396 ns at tt, while the
-       mux output reads 6.408 and 6.405 ns.
+       ``clk_core_mon`` read 6.398 ns at ss and 6.396 ns at tt with the
+       clkinv_2 and clkinv_4 pair, while the mux output read 6.408 and
+       6.405 ns.
+     - medium
+     - The pair is now a bufinv_8 and an inv_12, whose distortions cancel
+       with 5 to 10 fF on the port at every corner (row 26).
+     - ``make check-mux``, ``make check-switch-sdf``
+   * - 26
+     - The monitor's first inverter drove about 30 um of wire to the
+       second, which slowed its rising output more than its falling one,
+       so no pair of the old cell types could keep the port at 6.4 ns at
+       every corner and both ends of the stated 5 to 10 fF load.
+     - medium
+     - A bufinv_8 (which lengthens a high pulse by 15 to 17 ps) and an
+       inv_12 (which shortens it by 13 to 16 ps). The bufinv_8 also puts
+       less load on ``clk_core`` than the clkinv_2 did.
+     - ``make check-mux`` and ``make check-switch-sdf``, each at ss, tt and
+       ff with 5 fF and 10 fF on ``clk_core_mon``
+   * - 27
+     - The SRAM address and mask pins were allowed the design's 1.5 ns
+       transition, while the SRAM timing tables end at 0.04 ns, so every
+       SRAM setup and hold figure rested on an unbounded extrapolation.
+       The routed layout had 190 of 403 SRAM inputs above 0.5 ns.
+     - medium
+     - The Liberty copies that synthesis, the flow and sign-off read hold
+       every SRAM input to 0.5 ns, the view's own default, and repair
+       meets it at ss. ``set_max_transition`` takes no pins, so the bound
+       cannot stand in the SDC.
+     - sign-off's electrical check, ``make sram-slew``
+   * - 28
+     - Sign-off's register comparison could not pair the phase detector's
+       valid pipeline with the RTL's, and hundreds of compare points
+       rested on random cycles.
      - low
-     - None yet. The requirement binds the mux output, which passes. The
-       monitor's inverter pair and port load are to be rebalanced; the
-       item stays open.
-     - ``make check-switch-sdf``
+     - Synthesis kept the ten registers by name. Sign-off's RTL reader
+       stores an unpacked array with a reset as one vector with element 0
+       at the top bit, so the stages were paired in reverse. The pipeline
+       is now a packed vector, and nothing is listed under
+       ``[[retimed]]``. The same reading still renames the front end's
+       arrays with a reset (``comb_valid``, ``delay_i``, ``delay_q``,
+       ``integrator_i``, ``integrator_q``) and the FFT engine's ``tag``,
+       which the check pairs by behaviour rather than by name. About 780
+       of 22,996 compare points, all in multipliers, CORDIC adders and
+       sine-table outputs, remain undecided proofs that rest on random
+       cycles.
+     - sign-off's rtl check without a ``[[retimed]]`` entry
+   * - 29
+     - The project's own checks had never been seen to fail under
+       sign-off, so a check that passes on anything would go unnoticed.
+     - medium
+     - Each own check has a planted fault listed under ``[[fault]]``.
+     - sign-off's faults check
+   * - 30
+     - The planned size of 38,000 placed instances was below what the
+       one-butterfly design places (45,743 to 47,369 cells).
+     - low
+     - The specification gives about 47,000 placed cells as the planned
+       size and keeps 38,000 as the original estimate.
+     - sign-off's size and placement checks
+   * - 31
+     - The clk_core insertion (3.367 ns at ss against 3.5 ns) and the
+       shortest mux-output pulse (6.405 ns against 6.4 ns) have little
+       margin, so a change elsewhere could use it up unnoticed.
+     - medium
+     - Every run record gives both figures, and a change that reduces
+       either says why.
+     - ``make check-tree``, ``make check-switch-sdf``
+   * - 32
+     - A sign-off run on a build folder that held earlier results could
+       pass on stale inputs.
+     - medium
+     - The block is signed off only from a clean checkout with an empty
+       build folder, in one ``make signoff`` at one commit.
+     - ``make signoff`` from a clean checkout
