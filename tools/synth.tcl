@@ -5,7 +5,7 @@ set out_dir $::env(SYNTH_DIR)
 file mkdir $out_dir
 
 # Libraries
-# The slow standard-cell view comes first because it sets the units. The SRAM views come last, as run-time copies without their 0.04 ns pin limit.
+# The slow standard-cell view comes first because it sets the units. The SRAM views come last, as run-time copies with a 0.5 ns limit on every input pin in place of 0.04 ns.
 read_liberty $::env(SLOW_LIB)
 foreach sram_lib $::env(SRAM_LIBS) {
     read_liberty $sram_lib
