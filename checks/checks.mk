@@ -22,7 +22,7 @@ SDF_RUNS := $(foreach corner,$(SDF_CORNERS),$(foreach load,$(MONITOR_LOADS),$(co
     check-switch-netlist check-switch-sdf check-gating check-tree
 
 checks: check-mux check-reset check-reset-stitched check-scan check-switch check-switch-netlist \
-    check-switch-sdf check-gating check-tree
+    check-switch-sdf check-gating check-tree check-model sram-slew floorplan-check
 
 # A check fails when the simulator is not configured
 define need_simulator

@@ -1,4 +1,4 @@
-# Timing of the routed block in every mode at both corners, and one SDC per mode
+# Timing of the routed block in every mode at both corners
 
 set from_db 9_finish.odb
 source [file dirname [info script]]/open.tcl
@@ -43,7 +43,6 @@ foreach mode $timing_modes {
             > $flow_dir/reports/paths_final_${mode}_$corner.txt
     }
     check_setup -verbose > $flow_dir/reports/check_setup_$mode.txt
-    write_sdc -mode $mode -map_hpins ${handoff}_$mode.sdc
 }
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/drv_final.txt

@@ -86,5 +86,8 @@ keep = set(top.called_cells()) | {top.cell_index()}
 for cell in list(layout.each_cell()):
     if cell.cell_index() not in keep and cell.parent_cells() == 0:
         cell.prune_cell()
-layout.write(gds_path)
+# No time stamps, so that the same database always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"gds: {gds_path}, {len(keep)} cells")
