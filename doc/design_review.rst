@@ -331,9 +331,9 @@ run has passed is recorded in runs/, not here.
      - sign-off's faults check
    * - 30
      - The planned size of 38,000 placed instances was below what the
-       one-butterfly design places (45,743 to 47,369 cells).
+       one-butterfly design places (45,743 to 48,367 cells).
      - low
-     - The specification gives about 47,000 placed cells as the planned
+     - The specification gives about 48,000 placed cells as the planned
        size and keeps 38,000 as the original estimate.
      - sign-off's size and placement checks
    * - 31

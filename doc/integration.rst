@@ -15,7 +15,7 @@ Outline and pins
 ================
 
 The core is planned at 2,644 x 1,763 um (specification, section
-Floorplan), which the placed design at one butterfly fills to 44.4%.
+Floorplan), which the routed design fills to 45.1% (closure run).
 The outline is fixed at RTL freeze from the measured cell area, and the
 LEF of the hand-off is the reference for size and pin positions.
 
@@ -86,8 +86,24 @@ block's mux uses the 10 ps between them. Any duty-cycle error that
 ``clk_hi`` brings to the pin therefore shows up, undiminished, as a
 shorter pulse on ``clk_core``. The same holds for ``clk_lo`` in cruise,
 with far more margin. The mux is balanced for a pin slew of 0.08 to
-0.12 ns. At the ff corner its 10 ps budget is used up at about 0.13 ns,
-so the chip must keep the slew of both clocks in that range.
+0.12 ns, and the annotated checks drive 0.1 ns. At the ff corner its
+10 ps budget is used up at about 0.13 ns, and a slower edge gives a
+pulse shorter than 6.4 ns at the mux output, so the chip must keep the
+slew of both clocks in that range. Slews below 0.08 ns were not
+simulated.
+
+The routed layout, annotated with extracted parasitics, gives a
+shortest ``clk_core`` pulse of 6.406 ns at ss and tt and 6.410 ns at ff
+(``make check-switch-sdf`` in the closure run, runs/signoff_closure.rst).
+
+``clk_lo`` is the synthesizer's divide-by-two of ``clk_hi``, and the
+testbenches drive its rising edges together with every other rising
+edge of ``clk_hi``. The block itself needs no phase relation between
+the two. No timed path runs from one to the other except the mux
+enables, which cross through two-flop synchronizers on falling edges
+and are bounded by ``set_max_delay`` (specification, section Timing
+exceptions). A phase offset between the pins therefore only moves the
+moment of a switch by up to one cycle of the slower clock.
 
 ``clk_hi`` and ``clk_lo`` must keep running while ``rst_core_n`` is
 low, because a core reset moves the core clock back to ``clk_hi``
@@ -146,11 +162,21 @@ west and on the east edge, because those points are the sources for
 which the block's IR drop is signed off.
 
 Within the block the static drop is at most 2.5% on each rail, with
-8 mW taken for each SRAM. The chip grid's drop up to those points
-adds to it, so the chip's IR budget must leave the block its 2.5%. The
-block draws about 48 mA in wide (an estimate from the specification,
-section Power grid and IR budget), and about half of the logic's share
-in cruise.
+8 mW taken for each SRAM. Sign-off measures 0.39% (7.0 mV, at
+``u_capture1``) on VGND and 0.38% on VPWR with ideal supplies at the
+strap ends (closure run). The chip grid's drop up to those points adds
+to the block's own, so the chip may use at most the remaining 2.1%
+(about 38 mV at 1.80 V) on each rail from its supply to the ends of
+the block's straps.
+
+Sign-off's power analysis of the workload run in wide mode at
+tt_025C_1v80 gives 121.7 mW, so the block draws about 68 mA at 1.80 V
+(closure run). The SRAMs account for 79.7 mW of that, an estimate,
+because their views are typical only and their power is what those
+views state. Clocks take 14.1 mW and leakage 0.08 mW. In cruise the
+core clock runs at half the rate, so the logic's share, about 42 mW,
+roughly halves, and the SRAMs, which are read less often, draw less as
+well. Cruise was not analysed.
 
 Resets
 ======
@@ -193,22 +219,28 @@ Clock monitor
 =============
 
 ``clk_core_mon`` is a copy of the core clock, taken after the
-glitch-free mux through two inverters (a sky130_fd_sc_hd__clkinv_2 and
-a sky130_fd_sc_hd__clkinv_4). It exists so that the core clock's pulse
+glitch-free mux through two inverters (a sky130_fd_sc_hd__bufinv_8 and
+a sky130_fd_sc_hd__inv_12). It exists so that the core clock's pulse
 widths can be measured in simulation and on a tester. It carries no
-timing budget, may be left unconnected or taken to a test point with
-at most 10 fF, and must never clock chip logic. Its pulses differ from
-those inside the block by up to about 12 ps: on the routed netlist with
-extracted parasitics the shortest is 6.398 ns at ss and 6.396 ns at tt,
-against 6.408 and 6.405 ns on the mux output (runs/signoff_second.rst).
-Measure the core clock's duty cycle on the monitor with that in mind.
+timing budget and must never clock chip logic. It is taken to a test
+point with 5 to 10 fF. It may also be left unconnected, but its pulse
+widths were not measured at that load. The two inverters' own
+distortions cancel at that load. On the routed netlist with extracted
+parasitics the monitor's pulses differ from the mux output's by at most
+2 ps, and its shortest pulse is 6.405 ns at ss and tt and 6.408 ns at
+ff, with 5 fF and with 10 fF on the port (``make check-switch-sdf``,
+closure run).
 
 Shift mode
 ==========
 
 With ``test_mode`` high all domains run on ``test_clk``, and each
 reset pin acts directly on its domain. ``scan_en`` high shifts the
-eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``test_mode``
+eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 3
+hold 933 flops and chains 4 to 7 hold 934. Chain 6 has one lockup
+latch and chain 7 two, where a chain changes clock tree, and these
+latches are not counted in the length. Shift runs at 20 MHz with
+10 ns input and output delay on the scan ports. ``test_mode``
 is static and must be low in functional operation, and ``scan_en`` must
 be held low there too. Each chain ends in an AND with ``scan_en``, so
 ``scan_out`` is low in wide and cruise.
@@ -216,36 +248,65 @@ be held low there too. Each chain ends in an AND with ``scan_en``, so
 Hand-off views
 ==============
 
-The Makefile builds the views from the routed database with
-``make handoff``, into build/handoff/. Until the README states that the
-design is signed off, the views come from the best routed database and
-carry that status.
+``make handoff`` builds the views from the routed database into
+build/handoff/, and ``make views`` copies the LEF, the Liberty models
+and the SDCs into the repository's views/ folder, where the released
+copies are kept. Sign-off checks that the committed copies equal the
+views built from the same database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 34 52
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``loddon_tbb.gds``
      - The full layout, standard cells and SRAMs merged in.
    * - LEF
+     - ``loddon_tbb.lef`` (views/)
      - Abstract with outline, pins, obstructions on met1 to met5 and
        the supply pins.
    * - Liberty
-     - Timing model of the block at ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95, one file per corner and functional mode.
+     - ``loddon_tbb_MODE_CORNER.lib`` (views/)
+     - Timing model of the block in ``wide``, ``cruise`` or ``shift``
+       at ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, nine files.
    * - netlist
+     - ``loddon_tbb.v``
      - Verilog netlist after routing, with scan chains and the clock
-       tree.
+       tree. Tap, filler and decap cells, which have no logic, are left
+       out.
    * - SPEF
-     - Extracted parasitics, one file per corner.
+     - ``loddon_tbb_CORNER.spef``
+     - Extracted parasitics at ss (max rules), tt (nominal) and ff (min).
    * - SDC
-     - The block's constraints in each mode: ``wide``, ``cruise`` and
-       ``shift``. They have no multicycle paths and no blanket false
+     - ``loddon_tbb_MODE.sdc`` (views/)
+     - The block's constraints in each mode. Each file stands alone and
+       is read at every corner on the hand-off netlist with nothing
+       else loaded. They have no multicycle paths and no blanket false
        paths. Their exceptions are listed in the specification
        (section Timing exceptions).
 
-The Liberty views are written with one corner loaded at a time, and
-from constraints without a driving cell on the clock ports, so that the
-chip's drivers are not counted twice.
+Each Liberty model is written with one corner loaded at a time, and
+from constraints without a driving cell on any input, so that the
+chip's drivers are not counted twice. The models' setup and hold checks
+contain the block's on-chip variation, but their delay arcs carry none,
+so the chip must time the block instance with 5% early and late
+derates on cell delays. The models leave out the exceptions that end
+inside the block, which affects only the ``scan_in`` arcs, and these
+mean nothing while ``scan_en`` is low. ``make check-model`` times the
+wide and cruise models at ss and ff in a wrapper with a register on
+every data port and compares the slack at each port with the routed
+block's own timing. In the closure run all 280 port timings agree
+within 10 ps.
+
+Not provided
+============
+
+The block is filled with filler and decap cells only. Metal fill and
+the density checks of the layout deck were not run, and are left to
+the chip. The SRAMs are black boxes in DRC and LVS, which check only
+their abstracts and connections. Every timing and power figure that
+involves an SRAM rests on its typical-only view and is an estimate.
+Cruise power and the IR drop in cruise were not analysed.

@@ -196,7 +196,13 @@ core reset.
 
 ``clk_core_mon`` shows ``clk_core`` as it leaves the mux, through two
 inverters, so that a testbench can measure its pulse widths. It carries
-no timing budget and must not clock anything outside the block.
+no timing budget and must not clock anything outside the block. The port
+is loaded with 5 to 10 fF. At that load the monitor's own distortion is
+at most 2 ps: on the routed netlist with extracted parasitics its
+shortest pulse is 6.405 ns at ss and tt and 6.408 ns at ff, against
+6.406, 6.406 and 6.410 ns at the mux output (``make check-switch-sdf``
+at 5 and 10 fF, closure run in runs/signoff_closure.rst). The 6.4 ns
+minimum holds at the port as well.
 
 ADC input
 =========

@@ -170,10 +170,10 @@ downlink NCO.
      - glitch-free mux, test muxes, reset synchronizers
      - 300
 
-The planned size is about 47,000 placed cells with one butterfly,
+The planned size is about 48,000 placed cells with one butterfly,
 counting scan, the clock tree and repair buffers: 45,743 on rows before
-the clock tree and 47,369 in the routed layout of the third full
-sign-off run. The original estimate was about 38,000 placed instances
+the clock tree, and 47,369 to 48,367 in the routed layouts. The closure
+run's 48,367 include the buffers that hold the SRAM inputs to 0.5 ns. The original estimate was about 38,000 placed instances
 with two butterflies. The design came out larger, so we build with one
 butterfly, and the estimate is kept below only for comparison.
 
@@ -200,7 +200,7 @@ butterfly, and the estimate is kept below only for comparison.
    * - placed cells, routed
      -
      -
-     - 47,369
+     - 48,367
 
 The synthesized counts come from the sizing runs (commit "Build with one
 butterfly, nearer the planned size") and the synthesis of the current
@@ -656,7 +656,7 @@ named.
      - Out rise (ns)
      - Out fall (ns)
      - DCD (ps)
-     - Monitor DCD (ps)
+     - Monitor DCD, first pair (ps)
    * - ss
      - 0.1332
      - 0.1117
@@ -690,7 +690,7 @@ about 0.13 ns of pin slew. The layout must therefore keep these rules:
 * ``clk_core`` drives only the monitor inverter and one clkbuf_16 at the
   root of the tree, with 11 to 15 fF on the net besides the monitor
   input,
-* the four NANDs and the two monitor inverters are never resized or
+* the four NANDs and the two monitor stages are never resized or
   buffered,
 * ``clk_core_mon`` is loaded with 5 to 10 fF,
 * the clock pins are driven at 50% duty cycle with 0.08 to 0.12 ns of
@@ -712,12 +712,19 @@ are not held constant by case analysis, so the gating checks of both
 legs are timed in wide and in cruise, at ss and at ff.
 
 ``clk_core_mon`` taps the measuring point through two inverters in the
-same wrapper, a sky130_fd_sc_hd__clkinv_2 (``u_monitor``) and a
-sky130_fd_sc_hd__clkinv_4 (``u_monitor_out``). The testbench cannot look
-inside the design, so it measures pulse widths there. We use an
-inverter pair because a kit buffer adds 15 to 30 ps of distortion at
-ss, while the pair stays within a few picoseconds (table above). The
-annotated checks measure both ``clk_core`` and ``clk_core_mon``.
+same wrapper, a sky130_fd_sc_hd__bufinv_8 (``u_monitor``) and a
+sky130_fd_sc_hd__inv_12 (``u_monitor_out``). The testbench cannot look
+inside the design, so it measures pulse widths there. A kit buffer adds
+15 to 30 ps of distortion at ss. The first pair we used, a clkinv_2 and
+a clkinv_4, looked balanced in the table above but shortened the high
+pulse by 5 to 12 ps on the routed layout, because the clkinv_2 drives
+about 30 um of wire to the second stage. With extracted parasitics the
+bufinv_8 lengthens a high pulse by 15 to 17 ps and the inv_12 shortens
+it by 13 to 16 ps at ss, tt and ff, so the pair stays within 2 ps on
+the routed layout with 5 to 10 fF on the port. The bufinv_8 also loads ``clk_core`` with
+2.3 fF instead of 5.2 fF, which costs the mux output about 2 ps at ss.
+The annotated checks measure both ``clk_core`` and ``clk_core_mon``, at
+5 fF and at 10 fF on the port.
 
 Test muxes
 ----------
@@ -1373,9 +1380,12 @@ short test can reach.
   and loses the first word. Boundaries are at least 16 cycles apart.
 * The ten testbench runs take 28 to 40 s together, depending on the load
   of the machine, against sign-off's aim of 40 s.
-* The monitor port ``clk_core_mon`` adds 9 to 12 ps of duty-cycle
-  distortion after the measuring point, so on the routed netlist with
-  extracted parasitics it reads 6.398 ns at ss and 6.396 ns at tt, below
-  the 6.4 ns that the mux output itself meets (6.408 and 6.405 ns). A
-  testbench that measures the monitor sees this; the mux output is the
-  point the requirement binds.
+* Sign-off's RTL reader stores an unpacked array with a reset as one
+  vector, so the front end's arrays with a reset (``comb_valid``,
+  ``delay_i``, ``delay_q``, ``integrator_i``, ``integrator_q``) and the
+  FFT engine's ``tag`` keep no names of their own there. The register
+  comparison pairs them by behaviour, and passes, but not one by one.
+* About 780 of the 22,996 compare points of sign-off's register
+  comparison, in multipliers, CORDIC adders and sine-table outputs, are
+  undecided proofs and rest on random cycles. The equivalence proofs of
+  the synthesized and the placed netlists cover them.
