@@ -164,7 +164,7 @@ $(SCAN_NETLIST): $(SCAN_DIR)/chains.tsv
 
 $(SCAN_DIR)/chains.hex: $(SCAN_DIR)/chains.tsv $(SCAN_PLAN) $(SCAN_REPORT) $(CHECK_SCRIPTS)/scan_chains.py
 	@$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --trace $< --plan $(SCAN_PLAN) --report $(SCAN_REPORT) \
-	    --out $@.new | tee $(SCAN_DIR)/chains.txt
+	    --out $@.new > $(SCAN_DIR)/chains.txt; status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
 	@mv $@.new $@
 
 $(SCAN_DIR)/shift.f: $(SCAN_NETLIST) $(CHECK_BENCHES)/scan_shift_tb.sv
@@ -188,14 +188,15 @@ check-reset-stitched: $(RESET_DIR)/stitched.log
 # The synthesized netlist has every core flop on the mux output, so its delays mean nothing.
 SDF_DB ?= $(FLOW_DIR)/9_finish.odb
 
-# Extracted parasitics of the routed layout: the flow's at ss and ff, sign-off's at tt
+# Extracted parasitics of the routed layout, as handed off
 SDF_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
-SDF_SPEF_tt ?= $(BUILD)/signoff/$(TOP)/parasitics/tt_025C_1v80.spef
+SDF_SPEF_tt ?= $(BUILD)/handoff/$(TOP)_tt.spef
 SDF_SPEF_ff ?= $(BUILD)/handoff/$(TOP)_ff.spef
 SDF_DIR := $(SWITCH_DIR)/sdf
 SDF_NETLIST := $(SDF_DIR)/tree.v
 
-$(SDF_DIR)/tree_%.sdf: $(SDF_DB) $(SRAM_LIBS) $(CHECK_SCRIPTS)/netlist_sdf.tcl $(CHECK_SCRIPTS)/sdf_delays_only.py
+$(SDF_DIR)/tree_%.sdf: $(SDF_DB) $(foreach corner,$(SDF_CORNERS),$(SDF_SPEF_$(corner))) $(SRAM_LIBS) \
+	    $(CHECK_SCRIPTS)/netlist_sdf.tcl $(CHECK_SCRIPTS)/sdf_delays_only.py
 	@mkdir -p $(@D)
 	@echo "sdf: $(subst _, corner with ,$*) on clk_core_mon, of $(SDF_DB)"
 	@CORNER_LIB=$(CORNER_LIB_$(call run_corner,$*)) SRAM_LIBS="$(SRAM_LIBS)" LAYOUT_DB=$(SDF_DB) \
@@ -245,7 +246,7 @@ TREE_MODES := wide cruise shift
 TREE_CORNERS := ss ff
 TREE_REPORTS := $(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(mode)_$(corner).txt))
 
-$(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(SRAM_LIBS) $(CHECK_SCRIPTS)/clock_tree.tcl $(SDC_FILES)
+$(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(TREE_SPEF_ss) $(TREE_SPEF_ff) $(SRAM_LIBS) $(CHECK_SCRIPTS)/clock_tree.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    CORNER_LIB=$(CORNER_LIB_$(word 2,$(subst _, ,$*))) SRAM_LIBS="$(SRAM_LIBS)" \

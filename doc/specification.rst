@@ -1380,6 +1380,19 @@ short test can reach.
   and loses the first word. Boundaries are at least 16 cycles apart.
 * The ten testbench runs take 28 to 40 s together, depending on the load
   of the machine, against sign-off's aim of 40 s.
+* The mux's break-before-make is barely tested. With the hi leg no longer
+  waiting for the lo leg, ``make check-mux`` fails by only 2 ps (one
+  6.398 ns low pulse at ss, maximum delays) and ``make check-switch``
+  passes, because both benches derive ``clk_lo`` from ``clk_hi`` with
+  aligned edges, so an overlap of the two legs does not show.
+* The loop half of ``make check-switch`` missed two planted loop faults
+  (no rate doubling at the switch to cruise, and a wrong CIC shift in
+  cruise). The phase error stayed at 0.181 degrees and the frequency
+  tolerance is wide. The top-level testbench's ``mode_switch`` run and
+  the loop unit testbench check these against the model.
+* ``make check-mux`` (the clock generator alone, without wires) leaves
+  the monitor port 1 ps of margin at ss with minimum delays and 5 fF
+  (6.401 ns). The routed check has 5 ps.
 * Sign-off's RTL reader stores an unpacked array with a reset as one
   vector, so the front end's arrays with a reset (``comb_valid``,
   ``delay_i``, ``delay_q``, ``integrator_i``, ``integrator_q``) and the

@@ -133,3 +133,85 @@ reason = "in test mode every reset synchronizer is bypassed by its pin, which th
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
 reason = "each reset pin reaches only reset synchronizers, which release on the clock of the domain they reset"
+
+# Planted faults, one for each of the project's own checks
+# A copy of a project this large holds only the big files that needs lists, so each entry
+# names the databases that make expects before it will leave the flow's stages alone.
+[[fault]]
+name = "macro_in_keepout"
+build = "make BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/macro_into_keepout.py $build"
+command = "make BUILD=$build floorplan-check"
+says = "FAIL  no cell in the 10 um keep-out of a macro"
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/3_swap.odb",
+    "$build/loddon_tbb/4_global.odb", "$build/loddon_tbb/5_stitch.odb", "$build/loddon_tbb/6_place.odb",
+    "$build/loddon_tbb/placed.def"]
+
+[[fault]]
+name = "scan_plan_reordered"
+build = "make BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/swap_scan_plan.py $build"
+command = "make BUILD=$build check-scan"
+says = "scan: chain 3 differs from the plan from flop 400 on"
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/3_swap.odb",
+    "$build/loddon_tbb/4_global.odb", "$build/loddon_tbb/5_stitch.odb", "$build/loddon_tbb/6_place.odb",
+    "$build/checks/scan/scan.v"]
+
+[[fault]]
+patch = "tests/faults/dac_reset_unconnected.patch"
+command = "make BUILD=$build check-reset"
+says = "unknown control output samples after reset"
+
+[[fault]]
+patch = "tests/faults/mux_enable_on_rising_edge.patch"
+command = "make BUILD=$build check-mux"
+says = "pulses below 6.400 ns"
+
+[[fault]]
+patch = "tests/faults/switch_enable_on_rising_edge.patch"
+command = "make BUILD=$build check-switch"
+says = "mux output: 1 pulses below 6.400 ns"
+
+# check-gating reads sign-off's own timing results, which no copy of the project holds,
+# so its fault runs on an excerpt of them.
+[[fault]]
+patch = "tests/faults/gating_enable_late.patch"
+command = "make BUILD=$build check-gating GATING_TIMING=tests/faults/gating_timing"
+says = "gating: wide ss_100C_1v60: setup gating check on u_clock_gen.u_nand_mux.u_nand_hi/B fails by 2.562 ns"
+
+[[fault]]
+name = "slow_leaf"
+build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
+command = "make BUILD=$build check-tree"
+says = "check-tree: clk_core misses its limits"
+release = true
+needs = ["$build/loddon_tbb/*.odb", "$build/handoff/loddon_tbb_*.spef"]
+
+# The tt corner of check-switch-sdf reads sign-off's own parasitics, which no copy of the
+# project holds, so this fault runs the ss and ff corners.
+[[fault]]
+name = "loaded_clk_core"
+build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef && python3 tests/faults/load_clk_core.py $build"
+command = 'make BUILD=$build check-switch-sdf SDF_CORNERS="ss ff"'
+says = "pulses below 6.400 ns"
+release = true
+needs = ["$build/loddon_tbb/*.odb", "$build/handoff/loddon_tbb_*.spef"]
+
+[[fault]]
+name = "model_without_parasitics"
+patch = "tests/faults/model_no_parasitics.patch"
+command = "make BUILD=$build check-model"
+says = "the timing model and the block differ at these ports"
+release = true
+needs = ["$build/loddon_tbb/*.odb"]
+
+# Released views, committed by make views
+[[rebuilt]]
+committed = "views/loddon_tbb.lef"
+built = "$build/handoff/loddon_tbb.lef"
+
+[[rebuilt]]
+committed = "views/loddon_tbb_*.lib"
+built = "$build/handoff/loddon_tbb_*.lib"
+
+[[rebuilt]]
+committed = "views/loddon_tbb_*.sdc"
+built = "$build/handoff/loddon_tbb_*.sdc"
