@@ -1388,8 +1388,8 @@ short test can reach.
 * The loop half of ``make check-switch`` missed two planted loop faults
   (no rate doubling at the switch to cruise, and a wrong CIC shift in
   cruise). The phase error stayed at 0.181 degrees and the frequency
-  tolerance is wide. The top-level testbench's ``mode_switch`` run and
-  the loop unit testbench check these against the model.
+  tolerance is wide. Whether the top-level testbench or the loop unit
+  testbench catches these two faults was not tried.
 * ``make check-mux`` (the clock generator alone, without wires) leaves
   the monitor port 1 ps of margin at ss with minimum delays and 5 fF
   (6.401 ns). The routed check has 5 ps.
