@@ -209,8 +209,8 @@ committed = "views/loddon_tbb.lef"
 built = "$build/handoff/loddon_tbb.lef"
 
 [[rebuilt]]
-committed = "views/loddon_tbb_*.lib"
-built = "$build/handoff/loddon_tbb_*.lib"
+committed = "views/loddon_tbb_*_*.lib"
+built = "$build/handoff/loddon_tbb_*_*.lib"
 
 [[rebuilt]]
 committed = "views/loddon_tbb_*.sdc"
