@@ -9,7 +9,9 @@ the modulator's downlink input on the east edge and the register ring
 on the south edge. The clock pins sit at the southwest corner, beside
 the chip synthesizer. The port list, the register map and the
 behaviour at the pins are in the interface specification. These notes
-give what the chip must provide and what it can rely on.
+give what the chip must provide and what it can rely on. Figures marked
+"closure run" come from the signed-off run at commit 413b8a1
+(runs/signoff_closure.rst).
 
 Outline and pins
 ================

@@ -98,3 +98,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.529
      - signoff_final.rst
+   * - closure run, clean checkout
+     - 413b8a1
+     - routed GDS, SIGNOFF PASS, own checks pass
+     - +1.905
+     - 0
+     - +0.052 (shift, ff)
+     - 0
+     - 0
+     - 0.528
+     - signoff_closure.rst

@@ -14,43 +14,45 @@ the test clock.
 
 ![Routed layout](runs/pictures/routed.png)
 
-**The block is not signed off.** The sign-off command passes on the routed
-layout (SIGNOFF PASS at commit acdf7c3), but one of the project's own checks
-fails: the clock monitor port's pulses in the annotated netlist simulation. It
-is listed in `signoff/pending`. The RTL is frozen at commit f7b52e1, with two
-later changes that reports asked for.
+**The block is signed off at commit 413b8a1.** One `make signoff` from a
+clean checkout, with an empty build folder, gave SIGNOFF PASS with the
+outline goal, and every one of the project's own checks passed
+(runs/signoff_closure.rst). `signoff/pending` is empty. The RTL is frozen at
+commit f7b52e1, with four later changes, each of which a report asked for.
 
 ## Targets and results
 
-Figures are from the full sign-off run at commit acdf7c3, which gave
-SIGNOFF PASS (runs/signoff_final.rst), unless a row names another run. Timing
-and power through the SRAMs are estimates, because the SRAM views are typical
-only.
+Figures are from that run at commit 413b8a1 (runs/signoff_closure.rst),
+unless a row names another run. Timing and power through the SRAMs are
+estimates, because the SRAM views are typical only.
 
 | target | specification | measured |
 |---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.281 ns wide (78 MHz), +2.200 cruise (39 MHz), +11.543 shift (20 MHz) |
-| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.334 ns at ss, +0.047 at ff (worst mode, shift) |
-| clk_core skew over every sink, every mode, ss and ff | at most 0.6 ns | 0.427 ns at ss, 0.148 at ff (make check-tree, routed and extracted) |
-| clk_core insertion from the clock pin | at most 3.5 ns | 3.367 ns wide, 3.328 cruise, 3.270 shift at ss; 1.242 at ff |
+| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.905 ns wide (78 MHz), +2.532 cruise (39 MHz), +11.165 shift (20 MHz) |
+| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.262 ns at ss, +0.052 at ff (worst mode, shift) |
+| clk_core skew over every sink, every mode, ss and ff | at most 0.6 ns | 0.451 ns at ss, 0.156 at ff (make check-tree, routed and extracted) |
+| clk_core insertion from the clock pin | at most 3.5 ns | 3.313 ns wide, 3.268 cruise, 3.218 shift at ss; 1.217 at ff |
 | ADC port | valid 23 ns after clk_adc, held 2 ns | met (sign-off slack and sdc checks) |
 | downlink port | 9.6 ns output delay to clk_dac | met |
 | ring ports | 40 ns input and output delay | met |
-| clock-pin slew at tt | at most 150 ps | 142 ps |
-| utilization, outline | 45%, 3:2 | 45.1%; core 2,644.08 x 1,762.56 um (1.500) |
+| clock-pin slew at tt | at most 150 ps | 143 ps |
+| SRAM input slew | at most 0.5 ns (the SRAM views' default) | 0.342 ns at ss (make sram-slew, routed and extracted) |
+| utilization, outline | 45%, 3:2, die at most 4,770,000 um2 | 45.1%; core 2,644.08 x 1,762.56 um (1.500); die 4,753,999 um2 |
 | pin sides | ADC west, downlink east, ring south | met (floorplan check) |
 | layers | signals met1 to met4, grid met4 and met5 | met (routing check) |
 | static IR drop, 8 mW per SRAM | at most 2.5% per rail | 0.39% (7.0 mV) |
 | scan | eight chains | eight chains of 933 and 934 flops, 3 lockup latches; the shift simulation passes |
 | DRC, LVS | clean | clean (0 deck markers, LVS 11 of 11) |
-| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +3.848 ns, hold at least +0.491 ns |
-| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 21,520 cycles; 0.181 degrees; mux output 6.408 / 6.405 / 6.409 ns at ss / tt / ff (annotated, routed). The monitor port clk_core_mon reads 6.398 / 6.396 ns at ss / tt: open |
+| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +4.175 ns, hold at least +0.367 ns (make check-gating) |
+| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 21,520 cycles; worst phase error 0.181 degrees zero-delay and annotated; mux output 6.410 ns zero-delay on the routed netlist, 6.406 / 6.406 / 6.410 ns at ss / tt / ff annotated (make check-switch-sdf) |
+| clock monitor port clk_core_mon, 5 to 10 fF | pulses at least 6.4 ns | 6.405 / 6.405 / 6.408 ns at ss / tt / ff, at 5 and at 10 fF |
+| timing model against the block | within 10 ps at every data port | 280 of 280 port timings in wide and cruise at ss and ff (make check-model) |
 | transform cycles | at most 5,600 / BUTTERFLIES | 5,190 with one butterfly |
 | sweep cycles with the decision | at most 64,000 | 45,713 |
 | rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 |
 | loop transport delay | at most 24 core cycles | 13 |
-| size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 47,369 placed cells with one butterfly (runs/sizing.rst) |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 90% and 90% |
+| size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 48,367 placed cells with one butterfly (runs/sizing.rst) |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 86.7% and 95% |
 
 ## Using the repository
 
@@ -70,7 +72,8 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 |---|---|
 | `make synth` | the netlist at ss_100C_1v60 |
 | `make place` | floorplan, power grid, scan, placement, placed timing per mode |
-| `make cts route finish handoff` | clock trees, routing, fill, GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode) |
+| `make cts route finish handoff` | clock trees, routing, fill, GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, one SDC per mode) |
+| `make views` | the released copies of the LEF, Liberty and SDCs in `views/` |
 | `make equiv equiv-placed` | proofs of the synthesized and the placed, scan-stitched netlists against the RTL |
 | `make unit` | the unit testbenches against the reference model |
 | `make bench` | the top-level testbench through sign-off |
