@@ -170,6 +170,45 @@ the clkinv_2 put 5.2 fF, and the mux's balance moves with that load.
    * - make floorplan-check
      - pass: 30 items, utilization 44.4% at placement
 
+Timing model against the block
+------------------------------
+
+``make check-model`` timed the released Liberty models of wide and cruise at
+ss and ff in a wrapper with a register on each of the 70 data ports, with the
+port budgets moved to the wrapper's boundary, and compared each port's setup
+and hold slack with the routed block's own timing (netlist, SPEF and SDC of
+the hand-off). The tolerance is 10 ps. Wide and cruise give the same slacks
+at these ports, because every data port is on clk_adc, clk_dac or clk_ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ports
+     - worst setup difference (ns, port, block / model)
+     - worst hold difference (ns, port, block / model)
+     - smallest setup / hold slack in the block (ns)
+   * - wide, ss
+     - 70
+     - -0.007 ``dl_cos[5]`` 7.993 / 7.987
+     - -0.002 ``dl_cos[7]`` 0.791 / 0.790
+     - 7.789 ``dl_sin[10]`` / 0.564 ``ring_in_valid``
+   * - wide, ff
+     - 70
+     - -0.001 ``dl_valid`` 8.796 / 8.795
+     - -0.001 ``dl_sin[11]`` 0.276 / 0.275
+     - 8.756 ``dl_sin[10]`` / 0.138 ``ring_in_valid``
+   * - cruise, ss
+     - 70
+     - -0.007 ``dl_cos[5]`` 7.993 / 7.987
+     - -0.002 ``dl_cos[7]`` 0.791 / 0.790
+     - 7.789 ``dl_sin[10]`` / 0.564 ``ring_in_valid``
+   * - cruise, ff
+     - 70
+     - -0.001 ``dl_valid`` 8.796 / 8.795
+     - -0.001 ``dl_sin[11]`` 0.276 / 0.275
+     - 8.756 ``dl_sin[10]`` / 0.138 ``ring_in_valid``
+
 Not run, or not judged here
 ---------------------------
 
