@@ -1358,10 +1358,21 @@ are left as they are. Each is either harmless in operation or outside what a
 short test can reach.
 
 * Two mutants survive that change a value by less than the rounding after
-  it: bit 2 of a 31-bit comb register in the front end (one loop sample in
-  about 512 moves by one LSB) and bit 13 of a partial sum in the dechirp
-  (one LSB of a dechirped sample, averaged away by the transform). Only long
-  exact tracking would show them.
+  it. Bit 2 of a 31-bit comb register in the front end stuck at 0 moves
+  about one decimated Q sample in 1,500 by one LSB when it sits on the
+  first or second comb, and nothing on the last. Catching it would need a
+  non-periodic stimulus built against the model and an exact closed-loop
+  comparison, which the testbench does not have. Bit 13 of a partial sum
+  in the dechirp inverted changed the peak in none of 12 model trials, and
+  the peak is all that the ports show of a transform.
+* Three mutants of the draw cannot change anything at the ports. The
+  mixer's value before saturation is at most 23,170 with 12-bit inputs, so
+  bit 25 of the saturation compare in the front end never decides it. The
+  ring node changes the held loop-state values and their command bits only
+  together, at least two core cycles before an apply, so loading
+  ``load_freq`` outside an apply gives the same values when they are used.
+  ``acquisition_abort`` without a reset is cleared on the first core edge
+  in reset, because the clocks run while reset is held.
 * Without uplink samples the substitute boundaries come every 128 core
   cycles, so the turnaround's ramp then advances at half its rate with
   uplink. A host that commands a one-way ramp with no uplink must double

@@ -211,6 +211,7 @@ module loddon_tbb_tb;
 
   task automatic finish_bench();
     if (late_frames > 0) $display("%0t %0d frames came out with the wrong ring delay", $time, late_frames);
+    if (monitor_phase_errors > 0) $display("%0t %0d edges of clk_core_mon out of phase", $time, monitor_phase_errors);
     $display("%0t summary: %0d errors", $time, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -224,6 +225,9 @@ module loddon_tbb_tb;
   // short pulse, so that the ADC FIFO can be filled.
   real hi_half;
   bit hold_core_clocks = 1'b0;
+  realtime hi_edge = 0;
+  realtime lo_edge = 0;
+  realtime test_edge = 0;
 
   initial begin
     real period;
@@ -235,14 +239,20 @@ module loddon_tbb_tb;
     clk_lo = 1'b0;
     #1;
     forever begin
+      hi_edge = $realtime;
+      lo_edge = $realtime;
       clk_hi = 1'b1;
       clk_lo = 1'b1;
       #(hi_half);
+      hi_edge = $realtime;
       clk_hi = 1'b0;
       #(hi_half);
+      hi_edge = $realtime;
+      lo_edge = $realtime;
       clk_hi = 1'b1;
       clk_lo = 1'b0;
       #(hi_half);
+      hi_edge = $realtime;
       clk_hi = 1'b0;
       #(hi_half);
       while (hold_core_clocks) begin
@@ -272,7 +282,11 @@ module loddon_tbb_tb;
   initial begin
     test_clk = 1'b0;
     #11.3;
-    forever #25.0 test_clk = ~test_clk;
+    forever begin
+      #25.0;
+      test_edge = $realtime;
+      test_clk = ~test_clk;
+    end
   end
 
   // Core clock pulses at the mux output
@@ -306,6 +320,31 @@ module loddon_tbb_tb;
     if (clk_core_mon === 1'b1) core_cycles++;
     last_core_edge = now;
     last_core_edge_known = clk_core_mon === 1'b0 || clk_core_mon === 1'b1;
+  end
+
+  // Core clock phase at the monitor
+  // Each edge of clk_core_mon must follow the same edge of clk_hi, clk_lo or test_clk
+  // within 1 ns. On the routed netlist at ss the port lags the pins by well under 1 ns,
+  // while an inverted copy is at least 6.41 ns away, so 1 ns leaves margin on both sides.
+  localparam real MONITOR_DELAY_NS = 1.0;
+  int monitor_phase_errors = 0;
+
+  function automatic bit follows(input logic level, input logic source, input realtime changed);
+    return source === level && $realtime - changed <= MONITOR_DELAY_NS;
+  endfunction
+
+  always @(clk_core_mon) begin
+    if (pulse_watch && started && (clk_core_mon === 1'b0 || clk_core_mon === 1'b1)) begin
+      if (!follows(clk_core_mon, clk_hi, hi_edge) && !follows(clk_core_mon, clk_lo, lo_edge)
+          && !follows(clk_core_mon, test_clk, test_edge)) begin
+        errors++;
+        monitor_phase_errors++;
+        if (monitor_phase_errors <= 3) begin
+          $display("%0t ERROR clk_core_mon %s with no matching edge of clk_hi, clk_lo or test_clk%s", $time,
+                   clk_core_mon ? "rose" : "fell", monitor_phase_errors == 3 ? " (further edges not printed)" : "");
+        end
+      end
+    end
   end
 
   // Core period from two successive rising edges
