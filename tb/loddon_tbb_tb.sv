@@ -324,7 +324,7 @@ module loddon_tbb_tb;
 
   // Core clock phase at the monitor
   // Each edge of clk_core_mon must follow the same edge of clk_hi, clk_lo or test_clk
-  // within 1 ns. On the routed netlist at ss the port lags the pins by well under 1 ns,
+  // within 1 ns. On the routed netlist at ss the port lags the pins by about 0.8 ns,
   // while an inverted copy is at least 6.41 ns away, so 1 ns leaves margin on both sides.
   localparam real MONITOR_DELAY_NS = 1.0;
   int monitor_phase_errors = 0;
