@@ -10,7 +10,7 @@ on the south edge. The clock pins sit at the southwest corner, beside
 the chip synthesizer. The port list, the register map and the
 behaviour at the pins are in the interface specification. These notes
 give what the chip must provide and what it can rely on. Figures marked
-"closure run" come from the signed-off run at commit 413b8a1
+"closure run" come from the signed-off run at commit a36ba54
 (runs/signoff_closure.rst).
 
 Outline and pins

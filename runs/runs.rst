@@ -108,3 +108,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.528
      - signoff_closure.rst
+   * - closure run repeated after the testbench change
+     - a36ba54
+     - routed GDS, SIGNOFF PASS, own checks pass
+     - +1.905
+     - 0
+     - +0.052 (shift, ff)
+     - 0
+     - 0
+     - 0.528
+     - signoff_closure.rst

@@ -6,8 +6,16 @@ clone, with ``build/`` a new link to an empty folder under /var/cache. The
 run built everything from the committed files (synthesis, the flow to GDS and
 the hand-off views), ran the sign-off command and then every own check, in
 36 minutes on this machine. The sign-off command passed every check,
-including the outline goal, and every own check passed, so the block is
-signed off at 413b8a1. The figures of this run are in runs/signoff.csv.
+including the outline goal, and every own check passed.
+
+The mutant draw of that run left the clock monitor's inverted input alive,
+so the testbench gained a check of the monitor's phase (commit 79b512a), and
+the same command ran again at a36ba54 in another fresh clone and build
+folder. It passed in the same way, on the same layout, with the same figures
+but for the mutants (90% over all modules and 90% in control logic, against
+86.7% and 95% at 413b8a1, where the draw differed as well). The block is
+signed off at a36ba54. The lines and figures below are from that run, and
+runs/signoff.csv holds its figures.
 
 .. code-block:: text
 
@@ -22,6 +30,8 @@ signed off at 413b8a1. The figures of this run are in runs/signoff.csv.
    PASS  rtl          7 of 7 items passed
          registers: 6745 of 7519 registers' next states proved equal to the RTL
          note: not a full proof: 774 of 22996 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed
+         survivors: 6, 10, 32 (all), 94, 107 (control)
    N/A   frozen, levels; record wrote 22 figures to runs/signoff.csv
    SIGNOFF PASS loddon_tbb: 31 passed; not applicable: frozen, levels, record
 
@@ -135,7 +145,7 @@ the clkinv_2 put 5.2 fF, and the mux's balance moves with that load.
    * - router markers, deck markers
      - 0, 0
    * - coverage lines / branches; mutants all / control
-     - 99.8% / 98.8%; 86.7% / 95%
+     - 99.8% / 98.8%; 90% / 90%
 
 .. list-table:: Own checks in this run
    :header-rows: 1

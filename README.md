@@ -14,15 +14,17 @@ the test clock.
 
 ![Routed layout](runs/pictures/routed.png)
 
-**The block is signed off at commit 413b8a1.** One `make signoff` from a
+**The block is signed off at commit a36ba54.** One `make signoff` from a
 clean checkout, with an empty build folder, gave SIGNOFF PASS with the
 outline goal, and every one of the project's own checks passed
-(runs/signoff_closure.rst). `signoff/pending` is empty. The RTL is frozen at
+(runs/signoff_closure.rst). The same run had passed at 413b8a1, before the
+testbench gained a check of the clock monitor's phase. `signoff/pending` is
+empty. The RTL is frozen at
 commit f7b52e1, with four later changes, each of which a report asked for.
 
 ## Targets and results
 
-Figures are from that run at commit 413b8a1 (runs/signoff_closure.rst),
+Figures are from that run at commit a36ba54 (runs/signoff_closure.rst),
 unless a row names another run. Timing and power through the SRAMs are
 estimates, because the SRAM views are typical only.
 
@@ -52,7 +54,7 @@ estimates, because the SRAM views are typical only.
 | rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 |
 | loop transport delay | at most 24 core cycles | 13 |
 | size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 48,367 placed cells with one butterfly (runs/sizing.rst) |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 86.7% and 95% |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 90% and 90% |
 
 ## Using the repository
 
