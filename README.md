@@ -56,6 +56,33 @@ estimates, because the SRAM views are typical only.
 | size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 48,367 placed cells with one butterfly (runs/sizing.rst) |
 | coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.8%; 90% and 90% |
 
+## Release 1.0
+
+Release 1.0 is commit dd98091, tagged `v1.0`. From a clean checkout,
+`make signoff` at a36ba54 gave SIGNOFF PASS with every own check passing.
+At dd98091, which adds only the run record and documents, `make handoff` and
+`signoff run signoff/loddon_tbb.toml --release` then gave SIGNOFF PASS, with
+all nine planted faults caught and the released views equal to the ones just
+built (runs/release_1.0.rst).
+
+What is signed off is the routed layout of `loddon_tbb` with its seven SRAMs,
+in wide, cruise and shift at ss, tt and ff, with the figures of the table
+above, including both netlist results. The LEF, the nine Liberty models
+(three modes at three corners) and the three SDCs are committed in `views/`,
+written by `make views`. The GDS, the routed netlist and the SPEF at ss, tt
+and ff are rebuilt by `make handoff` into `build/handoff/` and are not
+committed. The integration notes give the file names and how to use them.
+
+The known limitations are listed in the specification (section Known
+limitations). The main ones are that SRAM timing and power rest on
+typical-only views and are estimates, that two mutants which change a value
+by less than the rounding after it still survive, that the mux's
+break-before-make is barely exercised by the testbenches, and that the ten
+testbench runs take 28 to 40 s depending on the machine's load. Metal fill
+and the layout deck's density checks were not run and are left to the chip,
+the SRAMs are black boxes in DRC and LVS, and power and IR drop were not
+analysed in cruise. No ECO was needed.
+
 ## Using the repository
 
 The test command:
