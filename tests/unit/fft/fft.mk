@@ -1,7 +1,7 @@
 # FFT engine unit test and lint
 
 FFT_UNIT_DIR := tests/unit/fft
-FFT_UNIT_OUT ?= build/unit/fft
+FFT_UNIT_OUT ?= $(BUILD)/unit/fft
 FFT_UNIT_RTL ?= rtl
 FFT_UNIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 FFT_UNIT_SOURCES := \
