@@ -87,6 +87,7 @@
   "bench": {
     "top": "loddon_tbb_tb",
     "files": [
+      "tb/model_compare.sv",
       "tb/loddon_tbb_tb.sv"
     ],
     "inc": [],
@@ -104,7 +105,9 @@
       "+test=ring",
       "+test=fifo",
       "+test=handover",
-      "+test=test_clock"
+      "+test=test_clock",
+      "+test=ramp",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

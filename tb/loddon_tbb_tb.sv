@@ -64,6 +64,7 @@ module loddon_tbb_tb;
   localparam int FIRST_WORD_CORE_CYCLES = 256;
   localparam int RING_DELAY = 1;
   localparam int WITHHELD = 3;
+  localparam int RAMP_CYCLES = 64;
 
   // Case file words, written by model/gen_bench_cases.py
   localparam logic [63:0] CASE_MAGIC = 64'h4C4F_4444_4F4E_0001;
@@ -261,16 +262,28 @@ module loddon_tbb_tb;
     end
   end
 
+  // Only the ramp run changes these, to move clk_adc and to halve clk_dac in cruise
+  real adc_half = 25.640;
+  real adc_stretch = 0.0;
+  real dac_half = 9.615;
+
   initial begin
     clk_adc = 1'b0;
     #3.1;
-    forever #25.640 clk_adc = ~clk_adc;
+    forever begin
+      #(adc_half);
+      clk_adc = ~clk_adc;
+      if (clk_adc && adc_stretch > 0.0) begin
+        #(adc_stretch);
+        adc_stretch = 0.0;
+      end
+    end
   end
 
   initial begin
     clk_dac = 1'b0;
     #2.3;
-    forever #9.615 clk_dac = ~clk_dac;
+    forever #(dac_half) clk_dac = ~clk_dac;
   end
 
   initial begin
@@ -1440,6 +1453,8 @@ module loddon_tbb_tb;
     logic [47:0] truth;
     logic [47:0] word_first;
     logic [47:0] word_second;
+    longint window_first;
+    longint window_second;
 
     start_up();
     read_id();
@@ -1535,22 +1550,26 @@ module loddon_tbb_tb;
     check(magnitude48(first.rate - 48'(case_data[C_RATE][47:0] * 16)) <= case_data[C_RATE_TOL][47:0],
           $sformatf("RATE %h, uplink %h", first.rate, 48'(case_data[C_RATE][47:0] * 16)));
 
+    // The ramp steps once every 64 core cycles, so it is counted from the core cycles
+    // between the middles of the two windows
     note("Downlink: frequency times the ratio, plus the ramp, compared between two windows");
     read_freq(first);
+    window_first = core_cycles;
     downlink_meter(20000.0, dl_first);
+    window_first = (window_first + core_cycles) / 2;
     read_freq(t);
     first.freq = midpoint48(first.freq, t.freq);
-    first.loop_samples = (first.loop_samples + t.loop_samples) / 2;
     wait_ns(40000.0);
     read_freq(second);
+    window_second = core_cycles;
     downlink_meter(20000.0, dl_second);
+    window_second = (window_second + core_cycles) / 2;
     read_freq(t);
     second.freq = midpoint48(second.freq, t.freq);
-    second.loop_samples = (second.loop_samples + t.loop_samples) / 2;
     word_first = downlink_word(first.freq, ratio);
     word_second = downlink_word(second.freq, ratio);
     expected_step = word_turns(word_second - word_first)
-                    + word_turns(case_data[C_RAMP_RATE][47:0]) * real'(second.loop_samples - first.loop_samples);
+                    + word_turns(case_data[C_RAMP_RATE][47:0]) * real'(window_second - window_first) / real'(RAMP_CYCLES);
     measured_step = dl_second - dl_first;
     $display("%0t downlink step %0.9f turns per cycle, expected %0.9f", $time, measured_step, expected_step);
     check(measured_step - expected_step < 2.0e-5 && expected_step - measured_step < 2.0e-5,
@@ -2217,6 +2236,408 @@ module loddon_tbb_tb;
     check(int'(t.status[1:0]) == CAPTURE, $sformatf("state %0d after test mode", t.status[1:0]));
   endtask
 
+  // Downlink ramp against core cycles
+  // With TURN_RATIO at 0 each downlink word is the ramp alone. RAMP_RATE is an odd multiple
+  // of 2^38, so the phase index at the pins steps by bits 47:38 of the word in use, and the
+  // step count since the apply follows from that index step. Each word is timed in core
+  // cycles by clk_core_mon.
+
+  // Case words of the ramp run, written by model/gen_ramp_cases.py
+  localparam int C_DECIMATION_WIDE = 20;
+  localparam int C_DECIMATION_CRUISE = 21;
+  localparam int C_SUBSTITUTE_CYCLES = 22;
+  localparam int C_LOOP_CYCLES = 23;
+  localparam int C_PLAN = 24;
+
+  // Plan operations, a 3-bit kind over a 13-bit value, four to a word
+  localparam int OP_END = 0;
+  localparam int OP_SAMPLES = 1;
+  localparam int OP_GAP = 2;
+  localparam int OP_LATE = 3;
+  localparam int OP_STRETCH = 4;
+  localparam int OP_HALF = 5;
+  localparam int OP_MARK = 6;
+  localparam int OP_SWITCH = 7;
+  localparam int LATE_SAMPLE_BITS = 10;
+  localparam real PLAN_STEP_NS = 0.01;
+  localparam int SEGMENT_UPLINK = 1;
+  localparam int SEGMENT_NO_UPLINK = 2;
+  localparam int SEGMENT_DROPOUTS = 3;
+
+  // Event classes and minimum counts
+  localparam int NEAR_SUBSTITUTE = 4;
+  localparam int LATE_CYCLES = 8;
+  localparam int MIN_EVENTS = 2;
+  localparam int MIN_SEGMENT_WORDS = 16;
+
+  // A word comes at every boundary, and boundaries are at most one substitute interval
+  // apart. A real output within nine cycles after a substitute loses that substitute's
+  // word, so two words are at most 137 cycles apart and carry at most three steps between them.
+  localparam int MAX_STEPS_PER_WORD = 3;
+
+  // ADC plan: each falling edge of clk_adc first takes the clock changes that are due and
+  // then drives one slot, a sample or an empty one
+  bit ramp_drive = 1'b0;
+  int unsigned ramp_ops [$];
+  int ramp_pushed = 0;
+  int ramp_taken = 0;
+  int ramp_samples_left = 0;
+  int ramp_empty_left = 0;
+
+  always @(negedge clk_adc) begin
+    int unsigned code;
+    int value;
+    if (ramp_drive) begin
+      while (ramp_samples_left == 0 && ramp_empty_left == 0 && ramp_ops.size() > 0) begin
+        code = ramp_ops.pop_front();
+        ramp_taken++;
+        value = int'(code & 32'h1FFF);
+        case (int'(code >> 13))
+          OP_SAMPLES: ramp_samples_left = value;
+          OP_GAP: ramp_empty_left = value;
+          OP_LATE: begin
+            ramp_samples_left = value & ((1 << LATE_SAMPLE_BITS) - 1);
+            ramp_empty_left = value >> LATE_SAMPLE_BITS;
+          end
+          OP_STRETCH: adc_stretch = real'(value) * PLAN_STEP_NS;
+          OP_HALF: adc_half = real'(value) * PLAN_STEP_NS;
+          default: begin
+            errors++;
+            $display("%0t ERROR ramp plan operation %h", $time, code);
+          end
+        endcase
+      end
+      if (ramp_samples_left > 0) begin
+        adc_i = 12'd400;
+        adc_q = 12'd0;
+        adc_valid = 1'b1;
+        ramp_samples_left--;
+      end else begin
+        adc_i = 12'h000;
+        adc_q = 12'h000;
+        adc_valid = 1'b0;
+        if (ramp_empty_left > 0) ramp_empty_left--;
+      end
+    end
+  end
+
+  // Events, counted from the times of the samples that end a decimation
+  int ramp_mode = 0;
+  int ramp_factor;
+  real ramp_core_ns;
+  longint ramp_stored = 0;
+  realtime ramp_last_output = 0;
+  bit ramp_output_known = 1'b0;
+  int events_late [0:1] = '{0, 0};
+  int events_early [0:1] = '{0, 0};
+  int events_before [0:1] = '{0, 0};
+  int events_at [0:1] = '{0, 0};
+  int events_after [0:1] = '{0, 0};
+  int events_dropouts [0:1] = '{0, 0};
+
+  function automatic void ramp_output(input realtime now);
+    int spacing;
+    int substitute;
+    int loop_cycles;
+    int past;
+    substitute = int'(case_data[C_SUBSTITUTE_CYCLES]);
+    loop_cycles = int'(case_data[C_LOOP_CYCLES]);
+    if (ramp_output_known) begin
+      spacing = int'((now - ramp_last_output) / ramp_core_ns);
+      past = spacing % substitute;
+      if (spacing > substitute) begin
+        events_dropouts[ramp_mode]++;
+        if (past == 0) events_at[ramp_mode]++;
+        else if (past <= NEAR_SUBSTITUTE) events_after[ramp_mode]++;
+        else if (substitute - past <= NEAR_SUBSTITUTE) events_before[ramp_mode]++;
+      end else if (spacing == substitute) begin
+        events_at[ramp_mode]++;
+      end else if (substitute - spacing <= NEAR_SUBSTITUTE) begin
+        events_before[ramp_mode]++;
+      end else if (spacing > loop_cycles && spacing <= loop_cycles + LATE_CYCLES) begin
+        events_late[ramp_mode]++;
+      end else if (spacing < loop_cycles) begin
+        events_early[ramp_mode]++;
+      end
+    end
+    ramp_last_output = now;
+    ramp_output_known = 1'b1;
+  endfunction
+
+  always @(posedge clk_adc) begin
+    if (ramp_drive && adc_valid === 1'b1) begin
+      ramp_stored++;
+      if (ramp_stored % ramp_factor == 0) ramp_output($realtime);
+    end
+  end
+
+  // Downlink words, read back through the sine table
+  bit ramp_watch = 1'b0;
+  int pair_index [int];
+  int ramp_inverse;
+  int ramp_last_index;
+  bit ramp_index_known = 1'b0;
+  int ramp_last_word;
+  bit ramp_word_known = 1'b0;
+  longint ramp_steps = 0;
+  int ramp_bad_pairs = 0;
+  int ramp_bad_moves = 0;
+  int ramp_segment = -1;
+  longint word_cycles [$];
+  longint word_steps [$];
+  int word_segment [$];
+  int word_mode [$];
+
+  always @(negedge clk_dac) begin
+    int index;
+    int word;
+    int moved;
+    if (ramp_watch && dl_valid !== 1'b1) ramp_index_known = 1'b0;
+    if (ramp_watch && dl_valid === 1'b1) begin
+      if ($isunknown({dl_cos, dl_sin}) || !pair_index.exists(int'({dl_cos, dl_sin}))) begin
+        errors++;
+        ramp_bad_pairs++;
+        ramp_index_known = 1'b0;
+        if (ramp_bad_pairs <= 3) $display("%0t ERROR downlink pair %h %h is not on the sine table", $time, dl_cos, dl_sin);
+      end else begin
+        index = pair_index[int'({dl_cos, dl_sin})];
+        if (ramp_index_known) begin
+          word = (index - ramp_last_index) & 1023;
+          if (ramp_word_known && word != ramp_last_word) begin
+            moved = ((word - ramp_last_word) * ramp_inverse) & 1023;
+            ramp_steps += moved;
+            word_cycles.push_back(core_cycles);
+            word_steps.push_back(ramp_steps);
+            word_segment.push_back(ramp_segment);
+            word_mode.push_back(ramp_mode);
+            if (moved > MAX_STEPS_PER_WORD) begin
+              errors++;
+              ramp_bad_moves++;
+              if (ramp_bad_moves <= 3) $display("%0t ERROR the ramp moved by %0d steps between two words", $time, moved);
+            end
+          end
+          ramp_last_word = word;
+          ramp_word_known = 1'b1;
+        end
+        ramp_last_index = index;
+        ramp_index_known = 1'b1;
+      end
+    end
+  end
+
+  // Segments of the plan
+  string segment_name [$];
+  int segment_mode [$];
+  longint segment_start [$];
+  longint segment_end [$];
+
+  task automatic ramp_drain();
+    wait (ramp_taken == ramp_pushed && ramp_samples_left == 0 && ramp_empty_left == 0);
+  endtask
+
+  task automatic ramp_close();
+    if (ramp_segment >= 0) segment_end[ramp_segment] = core_cycles;
+    ramp_segment = -1;
+  endtask
+
+  task automatic ramp_open(input int kind);
+    string name;
+    ramp_close();
+    case (kind)
+      SEGMENT_UPLINK: name = "uplink";
+      SEGMENT_NO_UPLINK: name = "no uplink";
+      SEGMENT_DROPOUTS: name = "dropouts";
+      default: begin
+        name = "unknown";
+        errors++;
+        $display("%0t ERROR ramp plan segment %0d", $time, kind);
+      end
+    endcase
+    segment_name.push_back({ramp_mode == 1 ? "cruise" : "wide", ", ", name});
+    segment_mode.push_back(ramp_mode);
+    segment_start.push_back(core_cycles);
+    segment_end.push_back(core_cycles);
+    ramp_segment = segment_name.size() - 1;
+    note($sformatf("ramp segment %s", segment_name[ramp_segment]));
+  endtask
+
+  task automatic ramp_switch();
+    logic [31:0] status_word;
+    realtime deadline;
+    write_reg(R_MODE, 32'h1);
+    apply(APPLY_SETTINGS);
+    deadline = $realtime + 20000.0;
+    do begin
+      read_status(status_word);
+    end while (status_word[3:2] != 2'b11 && $realtime < deadline);
+    check(status_word[3:2] == 2'b11, $sformatf("no switch to cruise, STATUS %h", status_word));
+    ramp_mode = 1;
+    ramp_factor = int'(case_data[C_DECIMATION_CRUISE]);
+    ramp_core_ns = 4.0 * hi_half;
+    ramp_stored = 0;
+    ramp_output_known = 1'b0;
+  endtask
+
+  task automatic test_ramp();
+    int unsigned code;
+    int multiple;
+    int jitter [0:1];
+    int first;
+    int last;
+    int words;
+    longint offset;
+    longint low [0:2];
+    longint high [0:2];
+    longint moved_cycles;
+    longint moved_steps;
+    bit done;
+    logic [47:0] ramp_rate;
+    int cosine;
+    int sine;
+    string mode_name;
+
+    start_up();
+    read_id();
+    ramp_factor = int'(case_data[C_DECIMATION_WIDE]);
+    ramp_core_ns = 2.0 * hi_half;
+
+    // Tolerance. A word formed at boundary B carries the s steps made before B, so B - 64 s
+    // lies in one window of 64 cycles for every word. From B the word takes a fixed number
+    // of core cycles to its request, and then a fixed number of clk_dac cycles to the pins
+    // from the first clk_dac edge that sees the request. That edge comes up to one clk_dac
+    // period late, which adds 0 to ceil(T_dac / T_core) core edges: 2 in wide and 1 in
+    // cruise at 52 MHz. So within one mode t - 64 s of every word lies within 63 + J cycles
+    // of every other, and 64 + J or more is a step gained or lost. The clk_dac part of the
+    // latency is a different number of core cycles in each mode, so modes are not mixed.
+    jitter[0] = int'($ceil(2.0 * dac_half / (2.0 * hi_half)));
+    jitter[1] = int'($ceil(2.0 * dac_half / (4.0 * hi_half)));
+
+    note("Phase index of every downlink pair");
+    for (int index = 0; index < 1024; index++) begin
+      downlink_pair(48'(index) << 38, cosine, sine);
+      if (pair_index.exists(int'({12'(cosine), 12'(sine)}))) begin
+        errors++;
+        $display("ERROR phase indices %0d and %0d give the same downlink pair", pair_index[int'({12'(cosine), 12'(sine)})],
+                 index);
+      end
+      pair_index[int'({12'(cosine), 12'(sine)})] = index;
+    end
+
+    ramp_rate = case_data[C_RAMP_RATE][47:0];
+    multiple = int'(ramp_rate >> 38);
+    check(ramp_rate[37:0] == 38'h0 && multiple % 2 == 1, $sformatf("RAMP_RATE %h is no odd multiple of 2^38", ramp_rate));
+    ramp_inverse = 0;
+    for (int candidate = 1; candidate < 1024; candidate += 2) begin
+      if (((candidate * multiple) & 1023) == 1) ramp_inverse = candidate;
+    end
+
+    note("Ramp alone on the downlink, then the ADC plan");
+    write_reg(R_TURN_RATIO, case_data[C_TURN_RATIO][31:0]);
+    write_wide(R_RAMP_LO, ramp_rate);
+    ramp_watch = 1'b1;
+    apply(APPLY_SETTINGS);
+    adc_run = 1'b0;
+    adc_hold = 1'b1;
+    ramp_drive = 1'b1;
+    done = 1'b0;
+    for (int index = 0; index < (CASE_WORDS - C_PLAN) * 4 && !done; index++) begin
+      code = int'((case_data[C_PLAN + index / 4] >> (16 * (3 - index % 4))) & 64'hFFFF);
+      case (int'(code >> 13))
+        OP_MARK: begin
+          ramp_drain();
+          ramp_open(int'(code & 32'h1FFF));
+        end
+        OP_SWITCH: begin
+          ramp_drain();
+          ramp_close();
+          note("Switch to cruise without uplink samples");
+          ramp_switch();
+        end
+        OP_END: begin
+          ramp_drain();
+          ramp_close();
+          done = 1'b1;
+        end
+        default: begin
+          ramp_ops.push_back(code);
+          ramp_pushed++;
+        end
+      endcase
+    end
+    check(done, "the ramp plan has no end");
+    ramp_drive = 1'b0;
+    adc_hold = 1'b0;
+    ramp_watch = 1'b0;
+
+    note("Slope of each segment: one step every 64 core cycles, to within one step");
+    foreach (segment_name[segment]) begin
+      first = -1;
+      last = -1;
+      words = 0;
+      foreach (word_segment[index]) begin
+        if (word_segment[index] == segment) begin
+          if (first < 0) first = index;
+          last = index;
+          words++;
+        end
+      end
+      if (words < MIN_SEGMENT_WORDS) begin
+        errors++;
+        $display("%0t ERROR ramp %s: %0d words in %0d core cycles", $time, segment_name[segment], words,
+                 segment_end[segment] - segment_start[segment]);
+      end else begin
+        moved_cycles = word_cycles[last] - word_cycles[first];
+        moved_steps = word_steps[last] - word_steps[first];
+        offset = moved_cycles - RAMP_CYCLES * moved_steps;
+        $display("%0t ramp %s: %0.4f steps per %0d core cycles, %0d steps in %0d cycles, %0d cycles off the line",
+                 $time, segment_name[segment], real'(RAMP_CYCLES * moved_steps) / real'(moved_cycles), RAMP_CYCLES,
+                 moved_steps, moved_cycles, offset);
+        check(offset < RAMP_CYCLES + jitter[segment_mode[segment]] && -offset < RAMP_CYCLES + jitter[segment_mode[segment]],
+              $sformatf("ramp %s: %0d steps in %0d core cycles, more than one step off", segment_name[segment],
+                        moved_steps, moved_cycles));
+      end
+    end
+
+    note("Every word of a mode against one straight line");
+    for (int group = 0; group < 3; group++) begin
+      low[group] = 64'sh7FFF_FFFF_FFFF_FFFF;
+      high[group] = -64'sh7FFF_FFFF_FFFF_FFFF;
+    end
+    foreach (word_cycles[index]) begin
+      offset = word_cycles[index] - RAMP_CYCLES * word_steps[index];
+      for (int group = 0; group < 3; group++) begin
+        if (group == 2 || group == word_mode[index]) begin
+          if (offset < low[group]) low[group] = offset;
+          if (offset > high[group]) high[group] = offset;
+        end
+      end
+    end
+    $display("%0t ramp: %0d words, %0d steps, spread %0d core cycles in wide and %0d in cruise, limits below %0d and %0d",
+             $time, word_cycles.size(), ramp_steps, high[0] - low[0], high[1] - low[1], RAMP_CYCLES + jitter[0],
+             RAMP_CYCLES + jitter[1]);
+    for (int mode = 0; mode < 2; mode++) begin
+      check(high[mode] >= low[mode] && high[mode] - low[mode] < RAMP_CYCLES + jitter[mode],
+            $sformatf("ramp words in %s spread over %0d core cycles against a straight line, limit below %0d",
+                      mode == 1 ? "cruise" : "wide", high[mode] - low[mode], RAMP_CYCLES + jitter[mode]));
+    end
+
+    note("Events of the ADC plan");
+    for (int mode = 0; mode < 2; mode++) begin
+      mode_name = mode == 1 ? "cruise" : "wide";
+      $display("%0t ramp events in %s: %0d late and %0d early outputs, %0d before, %0d at and %0d after a substitute boundary, %0d dropouts and returns",
+               $time, mode_name, events_late[mode], events_early[mode], events_before[mode], events_at[mode],
+               events_after[mode], events_dropouts[mode]);
+      check(events_late[mode] >= MIN_EVENTS, $sformatf("%0d late outputs in %s", events_late[mode], mode_name));
+      check(events_before[mode] >= MIN_EVENTS && events_after[mode] >= MIN_EVENTS,
+            $sformatf("%0d outputs before and %0d after a substitute boundary in %s", events_before[mode],
+                      events_after[mode], mode_name));
+      check(events_dropouts[mode] >= MIN_EVENTS, $sformatf("%0d dropouts in %s", events_dropouts[mode], mode_name));
+    end
+  endtask
+
+  // Exact run against the reference model
+  model_compare u_model_compare ();
+
   // Watchdog
   initial begin
     real limit_us;
@@ -2275,6 +2696,8 @@ module loddon_tbb_tb;
       "fifo": test_fifo();
       "handover": test_handover();
       "test_clock": test_test_clock();
+      "ramp": test_ramp();
+      "exact": u_model_compare.run();
       default: begin
         errors++;
         $display("ERROR unknown test %s", test);
