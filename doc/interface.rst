@@ -224,11 +224,20 @@ The downlink NCO keeps a 48-bit phase in the ``clk_dac`` domain and adds
 the current downlink word to it on every ``clk_dac`` cycle. A new word
 arrives from the core once for each loop-sample boundary. The word is
 
-    dl_word = ((freq * TURN_RATIO) >>> 31) + ramp,  then  ramp = ramp + RAMP_RATE
+    dl_word = ((freq * TURN_RATIO) >>> 31) + ramp
 
 where ``freq`` is the loop's frequency integrator and ``ramp`` is a
-48-bit accumulator in the core that a core reset clears. All sums wrap
-at 48 bits. ``dl_cos`` and ``dl_sin`` are the cosine and sine of phase
+48-bit accumulator in the core, both as they stand at the boundary. A
+core reset clears the ramp. From then on the ramp adds the applied
+RAMP_RATE once every 64 core cycles, counted from the release of the
+core reset, whether boundaries come from the uplink or are substitutes.
+The ramp therefore has a slope of one RAMP_RATE per 64 core cycles in
+both modes, and the words sample it wherever the boundaries fall. With
+uplink a word usually carries one step more than the one before. Where
+a boundary sits within a few cycles of a ramp step, jitter of the
+decimator's output can give two steps or none between two words, and a
+substitute boundary comes two steps after the word before. All sums
+wrap at 48 bits. ``dl_cos`` and ``dl_sin`` are the cosine and sine of phase
 bits 47:38 from the sine table, rounded from 16 to 12 bits (add 8, shift
 right by 4) and saturated, so the range is -2048 to 2047. The pipeline
 from the phase register to the pins has a fixed length, and
@@ -395,7 +404,7 @@ restored by ``rst_ring_n`` and the telemetry values by ``rst_core_n``.
      - RAMP_RATE_LO, _HI
      - RW
      - 0
-     - downlink ramp added at each boundary
+     - downlink ramp added every 64 core cycles
    * - 0x14, 0x15
      - LOAD_FREQ_LO, _HI
      - RW
@@ -506,7 +515,11 @@ another every 128 core cycles until the decimator gives an output
 again. Settings, loads, commands and mode changes therefore apply with
 or without uplink samples, at most 128 core cycles after they reach the
 core. The downlink word is also computed at every boundary, substitutes
-included, and RAMP_RATE is added to the ramp at each of them.
+included. The ramp does not follow the boundaries. It adds RAMP_RATE
+every 64 core cycles in any case (section Downlink output), so its
+slope is the same with and without uplink samples. A new RAMP_RATE
+applies at a boundary like any setting and is added from the next
+64-cycle step on.
 
 The APPLY register
 ------------------

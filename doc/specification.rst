@@ -315,9 +315,14 @@ the order of commands and the cases where they meet are in the
 interface specification.
 
 The turnaround forms one downlink word at every boundary with a 48 by
-32 bit multiply, pipelined or sequential. TURN_RATIO folds the
-turnaround ratio 240/221 and the change from ADC samples to ``clk_dac``
-cycles (19.5/52) into one factor, 0.4072398 x 2^31 at reset. The word
+32 bit multiply, pipelined or sequential. Its ramp adds RAMP_RATE every
+64 core cycles from the core reset on, counted by its own free-running
+6-bit counter, so the commanded Doppler-rate ramp keeps its slope when
+the uplink fades and substitute boundaries take over. In release 1.0
+the ramp stepped at each boundary and ran at half rate without uplink.
+TURN_RATIO folds the turnaround ratio 240/221 and the change from ADC
+samples to ``clk_dac`` cycles (19.5/52) into one factor, 0.4072398 x
+2^31 at reset. The word
 passes to the ``clk_dac`` domain through a request/acknowledge handshake
 with held data. The downlink NCO adds the word to its phase every ``clk_dac``
 cycle and drives cosine and sine from registers at the pins.
@@ -1373,10 +1378,6 @@ short test can reach.
   ``load_freq`` outside an apply gives the same values when they are used.
   ``acquisition_abort`` without a reset is cleared on the first core edge
   in reset, because the clocks run while reset is held.
-* Without uplink samples the substitute boundaries come every 128 core
-  cycles, so the turnaround's ramp then advances at half its rate with
-  uplink. A host that commands a one-way ramp with no uplink must double
-  RAMP_RATE.
 * A core reset that starts between byte 1 and byte 6 of an APPLY or
   SNAPSHOT frame drops that command although the frame already showed ack.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
@@ -1388,19 +1389,27 @@ short test can reach.
 * The FFT engine does not guard a twiddle fill during a transform. The
   sequencer fills the table only after reset, before any transform.
 * A second turnaround strobe within nine core cycles restarts the multiply
-  and loses the first word. Boundaries are at least 16 cycles apart.
+  and loses the first word. Decimator outputs are at least 16 cycles
+  apart, but when the uplink returns its first output can come 1 to 4
+  core cycles after a substitute boundary (the ramp run of the testbench
+  makes this happen). The substitute's word is then lost and the
+  downlink keeps the word before it for one more boundary. Since release
+  1.1 the ramp does not depend on boundaries, so no ramp step is lost.
 * The ten testbench runs take 28 to 40 s together, depending on the load
   of the machine, against sign-off's aim of 40 s.
-* The mux's break-before-make is barely tested. With the hi leg no longer
-  waiting for the lo leg, ``make check-mux`` fails by only 2 ps (one
-  6.398 ns low pulse at ss, maximum delays) and ``make check-switch``
-  passes, because both benches derive ``clk_lo`` from ``clk_hi`` with
-  aligned edges, so an overlap of the two legs does not show.
-* The loop half of ``make check-switch`` missed two planted loop faults
-  (no rate doubling at the switch to cruise, and a wrong CIC shift in
-  cruise). The phase error stayed at 0.181 degrees and the frequency
-  tolerance is wide. Whether the top-level testbench or the loop unit
-  testbench catches these two faults was not tried.
+* A CIC output shift in cruise that is off by one bit without saturating
+  leaves every phase angle as it was, so no loop telemetry in the
+  mode-switch run shows it. ``make check-switch`` catches a shift that
+  saturates (cruise with the wide shift of 12). Whether the loop unit
+  testbench catches the one-bit case was not tried.
+* The mode-switch run's telemetry tolerances are twice the largest
+  difference between model runs with the clock switches moved by up to
+  128 cycles, not a closed-form bound.
+* ``make check-mux`` reads its SDF without timing checks, because a
+  setup or hold miss on a leg's first enable flop, which samples the
+  other leg asynchronously, would make it unknown in simulation. The
+  check therefore takes either resolution of that flop, and setup and
+  hold are left to sign-off and ``make check-gating``.
 * ``make check-mux`` (the clock generator alone, without wires) leaves
   the monitor port 1 ps of margin at ss with minimum delays and 5 fF
   (6.401 ns). The routed check has 5 ps.

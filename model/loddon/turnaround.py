@@ -1,6 +1,7 @@
 """Turnaround: downlink frequency word from the tracked frequency, ratio and ramp."""
 
 MASK48 = (1 << 48) - 1
+RAMP_PERIOD = 64
 
 
 def signed48(value):
@@ -15,12 +16,30 @@ def downlink_word(freq, ratio, ramp):
 
 
 class Turnaround:
-    """One word per loop sample, the ramp advancing after each."""
+    """One word per boundary, and a ramp that steps every 64 core cycles from reset.
+
+    The ramp runs on core cycles, not on boundaries, so it keeps its slope when
+    substitute boundaries replace the uplink's. A word takes the ramp as it stands
+    at the start of its boundary cycle.
+    """
 
     def __init__(self):
         self.ramp = 0
+        self.count = 0
 
-    def sample(self, freq, ratio, ramp_rate):
-        word = downlink_word(freq, ratio, self.ramp)
-        self.ramp = (self.ramp + ramp_rate) & MASK48
-        return word
+    def sample(self, freq, ratio):
+        return downlink_word(freq, ratio, self.ramp)
+
+    def cycle(self, ramp_rate):
+        if self.count == RAMP_PERIOD - 1:
+            self.ramp = (self.ramp + ramp_rate) & MASK48
+        self.count = (self.count + 1) % RAMP_PERIOD
+
+    def run(self, strobes, freq, ratio, ramp_rate):
+        """Words for a list of strobe flags, one per core cycle from reset."""
+        words = []
+        for strobe in strobes:
+            if strobe:
+                words.append(self.sample(freq, ratio))
+            self.cycle(ramp_rate)
+        return words

@@ -48,14 +48,20 @@ module tb;
     .rst_out_n (downlink_rst_n)
   );
 
-  // One loop sample every 64 core cycles
-  logic [5:0] strobe_count = '0;
+  // Loop-sample strobes
+  // Real samples come every 64 core cycles with a few cycles of jitter, and without
+  // uplink a substitute comes after 128, so the spacing is drawn from both.
+  int strobe_wait = 64;
 
   always_ff @(posedge clk_core) begin
-    strobe_count <= strobe_count + 6'd1;
+    if (strobe_wait == 0) begin
+      strobe_wait <= $urandom_range(7, 0) == 0 ? 127 : 59 + $urandom_range(9, 0);
+    end else begin
+      strobe_wait <= strobe_wait - 1;
+    end
   end
 
-  assign sample_strobe = core_rst_n && strobe_count == 6'd0;
+  assign sample_strobe = core_rst_n && strobe_wait == 0;
 
   turnaround u_turnaround (
     .clk            (clk_core),
@@ -86,8 +92,10 @@ module tb;
   int outputs = 0;
 
   // Expected words, from the loop frequency at each strobe
+  // The ramp steps every 64 core cycles counted from the core reset, whatever the strobes do.
   logic [47:0] expected [$];
   logic [47:0] ramp_model = '0;
+  int          ramp_cycles = 0;
   logic [47:0] vector_word;
   bit          vector_seen = 1'b0;
 
@@ -95,10 +103,16 @@ module tb;
     logic signed [80:0] product;
     if (!core_rst_n) begin
       ramp_model = '0;
-    end else if (sample_strobe) begin
-      product = $signed(loop_freq) * $signed({1'b0, turn_ratio});
-      expected.push_back(48'(product >>> 31) + ramp_model);
-      ramp_model = ramp_model + ramp_rate;
+      ramp_cycles = 0;
+    end else begin
+      if (sample_strobe) begin
+        product = $signed(loop_freq) * $signed({1'b0, turn_ratio});
+        expected.push_back(48'(product >>> 31) + ramp_model);
+      end
+      ramp_cycles++;
+      if (ramp_cycles % 64 == 0) begin
+        ramp_model = ramp_model + ramp_rate;
+      end
     end
   end
 
@@ -217,7 +231,7 @@ module tb;
     rst_core_n = 1'b0;
     rst_dac_n = 1'b0;
 
-    // Second word of a fixed vector, from the Python model of the turnaround
+    // A word with exactly one ramp step, from the Python model of the turnaround
     loop_freq = 48'h0011_2233_4455;
     ramp_rate = 48'h0000_0001_0000;
     #(300000);
