@@ -40,7 +40,7 @@ endef
 # Glitch-free mux, annotated
 # The clock generator is synthesized on its own by the project's synthesis script, and
 # simulated with SDF at three corners and both monitor loads, each with its minimum and
-# maximum delays.
+# maximum delays, while clk_lo's edges are swept across a clk_hi period.
 MUX_DIR := $(CHECK_DIR)/mux
 MUX_RTL := rtl/clock_nand_mux.sv rtl/clock_mux.sv rtl/clock_gen.sv
 MUX_NETLIST := $(MUX_DIR)/synth/clock_gen.v
@@ -64,12 +64,17 @@ $(MUX_NETLIST): $(MUX_RTL) $(CHECK_SCRIPTS)/clock_gen.sdc tools/synth.tcl
 run_corner = $(word 1,$(subst _, ,$(1)))
 run_load = $(MONITOR_LOAD_$(word 2,$(subst _, ,$(1))))
 
-$(MUX_DIR)/clock_gen_%.sdf: $(MUX_NETLIST) $(CHECK_SCRIPTS)/clock_gen_sdf.tcl
+# The offset sweep brings each leg's first enable flop onto the other leg's enable change,
+# where an annotated timing check makes the flop unknown while a real one settles either
+# way, so the SDF keeps its delays alone. Setup and hold are left to sign-off.
+$(MUX_DIR)/clock_gen_%.sdf: $(MUX_NETLIST) $(CHECK_SCRIPTS)/clock_gen_sdf.tcl $(CHECK_SCRIPTS)/sdf_delays_only.py
 	@CORNER_LIB=$(CORNER_LIB_$(call run_corner,$*)) MONITOR_LOAD=$(call run_load,$*) \
-	    CLOCK_GEN_NETLIST=$< SDF_FILE=$@ \
+	    CLOCK_GEN_NETLIST=$< SDF_FILE=$(MUX_DIR)/full_$*.sdf \
 	    $(ROUTER) -exit -no_init $(CHECK_SCRIPTS)/clock_gen_sdf.tcl > $(MUX_DIR)/sdf_$*.log 2>&1 \
 	    || { tail -20 $(MUX_DIR)/sdf_$*.log; exit 1; }
-	@test -s $@ || { echo "$@: no SDF written" >&2; exit 1; }
+	@test -s $(MUX_DIR)/full_$*.sdf || { echo "$@: no SDF written" >&2; exit 1; }
+	@$(PYTHON) $(CHECK_SCRIPTS)/sdf_delays_only.py $(MUX_DIR)/full_$*.sdf $@ >> $(MUX_DIR)/sdf_$*.log
+	@rm $(MUX_DIR)/full_$*.sdf
 
 $(MUX_DIR)/files.f: $(MUX_NETLIST) $(CHECK_BENCHES)/pulse_meter_pkg.sv $(CHECK_BENCHES)/clock_gen_pulse_tb.sv
 	@printf '%s\n' -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
@@ -87,7 +92,7 @@ $(foreach run,$(SDF_RUNS),$(eval $(call mux_run,$(run),max,MAXIMUM)))
 $(foreach run,$(SDF_RUNS),$(eval $(call mux_run,$(run),min,MINIMUM)))
 
 check-mux: $(foreach run,$(MUX_RUNS),$(MUX_DIR)/run_$(run).log)
-	@grep -h 'shortest high' $^ | tee $(MUX_DIR)/report.txt
+	@grep -h 'shortest high\|dead times' $^ | tee $(MUX_DIR)/report.txt
 
 # Zero-delay file lists: kit cell and SRAM models, then the sources and the testbench
 # arguments: sources, flop delay, more defines

@@ -99,9 +99,13 @@ shortest ``clk_core`` pulse of 6.406 ns at ss and tt and 6.410 ns at ff
 (``make check-switch-sdf`` in the closure run, runs/signoff_closure.rst).
 
 ``clk_lo`` is the synthesizer's divide-by-two of ``clk_hi``, and the
-testbenches drive its rising edges together with every other rising
-edge of ``clk_hi``. The block itself needs no phase relation between
-the two. No timed path runs from one to the other except the mux
+top-level testbench drives its rising edges together with every other
+rising edge of ``clk_hi``. The block itself needs no phase relation
+between the two. ``make check-mux`` sweeps the rising edge of
+``clk_lo`` over a whole ``clk_hi`` period (489 offsets, 10 ps apart
+where the enable flops sample the other leg) with a switch to cruise
+and back at each, and ``make check-switch`` runs with ``clk_lo`` 9.615
+ns behind ``clk_hi``. No timed path runs from one to the other except the mux
 enables, which cross through two-flop synchronizers on falling edges
 and are bounded by ``set_max_delay`` (specification, section Timing
 exceptions). A phase offset between the pins therefore only moves the

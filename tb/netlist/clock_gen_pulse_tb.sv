@@ -1,14 +1,27 @@
 `timescale 1ps / 1ps
 
-// Clock generator netlist with SDF: every clk_core pulse through mode switches and core resets
+// Clock generator netlist with SDF: every clk_core pulse through switches and core resets at swept clk_lo offsets
 module tb;
 
   import pulse_meter_pkg::*;
 
   localparam realtime HI_HALF = 6410.0;
+  localparam realtime HI_PERIOD = 2.0 * HI_HALF;
   localparam realtime MIN_PULSE = 6400.0;
   localparam realtime SETTLE = 2000000.0;
-  localparam realtime WATCHDOG = 200000000.0;
+  localparam realtime WATCHDOG = 2000000000.0;
+
+  // Offset sweep
+  // A leg's first enable flop samples the other leg's enables, which change about 0.4 (ff)
+  // to 1.3 ns (ss) after that leg's falling edge, so the sampling edge meets them only while
+  // the falling edges of the two clocks are within 2 ns of each other, at offsets from 4.4 to
+  // 8.4 ns. There the offset steps by 10 ps, which puts the sampling edge on both sides of
+  // every enable change at every corner, and elsewhere by 100 ps.
+  localparam realtime COARSE_STEP = 100.0;
+  localparam realtime FINE_STEP = 10.0;
+  localparam realtime FINE_FROM = 4400.0;
+  localparam realtime FINE_TO = 8400.0;
+  localparam int      DWELL = 40;
 
   logic clk_hi = 1'b0;
   logic clk_lo = 1'b0;
@@ -57,12 +70,38 @@ module tb;
     $sdf_annotate(sdf_file, dut, , , sdf_corner);
   end
 
-  // Clocks at the pins, clk_lo rising with clk_hi
+  // Clocks at the pins
+  // clk_lo rises lo_offset after a rising edge of clk_hi. A new offset only ever lengthens
+  // one low phase of clk_lo, and it is set while the lo leg is off.
+  realtime lo_offset = 0.0;
+  realtime lo_stretch = 0.0;
+
   always #(HI_HALF) clk_hi = !clk_hi;
 
-  always @(posedge clk_hi) begin
-    clk_lo <= !clk_lo;
+  initial begin
+    realtime rise_at;
+    rise_at = HI_HALF;
+    forever begin
+      #(rise_at - $realtime);
+      clk_lo = 1'b1;
+      #(HI_PERIOD);
+      clk_lo = 1'b0;
+      rise_at += 2.0 * HI_PERIOD + lo_stretch;
+      lo_stretch = 0.0;
+    end
   end
+
+  task automatic set_offset(input realtime offset);
+    realtime shift;
+    shift = offset - lo_offset;
+    if (shift < 0.0) begin
+      shift += 2.0 * HI_PERIOD;
+    end
+    lo_stretch = shift;
+    lo_offset = offset;
+    wait (lo_stretch == 0.0);
+    @(posedge clk_lo);
+  endtask
 
   // Core select register, cleared to wide by the core reset as in the top
   always @(posedge clk_core or negedge rst_core_n) begin
@@ -73,8 +112,8 @@ module tb;
     end
   end
 
-  pulse_meter core_meter = new("clk_core", MIN_PULSE, 2.0 * HI_HALF);
-  pulse_meter monitor_meter = new("clk_core_mon", MIN_PULSE, 2.0 * HI_HALF);
+  pulse_meter core_meter = new("clk_core", MIN_PULSE, HI_PERIOD);
+  pulse_meter monitor_meter = new("clk_core_mon", MIN_PULSE, HI_PERIOD);
   bit measuring = 1'b0;
 
   always @(clk_core) begin
@@ -96,11 +135,19 @@ module tb;
     repeat (cycles) @(posedge clk_hi);
   endtask
 
+  task automatic switch_at(input realtime offset);
+    set_offset(offset);
+    core_meter.offset = offset;
+    monitor_meter.offset = offset;
+    request(1'b1, DWELL);
+    request(1'b0, DWELL);
+  endtask
+
   // Core reset at a given time after a rising clk_core edge in cruise
-  task automatic reset_in_cruise(input realtime offset);
+  task automatic reset_in_cruise(input realtime delay);
     request(1'b1, 200);
     @(posedge clk_core);
-    #(offset);
+    #(delay);
     rst_core_n = 1'b0;
     request_cruise = 1'b0;
     #(3.0 * HI_HALF);
@@ -108,8 +155,23 @@ module tb;
     repeat (200) @(posedge clk_hi);
   endtask
 
+  task automatic resets_at(input realtime offset);
+    set_offset(offset);
+    core_meter.offset = offset;
+    monitor_meter.offset = offset;
+    reset_in_cruise(1000.0);
+    reset_in_cruise(6000.0);
+    reset_in_cruise(8000.0);
+    reset_in_cruise(13000.0);
+    reset_in_cruise(20000.0);
+    reset_in_cruise(25000.0);
+  endtask
+
   initial begin
     int count;
+    int offsets;
+    realtime offset;
+    realtime last_offset;
     #(5.0 * HI_HALF);
     rst_core_n = 1'b1;
 
@@ -117,24 +179,35 @@ module tb;
     #(SETTLE);
     measuring = 1'b1;
 
-    // Switches on request
+    // Switches on request with aligned edges
     repeat (3) begin
       request(1'b1, 300);
       request(1'b0, 300);
     end
 
-    // Core reset at several phases of a cruise cycle
-    reset_in_cruise(1000.0);
-    reset_in_cruise(6000.0);
-    reset_in_cruise(8000.0);
-    reset_in_cruise(13000.0);
-    reset_in_cruise(20000.0);
-    reset_in_cruise(25000.0);
+    // One switch each way at every offset
+    offsets = 0;
+    offset = 0.0;
+    while (offset < HI_PERIOD) begin
+      switch_at(offset);
+      offsets++;
+      last_offset = offset;
+      offset += (offset >= FINE_FROM && offset < FINE_TO) ? FINE_STEP : COARSE_STEP;
+    end
+
+    // Core resets at several phases of a cruise cycle, at four offsets
+    resets_at(0.0);
+    resets_at(0.25 * HI_PERIOD);
+    resets_at(0.5 * HI_PERIOD);
+    resets_at(0.75 * HI_PERIOD);
+    set_offset(0.0);
     request(1'b0, 200);
     measuring = 1'b0;
 
+    $display("%s: %0d offsets of clk_lo from 0 to %0.2f ns", label, offsets, last_offset / 1000.0);
     $display("%s %s", label, core_meter.summary());
     $display("%s %s", label, monitor_meter.summary());
+    $display("%s %s", label, core_meter.gap_summary());
     count = core_meter.faults(1000, 500) + monitor_meter.faults(1000, 500);
     if (count == 0) begin
       $display("PASS %s", label);
