@@ -147,15 +147,13 @@ check-cases:
 	$(PYTHON) $(CHECK_SCRIPTS)/gen_mode_switch_case.py
 
 # Scan shift through every chain of the stitched layout
-# The chains are traced in the database and compared with the flow's plan and report.
+# The chains are traced in the routed database and compared with its plan and report, which
+# for the ECO's layout are the start's with the ECO's insertions.
 SCAN_DIR := $(CHECK_DIR)/scan
-SCAN_DB ?= $(FLOW_DIR)/6_place.odb
-SCAN_PLAN ?= $(FLOW_DIR)/scan_plan.tcl
-SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_DB ?= $(LAYOUT_DIR)/9_finish.odb
+SCAN_PLAN ?= $(LAYOUT_DIR)/scan_plan.tcl
+SCAN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.txt
 SCAN_NETLIST := $(SCAN_DIR)/scan.v
-
-# The plan and report come with the stitched database
-$(SCAN_PLAN) $(SCAN_REPORT): $(SCAN_DB) ;
 
 $(SCAN_DIR)/chains.tsv: $(SCAN_DB) $(CHECK_SCRIPTS)/scan_trace.tcl
 	@mkdir -p $(@D)
@@ -191,7 +189,7 @@ check-reset-stitched: $(RESET_DIR)/stitched.log
 
 # The same run annotated, on a database whose clock tree is built
 # The synthesized netlist has every core flop on the mux output, so its delays mean nothing.
-SDF_DB ?= $(FLOW_DIR)/9_finish.odb
+SDF_DB ?= $(LAYOUT_DIR)/9_finish.odb
 
 # Extracted parasitics of the routed layout, as handed off
 SDF_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
@@ -244,7 +242,7 @@ check-gating:
 # A routed layout is read with its extracted parasitics when TREE_SPEF_ss and TREE_SPEF_ff
 # name them, and a placed one with wires estimated from the placement.
 TREE_DIR := $(CHECK_DIR)/tree
-TREE_LAYOUT ?= $(FLOW_DIR)/9_finish.odb
+TREE_LAYOUT ?= $(LAYOUT_DIR)/9_finish.odb
 TREE_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
 TREE_SPEF_ff ?= $(BUILD)/handoff/$(TOP)_ff.spef
 TREE_MODES := wide cruise shift

@@ -6,6 +6,10 @@
 
 FLOW_SCRIPTS := flow
 FLOW_DIR := $(BUILD)/$(TOP)
+
+# The routed layout that the views, the checks and sign-off read. The including Makefile
+# points it at the ECO's folder; by default it is this flow's own.
+LAYOUT_DIR ?= $(FLOW_DIR)
 PYTHON ?= python3
 OPENROAD ?= openroad
 MODES ?= wide cruise shift
@@ -44,6 +48,12 @@ FLOW_SDCS = $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 define flow_run
 @$(FLOW_ENV) $(3) $(ROUTER) -exit -no_init -threads $(THREADS) $(FLOW_SCRIPTS)/$(1) \
 	    > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# The same for a script that reads the routed layout, which may be another folder's
+define layout_run
+@$(FLOW_ENV) FLOW_DIR=$(LAYOUT_DIR) $(3) $(ROUTER) -exit -no_init -threads $(THREADS) $(FLOW_SCRIPTS)/$(1) \
+	    > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
 endef
 
 # stage, inputs, previous stage
@@ -136,50 +146,60 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(cor
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LIBERTY := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBERTY) \
-    $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
-SDC_ALONE := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/reports/sdc_alone_$(mode)_$(corner).txt))
+    $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+SDC_ALONE := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/reports/sdc_alone_$(mode)_$(corner).txt))
 
 .PHONY: views check-model
 
-handoff: $(HANDOFF_VIEWS) $(SDC_ALONE) $(FLOW_DIR)/reports/timing_final.txt $(BUILD)/layout_routed.png
-	@cat $(FLOW_DIR)/reports/timing_final.txt
+handoff: $(HANDOFF_VIEWS) $(SDC_ALONE) $(LAYOUT_DIR)/reports/timing_final.txt $(BUILD)/layout_routed.png
+	@cat $(LAYOUT_DIR)/reports/timing_final.txt
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl
-	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	$(call flow_run,views.tcl,spef_$*,$(HANDOFF_ENV) VIEW=spef CORNER=$* EXTRACTION_RULES=$(EXTRACTION_RULES_$*))
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	$(call layout_run,views.tcl,spef_$*,$(HANDOFF_ENV) VIEW=spef CORNER=$* EXTRACTION_RULES=$(EXTRACTION_RULES_$*))
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_SPEFS) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SDCS)
-	$(call flow_run,views.tcl,sdc_$*,$(HANDOFF_ENV) VIEW=sdc MODE=$*)
+	$(call layout_run,views.tcl,sdc_$*,$(HANDOFF_ENV) VIEW=sdc MODE=$*)
 
 # mode, corner
 define liberty_view
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(1).sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef $(FLOW_SCRIPTS)/views.tcl
-	@mkdir -p $(FLOW_DIR)/reports
-	$$(call flow_run,views.tcl,liberty_$(1)_$(2),$(HANDOFF_ENV) VIEW=liberty MODE=$(1) CORNER=$(2))
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$$(call layout_run,views.tcl,liberty_$(1)_$(2),$(HANDOFF_ENV) VIEW=liberty MODE=$(1) CORNER=$(2))
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
-$(FLOW_DIR)/reports/timing_final.txt: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+$(LAYOUT_DIR)/reports/timing_final.txt: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	    $(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_MODE_SCRIPTS)
-	$(call flow_run,final_timing.tcl,final_timing,HANDOFF_DIR=$(HANDOFF_DIR))
+	$(call layout_run,final_timing.tcl,final_timing,HANDOFF_DIR=$(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl
 	@mkdir -p $(@D)
-	$(call flow_run,views.tcl,netlist,$(HANDOFF_ENV) VIEW=netlist)
+	$(call layout_run,views.tcl,netlist,$(HANDOFF_ENV) VIEW=netlist)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/9_finish.odb
+# Netlist for the chip's LVS: taps, decaps, fill and diodes included, with every supply pin.
+# It must hold each component of the routed DEF, and every supply pin on its supply net.
+$(HANDOFF_DIR)/$(TOP)_physical.v: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/physical_check.py
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(call layout_run,views.tcl,physical,$(HANDOFF_ENV) VIEW=physical)
+	@$(PYTHON) $(FLOW_SCRIPTS)/physical_check.py --top $(TOP) --def $(LAYOUT_DIR)/final.def \
+	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) $@ > $(LAYOUT_DIR)/reports/physical_check.txt \
+	    || { cat $(LAYOUT_DIR)/reports/physical_check.txt; rm -f $@; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/reports/physical_check.txt
+
+$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/9_finish.odb
 	@mkdir -p $(@D)
 	awk 'NR == 1 { print "# Generated by make views from the routed database. Do not edit." } \
-	    body || !/^#/ { body = 1; print }' $(FLOW_DIR)/abstract.lef > $@
+	    body || !/^#/ { body = 1; print }' $(LAYOUT_DIR)/abstract.lef > $@
 
 # Each SDC must read cleanly on the hand-off netlist in a fresh session at every corner, with
 # nothing else sourced: no warning or error from the SDC on, and nothing from check_setup.
-$(FLOW_DIR)/reports/sdc_alone_%.txt: $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).v $(FLOW_SCRIPTS)/sdc_alone.tcl
+$(LAYOUT_DIR)/reports/sdc_alone_%.txt: $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).v $(FLOW_SCRIPTS)/sdc_alone.tcl
 	@rm -f $@
-	$(call flow_run,sdc_alone.tcl,sdc_alone_$*,$(HANDOFF_ENV) MODE=$(word 1,$(subst _, ,$*)) \
+	$(call layout_run,sdc_alone.tcl,sdc_alone_$*,$(HANDOFF_ENV) MODE=$(word 1,$(subst _, ,$*)) \
 	    CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new)
-	@if sed -n '/^sdc alone: reading/,$$p' $(FLOW_DIR)/logs/sdc_alone_$*.log | grep -E 'WARNING|ERROR'; then \
-	    echo "sdc alone: $* does not read cleanly, log in $(FLOW_DIR)/logs/sdc_alone_$*.log" >&2; exit 1; fi
+	@if sed -n '/^sdc alone: reading/,$$p' $(LAYOUT_DIR)/logs/sdc_alone_$*.log | grep -E 'WARNING|ERROR'; then \
+	    echo "sdc alone: $* does not read cleanly, log in $(LAYOUT_DIR)/logs/sdc_alone_$*.log" >&2; exit 1; fi
 	@if [ -s $@.new ]; then cat $@.new; echo "sdc alone: $* fails check_setup" >&2; exit 1; fi
 	@echo "sdc alone: $* reads cleanly" | tee $@
 
@@ -204,10 +224,10 @@ MODEL_ENV = $(HANDOFF_ENV) MODEL_DIR=$(MODEL_DIR) MODE=$(word 1,$(subst _, ,$*))
 
 $(MODEL_DIR)/block_%.tcl: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(FLOW_SCRIPTS)/model_check.tcl
 	@mkdir -p $(@D)
-	$(call flow_run,model_check.tcl,model_block_$*,$(MODEL_ENV) SIDE=block)
+	$(call layout_run,model_check.tcl,model_block_$*,$(MODEL_ENV) SIDE=block)
 
 $(MODEL_DIR)/model_%.txt: $(MODEL_DIR)/block_%.tcl $(HANDOFF_LIBERTY) $(FLOW_SCRIPTS)/model_check.tcl
-	$(call flow_run,model_check.tcl,model_$*,$(MODEL_ENV) SIDE=model)
+	$(call layout_run,model_check.tcl,model_$*,$(MODEL_ENV) SIDE=model)
 
 .SECONDARY: $(foreach case,$(MODEL_CASES),$(MODEL_DIR)/block_$(case).tcl)
 
@@ -226,27 +246,27 @@ GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(FLOW_SRAM_LEFS)
 GDS_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
 GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/gds.py
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/gds.py
 	@mkdir -p $(@D)
-	@echo "gds: log in $(FLOW_DIR)/logs/gds.log"
-	@$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ \
+	@echo "gds: log in $(LAYOUT_DIR)/logs/gds.log"
+	@$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd out_file=$@ \
 	    -rd lef_files="$(GDS_LEFS)" -rd layout_files="$(GDS_LAYOUTS)" -rd map_file=$(GDS_MAP) -rd top=$(TOP) \
-	    > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	    > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Picture of the routed block
-$(BUILD)/layout_routed.png: $(FLOW_DIR)/9_finish.odb $(FLOW_SCRIPTS)/picture_routed.tcl
-	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_SCRIPTS)/picture_routed.tcl \
-	    > $(FLOW_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+$(BUILD)/layout_routed.png: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/picture_routed.tcl
+	@$(FLOW_ENV) FLOW_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_SCRIPTS)/picture_routed.tcl \
+	    > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
 	@echo "picture: $@"
 
 # Wire estimates fitted to the last extraction. The fit is rerun by hand when the
 # layout changes in kind, because the stages that read it come before the extraction.
 wire-rc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(FLOW_SCRIPTS)/fit_wire_rc.py
-	$(PYTHON) $(FLOW_SCRIPTS)/fit_wire_rc.py $(FLOW_DIR)/final.def $(TECH_LEF) $(FLOW_SCRIPTS)/wire_rc.tcl \
+	$(PYTHON) $(FLOW_SCRIPTS)/fit_wire_rc.py $(LAYOUT_DIR)/final.def $(TECH_LEF) $(FLOW_SCRIPTS)/wire_rc.tcl \
 	    $(foreach corner,$(CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
 # Everything that sign-off reads: the netlist, the final DEF and the GDS
-full-signoff-inputs: $(NETLIST) $(FLOW_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP).gds handoff
+full-signoff-inputs: $(NETLIST) $(LAYOUT_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP).gds handoff
 
 # Setup checks of the placed design
 # A mode fails on a constraint that matches nothing, a warning of check_setup (an
@@ -274,11 +294,11 @@ $(FLOW_DIR)/reports/setup_check_$(SETUP_CHECK_STAGE)_%.ok: $(FLOW_DIR)/$(SETUP_C
 # fails when a pin is over the bound that the flow's SRAM views give every input.
 .PHONY: sram-slew
 
-sram-slew: $(FLOW_DIR)/reports/sram_slew.txt
+sram-slew: $(LAYOUT_DIR)/reports/sram_slew.txt
 	@cat $<
 
-$(FLOW_DIR)/reports/sram_slew.txt: $(FLOW_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(SRAM_LIBS) \
+$(LAYOUT_DIR)/reports/sram_slew.txt: $(LAYOUT_DIR)/9_finish.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(SRAM_LIBS) \
 	    $(FLOW_SCRIPTS)/sram_slew.tcl $(FLOW_MODE_SCRIPTS)
-	$(call flow_run,sram_slew.tcl,sram_slew,CORNER=ss SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef \
+	$(call layout_run,sram_slew.tcl,sram_slew,CORNER=ss SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef \
 	    SRAM_INPUT_MAX_TRANSITION=$(SRAM_INPUT_MAX_TRANSITION) REPORT=$@.new)
 	@mv $@.new $@

@@ -1,5 +1,5 @@
-# Hand-off views of the routed block, one view a session: VIEW is netlist, spef (CORNER),
-# sdc (MODE) or liberty (MODE, CORNER)
+# Hand-off views of the routed block, one view a session: VIEW is netlist, physical,
+# spef (CORNER), sdc (MODE) or liberty (MODE, CORNER)
 
 set flow_dir $::env(FLOW_DIR)
 set top $::env(TOP)
@@ -57,6 +57,10 @@ if {$view eq "netlist"} {
     source [file dirname [file normalize [info script]]]/settings.tcl
     write_verilog -remove_cells [concat $filler_masters $tap_master] $handoff.v.new
     stamp $handoff.v.new $handoff.v // "" handoff
+} elseif {$view eq "physical"} {
+    # Netlist for the chip's LVS, with every cell and the supply pins
+    write_verilog -include_pwr_gnd ${handoff}_physical.v.new
+    stamp ${handoff}_physical.v.new ${handoff}_physical.v // "" handoff
 } elseif {$view eq "spef"} {
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     set spef ${handoff}_$::env(CORNER).spef

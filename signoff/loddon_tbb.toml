@@ -1,5 +1,7 @@
-include = ["signoff/loddon_tbb.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+include = ["signoff/loddon_tbb.limits.toml", "signoff/power_sources.toml", "signoff/eco_frozen.toml"]
+
+# Release 1.1: the frozen RTL with the ECO's patch, as make copies it
+design = "$build/eco/design.json"
 
 # The DRC deck runs flat on one core and takes most of an hour on this die.
 patience = 3
@@ -8,9 +10,10 @@ patience = 3
 [vars]
 build = "build"
 
+# The layout is release 1.0's routed database with the ECO, and synth is the patched RTL's netlist
 [files]
-synth = "$build/synth/loddon_tbb.v"
-def = "$build/loddon_tbb/final.def"
+synth = "$build/eco/synth/loddon_tbb.v"
+def = "$build/eco/final.def"
 gds = "$build/handoff/loddon_tbb.gds"
 
 [[mode]]
@@ -148,12 +151,11 @@ needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$
 
 [[fault]]
 name = "scan_plan_reordered"
-build = "make BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/swap_scan_plan.py $build"
+build = "make BUILD=$build $build/eco/scan_plan.tcl && python3 tests/faults/swap_scan_plan.py $build"
 command = "make BUILD=$build check-scan"
 says = "scan: chain 3 differs from the plan from flop 400 on"
-needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/3_swap.odb",
-    "$build/loddon_tbb/4_global.odb", "$build/loddon_tbb/5_stitch.odb", "$build/loddon_tbb/6_place.odb",
-    "$build/checks/scan/scan.v"]
+needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
+    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/checks/scan/scan.v"]
 
 [[fault]]
 patch = "tests/faults/dac_reset_unconnected.patch"
@@ -178,12 +180,28 @@ command = "make BUILD=$build check-gating GATING_TIMING=tests/faults/gating_timi
 says = "gating: wide ss_100C_1v60: setup gating check on u_clock_gen.u_nand_mux.u_nand_hi/B fails by 2.562 ns"
 
 [[fault]]
+patch = "tests/faults/hi_leg_no_wait.patch"
+command = "make BUILD=$build check-mux"
+says = "clk_core: 249 pulses below 6.400 ns"
+
+[[fault]]
+patch = "tests/faults/switch_no_rate_doubling.patch"
+command = "make BUILD=$build check-switch"
+says = "rate integrator off the model at 41 of 47 readings"
+
+[[fault]]
+patch = "tests/faults/cruise_cic_shift.patch"
+command = "make BUILD=$build check-switch"
+says = "phase error off the model at 2 of 47 readings"
+
+[[fault]]
 name = "slow_leaf"
 build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
 command = "make BUILD=$build check-tree"
 says = "check-tree: clk_core misses its limits"
 release = true
-needs = ["$build/loddon_tbb/*.odb", "$build/handoff/loddon_tbb_*.spef"]
+needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
+    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/handoff/loddon_tbb_*.spef"]
 
 # The tt corner of check-switch-sdf reads sign-off's own parasitics, which no copy of the
 # project holds, so this fault runs the ss and ff corners.
@@ -193,7 +211,8 @@ build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef && python3 tests/fa
 command = 'make BUILD=$build check-switch-sdf SDF_CORNERS="ss ff"'
 says = "pulses below 6.400 ns"
 release = true
-needs = ["$build/loddon_tbb/*.odb", "$build/handoff/loddon_tbb_*.spef"]
+needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
+    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/handoff/loddon_tbb_*.spef"]
 
 [[fault]]
 name = "model_without_parasitics"
@@ -201,7 +220,8 @@ patch = "tests/faults/model_no_parasitics.patch"
 command = "make BUILD=$build check-model"
 says = "the timing model and the block differ at these ports"
 release = true
-needs = ["$build/loddon_tbb/*.odb"]
+needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
+    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*"]
 
 # Released views, committed by make views
 [[rebuilt]]
@@ -215,3 +235,7 @@ built = "$build/handoff/loddon_tbb_*_*.lib"
 [[rebuilt]]
 committed = "views/loddon_tbb_*.sdc"
 built = "$build/handoff/loddon_tbb_*.sdc"
+
+[[rebuilt]]
+committed = "signoff/eco_frozen.toml"
+built = "$build/eco/eco_frozen.toml"

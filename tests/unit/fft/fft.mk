@@ -2,7 +2,7 @@
 
 FFT_UNIT_DIR := tests/unit/fft
 FFT_UNIT_OUT ?= $(BUILD)/unit/fft
-FFT_UNIT_RTL ?= rtl
+FFT_UNIT_RTL ?= $(ECO_RTL_DIR)
 FFT_UNIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 FFT_UNIT_SOURCES := \
   $(FFT_UNIT_DIR)/tb.sv \
@@ -16,7 +16,7 @@ FFT_UNIT_SOURCES := \
 .PHONY: unit-fft lint-fft
 
 # SIM_RUN is set by the tools include and runs the file list that follows it, with tb as the top
-unit-fft:
+unit-fft: $(ECO_RTL_DIR)/patched
 	@test -n "$(SIM_RUN)" || { echo "unit-fft: SIM_RUN is not set" >&2; exit 1; }
 	mkdir -p $(FFT_UNIT_OUT)
 	python3 $(FFT_UNIT_DIR)/gen_vectors.py $(FFT_UNIT_OUT)/vectors
