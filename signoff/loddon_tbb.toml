@@ -195,6 +195,13 @@ command = "make BUILD=$build check-switch"
 says = "phase error off the model at 2 of 47 readings"
 
 [[fault]]
+patch = "tests/faults/physical_without_taps.patch"
+command = "make BUILD=$build $build/handoff/loddon_tbb_physical.v"
+says = "(sky130_fd_sc_hd__tapvpwrvgnd_1) is missing"
+needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
+    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*"]
+
+[[fault]]
 name = "slow_leaf"
 build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
 command = "make BUILD=$build check-tree"

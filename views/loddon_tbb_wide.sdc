@@ -7608,6 +7608,12 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_turnaround.ramp[7]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_turnaround.ramp[8]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_turnaround.ramp[9]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[0]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[2]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[3]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[4]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[5]$_DFF_PP0_/SCD}]\
            [get_pins {u_turnaround.ramp_term[0]$_DFFE_PP_/SCD}]\
            [get_pins {u_turnaround.ramp_term[10]$_DFFE_PP_/SCD}]\
            [get_pins {u_turnaround.ramp_term[11]$_DFFE_PP_/SCD}]\
@@ -15109,6 +15115,12 @@ set_false_path -hold\
            [get_pins {u_turnaround.ramp[7]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_turnaround.ramp[8]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_turnaround.ramp[9]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[0]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[2]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[3]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[4]$_DFF_PP0_/SCD}]\
+           [get_pins {u_turnaround.ramp_count[5]$_DFF_PP0_/SCD}]\
            [get_pins {u_turnaround.ramp_term[0]$_DFFE_PP_/SCD}]\
            [get_pins {u_turnaround.ramp_term[10]$_DFFE_PP_/SCD}]\
            [get_pins {u_turnaround.ramp_term[11]$_DFFE_PP_/SCD}]\
