@@ -10,7 +10,8 @@ cover it. Rows 1 to 12 come from the first review of the plan, rows 13
 to 16 from a second one, and row 17 is a change made since. Rows 18 to
 25 are faults that the project's own checks and runs found in the
 design as built, and rows 26 to 32 come from the closure of the first
-signed-off layout. Bench runs are named as in the testbench. Whether a
+signed-off layout. Rows 33 to 38 come from the review of release 1.0 and
+the change of release 1.1, which went through the same review. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -351,3 +352,67 @@ run has passed is recorded in runs/, not here.
      - The block is signed off only from a clean checkout with an empty
        build folder, in one ``make signoff`` at one commit.
      - ``make signoff`` from a clean checkout
+   * - 33
+     - Without uplink samples the substitute boundaries come every 128
+       core cycles, and the 1.0 turnaround added RAMP_RATE at each
+       boundary, so the downlink's Doppler-rate ramp halved its slope
+       exactly when the uplink faded. A host cannot know when that
+       happens.
+     - high
+     - The ramp adds RAMP_RATE every 64 core cycles on its own counter,
+       cleared by the core reset, and each boundary's word takes the
+       ramp as it stands (release 1.1, carried into the routed 1.0
+       layout by a functional ECO).
+     - bench run ramp (fails on the 1.0 RTL), the downlink unit
+       testbench, ``make check-ramp-sdf`` on the annotated 1.0 and 1.1
+       layouts
+   * - 34
+     - A fix of the ramp that makes substitute boundaries every 64
+       cycles would step twice when a late real sample (decimator outputs
+       jitter by a few cycles around 64) or a returning uplink lands next
+       to a substitute boundary, and the ramp would carry a permanent
+       frequency error of one step.
+     - high
+     - The ramp runs on core cycles and does not depend on boundaries.
+       The ramp run makes each of these events happen at least twice in
+       each mode and holds every word within one step of a straight line
+       in time.
+     - bench run ramp
+   * - 35
+     - The loop half of the mode-switch run missed a missing rate
+       doubling at the switch to cruise and a wrong CIC shift in cruise,
+       because it checked only the 5 degree bound and a wide frequency
+       tolerance.
+     - medium
+     - The run compares PHASE_ERROR, FREQ and RATE at every snapshot with
+       the model's trajectory, within twice the spread of model runs with
+       the switches moved by up to 128 cycles.
+     - ``make check-switch``, faults ``switch_no_rate_doubling`` and
+       ``cruise_cic_shift``
+   * - 36
+     - Both mux benches derived ``clk_lo`` from ``clk_hi`` with aligned
+       edges, so an overlap of the two legs did not show, although the
+       block needs no phase relation between the pins.
+     - medium
+     - ``make check-mux`` sweeps ``clk_lo``'s edge over a whole
+       ``clk_hi`` period in 10 ps steps near the enable flops' sampling
+       points, and ``make check-switch`` runs with ``clk_lo`` 9.615 ns
+       late.
+     - ``make check-mux``, fault ``hi_leg_no_wait``
+   * - 37
+     - Two mutants survived release 1.0 (front-end comb bit 2 stuck at 0,
+       dechirp partial-sum bit 13 inverted), because no run compared the
+       decimator's or the dechirp's values with the model bit for bit.
+     - low
+     - Bench run exact drives non-periodic stimuli built against the
+       model and compares PEAK, PEAK_MAG and the loop telemetry bit for
+       bit. The design is unchanged.
+     - bench run exact, sign-off's mutants check
+   * - 38
+     - The hand-off netlist leaves out taps, decaps and fill, so the chip
+       cannot run LVS of the block from it.
+     - medium
+     - ``make handoff`` also writes a physical netlist with every cell
+       and the supply pins, checked against the routed DEF.
+     - the physical netlist's check in ``make handoff``, fault
+       ``physical_without_taps``

@@ -10,8 +10,9 @@ on the south edge. The clock pins sit at the southwest corner, beside
 the chip synthesizer. The port list, the register map and the
 behaviour at the pins are in the interface specification. These notes
 give what the chip must provide and what it can rely on. Figures marked
-"closure run" come from the signed-off run at commit a36ba54
-(runs/signoff_closure.rst).
+"closure run" come from the signed-off run of release 1.1 at commit
+845c8cf (runs/release_1.1_eco.rst), and each is the same as in release
+1.0's closure run at a36ba54 (runs/signoff_closure.rst).
 
 Outline and pins
 ================
@@ -242,8 +243,9 @@ Shift mode
 
 With ``test_mode`` high all domains run on ``test_clk``, and each
 reset pin acts directly on its domain. ``scan_en`` high shifts the
-eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 3
-hold 933 flops and chains 4 to 7 hold 934. Chain 6 has one lockup
+eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 0 holds
+939 flops (933 in release 1.0), chains 1 to 3 hold 933 and chains 4 to
+7 hold 934. Chain 6 has one lockup
 latch and chain 7 two, where a chain changes clock tree, and these
 latches are not counted in the length. Shift runs at 20 MHz with
 10 ns input and output delay on the scan ports. ``test_mode``
@@ -282,7 +284,13 @@ views built from the same database.
      - ``loddon_tbb.v``
      - Verilog netlist after routing, with scan chains and the clock
        tree. Tap, filler and decap cells, which have no logic, are left
-       out.
+       out. This is the netlist for simulation, timing and equivalence.
+   * - physical netlist
+     - ``loddon_tbb_physical.v``
+     - The same netlist with every tap, decap, filler and diode cell and
+       with the supply pins of every cell and SRAM on VPWR and VGND,
+       which are inout ports. This is the netlist for the chip's LVS.
+       ``make handoff`` checks it against the routed DEF.
    * - SPEF
      - ``loddon_tbb_CORNER.spef``
      - Extracted parasitics at ss (max rules), tt (nominal) and ff (min).
@@ -306,6 +314,28 @@ wide and cruise models at ss and ff in a wrapper with a register on
 every data port and compares the slack at each port with the routed
 block's own timing. In the closure run all 280 port timings agree
 within 10 ps.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout with one functional ECO. The
+downlink ramp now adds RAMP_RATE every 64 core cycles on its own
+counter, so its slope no longer halves when the uplink fades
+(interface specification, section Downlink output). Everything else
+at the ports is as in 1.0.
+
+* Ports, pin shapes, pin order, the outline, the placement of every 1.0
+  cell and the clock tree are unchanged, which sign-off's frozen check
+  confirms against the rebuilt 1.0 database.
+* The turnaround's ramp registers take new logic (344 cells), 337 cells
+  of the old ramp logic are removed, and six registers are new: the
+  ramp counter ``u_turnaround.ramp_count[5:0]``. They are scan flops in
+  chain 0, between ``u_turnaround.partial[13]`` and
+  ``u_turnaround.ramp[28]``, so chain 0 is six flops longer.
+* The GDS, both netlists, the SPEF files and the Liberty models are new.
+  The SDCs differ only where they list every flop (the new counter flops
+  appear among the scan and reset exceptions). The LEF is unchanged.
+* The physical netlist is new in this release.
 
 Not provided
 ============

@@ -1362,14 +1362,13 @@ These were found by tests, by the mutant draw or by reading the design, and
 are left as they are. Each is either harmless in operation or outside what a
 short test can reach.
 
-* Two mutants survive that change a value by less than the rounding after
-  it. Bit 2 of a 31-bit comb register in the front end stuck at 0 moves
-  about one decimated Q sample in 1,500 by one LSB when it sits on the
-  first or second comb, and nothing on the last. Catching it would need a
-  non-periodic stimulus built against the model and an exact closed-loop
-  comparison, which the testbench does not have. Bit 13 of a partial sum
-  in the dechirp inverted changed the peak in none of 12 model trials, and
-  the peak is all that the ports show of a transform.
+* The exact run catches the two mutants that survived release 1.0 (a
+  front-end comb bit stuck at 0 and a dechirp partial-sum bit inverted)
+  with stimuli chosen by fault simulation in the model. They catch only
+  some of the neighbouring faults: the rounding-edge pattern moves loop
+  samples for first-comb bits 2 and 6 to 13 stuck at either value, not
+  bits 0, 1 and 3 to 5, and the capture's noise shows partial-sum bits 12,
+  13 and 15 inverted, not bits 8 to 11, 14 or 16.
 * Three mutants of the draw cannot change anything at the ports. The
   mixer's value before saturation is at most 23,170 with 12-bit inputs, so
   bit 25 of the saturation compare in the front end never decides it. The
@@ -1395,8 +1394,13 @@ short test can reach.
   makes this happen). The substitute's word is then lost and the
   downlink keeps the word before it for one more boundary. Since release
   1.1 the ramp does not depend on boundaries, so no ramp step is lost.
-* The ten testbench runs take 28 to 40 s together, depending on the load
-  of the machine, against sign-off's aim of 40 s.
+* The twelve testbench runs take about 40 s together on a quiet machine
+  and up to 57 s under load, against sign-off's aim of 40 s.
+* The ramp run holds the words of each mode to one straight line, but
+  does not join the two modes, because the ``clk_dac`` part of a word's
+  latency is a different number of core cycles in each. A step gained or
+  lost exactly at the switch to cruise would not show. Its measured
+  spread is 62 and 61 core cycles against limits below 66 and 65.
 * A CIC output shift in cruise that is off by one bit without saturating
   leaves every phase angle as it was, so no loop telemetry in the
   mode-switch run shows it. ``make check-switch`` catches a shift that

@@ -118,3 +118,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.528
      - signoff_closure.rst
+   * - release 1.1: ramp ECO on the rebuilt 1.0 layout, from a clean checkout
+     - 845c8cf
+     - routed GDS, SIGNOFF PASS with frozen, own checks pass
+     - +1.042
+     - 0
+     - +0.052 (shift, ff)
+     - 0
+     - 0
+     - 0.529
+     - release_1.1_eco.rst
