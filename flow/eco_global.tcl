@@ -12,7 +12,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Overflowing gcell edges in a congestion report
 proc overflow {path} {
     if {![file exists $path]} {
-        return 0
+        error "global: the router wrote no congestion report $path"
     }
     set count 0
     set in [open $path]
