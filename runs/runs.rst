@@ -128,3 +128,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.529
      - release_1.1_eco.rst
+   * - release 1.1, release bars
+     - 4b1332c
+     - SIGNOFF PASS --release, faults 13 of 13, rebuilt 14 of 14, record 24 of 24
+     - +1.042
+     - 0
+     - +0.052 (shift, ff)
+     - 0
+     - 0
+     - 0.529
+     - release_1.1.rst

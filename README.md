@@ -62,11 +62,19 @@ estimates, because the SRAM views are typical only.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's layout with the ramp ECO. Ports, pins, the
-outline, the placement of every 1.0 cell and the clock tree are unchanged;
-six counter flops join scan chain 0 and the `clk_core` tree. What changed at
-the ports and registers and which views are new is in the integration notes
-(section Release 1.1).
+Release 1.1 is commit 4b1332c, tagged `v1.1`: release 1.0's layout with
+the ramp ECO. From a clean checkout, `make signoff` at 845c8cf gave SIGNOFF
+PASS with every own check passing. At 4b1332c, which adds only documents
+and the run record, `make handoff` and `signoff run signoff/loddon_tbb.toml
+--release` then gave SIGNOFF PASS, with all 13 planted faults caught, the
+frozen check passing, and the released views and frozen table equal to the
+ones just built (runs/release_1.1.rst). The target table above holds the
+figures of both runs, which are the same.
+
+Ports, pins, the outline, the placement of every 1.0 cell and the clock
+tree are unchanged, and six counter flops join scan chain 0 and the
+`clk_core` tree. What changed at the ports and registers and which views
+are new is in the integration notes (section Release 1.1).
 
 The ECO runs under make as stages on the rebuilt 1.0 database:
 
