@@ -9,7 +9,7 @@ and ``signoff run signoff/loddon_tbb.toml --release`` then applied the
 release bars: nothing may be open, every planted fault is planted (the
 three marked for a release too), the committed views and the frozen table
 must equal the ones just built, and the figures must match
-runs/signoff.csv. It passed in 45 minutes.
+runs/signoff.csv. It passed in 39 minutes, with make handoff.
 
 .. code-block:: text
 
