@@ -1369,14 +1369,16 @@ short test can reach.
   samples for first-comb bits 2 and 6 to 13 stuck at either value, not
   bits 0, 1 and 3 to 5, and the capture's noise shows partial-sum bits 12,
   13 and 15 inverted, not bits 8 to 11, 14 or 16.
-* Three mutants of the draw cannot change anything at the ports. The
-  mixer's value before saturation is at most 23,170 with 12-bit inputs, so
-  bit 25 of the saturation compare in the front end never decides it. The
-  ring node changes the held loop-state values and their command bits only
-  together, at least two core cycles before an apply, so loading
-  ``load_freq`` outside an apply gives the same values when they are used.
-  ``acquisition_abort`` without a reset is cleared on the first core edge
-  in reset, because the clocks run while reset is held.
+* Three mutants of the 1.1 draw survive, and none can change anything at
+  the ports. ``u_peak_search.winner`` without a reset, and
+  ``acquisition_abort`` without a reset, are each loaded on the first
+  core edge in reset, because the clocks run while reset is held, and the
+  value they load is their reset value. The ring node changes the held
+  loop-state values and their command bits only together, at least two
+  core cycles before an apply, so loading ``load_freq`` outside an apply
+  gives the same values when they are used. The 1.0 draw's third
+  survivor, bit 25 of the mixer's saturation compare, which never decides
+  it, is not in the 1.1 draw.
 * A core reset that starts between byte 1 and byte 6 of an APPLY or
   SNAPSHOT frame drops that command although the frame already showed ack.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
