@@ -6,9 +6,18 @@ design = "$build/eco/design.json"
 # The DRC deck runs flat on one core and takes most of an hour on this die.
 patience = 3
 
-# A second build folder is judged with -D build=FOLDER
+# A second build folder is judged with -D build=FOLDER, and the power check's activity with
+# -D power_run=RUN -D power_mode=MODE. A window of a run takes a file of its own in
+# signoff/power/, since a window is a number of ns and a variable gives only text.
 [vars]
 build = "build"
+power_run = "test=workload"
+power_mode = "wide"
+
+# Power activity: the whole workload run in wide by default
+[power]
+workload = "$power_run"
+mode = "$power_mode"
 
 # The layout is release 1.0's routed database with the ECO, and synth is the patched RTL's netlist
 [files]
