@@ -36,15 +36,8 @@ $(BUILD)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib Makefile
 	    /direction *: *input *;/ { print "        max_transition : $(SRAM_INPUT_MAX_TRANSITION) ;" }' $< > $@
 
 # Design
-# The frozen RTL of release 1.0, in compile order, comes from design.json. Release 1.1 is
-# that RTL with the ECO's patch, as a copy in the ECO's folder, and everything from
-# synthesis on reads the copy. The ECO's rules also write the copy's own design.json,
-# which sign-off reads.
-FROZEN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_DIR := $(BUILD)/eco
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(FROZEN_RTL_FILES))
-ECO_DESIGN := $(ECO_DIR)/design.json
+# The RTL files, in compile order, come from design.json, which sign-off reads too.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_INPUTS := rst_core_n rst_adc_n rst_dac_n rst_ring_n
 SDC_DIR := constraints
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
@@ -53,11 +46,16 @@ SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-SYNTH_DIR := $(ECO_DIR)/synth
+SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-# The routed layout that is handed off and signed off: release 1.0's, with the ECO
-LAYOUT_DIR := $(ECO_DIR)
+# A functional ECO on a released layout (flow/eco.mk) runs as a variant of this build,
+# selected by ECO_PATCH on the command line. Its RTL is the start's with the patch, and its
+# synthesis, layout and hand-off views have folders of their own.
+ifneq ($(ECO_PATCH),)
+include flow/eco_variant.mk
+endif
+
 EQUIV_DIR := $(BUILD)/equiv
 LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
 
@@ -143,18 +141,19 @@ model:
 	@for script in model/gen_*.py; do echo "$$script"; $(PYTHON) $$script || exit 1; done
 
 # Sign-off
-bench: $(ECO_DESIGN)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Continuous integration: the testbench through sign-off, unit benches, synthesis
 # and the flow through placement with its setup check, equivalence of the
 # synthesized and placed netlists, early sign-off on the placed DEF, the
-# floorplan check, and the ECO on the rebuilt 1.0 layout through global route
+# floorplan check, and the ECO flow's worked example (release 1.1's ramp change on the
+# rebuilt 1.0 layout) through global route
 CI_STEPS := ci-bench ci-unit ci-synth ci-place ci-equiv-placed ci-early ci-eco
 
 ci: $(CI_STEPS)
 
-ci-bench: $(ECO_DESIGN)
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_bench
 
 ci-unit: unit
@@ -168,20 +167,21 @@ ci-equiv-placed: equiv-placed
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/ci_early
 
-ci-eco: eco-global
+ECO_EXAMPLE := ECO_START=dd9809198b3b982e837de8cda8a0795573098031 ECO_START_NAME=1.0 \
+    ECO_PATCH=eco/turnaround_ramp.patch ECO_SCOPE=u_turnaround
+
+ci-eco:
+	$(MAKE) $(ECO_EXAMPLE) eco-global
 
 # Sign-off of the whole design from a clean checkout: the layout to GDS, the
 # sign-off command, then the project's own checks. Every part runs, and the
 # target fails if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
-# The start's equality with release 1.0 and the ECO's own checks run with the project's checks.
 signoff: full-signoff-inputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks start-check eco || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
-
-full-signoff-inputs: $(ECO_DESIGN) eco
 
 EARLY_INPUT ?= $(NETLIST)
 early: $(EARLY_INPUT)
@@ -194,7 +194,9 @@ clean:
 # Physical flow, which provides place, and the project's own checks
 include flow/flow.mk
 include flow/start.mk
+ifneq ($(ECO_PATCH),)
 include flow/eco.mk
+endif
 include checks/checks.mk
 include checks/ramp.mk
 include tests/unit/unit.mk

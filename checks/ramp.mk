@@ -1,9 +1,9 @@
 # Ramp run of the top-level testbench on routed netlists, annotated at ss
 #
 # Included by the top Makefile after checks/checks.mk, whose SDF scripts, cell models and
-# corner libraries it uses. The run must fail on release 1.0's layout, whose ramp steps at
-# each boundary, and then only on the ramp's own errors, never on a crash, a watchdog or
-# an unknown downlink pair. It must pass on the patched layout.
+# corner libraries it uses. It must pass on the routed layout. Release 1.1 also ran it on
+# release 1.0's layout, whose ramp steps at each boundary, where it had to fail on the ramp's
+# own errors alone; the rule still takes a layout that is expected to fail.
 
 RAMP_SDF_CASES := tests/cases/bench_ramp.hex tests/cases/bench_sine_table.hex
 RAMP_SDF_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
@@ -13,7 +13,7 @@ RAMP_SDF_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("desi
 # Errors that the ramp run gives when the ramp steps at each boundary
 RAMP_SDF_OWN_ERRORS := ERROR ramp (words in [a-z]+ spread over|.* more than one step off)
 
-.PHONY: check-ramp-sdf check-ramp-sdf-release-1.0
+.PHONY: check-ramp-sdf
 
 # name, layout database, its ss SPEF, expected outcome
 define ramp_sdf_run
@@ -63,10 +63,8 @@ $(CHECK_DIR)/ramp_sdf_$(1)/verdict.txt: $(CHECK_DIR)/ramp_sdf_$(1)/ramp.log
 	@echo "ramp sdf: the ramp run $(if $(filter pass,$(4)),passes,fails as expected) on $(2)" | tee $$@
 endef
 
-$(eval $(call ramp_sdf_run,release_1.0,$(START_DB),$(START_SPEF_DIR)/$(TOP)_ss.spef,fail))
 $(eval $(call ramp_sdf_run,layout,$(LAYOUT_DIR)/9_finish.odb,$(HANDOFF_DIR)/$(TOP)_ss.spef,pass))
 
-check-ramp-sdf-release-1.0: $(CHECK_DIR)/ramp_sdf_release_1.0/verdict.txt
 check-ramp-sdf: $(CHECK_DIR)/ramp_sdf_layout/verdict.txt
 
-checks: check-ramp-sdf check-ramp-sdf-release-1.0
+checks: check-ramp-sdf

@@ -1,8 +1,12 @@
-# Functional ECO of the routed 1.0 layout for the turnaround's ramp change
+# Functional ECO of a released, routed layout
 #
-# Included by the top Makefile after flow/flow.mk. START_BUILD is a 1.0 build folder.
+# Included by the top Makefile after flow/flow.mk when ECO_PATCH is set (flow/eco_variant.mk).
+# The worked example is release 1.1's ramp change on release 1.0:
+#
+#     make ECO_START=dd9809198b3b982e837de8cda8a0795573098031 ECO_START_NAME=1.0 \
+#         ECO_PATCH=eco/turnaround_ramp.patch ECO_SCOPE=u_turnaround eco
 
-START_BUILD ?= $(BUILD)/release_1.0/build
+START_BUILD := $(RELEASE_BUILD)
 START_NETLIST := $(START_BUILD)/synth/$(TOP).v
 START_DB := $(START_BUILD)/$(TOP)/9_finish.odb
 START_DEF := $(START_BUILD)/$(TOP)/final.def
@@ -14,8 +18,7 @@ START_PLAN := $(START_BUILD)/$(TOP)/scan_plan.tcl
 # The start comes from make start's rebuild of the release commit
 $(START_NETLIST) $(START_DB) $(START_DEF) $(START_SPEFS) $(START_PLAN): | start-build ;
 
-ECO_PATCH := eco/turnaround_ramp.patch
-ECO_SCOPE := u_turnaround
+ECO_SCOPE ?=
 ECO_RTL_FILES := $(RTL_FILES)
 ECO_SYNTH_DIR := $(SYNTH_DIR)
 ECO_NETLIST := $(NETLIST)
@@ -31,21 +34,27 @@ define eco_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# New RTL: the frozen rtl/ with the patch applied to a copy
+# The start's RTL files, in compile order, read by flow/eco_variant.mk
+$(ECO_DIR)/start_files.mk: $(RELEASE_DIR)/exported
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; print("ECO_START_FILES :=", " ".join(json.load(open("$(ECO_START_DESIGN)"))["files"]))' > $@
+
+# New RTL: the start's rtl/ with the patch applied to a copy
 eco-rtl: $(ECO_RTL_DIR)/patched
 
-$(ECO_RTL_DIR)/patched: $(wildcard rtl/*) $(ECO_PATCH)
+$(ECO_RTL_DIR)/patched: $(RELEASE_DIR)/exported $(ECO_PATCH)
+	@test -n "$(ECO_SCOPE)" || { echo "eco: ECO_SCOPE names the instance that the patch changes" >&2; exit 1; }
 	@rm -rf $(ECO_RTL_DIR)
 	@mkdir -p $(ECO_DIR)
-	@cp -r rtl $(ECO_RTL_DIR)
+	@cp -r $(RELEASE_SRC)/rtl $(ECO_RTL_DIR)
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
 	@sha256sum $(ECO_RTL_FILES) > $@
 
 $(ECO_RTL_FILES): $(ECO_RTL_DIR)/patched ;
 
-# Sign-off's design description of release 1.1: design.json with the patched copy's files
-$(ECO_DESIGN): design.json $(ECO_RTL_DIR)/patched
-	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+# Sign-off's design description of the ECO: the start's design.json with the patched copy's files
+$(ECO_DESIGN): $(ECO_START_DESIGN) $(ECO_RTL_DIR)/patched
+	@$(PYTHON) -c 'import json, sys; design = json.load(open("$<")); \
 	    design["files"] = sys.argv[1:]; json.dump(design, open("$@", "w"), indent=2)' $(ECO_RTL_FILES)
 
 # Register comparison, then a proof that the start netlist with only the changed cones
@@ -163,10 +172,11 @@ ECO_FROZEN := $(ECO_DIR)/eco_frozen.toml
 
 $(ECO_FROZEN): $(ECO_DIR)/reports/patch.txt $(ECO_DIR)/compare.json $(FLOW_SCRIPTS)/eco_frozen.py
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_frozen.py --record $(ECO_DIR)/patch.json --compare $(ECO_DIR)/compare.json \
-	    --start '$$build/release_1.0/build/$(TOP)/final.def' --out $@
+	    --start '$$build/release_$(ECO_START_NAME)/build/$(TOP)/final.def' --out $@
 
 eco-frozen: $(ECO_FROZEN)
 	cp $< signoff/eco_frozen.toml
+	@echo "eco: signoff/eco_frozen.toml is for the ECO's own sign-off configuration"
 
 # Extracted timing in every mode at ss and ff, from the hand-off rules on the patched
 # layout, which fails on a negative slack

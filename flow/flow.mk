@@ -133,7 +133,7 @@ finish: $(FLOW_DIR)/9_finish.odb
 # Every timing view (a mode at a corner) comes from a session with only that corner loaded,
 # because with several corners loaded the fast view takes the slow corner's clock-to-output
 # and hides hold misses at the top. Each SDC is written once with all corners loaded.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 TYPICAL_LIBS ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \

@@ -1,8 +1,12 @@
-# Start of the 1.1 ECO: the 1.0 routed layout, rebuilt from the release commit
+# Start of an ECO: a released layout, rebuilt from its release commit
+#
+# ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
+# where NAME is ECO_START_NAME. make start rebuilds it and compares.
 
-RELEASE_COMMIT := dd9809198b3b982e837de8cda8a0795573098031
-RELEASE_TAG := v1.0
-RELEASE_DIR := $(BUILD)/release_1.0
+ECO_START ?=
+ECO_START_NAME ?=
+RELEASE_COMMIT := $(ECO_START)
+RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src
 RELEASE_BUILD := $(abspath $(RELEASE_DIR)/build)
 RELEASE_TIMES := $(RELEASE_DIR)/run_times.txt
@@ -14,6 +18,8 @@ RELEASE_TIMES := $(RELEASE_DIR)/run_times.txt
 # changes. A new commit also empties the release build, because the archive gives every
 # file its commit date and the date rules of the old build would otherwise look current.
 $(RELEASE_DIR)/commit.key: FORCE
+	@test -n "$(RELEASE_COMMIT)" -a -n "$(ECO_START_NAME)" \
+	    || { echo "start: name the release with ECO_START=COMMIT ECO_START_NAME=NAME" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@echo $(RELEASE_COMMIT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -24,8 +30,6 @@ $(RELEASE_DIR)/exported: $(RELEASE_DIR)/commit.key
 	    if [ "$$(git rev-parse --is-shallow-repository)" = true ]; then \
 	        echo "start: this is a shallow clone, so fetch the history first (git fetch --unshallow)" >&2; fi; \
 	    exit 1; fi
-	@if tagged=$$(git rev-parse -q --verify $(RELEASE_TAG)^{commit}) && [ "$$tagged" != $(RELEASE_COMMIT) ]; then \
-	    echo "start: tag $(RELEASE_TAG) is $$tagged, not $(RELEASE_COMMIT)" >&2; exit 1; fi
 	@rm -rf $(RELEASE_SRC) $(RELEASE_BUILD) $@
 	@mkdir -p $(RELEASE_SRC) $(RELEASE_BUILD)
 	@start=$$(date +%s); \
@@ -37,7 +41,7 @@ $(RELEASE_DIR)/exported: $(RELEASE_DIR)/commit.key
 # Build
 # The release tree is built by its own Makefile with its own defaults. The command-line
 # settings of this make are kept from it, both in MAKEFLAGS and in the environment, so that
-# THREADS and the tool paths are 1.0's. Flags such as -n still pass.
+# THREADS and the tool paths are the release's. Flags such as -n still pass.
 RELEASE_TARGETS := synth finish $(foreach corner,ss tt ff,$(RELEASE_BUILD)/handoff/$(TOP)_$(corner).spef) \
     $(RELEASE_BUILD)/handoff/$(TOP).gds
 RELEASE_SETTINGS := $(foreach setting,$(MAKEOVERRIDES),$(if $(findstring =,$(setting)),$(firstword $(subst :, ,$(subst =, ,$(setting))))))
@@ -50,14 +54,14 @@ start-build: $(RELEASE_DIR)/exported
 	    > $(RELEASE_DIR)/build.log 2>&1 || { tail -30 $(RELEASE_DIR)/build.log; exit 1; }; \
 	echo "build $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_TIMES)
 
-# Equality with 1.0
-# The DEF must match the checksum recorded for 1.0 exactly. The figures come from sign-off
-# run in the release tree, which holds 1.0's record. Size gives the synthesized cells,
+# Equality with the release
+# The DEF must match the checksum recorded for the release exactly. The figures come from
+# sign-off run in the release tree, which holds the release's record. Size gives the synthesized cells,
 # placement the areas, routing the wire length, power the power, slack, constrained and
 # exceptions the timing figures, and bench and goals the testbench's. The lock check is left
 # out because it reads a folder beside the project's root, and the decks because they take
 # most of an hour.
-RELEASE_DEF_SUM := runs/release_1.0.def.sha256
+RELEASE_DEF_SUM := runs/release_$(ECO_START_NAME).def.sha256
 RELEASE_SIGNOFF := $(abspath $(RELEASE_DIR)/signoff_figures)
 RELEASE_SIGNOFF_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
 RELEASE_SIGNOFF_CORES := 8
@@ -75,7 +79,7 @@ define release_check
 	$(PYTHON) flow/start_compare.py $(RELEASE_SIGNOFF)/report.json $(RELEASE_SRC)/runs/signoff.csv \
 	    > $(RELEASE_DIR)/figures.txt || status=1; \
 	cat $(RELEASE_DIR)/figures.txt; \
-	if [ $$status -ne 0 ]; then echo "start: the rebuilt start differs from 1.0" >&2; fi; \
+	if [ $$status -ne 0 ]; then echo "start: the rebuilt start differs from the release" >&2; fi; \
 	exit $$status
 endef
 

@@ -1,7 +1,5 @@
-include = ["signoff/loddon_tbb.limits.toml", "signoff/power_sources.toml", "signoff/eco_frozen.toml"]
-
-# Release 1.1: the frozen RTL with the ECO's patch, as make copies it
-design = "$build/eco/design.json"
+include = ["signoff/loddon_tbb.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
 
 # The DRC deck runs flat on one core and takes most of an hour on this die.
 patience = 3
@@ -19,10 +17,9 @@ power_mode = "wide"
 workload = "$power_run"
 mode = "$power_mode"
 
-# The layout is release 1.0's routed database with the ECO, and synth is the patched RTL's netlist
 [files]
-synth = "$build/eco/synth/loddon_tbb.v"
-def = "$build/eco/final.def"
+synth = "$build/synth/loddon_tbb.v"
+def = "$build/loddon_tbb/final.def"
 gds = "$build/handoff/loddon_tbb.gds"
 
 [[mode]]
@@ -160,11 +157,10 @@ needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$
 
 [[fault]]
 name = "scan_plan_reordered"
-build = "make BUILD=$build $build/eco/scan_plan.tcl && python3 tests/faults/swap_scan_plan.py $build"
+build = "make BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/swap_scan_plan.py $build"
 command = "make BUILD=$build check-scan"
 says = "scan: chain 3 differs from the plan from flop 400 on"
-needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
-    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/checks/scan/scan.v"]
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*", "$build/checks/scan/scan.v"]
 
 [[fault]]
 patch = "tests/faults/dac_reset_unconnected.patch"
@@ -207,8 +203,7 @@ says = "phase error off the model at 2 of 47 readings"
 patch = "tests/faults/physical_without_taps.patch"
 command = "make BUILD=$build $build/handoff/loddon_tbb_physical.v"
 says = "(sky130_fd_sc_hd__tapvpwrvgnd_1) is missing"
-needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
-    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*"]
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*"]
 
 [[fault]]
 name = "slow_leaf"
@@ -216,8 +211,7 @@ build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/lodd
 command = "make BUILD=$build check-tree"
 says = "check-tree: clk_core misses its limits"
 release = true
-needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
-    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/handoff/loddon_tbb_*.spef"]
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*", "$build/handoff/loddon_tbb_*.spef"]
 
 # The tt corner of check-switch-sdf reads sign-off's own parasitics, which no copy of the
 # project holds, so this fault runs the ss and ff corners.
@@ -227,8 +221,7 @@ build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef && python3 tests/fa
 command = 'make BUILD=$build check-switch-sdf SDF_CORNERS="ss ff"'
 says = "pulses below 6.400 ns"
 release = true
-needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
-    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*", "$build/handoff/loddon_tbb_*.spef"]
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*", "$build/handoff/loddon_tbb_*.spef"]
 
 [[fault]]
 name = "model_without_parasitics"
@@ -236,8 +229,7 @@ patch = "tests/faults/model_no_parasitics.patch"
 command = "make BUILD=$build check-model"
 says = "the timing model and the block differ at these ports"
 release = true
-needs = ["$build/eco/*.odb", "$build/eco/synth/*", "$build/release_1.0/build/loddon_tbb/*.odb",
-    "$build/release_1.0/build/synth/*", "$build/release_1.0/build/handoff/*"]
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*"]
 
 # Released views, committed by make views
 [[rebuilt]]
@@ -251,7 +243,3 @@ built = "$build/handoff/loddon_tbb_*_*.lib"
 [[rebuilt]]
 committed = "views/loddon_tbb_*.sdc"
 built = "$build/handoff/loddon_tbb_*.sdc"
-
-[[rebuilt]]
-committed = "signoff/eco_frozen.toml"
-built = "$build/eco/eco_frozen.toml"

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 BUILD = Path(sys.argv[1] if len(sys.argv) > 1 else "build")
-PLAN = BUILD / "eco/scan_plan.tcl"
+PLAN = BUILD / "loddon_tbb/scan_plan.tcl"
 CHAIN, POSITION = 3, 400
 
 lines = PLAN.read_text().splitlines(keepends=True)

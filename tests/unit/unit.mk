@@ -1,5 +1,4 @@
 # Unit testbenches of the units, each against the reference model or its own checks
-# The file lists name the frozen rtl/, and the runs read release 1.1's patched copy in its place.
 
 UNIT_OUT := $(BUILD)/unit
 UNIT_VECTOR_UNITS := loop acq
@@ -9,7 +8,7 @@ include tests/unit/fft/fft.mk
 
 .PHONY: unit
 
-unit: unit-fft $(ECO_RTL_DIR)/patched
+unit: unit-fft
 	@test -n "$(SIM_RUN)" || { echo "unit: SIM_RUN is not set" >&2; exit 1; }
 	@for unit in $(UNIT_VECTOR_UNITS); do \
 	    mkdir -p $(UNIT_OUT)/$$unit; \
@@ -18,9 +17,7 @@ unit: unit-fft $(ECO_RTL_DIR)/patched
 	@for run in $(UNIT_RUNS); do \
 	    unit=$${run%%/*}; \
 	    log=$(abspath $(UNIT_OUT))/$$(echo $$run | tr / _).log; \
-	    list=$(abspath $(UNIT_OUT))/$$(echo $$run | tr / _); \
-	    sed 's|^\.\./\.\./\.\./rtl/|$(abspath $(ECO_RTL_DIR))/|' tests/unit/$$run > $$list; \
-	    ( cd tests/unit/$$unit && $(SIM_RUN) $$list +vectors=$(abspath $(UNIT_OUT))/$$unit/vectors ) > $$log 2>&1 \
+	    ( cd tests/unit/$$unit && $(SIM_RUN) $${run#*/} +vectors=$(abspath $(UNIT_OUT))/$$unit/vectors ) > $$log 2>&1 \
 	        || { tail -20 $$log; echo "unit: $$run fails, log in $$log" >&2; exit 1; }; \
 	    echo "unit: $$run passes"; \
 	done
