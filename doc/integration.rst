@@ -337,6 +337,20 @@ at the ports is as in 1.0.
   appear among the scan and reset exceptions). The LEF is unchanged.
 * The physical netlist is new in this release.
 
+Ramp across a mode switch
+=========================
+
+The downlink ramp adds RAMP_RATE once every 64 core cycles, so its slope
+in time halves in cruise and doubles on the return to wide, while the
+loop rescales its own rate integrator at the same boundary. The block
+leaves RAMP_RATE to the host, since the commanded Doppler rate is the
+host's. The host software must therefore stage a doubled RAMP_RATE with
+MODE = cruise, and a halved one with MODE = wide, and apply each pair
+with a single APPLY, so that both change at the same loop-sample
+boundary (interface specification, section Downlink output). Applied
+separately, the ramp runs at the wrong slope for the time between the
+two applies.
+
 Not provided
 ============
 

@@ -521,6 +521,20 @@ slope is the same with and without uplink samples. A new RAMP_RATE
 applies at a boundary like any setting and is added from the next
 64-cycle step on.
 
+The ramp counts core cycles, so its slope in time halves when the core
+clock drops to 39 MHz in cruise and doubles on the return to wide. The
+loop's rate integrator does the opposite at the same boundary: it
+doubles its value on the switch to cruise and halves it on the return
+(section What an apply does), so the carrier's own rate stays the same in time.
+Nothing in the core scales RAMP_RATE, because the commanded one-way
+Doppler rate is the host's to give. To keep the ramp's slope in time,
+the host stages a doubled RAMP_RATE together with MODE = cruise, and a
+halved one together with MODE = wide, and applies each pair with one
+APPLY. Both then take effect at the same boundary, and the ramp keeps
+its slope across the switch to within one step. A RAMP_RATE applied by
+a separate APPLY gives the ramp the wrong slope in time between the two
+boundaries.
+
 The APPLY register
 ------------------
 

@@ -1,17 +1,43 @@
 ECO patches
 ===========
 
-Release 1.1 leaves the frozen RTL of release 1.0 in ``rtl/`` as it is, so
-that ``make start`` rebuilds the 1.0 layout from the release commit. The
-change of 1.1 is the patch below, which make applies to a copy of ``rtl/``
-in ``build/eco/rtl``. Synthesis, the testbenches, the equivalence checks
-and sign-off read that copy.
+A functional ECO changes a released, routed layout and leaves its RTL, scripts and
+database as they were, so that make can still rebuild the start. The change itself is a
+patch of the start's RTL. Make exports the start from its release commit, rebuilds it
+with the start's own Makefile, applies the patch to a copy of the start's ``rtl/`` and
+runs the ECO stages on the rebuilt database (``flow/start.mk``, ``flow/eco.mk``,
+``flow/eco_variant.mk``). The ECO build is a variant of the main build, selected by
+``ECO_PATCH``, with its own synthesis, layout and view folders under ``build/eco``.
+
+==================  =======================================================
+Variable            Meaning
+==================  =======================================================
+``ECO_START``       The release commit whose layout the ECO changes
+``ECO_START_NAME``  The release's name, which picks its DEF checksum
+                    ``runs/release_NAME.def.sha256`` and its build folder
+``ECO_PATCH``       The patch of the start's RTL
+``ECO_SCOPE``       The instance that the patch changes
+==================  =======================================================
+
+The one ECO so far is release 1.1's ramp change on release 1.0. It is kept as the flow's
+worked example, and CI runs it through global route:
+
+.. code-block:: sh
+
+   make ECO_START=dd9809198b3b982e837de8cda8a0795573098031 ECO_START_NAME=1.0 \
+       ECO_PATCH=eco/turnaround_ramp.patch ECO_SCOPE=u_turnaround eco
 
 ==========================  ===================================================
 Patch                       Change
 ==========================  ===================================================
 ``turnaround_ramp.patch``   The turnaround's ramp adds RAMP_RATE every 64 core
                             cycles on its own 6-bit counter, in place of once
-                            at each loop-sample boundary (specification,
-                            section Known limitations of release 1.0)
+                            at each loop-sample boundary. Release 1.1 is release
+                            1.0 with this patch. From release 1.2 on the change
+                            is part of ``rtl/turnaround.sv``.
 ==========================  ===================================================
+
+An ECO also needs a sign-off configuration of its own, with the same limits, a
+``[frozen]`` table (``make eco-frozen`` writes it from the patch record) and its own
+targets. Release 1.1's is in its commit. The main configuration judges the base layout
+that ``rtl/`` makes.
