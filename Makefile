@@ -199,4 +199,5 @@ include flow/eco.mk
 endif
 include checks/checks.mk
 include checks/ramp.mk
+include checks/power.mk
 include tests/unit/unit.mk

@@ -94,6 +94,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER")
     parser.add_argument("--groups", type=int, default=12, help="register groups listed per run")
+    parser.add_argument("--target", action="append", default=[], metavar="LABEL=MW",
+                        help="fail when the cells' power of run LABEL is above MW")
     arguments = parser.parse_args()
 
     runs = []
@@ -124,6 +126,18 @@ def main():
         top = sorted(groups.items(), key=lambda item: -item[1])[:arguments.groups]
         print(f"Largest register groups, {label} (mW)\n")
         print(table(["register group", "power"], [[name, f"{value:.3f}"] for name, value in top]))
+
+    cells = {label: figures["power_mw"] - figures["macro_power_mw"] for label, (figures, *_) in runs}
+    missed = 0
+    for target in arguments.target:
+        label, _, limit = target.rpartition("=")
+        if label not in cells:
+            fail(f"target {target} names no run")
+        verdict = "meets" if cells[label] <= float(limit) else "misses"
+        missed += verdict == "misses"
+        print(f"power: {label}: cells' power {cells[label]:.2f} mW {verdict} its target of at most {float(limit):.2f} mW")
+    if missed:
+        fail(f"{missed} power targets missed")
 
 
 if __name__ == "__main__":

@@ -17,6 +17,15 @@ power_mode = "wide"
 workload = "$power_run"
 mode = "$power_mode"
 
+# Release 1.2 recovers power by clock gating. The cells' power is the total less the SRAM
+# part, which is a fixed allowance plus view energy and only an estimate. In acquisition it
+# must come below release 1.1's 42.03 mW (runs/power_1.1.rst). The tracking windows have
+# goals of their own in signoff/power/.
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 42.0
+
 [files]
 synth = "$build/synth/loddon_tbb.v"
 def = "$build/loddon_tbb/final.def"

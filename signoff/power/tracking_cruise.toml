@@ -6,3 +6,4 @@ name = "loddon_tbb"
 [power]
 from_ns = 130000.0
 to_ns = 435000.0
+

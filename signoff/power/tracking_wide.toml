@@ -6,3 +6,4 @@ name = "loddon_tbb"
 [power]
 from_ns = 40000.0
 to_ns = 110000.0
+
