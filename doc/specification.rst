@@ -741,6 +741,200 @@ on ``test_clk``. ``clk_core`` has one tree behind the glitch-free mux,
 which must meet 0.6 ns skew and 3.5 ns insertion from the clock pin in
 all three modes, at ss and at ff.
 
+Clock gating
+============
+
+Most registers of the core load only on an enable, so from release 1.2
+twelve register groups take ``clk_core`` through a clock gate. Each gate
+is an instance of the wrapper ``clock_gate`` (one
+sky130_fd_sc_hd__sdlclkp_4, a latch that is open while the clock is low,
+followed by an AND). It sits inside its unit as ``u_<group>_gate``, and
+its output net is ``clk_<group>``. The SRAM clock pins stay on
+``clk_core``, because their power figure is an estimate and they are the
+latest sinks of the tree. So do the clock generator, every synchronizer
+and reset synchronizer, and all logic on ``clk_adc``, ``clk_dac`` and
+``clk_ring``.
+
+The rule for every gate is that its enable must be high in each cycle at
+whose closing edge any register of its group loads, clears, counts or
+shifts a valid. The enable comes from registers on the ungated
+``clk_core``, never from a register behind the same gate, with at most a
+few gates of logic after them. It is therefore settled for the whole
+cycle before the edge that it opens, while the latch is transparent. The
+gate's clock pin sits above the group's part of the tree and sees each
+edge early by that part's insertion delay, which is why deep enable logic
+is not allowed. The control registers that feed the enables (states, busy
+flags, counters and pipeline valids) stay on ``clk_core``.
+
+Gates
+-----
+
+Flops are counted on the synthesized netlist at one butterfly. The share
+of ``clk_core`` edges that pass each gate is taken from the workload run
+of the testbench in wide. Tracking is counted from the handover to the
+end of the run, and acquisition from the first START to the handover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 7 27 10 10
+
+   * - Gate
+     - Group
+     - Flops
+     - Enable and its source
+     - Tracking
+     - Acquisition
+   * - ``u_acq_sequencer.u_acquire_gate``
+     - sweep results, handover multiplier, loop load words
+     - 513
+     - sequencer ``state`` in START, SWEEP, DECIDE, PHASE or COMPUTE
+     - 0
+     - 41.0%
+   * - ``u_acq_capture.u_capture_gate``
+     - capture address and data
+     - 41
+     - ``busy``, a loop sample and no ``start`` (capture counter,
+       front-end ``loop_valid``, sequencer ``capture_start``)
+     - 0
+     - 0.9%
+   * - ``u_dechirp.u_dechirp_gate``
+     - phase generators, sine lookups, products, output words
+     - 768
+     - ``start`` or ``busy`` (sequencer ``dechirp_start``, dechirp pass
+       control)
+     - 0
+     - 3.7%
+   * - ``u_fft_engine.u_transform_gate``
+     - read and write addresses and data, butterfly
+     - 852
+     - ``start``, ``busy``, ``load_valid`` or ``tw_fill_valid``
+       (sequencer ``fft_start``, FFT sequencing, dechirp valids)
+     - 0
+     - 40.9%
+   * - ``u_peak_search.u_peak_gate``
+     - magnitude pipeline and running best
+     - 338
+     - ``clear``, a result, or a result in the last three cycles
+       (sequencer ``fft_start``, FFT tag, own ``arrivals`` record)
+     - 0
+     - 3.7%
+   * - ``u_front_end.u_comb_gate``
+     - decimated word, combs and delays, ``loop_i`` and ``loop_q``
+     - 444
+     - decimating integrator update, ``decimated_valid``, a comb valid
+       or ``flush``
+     - 7.8%
+     - 7.8%
+   * - ``u_carrier_nco.u_nco_gate``
+     - phase accumulator and its lookup
+     - 80
+     - ``step``, ``add_valid`` or ``load_abs`` (FIFO, loop filter kick,
+       sequencer handover, ring state load)
+     - 25.0%
+     - 25.0%
+   * - ``u_phase_detector.u_cordic_gate``
+     - CORDIC stages and result
+     - 525
+     - an input valid or any stage valid
+     - 15.5%
+     - 15.6%
+   * - ``u_loop_filter.u_filter_gate``
+     - error, gain shifts, integrators, error and transport telemetry
+     - 304
+     - an error taken, ``error_valid``, ``step_valid``, ``load``,
+       ``snapshot``, ``cruise`` unlike ``cruise_applied``, or a
+       transport count
+     - 20.2%
+     - 1.6%
+   * - ``u_turnaround.u_product_gate``
+     - sample words, ratio multiplier, downlink word
+     - 230
+     - ``sample_strobe``, ``busy`` or ``launch``
+     - 15.6%
+     - 15.6%
+   * - ``u_config_regs.u_settings_gate``
+     - applied settings and loop-state values
+     - 427
+     - ``apply_now`` (synchronized request, acknowledge, boundary)
+     - one edge per APPLY
+     - one edge per APPLY
+   * - ``u_config_regs.u_telemetry_gate``
+     - snapshot words, loop-sample count
+     - 512
+     - ``snapshot_take`` or a loop sample
+     - 1.6%
+     - 1.6%
+
+The gates hold 5,034 flops, and 897 flops stay on ``clk_core``. The
+largest ungated group is the front end's mixer and integrators (365
+flops with the valids and output flags). They load on four successive
+cycles of each ADC sample, so in wide a gate over them would be open on
+every edge. The sequencer keeps 173 ungated flops (state, counters,
+command pulses and results), the FFT engine 166 (sequencing, tags and
+port enables), the turnaround 62 (ramp and handshake) and the other
+units 131 between them. In cruise the NCO gate opens on every other edge,
+because a sample arrives every 2 core cycles, and the other figures stay
+about the same.
+
+Wake-up
+-------
+
+No group needs an early enable. Each enable is the group's own load
+condition, or a superset of it, so it rises one cycle before the first
+edge that the group needs and the latch passes that edge. The transform
+(5,190 cycles), the sweep (45,713 cycles with the decision) and the loop
+transport delay (13 cycles) keep their 1.1 counts. For example, the
+sequencer's ``dechirp_start`` register is high in the cycle before the
+first edge of a dechirp pass, and the dechirp's own ``busy`` holds the
+gate open from that edge to the last output word.
+
+The acquisition engine's gates follow the work itself, not the
+sequencer's state, because some of that work runs while the sequencer is
+in IDLE or TRACK. After every core reset the sequencer leaves FILL for
+IDLE at once, while the dechirp still writes the 256 twiddle entries
+(its gate is open for 259 cycles and the FFT engine's for 256). An abort
+or a ring state load in the middle of a sweep leaves the dechirp or the
+transform to finish under their own ``busy``, as in 1.1, so the next
+START finds the dechirp idle. START itself loads CENTER_FREQ into the
+loop's load register, which is why START opens the sequencer's gate.
+
+Resets and mode switches
+------------------------
+
+A core reset clears every enable source asynchronously. ``clk_core``
+keeps running while the reset is held, so each gate closes within one
+low phase. Gated registers with a reset are cleared without a clock.
+Registers without a reset keep their old contents until their first
+load, and no output reads them before it. When the reset is released,
+the FILL pulse opens the dechirp and FFT gates for the twiddle fill.
+
+An ADC reset also resets the FIFO's read side, so ``fifo_valid`` stays
+low and the NCO and comb gates stay closed until samples return. The
+front end's substitute boundaries come from its ungated idle counter,
+and they open the turnaround's gate every 128 cycles. A DAC reset clears
+the downlink request and its acknowledge synchronizer, which are both
+ungated. The next launch opens the turnaround's gate to load the word. A
+ring reset reaches the core only as a request that falls, so it opens no
+gate and clears no gated register.
+
+A mode switch is an APPLY. The settings gate passes the one edge that
+loads ``mode_cruise``, and the command pulse in the next cycle flushes
+the front end through the open comb gate. The loop filter's gate opens
+for the edge where ``cruise`` first differs from ``cruise_applied``, so
+the rate integrator is rescaled on time. Every gate's latch is behind
+the glitch-free mux, which keeps each ``clk_core`` pulse at least 6.4 ns
+wide across the switch (section Glitch-free mux).
+
+Scan
+----
+
+The test enable of every gate is the port ``scan_en``. In shift every
+gate is open, so the chains run through gated flops as through the
+others. In capture (``scan_en`` low) each gate follows its enable, which
+is computed from the shifted-in state, so a gated flop captures only when
+that state opens its gate. The gate latches are not scan flops and are
+on no chain. In the functional modes ``scan_en`` is held low.
+
 Modes
 =====
 
@@ -1209,7 +1403,8 @@ about 19, and one load at 20 MHz takes about 47 us.
 The scan ports are in the RTL, with ``scan_out`` tied low until
 insertion. Every chain ends in an AND with ``scan_en``, so ``scan_out``
 is low in the functional modes, where the chains carry functional flops
-and ``scan_en`` is held at 0. The four-state reset
+and ``scan_en`` is held at 0. Every clock gate is open while
+``scan_en`` is high (section Clock gating). The four-state reset
 check on the scan-stitched netlist covers this
 (``make check-reset-stitched``). How the scan paths are timed outside
 shift is in section Timing exceptions.

@@ -2,6 +2,7 @@
 module acq_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic        sample_valid,
   input  logic [15:0] sample_i,
@@ -19,8 +20,17 @@ module acq_capture (
 
   logic [9:0] count;
   logic       take;
+  logic       clk_capture;
 
   assign take = busy && sample_valid && !start;
+
+  // Sample register clock
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (clk_capture)
+  );
 
   // Sample counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +68,7 @@ module acq_capture (
   assign capture0_enable = capture0_write;
   assign capture1_enable = capture1_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_capture) begin
     if (take) begin
       capture_addr <= count[8:0];
       capture_wdata <= {sample_i, sample_q};

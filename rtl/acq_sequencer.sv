@@ -9,6 +9,7 @@ module acq_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        mode_cruise,
   input  logic [47:0] center_freq,
@@ -138,6 +139,21 @@ module acq_sequencer #(
   logic [47:0] bin_frequency;
   logic [47:0] rate_term;
   logic [47:0] shifted_rate;
+
+  // Sweep and handover datapath clock
+  // Every register on clk_acquire loads only in START, SWEEP, DECIDE, PHASE or COMPUTE,
+  // so the state register alone opens the gate.
+  logic acquire_enable;
+  logic clk_acquire;
+
+  assign acquire_enable = state == START || state == SWEEP || state == DECIDE || state == PHASE || state == COMPUTE;
+
+  clock_gate u_acquire_gate (
+    .clk         (clk),
+    .enable      (acquire_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_acquire)
+  );
 
   // Hypothesis count, 1..8*BUTTERFLIES
   always_comb begin
@@ -341,7 +357,7 @@ module acq_sequencer #(
   assert property (@(posedge clk) state == SWEEP |-> !capture_busy);
 
   // Best peak of the sweep, strictly greater replaces
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_acquire) begin
     if (state == SWEEP && step == STEP_DECHIRP && dechirp_done) begin
       transform_rate <= dechirp_rate;
       transform_hypothesis <= 4'(issued - 5'd1);
@@ -389,7 +405,7 @@ module acq_sequencer #(
 
   assign next_target = sample_index + (sample_valid ? 16'd1 : 16'd0) + LEAD;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_acquire) begin
     if (state == START) begin
       loop_load_freq <= center_freq;
       loop_load_rate <= '0;

@@ -8,6 +8,7 @@ module config_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              boundary,
 
   input  logic              apply_request,
@@ -115,8 +116,18 @@ module config_regs #(
     end
   end
 
+  // Settings clock
+  logic clk_settings;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (apply_now),
+    .test_enable (test_enable),
+    .gated_clk   (clk_settings)
+  );
+
   // Applied settings. mode_cruise is also the clock mux select, so a core reset asks for wide.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       mode_cruise <= 1'b0;
       kp_wide <= 6'd2;
@@ -150,7 +161,7 @@ module config_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       load_freq <= '0;
       load_rate <= '0;
@@ -211,8 +222,21 @@ module config_regs #(
   // Gray to binary
   assign drops = gray_to_binary(drops_gray_synced);
 
+  // Telemetry clock
+  logic telemetry_enable;
+  logic clk_telemetry;
+
+  assign telemetry_enable = snapshot_take | loop_sample;
+
+  clock_gate u_telemetry_gate (
+    .clk         (clk),
+    .enable      (telemetry_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_telemetry)
+  );
+
   // Loop sample count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_telemetry or negedge rst_n) begin
     if (!rst_n) begin
       loop_samples <= '0;
     end else if (loop_sample) begin
@@ -221,7 +245,7 @@ module config_regs #(
   end
 
   // Snapshot words, indexed by register address less 0x20
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_telemetry or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_words <= '0;
     end else if (snapshot_take) begin

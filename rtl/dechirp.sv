@@ -7,6 +7,7 @@
 module dechirp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic        fill,
   input  logic [47:0] rate,
@@ -164,10 +165,25 @@ module dechirp (
     end
   end
 
+  // Datapath clock
+  // The phase generators, products and output words are used only while busy, which
+  // rises on the start edge and falls after the last output word.
+  logic dechirp_enable;
+  logic clk_dechirp;
+
+  assign dechirp_enable = start | busy;
+
+  clock_gate u_dechirp_gate (
+    .clk         (clk),
+    .enable      (dechirp_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_dechirp)
+  );
+
   // Phase generators
   assign half_rate = {rate[47], rate[47:1]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_dechirp) begin
     if (start_delayed) begin
       phase_a <= '0;
       step_a <= fill_mode ? 48'd1 << 38 : half_rate;
@@ -182,27 +198,27 @@ module dechirp (
   end
 
   sincos u_sincos_a (
-    .clk   (clk),
+    .clk   (clk_dechirp),
     .phase (phase_a[47:38]),
     .cosine(cos_a),
     .sine  (sin_a)
   );
 
   sincos u_sincos_b (
-    .clk   (clk),
+    .clk   (clk_dechirp),
     .phase (phase_b[47:38]),
     .cosine(cos_b),
     .sine  (sin_b)
   );
 
   // Read data registered at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_dechirp) begin
     sample_a <= capture0_read_data;
     sample_b <= capture1_read_data;
   end
 
   // Multiply, first stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_dechirp) begin
     a_i_cos_hi <= times_high(sample_a[31:16], cos_a[15:8]);
     a_i_cos_lo <= times_low(sample_a[31:16], cos_a[7:0]);
     a_q_sin_hi <= times_high(sample_a[15:0], sin_a[15:8]);
@@ -227,7 +243,7 @@ module dechirp (
   assign re_b = combine(b_i_cos_hi, b_i_cos_lo, b_q_sin_hi, b_q_sin_lo, 1'b0);
   assign im_b = combine(b_q_cos_hi, b_q_cos_lo, b_i_sin_hi, b_i_sin_lo, 1'b1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_dechirp) begin
     if (product_valid) begin
       load_data0 <= {re_a, im_a};
       load_data1 <= {re_b, im_b};

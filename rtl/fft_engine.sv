@@ -8,6 +8,7 @@ module fft_engine #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_enable,
 
   input  logic                                load_valid,
   input  logic [9:0]                          load_addr0,
@@ -149,6 +150,21 @@ module fft_engine #(
     end
   end
 
+  // Datapath clock
+  // Address, data and butterfly registers matter only while busy, or at the load and
+  // twiddle fill writes, whose valids come from the dechirp's control registers.
+  logic transform_enable;
+  logic clk_transform;
+
+  assign transform_enable = start | busy | load_valid | tw_fill_valid;
+
+  clock_gate u_transform_gate (
+    .clk         (clk),
+    .enable      (transform_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_transform)
+  );
+
   // Read issue
   logic [LANES-1:0][9:0]       issue_lanes;
   logic [BUTTERFLIES-1:0][8:0] issue_twiddle;
@@ -190,7 +206,7 @@ module fft_engine #(
   end
 
   // Both butterflies of a cycle use one table entry, the second one rotated by -j where its k is 256 higher
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transform) begin
     bank_p1_addr <= read_addr;
     twiddle_p1_addr <= issue_twiddle[0][7:0];
   end
@@ -199,7 +215,7 @@ module fft_engine #(
   logic [3:0][31:0] read_data;
   logic [31:0]      twiddle_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transform) begin
     read_data <= bank_p1_rdata;
     twiddle_data <= twiddle_p1_rdata;
   end
@@ -212,7 +228,7 @@ module fft_engine #(
 
   assign operand_lanes = lane_addresses(tag[2].stage, tag[2].count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transform) begin
     for (int unit = 0; unit < BUTTERFLIES; unit++) begin
       operand_a[unit] <= read_data[bank_of(operand_lanes[2 * unit])];
       operand_b[unit] <= read_data[bank_of(operand_lanes[2 * unit + 1])];
@@ -228,7 +244,7 @@ module fft_engine #(
   logic [LANES-1:0][31:0] lane_result;
 
   butterfly u_butterfly0 (
-    .clk     (clk),
+    .clk     (clk_transform),
     .a       (operand_a[0]),
     .b       (operand_b[0]),
     .twiddle (operand_twiddle[0]),
@@ -238,7 +254,7 @@ module fft_engine #(
 
   if (BUTTERFLIES == 2) begin : g_second
     butterfly u_butterfly1 (
-      .clk     (clk),
+      .clk     (clk_transform),
       .a       (operand_a[1]),
       .b       (operand_b[1]),
       .twiddle (operand_twiddle[1]),
@@ -284,7 +300,7 @@ module fft_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transform) begin
     bank_p0_addr <= write_addr;
     bank_p0_wdata <= write_data;
   end
@@ -348,7 +364,7 @@ module fft_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transform) begin
     twiddle_p0_addr <= tw_fill_addr;
     twiddle_p0_wdata <= tw_fill_data;
   end

@@ -7,6 +7,7 @@
 module front_end (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               cruise,
   input  logic               flush,
   input  logic               fifo_valid,
@@ -170,13 +171,6 @@ module front_end (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mixed_valid && count == count_last) begin
-      decimated_i <= integrator_i[2];
-      decimated_q <= integrator_q[2];
-    end
-  end
-
   // combs, one per cycle
   // Stage inputs and comb registers are kept in separate arrays, so that each
   // register of the RTL has a name of its own for the register-by-register
@@ -200,26 +194,55 @@ module front_end (
     assign stage_q[stage] = comb_q[stage];
   end
 
+  // Decimated rate clock
+  // The combs, their delays and the output words load only on a decimated sample or a
+  // flush. We open the gate from the integrator count and the valids, which stay on clk.
+  logic decimate;
+  logic comb_enable;
+  logic clk_comb;
+
+  assign decimate = mixed_valid && count == count_last;
+  assign comb_enable = decimate | decimated_valid | comb_valid[1] | comb_valid[2] | comb_valid[3] | flush;
+
+  clock_gate u_comb_gate (
+    .clk         (clk),
+    .enable      (comb_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_comb)
+  );
+
+  always_ff @(posedge clk_comb) begin
+    if (decimate) begin
+      decimated_i <= integrator_i[2];
+      decimated_q <= integrator_q[2];
+    end
+  end
+
   for (genvar stage = 0; stage < 3; stage++) begin : g_comb
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         comb_valid[stage+1] <= 1'b0;
-        delay_i[stage] <= '0;
-        delay_q[stage] <= '0;
       end else if (flush) begin
         comb_valid[stage+1] <= 1'b0;
-        delay_i[stage] <= '0;
-        delay_q[stage] <= '0;
       end else begin
         comb_valid[stage+1] <= stage_valid[stage];
-        if (stage_valid[stage]) begin
-          delay_i[stage] <= stage_i[stage];
-          delay_q[stage] <= stage_q[stage];
-        end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_comb or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_i[stage] <= '0;
+        delay_q[stage] <= '0;
+      end else if (flush) begin
+        delay_i[stage] <= '0;
+        delay_q[stage] <= '0;
+      end else if (stage_valid[stage]) begin
+        delay_i[stage] <= stage_i[stage];
+        delay_q[stage] <= stage_q[stage];
+      end
+    end
+
+    always_ff @(posedge clk_comb) begin
       if (stage_valid[stage]) begin
         comb_i[stage+1] <= stage_i[stage] - delay_i[stage];
         comb_q[stage+1] <= stage_q[stage] - delay_q[stage];
@@ -240,7 +263,7 @@ module front_end (
   assign shifted_i = cruise ? 20'(rounded_i >>> 15) : 20'(rounded_i >>> 12);
   assign shifted_q = cruise ? 20'(rounded_q >>> 15) : 20'(rounded_q >>> 12);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_comb or negedge rst_n) begin
     if (!rst_n) begin
       loop_i <= 16'sd0;
       loop_q <= 16'sd0;

@@ -220,21 +220,22 @@ module loddon_tbb #(
   assign front_end_flush = sequencer_flush | mode_change | state_load;
 
   front_end u_front_end (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .cruise     (mode_cruise),
-    .flush      (front_end_flush),
-    .fifo_valid (fifo_valid),
-    .fifo_data  (fifo_read_data),
-    .fifo_pop   (fifo_pop),
-    .nco_step   (nco_step),
-    .cosine     (nco_cosine),
-    .sine       (nco_sine),
-    .loop_valid (loop_valid),
-    .loop_i     (loop_i),
-    .loop_q     (loop_q),
-    .boundary   (boundary),
-    .gaps       (gaps)
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .cruise      (mode_cruise),
+    .flush       (front_end_flush),
+    .fifo_valid  (fifo_valid),
+    .fifo_data   (fifo_read_data),
+    .fifo_pop    (fifo_pop),
+    .nco_step    (nco_step),
+    .cosine      (nco_cosine),
+    .sine        (nco_sine),
+    .loop_valid  (loop_valid),
+    .loop_i      (loop_i),
+    .loop_q      (loop_q),
+    .boundary    (boundary),
+    .gaps        (gaps)
   );
 
   logic [47:0] loop_freq;
@@ -250,17 +251,18 @@ module loddon_tbb #(
   assign nco_add_phase = sequencer_add_valid ? sequencer_add_phase : kick;
 
   carrier_nco u_carrier_nco (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .step       (nco_step),
-    .freq       (loop_freq),
-    .add_valid  (nco_add_valid),
-    .add_phase  (nco_add_phase),
-    .load_abs   (state_load),
-    .load_phase (state_load_phase),
-    .phase      (nco_phase),
-    .cosine     (nco_cosine),
-    .sine       (nco_sine)
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .step        (nco_step),
+    .freq        (loop_freq),
+    .add_valid   (nco_add_valid),
+    .add_phase   (nco_add_phase),
+    .load_abs    (state_load),
+    .load_phase  (state_load_phase),
+    .phase       (nco_phase),
+    .cosine      (nco_cosine),
+    .sine        (nco_sine)
   );
 
   // Phase detector and loop filter
@@ -282,19 +284,20 @@ module loddon_tbb #(
   logic [7:0]         transport_worst;
 
   phase_detector u_phase_detector (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .squash    (front_end_flush),
-    .valid     (loop_valid),
-    .i         (loop_i),
-    .q         (loop_q),
-    .seq_valid (sequencer_pd_valid),
-    .seq_i     (sequencer_pd_i),
-    .seq_q     (sequencer_pd_q),
-    .out_valid (pd_valid),
-    .out_seq   (pd_from_sequencer),
-    .phase     (pd_phase),
-    .magnitude ()
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .squash      (front_end_flush),
+    .valid       (loop_valid),
+    .i           (loop_i),
+    .q           (loop_q),
+    .seq_valid   (sequencer_pd_valid),
+    .seq_i       (sequencer_pd_i),
+    .seq_q       (sequencer_pd_q),
+    .out_valid   (pd_valid),
+    .out_seq     (pd_from_sequencer),
+    .phase       (pd_phase),
+    .magnitude   ()
   );
 
   // A ring loop-state load and a handover both own the integrators for one cycle
@@ -305,6 +308,7 @@ module loddon_tbb #(
   loop_filter u_loop_filter (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .enable          (loop_enable),
     .cruise          (mode_cruise),
     .kp_wide         (kp_wide),
@@ -348,6 +352,7 @@ module loddon_tbb #(
   acq_capture u_acq_capture (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .start           (capture_start),
     .sample_valid    (loop_valid),
     .sample_i        (loop_i),
@@ -405,6 +410,7 @@ module loddon_tbb #(
   dechirp u_dechirp (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .start               (dechirp_start),
     .fill                (dechirp_fill),
     .rate                (dechirp_rate),
@@ -453,6 +459,7 @@ module loddon_tbb #(
   ) u_fft_engine (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .load_valid        (load_valid),
     .load_addr0        (load_addr0),
     .load_addr1        (load_addr1),
@@ -556,6 +563,7 @@ module loddon_tbb #(
   ) u_peak_search (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .clear          (fft_start),
     .in_valid       (result_valid),
     .in_bin         (result_bin),
@@ -581,6 +589,7 @@ module loddon_tbb #(
   ) u_acq_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .mode_cruise     (mode_cruise),
     .center_freq     (center_freq),
     .rate_base       (rate_base),
@@ -638,6 +647,7 @@ module loddon_tbb #(
   turnaround u_turnaround (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .crossing_rst_n (dac_crossing_rst_n),
     .sample_strobe  (boundary),
     .loop_freq      (loop_freq),
@@ -718,6 +728,7 @@ module loddon_tbb #(
   ) u_config_regs (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .boundary             (boundary),
     .apply_request        (apply_request),
     .apply_command        (apply_command),

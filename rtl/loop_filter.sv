@@ -7,6 +7,7 @@
 module loop_filter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               enable,
   input  logic               cruise,
   input  logic        [5:0]  kp_wide,
@@ -34,9 +35,31 @@ module loop_filter (
   // error input
   logic               error_valid;
   logic signed [15:0] error;
+  logic               error_take;
 
-  always_ff @(posedge clk) begin
-    if (err_valid & enable & ~load) begin
+  assign error_take = err_valid & enable & ~load;
+
+  // Filter clock
+  // The gate opens for an error in flight, a load, a snapshot, a mode change that the
+  // rate integrator has not applied yet, and the transport count. The valids, the
+  // transport flag and the applied mode stay on clk.
+  logic               step_valid;
+  logic               cruise_applied;
+  logic               transport_busy;
+  logic               filter_enable;
+  logic               clk_filter;
+
+  assign filter_enable = error_take | error_valid | step_valid | load | snapshot | (cruise ^ cruise_applied) | transport_busy | transport_start;
+
+  clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (filter_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_filter)
+  );
+
+  always_ff @(posedge clk_filter) begin
+    if (error_take) begin
       error <= err;
     end
   end
@@ -44,12 +67,16 @@ module loop_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-      err_last <= 16'sd0;
     end else begin
-      error_valid <= err_valid & enable & ~load;
-      if (err_valid & enable & ~load) begin
-        err_last <= err;
-      end
+      error_valid <= error_take;
+    end
+  end
+
+  always_ff @(posedge clk_filter or negedge rst_n) begin
+    if (!rst_n) begin
+      err_last <= 16'sd0;
+    end else if (error_take) begin
+      err_last <= err;
     end
   end
 
@@ -58,7 +85,7 @@ module loop_filter (
 
   assign error_magnitude = !error_valid ? 16'd0 : error[15] ? 16'(-error) : error;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_filter or negedge rst_n) begin
     if (!rst_n) begin
       err_worst <= 16'd0;
     end else if (snapshot || error_magnitude > err_worst) begin
@@ -71,7 +98,6 @@ module loop_filter (
   logic        [5:0]  kf;
   logic        [5:0]  kr;
   logic signed [47:0] error_wide;
-  logic               step_valid;
   logic signed [47:0] freq_step;
   logic signed [47:0] rate_step;
 
@@ -80,7 +106,7 @@ module loop_filter (
   assign kr = cruise ? kr_cruise : kr_wide;
   assign error_wide = {error, 32'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_filter) begin
     kick <= 48'(error_wide >>> kp);
     freq_step <= error_wide >>> kf;
     rate_step <= error_wide >>> kr;
@@ -98,7 +124,6 @@ module loop_filter (
 
   // integrators
   logic               update;
-  logic               cruise_applied;
   logic signed [47:0] rate_sum;
   logic        [47:0] rate_next;
 
@@ -117,25 +142,28 @@ module loop_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq <= 48'd0;
-      rate <= 48'd0;
       cruise_applied <= 1'b0;
     end else begin
       cruise_applied <= cruise;
-      if (load) begin
-        freq <= load_freq;
-        rate <= load_rate;
-      end else begin
-        rate <= rate_next;
-        if (update) begin
-          freq <= freq + freq_step + rate;
-        end
+    end
+  end
+
+  always_ff @(posedge clk_filter or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= 48'd0;
+      rate <= 48'd0;
+    end else if (load) begin
+      freq <= load_freq;
+      rate <= load_rate;
+    end else begin
+      rate <= rate_next;
+      if (update) begin
+        freq <= freq + freq_step + rate;
       end
     end
   end
 
   // transport delay from the phase detector input to the frequency update
-  logic       transport_busy;
   logic [7:0] transport_count;
   logic [7:0] transport_total;
 
@@ -144,20 +172,29 @@ module loop_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_busy <= 1'b0;
-      transport_count <= 8'd0;
-      transport_worst <= 8'd0;
     end else if (load | ~enable) begin
       transport_busy <= 1'b0;
     end else if (transport_busy & update) begin
       transport_busy <= 1'b0;
-      if (transport_total > transport_worst) begin
-        transport_worst <= transport_total;
-      end
-    end else if (transport_busy) begin
-      transport_count <= transport_total;
     end else if (transport_start) begin
       transport_busy <= 1'b1;
-      transport_count <= 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk_filter or negedge rst_n) begin
+    if (!rst_n) begin
+      transport_count <= 8'd0;
+      transport_worst <= 8'd0;
+    end else if (enable & ~load) begin
+      if (transport_busy & update) begin
+        if (transport_total > transport_worst) begin
+          transport_worst <= transport_total;
+        end
+      end else if (transport_busy) begin
+        transport_count <= transport_total;
+      end else if (transport_start) begin
+        transport_count <= 8'd1;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module peak_search #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   clear,
   input  logic [LANES-1:0]       in_valid,
   input  logic [LANES-1:0][9:0]  in_bin,
@@ -31,10 +32,37 @@ module peak_search #(
     logic [16:0] magnitude;
   } candidate_t;
 
+  // Pipeline clock
+  // A result needs three more edges after it arrives to reach the running best, so an
+  // ungated record of the last three arrivals holds the gate open until every valid bit
+  // behind it has fallen again.
+  logic       arrival;
+  logic [2:0] arrivals;
+  logic       peak_enable;
+  logic       clk_peak;
+
+  assign arrival = |in_valid;
+  assign peak_enable = clear | arrival | (|arrivals);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrivals <= '0;
+    end else begin
+      arrivals <= {arrivals[1:0], arrival};
+    end
+  end
+
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_peak)
+  );
+
   // Absolute values, kept as sign and magnitude to avoid carrying re and im
   sample_t [LANES-1:0] absolute;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       absolute <= '0;
     end else begin
@@ -52,7 +80,7 @@ module peak_search #(
   // Alpha-max-beta-min magnitude
   candidate_t [LANES-1:0] measured;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       measured <= '0;
     end else begin
@@ -86,7 +114,7 @@ module peak_search #(
 
   candidate_t winner;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       winner <= '0;
     end else begin
@@ -97,7 +125,7 @@ module peak_search #(
   // Running best, strictly greater replaces
   candidate_t best;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       best <= '0;
     end else if (clear) begin

@@ -6,6 +6,7 @@
 module phase_detector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               squash,
   input  logic               valid,
   input  logic signed [15:0] i,
@@ -38,6 +39,20 @@ module phase_detector (
   logic signed [WIDTH-1:0] stage_y     [0:STAGES];
   logic        [19:0]      stage_z     [0:STAGES];
 
+  // CORDIC clock
+  // The valids stay on clk and open the gate for every stage that holds a sample.
+  logic cordic_enable;
+  logic clk_cordic;
+
+  assign cordic_enable = valid | seq_valid | (|stage_valid);
+
+  clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (cordic_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_cordic)
+  );
+
   // source select and pre-rotation
   logic signed [15:0]      select_i;
   logic signed [15:0]      select_q;
@@ -49,7 +64,7 @@ module phase_detector (
   assign scaled_i = WIDTH'(select_i) <<< 2;
   assign scaled_q = WIDTH'(select_q) <<< 2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cordic) begin
     if (select_i[15]) begin
       stage_x[0] <= -scaled_i;
       stage_y[0] <= -scaled_q;
@@ -104,7 +119,7 @@ module phase_detector (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_cordic) begin
       stage_x[stage+1] <= next_x;
       stage_y[stage+1] <= next_y;
       stage_z[stage+1] <= next_z;
@@ -127,7 +142,7 @@ module phase_detector (
   assign rounded_z = stage_z[STAGES] + 20'd8;
   assign unused_bits = ^{rounded_z[3:0], stage_x[STAGES][WIDTH-1:19], stage_x[STAGES][2:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cordic) begin
     phase <= rounded_z[19:4];
     magnitude <= stage_x[STAGES][18:3];
     out_seq <= stage_seq[STAGES];

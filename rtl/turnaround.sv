@@ -7,6 +7,7 @@
 module turnaround (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        crossing_rst_n,
   input  logic        sample_strobe,
   input  logic [47:0] loop_freq,
@@ -33,6 +34,8 @@ module turnaround (
   logic        [47:0] product;
   logic               dl_acknowledge_synced;
   logic               launch;
+  logic               product_enable;
+  logic               clk_product;
 
   // Ramp, one step every 64 core cycles
   // The ramp runs on its own count rather than on sample strobes, because substitute
@@ -53,8 +56,18 @@ module turnaround (
     end
   end
 
+  // Multiplier and word clock
+  assign product_enable = sample_strobe | busy | launch;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_product)
+  );
+
   // Start of a sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_product) begin
     if (sample_strobe) begin
       freq <= loop_freq;
       ramp_term <= ramp;
@@ -76,7 +89,7 @@ module turnaround (
 
   assign busy = steps_left != 4'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_product) begin
     if (sample_strobe) begin
       ratio <= turn_ratio;
       partial <= '0;
@@ -105,7 +118,7 @@ module turnaround (
   // Handshake to clk_dac
   assign launch = word_pending & !busy & !dl_request & !dl_acknowledge_synced;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_product) begin
     if (launch) begin
       dl_word <= product + ramp_term;
     end

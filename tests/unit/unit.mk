@@ -2,7 +2,8 @@
 
 UNIT_OUT := $(BUILD)/unit
 UNIT_VECTOR_UNITS := loop acq
-UNIT_RUNS := loop/files.f acq/dechirp.f acq/sequencer.f infra/clock_gen.f infra/adc_fifo.f infra/ring.f infra/downlink.f
+UNIT_RUNS := loop/files.f acq/dechirp.f acq/sequencer.f infra/clock_gen.f infra/adc_fifo.f infra/ring.f \
+    infra/downlink.f gating/gate_activity.f
 
 include tests/unit/fft/fft.mk
 

@@ -5,4 +5,6 @@
 ../../../rtl/sram_512x32.sv
 ../../../rtl/acq_capture.sv
 ../../../rtl/dechirp.sv
+../../../rtl/clock_gate.sv
+../common/clock_gate_cell.sv
 tb_dechirp.sv

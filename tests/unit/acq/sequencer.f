@@ -6,4 +6,6 @@
 ../../../rtl/acq_capture.sv
 ../../../rtl/dechirp.sv
 ../../../rtl/acq_sequencer.sv
+../../../rtl/clock_gate.sv
+../common/clock_gate_cell.sv
 tb_acq_sequencer.sv

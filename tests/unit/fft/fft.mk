@@ -2,7 +2,7 @@
 
 FFT_UNIT_DIR := tests/unit/fft
 FFT_UNIT_OUT ?= $(BUILD)/unit/fft
-FFT_UNIT_RTL ?= $(ECO_RTL_DIR)
+FFT_UNIT_RTL ?= rtl
 FFT_UNIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 FFT_UNIT_SOURCES := \
   $(FFT_UNIT_DIR)/tb.sv \
@@ -11,12 +11,14 @@ FFT_UNIT_SOURCES := \
   $(FFT_UNIT_RTL)/butterfly.sv \
   $(FFT_UNIT_RTL)/peak_search.sv \
   $(FFT_UNIT_RTL)/sram_256x32.sv \
+  $(FFT_UNIT_RTL)/clock_gate.sv \
+  tests/unit/common/clock_gate_cell.sv \
   $(FFT_UNIT_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: unit-fft lint-fft
 
 # SIM_RUN is set by the tools include and runs the file list that follows it, with tb as the top
-unit-fft: $(ECO_RTL_DIR)/patched
+unit-fft:
 	@test -n "$(SIM_RUN)" || { echo "unit-fft: SIM_RUN is not set" >&2; exit 1; }
 	mkdir -p $(FFT_UNIT_OUT)
 	python3 $(FFT_UNIT_DIR)/gen_vectors.py $(FFT_UNIT_OUT)/vectors

@@ -4,4 +4,6 @@
 ../../../rtl/reset_sync.sv
 ../../../rtl/turnaround.sv
 ../../../rtl/downlink_nco.sv
+../../../rtl/clock_gate.sv
+../common/clock_gate_cell.sv
 tb_downlink.sv
