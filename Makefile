@@ -200,4 +200,6 @@ endif
 include checks/checks.mk
 include checks/ramp.mk
 include checks/power.mk
+include checks/ramp_switch.mk
+include checks/gate_edges.mk
 include tests/unit/unit.mk

@@ -215,6 +215,16 @@ says = "(sky130_fd_sc_hd__tapvpwrvgnd_1) is missing"
 needs = ["$build/loddon_tbb/*.odb", "$build/synth/*"]
 
 [[fault]]
+patch = "tests/faults/ramp_count_cleared_at_switch.patch"
+command = "make BUILD=$build check-ramp-switch"
+says = "a step lost, gained or moved"
+
+[[fault]]
+patch = "tests/faults/acquire_gate_always_open.patch"
+command = "make BUILD=$build check-gate-edges"
+says = "tracking in wide: the acquire gate passes 64.00 edges per 64 core cycles"
+
+[[fault]]
 name = "slow_leaf"
 build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
 command = "make BUILD=$build check-tree"
