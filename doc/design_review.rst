@@ -11,7 +11,9 @@ to 16 from a second one, and row 17 is a change made since. Rows 18 to
 25 are faults that the project's own checks and runs found in the
 design as built, and rows 26 to 32 come from the closure of the first
 signed-off layout. Rows 33 to 38 come from the review of release 1.0 and
-the change of release 1.1, which went through the same review. Bench runs are named as in the testbench. Whether a
+the change of release 1.1, which went through the same review, and rows
+39 to 51 from the review of release 1.1 and of the clock-gating change of
+release 1.2. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -416,3 +418,113 @@ run has passed is recorded in runs/, not here.
        and the supply pins, checked against the routed DEF.
      - the physical netlist's check in ``make handoff``, fault
        ``physical_without_taps``
+   * - 39
+     - ``rtl/`` held release 1.0's RTL while release 1.1's netlist was
+       made from a patch applied at build time, so the RTL that a reader
+       or the chip's simulation takes from ``rtl/`` was not the released
+       design.
+     - high
+     - The ramp change is part of ``rtl/turnaround.sv``, and make builds
+       the released layout from ``rtl/`` alone. An ECO patch now applies
+       to a copy of its start release's RTL, in a build variant of its
+       own (ECO notes).
+     - sign-off's rtl and equiv checks on ``design.json``, ``make ci-eco``
+   * - 40
+     - The ramp adds one RAMP_RATE per 64 core cycles, so its slope in
+       time halves at the switch to cruise and doubles on return, while
+       the loop rescales its rate integrator at the same boundary.
+       Nothing told the host.
+     - medium
+     - The hardware stays as it is. The interface specification and the
+       integration notes say that the host stages a doubled RAMP_RATE
+       with MODE = cruise, and a halved one with MODE = wide, and applies
+       each pair with one APPLY.
+     - interface specification, section Downlink output;
+       ``make check-ramp-switch``
+   * - 41
+     - The ramp run does not span a switch between modes, so a ramp step
+       lost or doubled at the switch would not show.
+     - medium
+     - A new run switches to cruise and back with RAMP_RATE staged as in
+       row 40 and checks the step times and values across both switches.
+     - ``make check-ramp-switch check-ramp-switch-netlist``, fault
+       ``ramp_count_cleared_at_switch``
+   * - 42
+     - The block had no clock gating, so in tracking every one of the
+       5,943 ``clk_core`` sinks saw every edge, and tracking cost 38.3 mW
+       of cells' power in wide against 42.0 mW in acquisition.
+     - high
+     - Twelve clock gates hold 5,034 of the 5,931 core flops (section
+       Clock gating).
+     - ``make check-power``, ``make check-gate-edges``
+   * - 43
+     - A gate on the latest sinks adds a stage where 0.187 ns of
+       insertion margin is left.
+     - high
+     - Each gate takes the place of a tree buffer and drives only a
+       small load, so no gated path gains a stage (section Clock tree,
+       insertion budget).
+     - ``make check-tree`` over every sink, gated or not
+   * - 44
+     - SRAM power is a fixed allowance plus view energy that ignores the
+       chip select, so an SRAM saving measured here is a modelling figure.
+     - medium
+     - The power targets are on the cells' power, with the SRAM part
+       reported beside it as an estimate. The SRAM clock pins stay
+       ungated.
+     - ``make check-power``
+   * - 45
+     - An acquisition-engine enable taken from the sequencer's acquiring
+       states stops the twiddle fill after reset and the START load of
+       CENTER_FREQ, so the first ACQUIRE would wait in START forever.
+     - high
+     - The dechirp and FFT gates open on their own start, busy and fill
+       valids, and the sequencer's gate on START as well as the sweep
+       states.
+     - ``make check-gate-edges`` (core reset, then ACQUIRE right after
+       the fill), gating unit bench, bench runs reset_core and workload
+   * - 46
+     - The 1.1 sign-off configuration judged the ECO on the rebuilt 1.0
+       database, so it cannot pass on a new base.
+     - high
+     - The configuration judges the layout that ``rtl/`` makes. The
+       frozen table and its rebuilt row are gone, and no fault depends
+       on a rebuilt release.
+     - sign-off of release 1.2
+   * - 47
+     - Scan links between gated and ungated flops, and SRAM input hold at
+       ff, move with the gates' delay.
+     - medium
+     - Shift hold at ff is repaired by the flow and judged at the links,
+       and SRAM input hold at ff by sign-off's slack check.
+     - sign-off's slack check in shift at ff, ``make check-scan``
+   * - 48
+     - A gate's enable must settle before the gate's clock pin, which
+       sees each edge early by its subtree's insertion, and the comb and
+       loop-filter enables have a few levels of logic.
+     - medium
+     - Enables come from ungated registers through shallow logic.
+     - ``make check-gating`` on every gate at ss and ff
+   * - 49
+     - An enable stuck at 1 changes only power, so no port shows it.
+     - low
+     - Such mutants are listed where sign-off cannot prove them
+       equivalent. The edge counts at each gate show a gate that stays
+       open.
+     - ``make check-gate-edges``, fault ``acquire_gate_always_open``
+   * - 50
+     - An abort or a ring state load in the middle of a transform must
+       let the dechirp and the transform finish under their own busy, or
+       the next START finds them stopped half way.
+     - medium
+     - Their gates follow their own busy, not the sequencer's state.
+       No run aborts in the middle of a transform with the real FFT
+       engine, which is a gap.
+     - sequencer unit bench (mode changes in capture and sweep)
+   * - 51
+     - Gated registers without a reset keep old data until their first
+       load after a reset.
+     - low
+     - No output reads them before that load.
+     - sign-off's gatesim from random starts and all ones, ``make
+       check-reset``
