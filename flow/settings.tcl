@@ -107,10 +107,31 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # Flops kept off the chains: the clock generator, both stages of every reset
-# synchronizer and the first stage of every data synchronizer. No chain may end
-# on any synchronizer stage.
-set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1*}
+# synchronizer, the first stage of every data synchronizer and the spare flops. No
+# chain may end on any synchronizer stage.
+set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1* spare_*}
 set synchronizer_flops {*u_sync*/stage*}
+
+# Spare cells
+# A group of ten cells (76 um2) goes at every point of a square grid over the core, and more
+# groups go where row area is still farther than spare_reach from every group centre, along
+# the core edge and beside macros. A pitch of 150 um puts open row area within 106 um of a
+# centre, so an ECO wire stays short, and the 169 groups take 2.5% of the placed cell area.
+# The lower row holds the tie cell in its middle with a free site on each side, for npc.2.
+set spare_pitch 150.0
+set spare_reach 110.0
+set spare_sample_step 20.0
+set spare_macro_clearance 20.0
+set spare_clock_clearance 20.0
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_lower_row {
+    nand_a sky130_fd_sc_hd__nand2_2  nand_b sky130_fd_sc_hd__nand2_2  inv_a sky130_fd_sc_hd__inv_2
+    tie sky130_fd_sc_hd__conb_1
+    inv_b sky130_fd_sc_hd__inv_2  nor_a sky130_fd_sc_hd__nor2_2  nor_b sky130_fd_sc_hd__nor2_2
+}
+set spare_upper_row {
+    flop sky130_fd_sc_hd__dfxtp_2  mux sky130_fd_sc_hd__mux2_2  buf sky130_fd_sc_hd__buf_4
+}
 
 # Global placement
 set place_density 0.55

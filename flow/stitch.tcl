@@ -49,6 +49,17 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
+
+    # Spare flops stay off the chains even where a scan flop serves as one
+    set off_chain 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [plain_name [$inst getName]]]} {
+            set off_chain 1
+        }
+    }
+    if {$off_chain} {
+        continue
+    }
     set box [$inst getBBox]
     lassign [clock_root [clock_pin $inst]] root inversions
     if {[$inst findITerm CLK] eq "NULL"} {

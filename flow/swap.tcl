@@ -1,6 +1,6 @@
 # Scan flops in place of the plain flops that go on the chains
 
-set from_db 2_grid.odb
+set from_db 2_spares.odb
 source [file dirname [info script]]/open.tcl
 
 proc off_chain {name} {

@@ -160,7 +160,8 @@ name = "macro_in_keepout"
 build = "make BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/macro_into_keepout.py $build"
 command = "make BUILD=$build floorplan-check"
 says = "FAIL  no cell in the 10 um keep-out of a macro"
-needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/3_swap.odb",
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/2_spares.odb",
+    "$build/loddon_tbb/3_swap.odb",
     "$build/loddon_tbb/4_global.odb", "$build/loddon_tbb/5_stitch.odb", "$build/loddon_tbb/6_place.odb",
     "$build/loddon_tbb/placed.def"]
 
