@@ -231,31 +231,42 @@ $(SWITCH_DIR)/routed_zero_delay.f: $(SDF_NETLIST) $(SWITCH_BENCH)
 
 check-switch-sdf: $(SWITCH_DIR)/routed_zero_delay.log $(foreach run,$(SDF_RUNS),$(SDF_DIR)/$(run).log)
 
-# Clock-gating checks on the mux legs, from sign-off's timing results
+# Clock-gating checks on the mux legs and on every clock gate of the hand-off netlist, from
+# sign-off's timing results
 GATING_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+GATING_NETLIST ?= $(BUILD)/handoff/$(TOP).v
 
 check-gating:
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) $(CHECK_SCRIPTS)/gating_report.py --timing $(GATING_TIMING) --out $(CHECK_DIR)/gating.txt
+	@$(PYTHON) $(CHECK_SCRIPTS)/gating_report.py --timing $(GATING_TIMING) --netlist $(GATING_NETLIST) \
+	    --out $(CHECK_DIR)/gating.txt
 
-# clk_core tree: insertion from the clock pin and skew over every sink, by mode at ss and ff
-# A routed layout is read with its extracted parasitics when TREE_SPEF_ss and TREE_SPEF_ff
-# name them, and a placed one with wires estimated from the placement.
+# clk_core tree: insertion from the clock pin and skew over every sink, gated or not, by mode
+# at ss and ff, and the clock-pin slew at tt. A routed layout is read with its extracted
+# parasitics when TREE_SPEF_ss, _tt and _ff name them, and a placed one with wires estimated
+# from the placement.
 TREE_DIR := $(CHECK_DIR)/tree
 TREE_LAYOUT ?= $(LAYOUT_DIR)/9_finish.odb
 TREE_SPEF_ss ?= $(BUILD)/handoff/$(TOP)_ss.spef
+TREE_SPEF_tt ?= $(BUILD)/handoff/$(TOP)_tt.spef
 TREE_SPEF_ff ?= $(BUILD)/handoff/$(TOP)_ff.spef
 TREE_MODES := wide cruise shift
 TREE_CORNERS := ss ff
-TREE_REPORTS := $(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(mode)_$(corner).txt))
+TREE_REPORTS := $(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(mode)_$(corner).txt)) \
+    $(TREE_DIR)/wide_tt.txt
+TREE_LIMITS_ss := MAX_INSERTION=3.5 MAX_SKEW=0.6
+TREE_LIMITS_ff := MAX_INSERTION=3.5 MAX_SKEW=0.6
+TREE_LIMITS_tt := MAX_SLEW=0.150
+tree_corner = $(word 2,$(subst _, ,$(1)))
 
-$(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(TREE_SPEF_ss) $(TREE_SPEF_ff) $(SRAM_LIBS) $(CHECK_SCRIPTS)/clock_tree.tcl $(SDC_FILES)
+$(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(TREE_SPEF_ss) $(TREE_SPEF_tt) $(TREE_SPEF_ff) $(SRAM_LIBS) \
+	    $(CHECK_SCRIPTS)/clock_tree.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    CORNER_LIB=$(CORNER_LIB_$(word 2,$(subst _, ,$*))) SRAM_LIBS="$(SRAM_LIBS)" \
-	    TREE_LAYOUT=$(TREE_LAYOUT) TREE_SPEF=$(TREE_SPEF_$(word 2,$(subst _, ,$*))) SDC_DIR=$(SDC_DIR) \
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call tree_corner,$*) \
+	    CORNER_LIB=$(CORNER_LIB_$(call tree_corner,$*)) SRAM_LIBS="$(SRAM_LIBS)" \
+	    TREE_LAYOUT=$(TREE_LAYOUT) TREE_SPEF=$(TREE_SPEF_$(call tree_corner,$*)) SDC_DIR=$(SDC_DIR) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
-	    CORE_CLOCK_DRIVER=u_clock_gen.u_nand_mux.u_nand_out MAX_INSERTION=3.5 MAX_SKEW=0.6 TREE_REPORT=$@.new \
+	    CORE_CLOCK_DRIVER=u_clock_gen.u_nand_mux.u_nand_out $(TREE_LIMITS_$(call tree_corner,$*)) TREE_REPORT=$@.new \
 	    $(ROUTER) -exit -no_init -threads $(THREADS) $(CHECK_SCRIPTS)/clock_tree.tcl > $(TREE_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(TREE_DIR)/$*.log; exit 1; }
 	@test -s $@.new || { tail -20 $(TREE_DIR)/$*.log; echo "$@: no report" >&2; exit 1; }
@@ -263,5 +274,5 @@ $(TREE_DIR)/%.txt: $(TREE_LAYOUT) $(TREE_SPEF_ss) $(TREE_SPEF_ff) $(SRAM_LIBS) $
 
 check-tree: $(TREE_REPORTS)
 	@cat $^ > $(TREE_DIR)/report.txt
-	@grep -h 'sinks' $(TREE_DIR)/report.txt
+	@grep -h 'sinks' $(TREE_DIR)/report.txt | grep -v '^    '
 	@! grep -q ' misses ' $(TREE_DIR)/report.txt || { echo "$@: clk_core misses its limits" >&2; exit 1; }

@@ -1,17 +1,24 @@
 #!/usr/bin/env python3
-"""Clock-gating checks on the glitch-free mux legs, read from sign-off's timing results."""
+"""Clock-gating checks on the glitch-free mux legs and on every clock gate, read from sign-off's timing results."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
-MODES = ("wide", "cruise")
+MUX_MODES = ("wide", "cruise")
+GATE_MODES = ("wide", "cruise", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 LEGS = {
     "hi": "u_clock_gen.u_nand_mux.u_nand_hi/B",
     "lo": "u_clock_gen.u_nand_mux.u_nand_lo/B",
 }
-ROLES = {"clock gating setup": "setup", "clock gating hold": "hold"}
+
+# The mux legs are timed as inferred gating checks. A clock-gate cell carries its own setup
+# and hold arcs on GATE, which the timer reports under the plain roles.
+LEG_ROLES = {"clock gating setup": "setup", "clock gating hold": "hold"}
+GATE_ROLES = {"setup": "setup", "hold": "hold", **LEG_ROLES}
+GATE_CELL = re.compile(r"^\s*(sky130_fd_sc_hd__s?dlclkp_\w+)\s+(\S+)\s*\(")
 
 
 def plain(name):
@@ -31,43 +38,74 @@ def read_results(path):
     return rows, worst
 
 
+def netlist_gates(path):
+    """Instance names of every clock-gate cell in a netlist."""
+    return sorted(plain(match.group(2)) for match in map(GATE_CELL.match, path.read_text().splitlines()) if match)
+
+
+def worst_slacks(rows, pin, roles):
+    slacks = {}
+    for fields in rows:
+        role = roles.get(fields[2])
+        if role and plain(fields[5]) == pin:
+            value = float(fields[4])
+            slacks[role] = min(value, slacks.get(role, value))
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="sign-off's timing folder, holding MODE/CORNER/")
+    parser.add_argument("--netlist", required=True, help="the layout's netlist, which names the clock gates")
     parser.add_argument("--out", help="table of the slacks")
     args = parser.parse_args()
 
     faults = []
-    table = ["mode    corner        leg  setup (ns)  hold (ns)"]
-    for mode in MODES:
+    netlist = Path(args.netlist)
+    if not netlist.is_file():
+        print(f"gating: {netlist} is missing", file=sys.stderr)
+        return 1
+    gates = netlist_gates(netlist)
+
+    checks = []
+    for mode in GATE_MODES:
         for corner in CORNERS:
-            path = Path(args.timing) / mode / corner / "sta.tsv"
+            if mode in MUX_MODES:
+                checks += [(mode, corner, leg, pin, LEG_ROLES) for leg, pin in LEGS.items()]
+            checks += [(mode, corner, gate, f"{gate}/GATE", GATE_ROLES) for gate in gates]
+
+    table = ["mode    corner        check                                     setup (ns)  hold (ns)"]
+    results = {}
+    for mode, corner, label, pin, roles in checks:
+        path = Path(args.timing) / mode / corner / "sta.tsv"
+        if (mode, corner) not in results:
             if not path.is_file():
                 faults.append(f"{path} is missing")
-                continue
-            rows, worst = read_results(path)
-            if not rows or worst != {"max", "min"}:
-                faults.append(f"{path} has no slack section for setup and hold")
-                continue
-            for leg, pin in LEGS.items():
-                slacks = {}
-                for fields in rows:
-                    role = ROLES.get(fields[2])
-                    if role and plain(fields[5]) == pin:
-                        value = float(fields[4])
-                        slacks[role] = min(value, slacks.get(role, value))
-                cells = []
-                for role in ("setup", "hold"):
-                    if role not in slacks:
-                        faults.append(f"{mode} {corner}: no {role} gating check on {pin}")
-                        cells.append("missing")
-                    else:
-                        if slacks[role] < 0:
-                            faults.append(f"{mode} {corner}: {role} gating check on {pin} fails by "
-                                          f"{-slacks[role]:.3f} ns")
-                        cells.append(f"{slacks[role]:.3f}")
-                table.append(f"{mode:7s} {corner:13s} {leg:3s}  {cells[0]:>10s}  {cells[1]:>9s}")
+                results[(mode, corner)] = None
+            else:
+                rows, worst = read_results(path)
+                if not rows or worst != {"max", "min"}:
+                    faults.append(f"{path} has no slack section for setup and hold")
+                    results[(mode, corner)] = None
+                else:
+                    results[(mode, corner)] = rows
+        rows = results[(mode, corner)]
+        if rows is None:
+            continue
+        slacks = worst_slacks(rows, pin, roles)
+        cells = []
+        for role in ("setup", "hold"):
+            if role not in slacks:
+                faults.append(f"{mode} {corner}: no {role} gating check on {pin}")
+                cells.append("missing")
+            else:
+                if slacks[role] < 0:
+                    faults.append(f"{mode} {corner}: {role} gating check on {pin} fails by "
+                                  f"{-slacks[role]:.3f} ns")
+                cells.append(f"{slacks[role]:.3f}")
+        table.append(f"{mode:7s} {corner:13s} {label:40s}  {cells[0]:>10s}  {cells[1]:>9s}")
 
+    table.append(f"{len(gates)} clock gates in {netlist.name}, {len(checks)} checks, {len(faults)} faults")
     text = "\n".join(table)
     print(text)
     if args.out:

@@ -40,7 +40,7 @@ proc chain_loads {net out_port} {
                 if {$next ne "NULL"} {
                     lappend queue [list $next $parity]
                 }
-            } elseif {[regexp {__(clk)?buf_} $cell]} {
+            } elseif {[regexp {__((clk)?buf|bufbuf|dlygate[0-9a-z]+)_} $cell]} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL"} {
                     lappend queue [list $next $parity]

@@ -3,6 +3,7 @@
 proc clock_walk {root} {
     set nets [list $root]
     set sinks {}
+    set gates {}
     set parity [dict create [$root getId] 0]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         set net [lindex $nets $index]
@@ -24,6 +25,7 @@ proc clock_walk {root} {
             } elseif {[regexp {__s?dlclkp_} $cell] && $pin eq "CLK"} {
                 set output [$inst findITerm GCLK]
                 set next $inverted
+                lappend gates $inst
             } elseif {$pin in {CLK CLK_N GATE GATE_N clk0 clk1}} {
                 lappend sinks [list $iterm $inverted]
             }
@@ -36,7 +38,7 @@ proc clock_walk {root} {
             }
         }
     }
-    return [dict create nets $nets sinks $sinks]
+    return [dict create nets $nets sinks $sinks gates $gates]
 }
 
 proc clock_root_net {pattern} {

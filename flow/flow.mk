@@ -73,7 +73,7 @@ endef
 
 $(eval $(call flow_stage,1_floorplan,$(NETLIST) $(SRAM_LIBS) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/floorplan.py,))
 $(eval $(call flow_stage,2_grid,$(FLOW_DIR)/1_floorplan.key $(FLOW_SCRIPTS)/grid.tcl,1_floorplan))
-$(eval $(call flow_stage,2_spares,$(FLOW_DIR)/2_grid.key $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/clock_walk.tcl,2_grid))
+$(eval $(call flow_stage,2_spares,$(FLOW_DIR)/2_grid.key $(FLOW_SCRIPTS)/spares.tcl,2_grid))
 $(eval $(call flow_stage,3_swap,$(FLOW_DIR)/2_spares.key $(FLOW_SCRIPTS)/swap.tcl,2_spares))
 $(eval $(call flow_stage,4_global,$(FLOW_DIR)/3_swap.key $(FLOW_SCRIPTS)/global.tcl $(FLOW_SDCS),3_swap))
 $(eval $(call flow_stage,5_stitch,$(FLOW_DIR)/4_global.key $(FLOW_SCRIPTS)/stitch.tcl $(FLOW_SCRIPTS)/scan.py,4_global))

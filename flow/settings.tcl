@@ -102,14 +102,17 @@ set lockup_master_high sky130_fd_sc_hd__dlxtp_1
 
 # Scan ports
 set scan_enable_port scan_en
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_out_gate sky130_fd_sc_hd__and2_1
 set scan_in_port scan_in
+set scan_in_delay sky130_fd_sc_hd__clkbuf_1
+set scan_in_delay_stages 4
 set scan_out_port scan_out
 
 # Flops kept off the chains: the clock generator, both stages of every reset
-# synchronizer, the first stage of every data synchronizer and the spare flops. No
-# chain may end on any synchronizer stage.
-set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1* spare_*}
+# synchronizer and the first stage of every data synchronizer. No chain may end on
+# any synchronizer stage.
+set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1*}
 set synchronizer_flops {*u_sync*/stage*}
 
 # Spare cells
@@ -130,7 +133,7 @@ set spare_lower_row {
     inv_b sky130_fd_sc_hd__inv_2  nor_a sky130_fd_sc_hd__nor2_2  nor_b sky130_fd_sc_hd__nor2_2
 }
 set spare_upper_row {
-    flop sky130_fd_sc_hd__dfxtp_2  mux sky130_fd_sc_hd__mux2_2  buf sky130_fd_sc_hd__buf_4
+    mux sky130_fd_sc_hd__mux2_2  buf sky130_fd_sc_hd__buf_4
 }
 
 # Global placement
@@ -142,18 +145,47 @@ set place_pad 1
 # placed a few microns from it. Below the root, each level of clkbuf_16 splits its
 # parent's sinks in the given number of parts (powers of two) by repeated halving
 # across the longer side, where the estimated loads of the halves (Liberty pin loads
-# and tree_wire_cap fF/um of wire) come closest. Leaves over tree_leaf_sinks are
-# halved once more. The other clocks' trees are left to the tree builder.
+# and tree_wire_cap fF/um of wire) come closest. The other clocks' trees are left to
+# the tree builder.
 set core_clock_driver u_clock_gen/*/u_nand_out
 set core_clock_keep {*u_monitor}
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_levels {trunk 2 tap 2 branch 4 leaf 4}
+set tree_levels {trunk 2 tap 1 branch 1 leaf 1}
 
-# Buffers per place on the long levels. Each place gets this many clkbuf_16 side by side,
-# and each drives its own share of the place's sinks. With one trunk buffer for half the die,
-# the routed trunk net reached 350 fF and its stage 0.83 ns at ss.
-set tree_drivers {trunk 2 branch 2}
+# Buffers per place. Each place gets this many clkbuf_16 side by side, and each drives its
+# own share of the place's sinks. With one trunk buffer for half the die, the routed trunk
+# net reached 350 fF and its stage 0.83 ns at ss. At auto a place gets one buffer for about
+# tree_beside_fanout of its leaves, at most tree_beside_max.
+set tree_drivers {trunk 2 branch auto}
+set tree_beside_fanout 5
+set tree_beside_max 8
+
+# Leaves are halved while they hold over tree_leaf_sinks sinks, where the clock-pin slew
+# at tt passes 150 ps, or over tree_leaf_load fF by the estimate, which sparse flops reach
+# first.
 set tree_leaf_sinks 30
+set tree_leaf_load 60
+
+# Clock gates on clk_core, the RTL's clock_gate wrappers, found by instance pattern. Each
+# is a node of the tree in place of a tree_gate_level buffer, among its own sinks, with
+# tree_gate_levels below it. Its clkbuf_16 sit beside it, so that it sees a short, light
+# net, because an sdlclkp_4 is 0.1 ns slower than a clkbuf_16 at 10 fF but 0.4 ns slower
+# at 150 fF. A gate whose sinks surround a tree_gate_early_level place sits at that place
+# instead, in place of a buffer of that level. The large acquisition gates and the phase
+# detector's get their clock 0.65 ns earlier there, which pays for the gate.
+set tree_gate_cells {u_*/u_*_gate/u_gate}
+set tree_gate_level tap
+set tree_gate_levels {branch 1 leaf 1}
+set tree_gate_early_level trunk
+
+# Balance. Every leaf whose latest sink at ss leads the tree's latest by more than
+# tree_pad_skew gets one tree_pad_buffer in front, up to tree_pad_rounds times. A clkbuf_4
+# driving one leaf input adds about 0.29 ns at ss, and its input is 2.2 fF against 7.9 fF
+# for a clkbuf_16, which keeps the clock power of the delays low.
+set tree_pad_skew 0.30
+set tree_pad_rounds 3
+set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
+
 set tree_wire_cap 0.17
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_cluster_size 24
@@ -166,6 +198,7 @@ set tree_max_skew 0.6
 # u_monitor sit 5 and 30 um east of it, which puts the 20 to 40 um of wire on clk_core
 # that the mux's rise and fall balance needs, and u_monitor_out about 45 um of wire from
 # the clk_core_mon pin (5 to 10 fF). u_monitor_out (inv_12) ends short of the tap at 79.12 um.
+# hi_enable ends at the tap at 37.72 um even as a dfxtp_2, which placement repair made of it in 1.2.
 set clock_gen_places {
     */u_nand_out    {44.62 19.04}
     */u_nand_hi     {38.18 19.04}
@@ -173,8 +206,8 @@ set clock_gen_places {
     */u_nand_test   {44.62 21.76}
     */u_monitor     {82.80 16.32}
     */u_monitor_out {73.14 43.52}
-    u_clock_gen/hi_sync*   {23.00 19.04}
-    u_clock_gen/hi_enable* {30.36 19.04}
+    u_clock_gen/hi_sync*   {22.08 19.04}
+    u_clock_gen/hi_enable* {29.44 19.04}
     u_clock_gen/lo_enable* {38.18 13.60}
     u_clock_gen/lo_sync*   {45.54 13.60}
     */u_mux_adc/*   {42.32 10.88}

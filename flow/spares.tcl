@@ -2,7 +2,6 @@
 
 set from_db 2_grid.odb
 source [file dirname [info script]]/open.tcl
-source $flow_scripts/clock_walk.tcl
 
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
@@ -202,13 +201,10 @@ proc row_width {cells} {
 set lower_width [row_width $spare_lower_row]
 set upper_width [row_width $spare_upper_row]
 
-# Clock of the spare flops: the bare clk_core net, whose sinks the tree trial collects
-set core_net [clock_root_net $core_clock_driver]
-
-# Group of cells with every input on its tie cell's low output and the flop on clk_core.
-# Returns the group's centre in um.
+# Group of cells with every input on its tie cell's low output. Returns the group's centre
+# in um.
 proc make_group {prefix places} {
-    global block dbu occupied spare_area spare_tie_master core_net
+    global block dbu occupied spare_area spare_tie_master
     set low [odb::dbNet_create $block ${prefix}_low]
     set x_min 1e12
     set x_max -1e12
@@ -233,17 +229,11 @@ proc make_group {prefix places} {
                 if {$pin eq "LO"} {
                     $iterm connect $low
                 }
-            } elseif {$pin eq "CLK"} {
-                $iterm connect $core_net
             } elseif {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
         }
-
-        # The tree trial moves the flop's clock pin to a leaf, which dont_touch refuses
-        if {[$inst findITerm CLK] eq "NULL"} {
-            $inst setDoNotTouch 1
-        }
+        $inst setDoNotTouch 1
     }
     $low setDoNotTouch 1
     return [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {$y_min / double($dbu) + $::row_height}]]

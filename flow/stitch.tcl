@@ -3,9 +3,11 @@
 set from_db 4_global.odb
 source [file dirname [info script]]/open.tcl
 
-# Root of a register's clock, through buffers, inverters and clock gates
+# Root of a register's clock, through buffers, inverters and clock gates, with the first
+# clock gate on the way
 proc clock_root {iterm} {
     set inversions 0
+    set gate -
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         set driver ""
@@ -16,7 +18,7 @@ proc clock_root {iterm} {
             }
         }
         if {$driver eq ""} {
-            return [list [$net getName] $inversions]
+            return [list [$net getName] $inversions $gate]
         }
         set inst [$driver getInst]
         set cell [[$inst getMaster] getName]
@@ -27,12 +29,15 @@ proc clock_root {iterm} {
             set input A
         } elseif {[regexp {__s?dlclkp_} $cell]} {
             set input CLK
+            if {$gate eq "-"} {
+                set gate [$inst getName]
+            }
         } else {
-            return [list [$inst getName] $inversions]
+            return [list [$inst getName] $inversions $gate]
         }
         set net [[$inst findITerm $input] getNet]
     }
-    return [list none $inversions]
+    return [list none $inversions $gate]
 }
 
 proc clock_pin {inst} {
@@ -61,7 +66,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    lassign [clock_root [clock_pin $inst]] root inversions
+    lassign [clock_root [clock_pin $inst]] root inversions gate
     if {[$inst findITerm CLK] eq "NULL"} {
         incr inversions
     }
@@ -75,7 +80,7 @@ foreach inst [$block getInsts] {
     puts $table [join [list [$inst getName] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-        $root [expr {$inversions % 2}] $cleared] \t]
+        $root [expr {$inversions % 2}] $cleared $gate] \t]
 }
 close $table
 
@@ -97,6 +102,7 @@ set latch_low [[ord::get_db] findMaster $lockup_master]
 set gate_master [[ord::get_db] findMaster $scan_out_gate]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set latch_high [[ord::get_db] findMaster $lockup_master_high]
+set delay_master [[ord::get_db] findMaster $scan_in_delay]
 set lockups 0
 set chain_index 0
 foreach chain $chains {
@@ -106,6 +112,23 @@ foreach chain $chains {
         set data [odb::dbNet_create $block "$scan_in_port\[$chain_index\]"]
         $in_port connect $data
     }
+    # Hold delay at the chain's head
+    # The scan_in ports are timed from the mean clock arrival of all port registers, which
+    # the other clocks' short trees pull 0.3 ns ahead of clk_core at ff, so the first flop of
+    # a clk_core chain missed shift hold at ff by 0.10 ns in sign-off while the flow's
+    # estimate passed it. Shift setup has over 10 ns to spare. Plain buffers keep the chain
+    # traceable by the checks, which pass buffers only.
+    set head [$block findInst [lindex $chain 0 1]]
+    for {set stage 1} {$stage <= $scan_in_delay_stages} {incr stage} {
+        set delay [odb::dbInst_create $block $delay_master "scan_in_delay_${chain_index}_$stage"]
+        [$delay findITerm A] connect $data
+        set data [odb::dbNet_create $block "scan_in_delay_${chain_index}_${stage}_x"]
+        [$delay findITerm X] connect $data
+        $delay setLocation {*}[$head getLocation]
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+    }
+
     set clock ""
     foreach element $chain {
         lassign $element kind name x y

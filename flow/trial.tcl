@@ -101,17 +101,111 @@ foreach iterm [$core_net getITerms] {
 [$root findITerm A] connect $core_net
 [$root findITerm X] connect $root_net
 
-# Sinks with their places
-set sinks {}
-foreach sink [dict get [clock_walk $root_net] sinks] {
-    set iterm [lindex $sink 0]
-    if {[$iterm getNet] ne $root_net} {
-        error "sink [[$iterm getInst] getName] is not on the bare clock net"
+# Macro keep-outs, so that no clock buffer lands on an SRAM
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend keepouts [list \
+            [expr {[$box xMin] / double($dbu) - $macro_halo - 5}] [expr {[$box yMin] / double($dbu) - $macro_halo - 5}] \
+            [expr {[$box xMax] / double($dbu) + $macro_halo + 5}] [expr {[$box yMax] / double($dbu) + $macro_halo + 5}]]
     }
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_weight 0.0
+    foreach point $points {
+        set weight [expr {[llength $point] > 3 ? [lindex $point 3] : 1.0}]
+        set sum_x [expr {$sum_x + $weight * [lindex $point 0]}]
+        set sum_y [expr {$sum_y + $weight * [lindex $point 1]}]
+        set sum_weight [expr {$sum_weight + $weight}]
+    }
+    set x [expr {$sum_x / $sum_weight}]
+    set y [expr {$sum_y / $sum_weight}]
+    foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+                [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
+            lassign [lindex [lsort -real -stride 2 -index 0 $moves] 1] x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Clock gates on clk_core, by instance pattern
+# Every gate on the tree must match tree_gate_cells and every match must hang on clk_core, so
+# that a gate which synthesis renamed or moved to another clock stops the build here.
+set walk [clock_walk $root_net]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match $tree_gate_cells [plain_name [$inst getName]]]} {
+        lappend gates $inst
+    }
+}
+foreach gate [dict get $walk gates] {
+    if {$gate ni $gates} {
+        error "clock gate [$gate getName] on clk_core does not match $tree_gate_cells"
+    }
+}
+foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne $root_net} {
+        error "clock gate [$gate getName] is not on the bare clock net"
+    }
+}
+
+# Sinks with their places and pin loads in fF
+proc sink_item {iterm} {
     set box [$iterm getBBox]
     set port [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] liberty_port]
-    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm [expr {[get_property $port capacitance] * 1000.0}]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $iterm [expr {[get_property $port capacitance] * 1000.0}]]
+}
+
+proc bare_sinks {net} {
+    set items {}
+    foreach sink [dict get [clock_walk $net] sinks] {
+        set iterm [lindex $sink 0]
+        if {[$iterm getNet] ne $net} {
+            continue
+        }
+        lappend items [sink_item $iterm]
+    }
+    return $items
+}
+
+set sinks [bare_sinks $root_net]
+set gate_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+foreach sink [dict get $walk sinks] {
+    set net [[lindex $sink 0] getNet]
+    if {$net ne $root_net && $net ni $gate_nets} {
+        error "sink [[[lindex $sink 0] getInst] getName] is neither on the bare clock net nor on a gate output"
+    }
+}
+
+# Each gate joins the tree as one item at the centroid of its own sinks, weighted by their
+# pin load so that the upper splits see the work below it, with the box around its sinks.
+set gate_trees {}
+foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    $gate_net setSigType CLOCK
+    set gate_sinks [bare_sinks $gate_net]
+    if {[llength $gate_sinks] == 0} {
+        error "clock gate [$gate getName] drives no sinks"
+    }
+    set load 0.0
+    foreach sink $gate_sinks {
+        set load [expr {$load + [lindex $sink 3]}]
+    }
+    lassign [centroid $gate_sinks] x y
+    set xs [lmap sink $gate_sinks {lindex $sink 0}]
+    set ys [lmap sink $gate_sinks {lindex $sink 1}]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lappend sinks [list $x $y [$gate findITerm CLK] $load $tree_gate_level $gate $box]
+    lappend gate_trees [list $gate $gate_net $gate_sinks $box]
 }
 
 # Load of a group in fF: its clock pins and a Steiner estimate of the wire between them
@@ -124,7 +218,7 @@ proc group_load {count pins width height} {
 # the two halves' loads come closest, within the middle half of the sinks, so that sparse
 # regions get fewer sinks per buffer than dense ones.
 proc split_sinks {group count} {
-    if {$count <= 1} {
+    if {$count <= 1 || [llength $group] < 2} {
         return [list $group]
     }
     set xs [lsort -real [lmap sink $group {lindex $sink 0}]]
@@ -178,78 +272,129 @@ proc split_sinks {group count} {
         [split_sinks [lrange $sorted $best_cut end] [expr {$count / 2}]]]
 }
 
-# Macro keep-outs, so that no clock buffer lands on an SRAM
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        lappend keepouts [list \
-            [expr {[$box xMin] / double($dbu) - $macro_halo - 5}] [expr {[$box yMin] / double($dbu) - $macro_halo - 5}] \
-            [expr {[$box xMax] / double($dbu) + $macro_halo + 5}] [expr {[$box yMax] / double($dbu) + $macro_halo + 5}]]
-    }
-}
-
-proc centroid {points} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    set x [expr {$sum_x / [llength $points]}]
-    set y [expr {$sum_y / [llength $points]}]
-    foreach keepout $::keepouts {
-        lassign $keepout x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
-                [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
-            lassign [lindex [lsort -real -stride 2 -index 0 $moves] 1] x y
+# Leaves of a group
+# Each SRAM clock pin gets a leaf of its own beside it, since clk0 and clk1 sit on opposite
+# edges of the macro and a shared leaf wire reached 200 ps there. Leaves are halved again
+# while they hold over tree_leaf_sinks sinks, where the clock-pin slew at the typical corner
+# passes 150 ps, or an estimated tree_leaf_load fF, which sparse flops reach first.
+proc leaf_parts {group count} {
+    set cells {}
+    set parts {}
+    foreach sink $group {
+        if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK"} {
+            lappend parts [list $sink]
+        } else {
+            lappend cells $sink
         }
     }
-    return [list $x $y]
+    set pending [lsearch -all -inline -not -exact [split_sinks $cells $count] {}]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending part]
+        if {[llength $part] > 1 && ([llength $part] > $::tree_leaf_sinks || [part_load $part] > $::tree_leaf_load)} {
+            lappend pending {*}[split_sinks $part 2]
+        } else {
+            lappend parts $part
+        }
+    }
+    return $parts
+}
+
+proc part_load {part} {
+    set xs [lmap sink $part {lindex $sink 0}]
+    set ys [lmap sink $part {lindex $sink 1}]
+    set pins 0.0
+    foreach sink $part {
+        set pins [expr {$pins + [lindex $sink 3]}]
+    }
+    return [group_load [llength $part] $pins [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# clkbuf_16 side by side at a place, one for about tree_beside_fanout of its leaves
+proc beside_drivers {part} {
+    set leaves [llength [leaf_parts $part 1]]
+    set drivers 1
+    while {$drivers * $::tree_beside_fanout < $leaves && $drivers < $::tree_beside_max} {
+        set drivers [expr {$drivers * 2}]
+    }
+    return $drivers
 }
 
 # Buffer levels, each at the centroid of the sinks that it serves
 # A level's buffers split their parent's sinks in as many parts, so every buffer of a
 # level drives about the same load. The last level drives the sinks.
-proc build_level {net group levels name report} {
+proc build_level {net group levels name report {at {}}} {
     set levels [lassign $levels level count]
 
-    # Each SRAM clock pin gets a leaf of its own beside it, since clk0 and clk1 sit on
-    # opposite edges of the macro and a shared leaf wire reached 200 ps there. Dense
-    # leaves are halved again, because over tree_leaf_sinks sinks the clock-pin slew at
-    # the typical corner passes 150 ps.
+    # Gates that take this level's place hang on the parent net, each among its own sinks
+    set rest {}
+    foreach sink $group {
+        if {[lindex $sink 4] eq $level} {
+            lassign $sink x y iterm load hook gate
+            place_cell $gate $x $y PLACED
+            $iterm disconnect
+            $iterm connect $net
+            dict incr ::gate_counts $level
+            puts $report [format "%-28s (%6.0f, %6.0f)  gate in place of a %s" [$gate getName] $x $y $level]
+        } else {
+            lappend rest $sink
+        }
+    }
+    set group $rest
+    if {[llength $group] == 0} {
+        return
+    }
+
     if {[llength $levels] == 0} {
-        set cells {}
-        set parts {}
         foreach sink $group {
-            if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK"} {
-                lappend parts [list $sink]
-            } else {
-                lappend cells $sink
+            if {[llength $sink] > 4} {
+                error "gate [[lindex $sink 5] getName] reached the leaves: tree_gate_level names no level of the tree"
             }
         }
-        set pending [split_sinks $cells $count]
-        while {[llength $pending] > 0} {
-            set pending [lassign $pending part]
-            if {[llength $part] > $::tree_leaf_sinks} {
-                lappend pending {*}[split_sinks $part 2]
-            } else {
-                lappend parts $part
-            }
-        }
+        set parts [leaf_parts $group $count]
     } else {
         set parts [split_sinks $group $count]
     }
 
-    # Buffers side by side at each place, each driving its own share of the place's sinks
+    # Buffers side by side at each place, each driving its own share of the place's sinks.
+    # Where gates took most of a part, a split can come back empty.
     set places {}
-    foreach part $parts {
+    foreach part [lsearch -all -inline -not -exact $parts {}] {
         set drivers 1
         if {[dict exists $::tree_drivers $level]} {
             set drivers [dict get $::tree_drivers $level]
         }
-        set place [centroid $part]
+        if {$drivers eq "auto"} {
+            set drivers [beside_drivers $part]
+        }
+        set place [expr {$at ne "" ? $at : [centroid $part]}]
+
+        # A gate whose sinks lie around this place hangs on the parent net right here, a
+        # level early, and its own buffers sit beside it. The parent net passes this place
+        # anyway, so the gate costs it only a pin, and the gate's branch skips a stage.
+        if {$level eq $::tree_gate_early_level} {
+            set rest {}
+            foreach sink $part {
+                lassign $sink - - iterm - hook gate box
+                lassign $place x y
+                if {$hook ne "" && $x >= [lindex $box 0] && $y >= [lindex $box 1] \
+                        && $x <= [lindex $box 2] && $y <= [lindex $box 3]} {
+                    place_cell $gate $x $y PLACED
+                    $iterm disconnect
+                    $iterm connect $net
+                    dict set ::gate_places [$gate getName] $place
+                    dict incr ::gate_counts $level
+                    puts $report [format "%-28s (%6.0f, %6.0f)  gate in place of a %s" [$gate getName] $x $y $level]
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set part $rest
+            if {[llength $part] == 0} {
+                continue
+            }
+        }
+
         foreach share [split_sinks $part $drivers] {
             lappend places $share $place
         }
@@ -281,20 +426,99 @@ proc build_level {net group levels name report} {
 }
 
 set level_counts [dict create]
+set gate_counts [dict create]
+set gate_places [dict create]
 set report [open $flow_dir/reports/clock_trunk.txt w]
 build_level $root_net $sinks $tree_levels "" $report
-dict for {level count} $level_counts {
-    puts $report [format "%-8s %4d buffers" $level $count]
+
+# Trees below the gates, from the gate's place
+set index 0
+foreach tree $gate_trees {
+    lassign $tree gate gate_net gate_sinks box
+    incr index
+    puts $report [format "%-28s %5d sinks, box (%.0f, %.0f) to (%.0f, %.0f)" [$gate getName] [llength $gate_sinks] {*}$box]
+    set at {}
+    if {[dict exists $gate_places [$gate getName]]} {
+        set at [dict get $gate_places [$gate getName]]
+    }
+    build_level $gate_net $gate_sinks $tree_gate_levels _g$index $report $at
 }
-close $report
 global_connect
 detailed_placement
 
-# Planned cells and the measuring point stay as built
+# Early leaves get a buffer in front, beside them
+# A gate is slower than the tap it replaces and the sparse units reach their flops late, so
+# the tree is timed at ss with wires estimated from the placement, and every leaf whose
+# latest sink leads the tree's latest by more than tree_pad_skew is delayed by one
+# tree_pad_buffer beside it, up to tree_pad_rounds times.
+set_propagated_clock [all_clocks]
+proc leaf_latest {leaf} {
+    set latest -1e9
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+set pad_master [[ord::get_db] findMaster $tree_pad_buffer]
+set pads 0
+for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_leaf*]
+    set latest [dict create]
+    foreach name $leaves {
+        dict set latest $name [leaf_latest [$block findInst $name]]
+    }
+    set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
+    set padded 0
+    dict for {name arrival} $latest {
+        if {$arrival >= $tree_latest - $tree_pad_skew} {
+            continue
+        }
+        set leaf [$block findInst $name]
+        set input [$leaf findITerm A]
+        set upper [$input getNet]
+        set pad [odb::dbInst_create $block $pad_master clk_core_pad_[incr pads]]
+        lassign [$leaf getLocation] x y
+        place_cell $pad [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] PLACED
+        set pad_net [odb::dbNet_create $block clk_core_pad_${pads}_out]
+        $pad_net setSigType CLOCK
+        [$pad findITerm A] connect $upper
+        $input disconnect
+        $input connect $pad_net
+        [$pad findITerm X] connect $pad_net
+        incr padded
+    }
+    puts $report [format "pad round %d: tree latest %.3f ns, %d leaves delayed" $round $tree_latest $padded]
+    if {$padded == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+}
+dict set level_counts pad $pads
+
+dict for {level count} $level_counts {
+    puts $report [format "%-8s %4d buffers" $level $count]
+}
+dict for {level count} $gate_counts {
+    puts $report [format "%-8s %4d gates" $level $count]
+}
+close $report
+
+# Planned cells, the gates and the measuring point stay as built
 foreach inst [$block getInsts] {
     if {[string match clk_core_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
+}
+foreach gate $gates {
+    $gate setDoNotTouch 1
 }
 $core_net setDoNotTouch 1
 

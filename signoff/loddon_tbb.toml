@@ -188,11 +188,18 @@ command = "make BUILD=$build check-switch"
 says = "mux output: 1 pulses below 6.400 ns"
 
 # check-gating reads sign-off's own timing results, which no copy of the project holds,
-# so its fault runs on an excerpt of them.
+# so its faults run on an excerpt of them, with the gate list from the hand-off netlist.
 [[fault]]
 patch = "tests/faults/gating_enable_late.patch"
 command = "make BUILD=$build check-gating GATING_TIMING=tests/faults/gating_timing"
 says = "gating: wide ss_100C_1v60: setup gating check on u_clock_gen.u_nand_mux.u_nand_hi/B fails by 2.562 ns"
+needs = ["$build/handoff/loddon_tbb.v"]
+
+[[fault]]
+patch = "tests/faults/gate_enable_late.patch"
+command = "make BUILD=$build check-gating GATING_TIMING=tests/faults/gating_timing"
+says = "setup gating check on u_dechirp.u_dechirp_gate.u_gate/GATE fails by 0.412 ns"
+needs = ["$build/handoff/loddon_tbb.v"]
 
 [[fault]]
 patch = "tests/faults/hi_leg_no_wait.patch"
