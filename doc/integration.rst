@@ -342,29 +342,29 @@ Spare cells
 
 The routed layout carries 169 spare-cell groups for metal-only ECOs,
 placed and fixed before global placement. Each group holds two
-nand2_2, two nor2_2, two inv_2, a mux2_2, a buf_4, a dfxtp_2 and a
-conb_1 tie cell, in two rows.
+nand2_2, two nor2_2, two inv_2, a mux2_2, a buf_4 and a conb_1 tie
+cell, in two rows (1,521 cells, 9,304 um2).
 
 Groups on the 150 um grid are named by grid column and row,
 ``spare_C_R_ROLE`` (for example ``spare_7_3_nand_a``), and the 17 groups
 along the core edge and beside the SRAMs ``spare_edge_N_ROLE``. The
-roles are nand_a, nand_b, nor_a, nor_b, inv_a, inv_b, mux, buf, flop
-and tie. The flow's report ``reports/spare_cells.txt`` gives each
-group's centre.
+roles are nand_a, nand_b, nor_a, nor_b, inv_a, inv_b, mux, buf and tie.
+The flow's report ``reports/spare_cells.txt`` gives each group's centre.
 
 Every input of a group is on its tie cell's low output (net
 ``spare_C_R_low``), and every output is open. To use a gate, an ECO cuts
 its inputs off that net and connects its inputs and output to the new
 nets. The gates, tie cells and tie nets are dont_touch, so the ECO
-script clears that first. The spare flop's clock is already on a
-``clk_core`` leaf and balanced with the other core flops. Its D is taken
-off the low net like any gate input, and Q is open. A flop for another
-clock needs its clock pin moved to a leaf of that clock, at some cost in
-that clock's skew. The spare flops are on no scan chain.
+script clears that first.
+
+The groups hold no flip-flop. A spare flop needs a clock, and on
+``clk_core`` the 169 of them took the tree past its 3.5 ns insertion
+limit or past the 150 ps clock-pin slew (runs/spare_cells.rst). An ECO
+that needs a register places a new cell.
 
 The 150 um pitch puts 99% of the logic cells within 98 um of a group,
-so an ECO wire stays short, and the spares take 2.5% of the cell area
-(runs/spare_cells.rst).
+so an ECO wire stays short, and the spares take about 2% of the cell
+area.
 
 Ramp across a mode switch
 =========================

@@ -1320,6 +1320,67 @@ insertion at ss is 3.37 ns in wide, 3.34 in cruise and 3.28 in shift, with
 0.46 ns of skew, and 1.24 ns at ff. These figures include the SRAM clock
 pins and are estimates, since the SRAM views are typical only.
 
+Clock gates in the tree
+-----------------------
+
+From release 1.2 the twelve clock gates are nodes of this tree. At ss an
+sdlclkp_4 is slower than a clkbuf_16 at the same load, by 0.10 ns at
+10 fF, 0.19 ns at 50 fF and 0.40 ns at 150 fF, and its output slew passes
+0.26 ns at 50 fF. The 1.1 tree, timed stage by stage on its routed layout,
+had its latest sinks (the FFT engine and banks 2 and 3) at 3.313 ns, with
+0.187 ns of insertion margin and 0.149 ns of skew margin, so a gated
+branch had to get the gate's time back inside the branch. The budget
+below, from 1.1's extracted stage delays (runs/clock_gating_budget.rst),
+is why no gate adds a stage and none drives a long net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - Stage of 1.1 (count)
+     - Load at ss (fF)
+     - Delay at ss (ns)
+     - In release 1.2
+   * - mux, pin to ``clk_core``
+     - 16
+     - 0.40 to 0.49
+     - unchanged
+   * - root (1)
+     - 373
+     - 0.60
+     - unchanged
+   * - trunk (4)
+     - 118 to 222
+     - 0.69 to 0.81
+     - a gate whose sinks surround a trunk place takes a trunk buffer's
+       place there, on the root net (sequencer, dechirp, FFT engine, peak
+       search, phase detector)
+   * - tap (8)
+     - 116 to 220
+     - 0.44 to 0.58
+     - every other gate takes a tap's place, at the centroid of its own
+       flops
+   * - branch (64)
+     - 57 to 197
+     - 0.35 to 0.56
+     - clkbuf_16 beside each gate, one for about five leaves, so the gate
+       drives 16 to 35 fF and takes about 0.42 ns instead of the tap's
+       0.44 to 0.58 ns
+   * - leaf (310)
+     - 4 to 132
+     - 0.26 to 0.42
+     - at most 30 sinks or 60 fF; leaves more than 0.3 ns ahead of the
+       latest sink get a clkbuf_4 in front
+
+The gate in place of a tap gets its extra delay back from its light load.
+The gates hung on the root net skip a level, which pays for their slow
+input slew there. The SRAM clock pins keep leaves of their own on the
+ungated tree. Routed and extracted, at ss the tree has 3.411 ns of
+insertion and 0.380 ns of skew over all 5,946 sinks in wide (latest sinks
+in the FFT engine), and 1.238 ns and 0.151 ns at ff, with 85 ps of
+clock-pin slew at tt (main build at 7077d19, ``make check-tree``). The
+insertion margin is therefore 0.09 ns, less than 1.1's 0.19 ns.
+
 Timing budgets
 ==============
 
@@ -1595,9 +1656,27 @@ short test can reach.
   and up to 57 s under load, against sign-off's aim of 40 s.
 * The ramp run holds the words of each mode to one straight line, but
   does not join the two modes, because the ``clk_dac`` part of a word's
-  latency is a different number of core cycles in each. A step gained or
-  lost exactly at the switch to cruise would not show. Its measured
-  spread is 62 and 61 core cycles against limits below 66 and 65.
+  latency is a different number of core cycles in each. Its measured
+  spread is 62 and 61 core cycles against limits below 66 and 65. The
+  switch is covered by its own run (``make check-ramp-switch``), which
+  counts steps from the core reset across a switch to cruise and back.
+  That run lets the new rate start at a step up to 16 cycles before the
+  first edge of the new clock, so a step gained that close before a
+  switch would pass as an early rate change. It tries one switch timing.
+* The spare-cell groups hold no flip-flop, because on ``clk_core`` the
+  spare flops took the tree past its insertion or clock-pin slew limit.
+* The clock-tree insertion margin at ss is 0.09 ns, at the FFT engine's
+  gated flops. A change that moves those flops or their gate needs
+  ``make check-tree`` before anything else.
+* No run aborts an acquisition in the middle of a transform with the real
+  FFT engine. The dechirp and transform gates follow their own busy, so
+  the work would finish as in release 1.1, but only the sequencer's unit
+  testbench (with a model of the engine) changes modes during a sweep.
+* Each gate's enable covers its group's loads by construction and by the
+  testbench's runs. A gate that stays open only costs power, so no port
+  shows it. ``make check-gate-edges`` counts the edges at every gate in
+  tracking and acquisition, and the gating unit testbench checks that
+  every gate is shut while its unit is idle.
 * A CIC output shift in cruise that is off by one bit without saturating
   leaves every phase angle as it was, so no loop telemetry in the
   mode-switch run shows it. ``make check-switch`` catches a shift that

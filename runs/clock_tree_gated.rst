@@ -211,3 +211,48 @@ Commands
     make BUILD=build/h_tree check-gating GATING_TIMING=build/h_tree/signoff_5/timing
     signoff run signoff/loddon_tbb.toml --only timing -D build=build/h_tree \
         --out build/h_tree/signoff_5 -j 4
+
+With the spare cells
+--------------------
+
+The tree above was built without the spare cells. Merged with them, on the
+main build at the RTL of 7d5f889, each step below was routed, extracted and
+read with ``make check-tree`` (wide, ss, and clock-pin slew at tt).
+
+.. list-table:: clk_core with the spare groups (ns, ps)
+   :header-rows: 1
+
+   * - spare flops
+     - insertion / skew at ss
+     - clock-pin slew at tt
+     - latest sinks
+   * - 169 flops as sinks of the planned levels
+     - 3.655 / 0.464
+     - 83
+     - dechirp, FFT
+   * - on their nearest leaf after the tree is built
+     - 3.438 / 0.345
+     - 275 (``u_bank1`` clk0)
+     - FFT
+   * - on their nearest leaf, never an SRAM's own leaf
+     - 3.626 / 0.411
+     - 262 (``spare_edge_1_flop``)
+     - FFT butterfly
+   * - as above, with one root driver for each trunk place
+     - 3.660 / 0.647
+     - 262
+     - FFT butterfly
+   * - left out of the groups
+     - 3.411 / 0.380
+     - 85
+     - FFT
+
+As sinks of their own, the flops in empty core pulled the upper levels
+apart, and every sink came about 0.2 ns later. Hung on the nearest leaf,
+they put a long wire on leaves that were already the latest (the FFT
+engine's leaves beside the banks) or on an SRAM's private leaf, and the
+spares at the core edge took a 260 ps slew. A second root driver, so that
+each trunk place had its own, left the gates' clock pins no earlier,
+because the long wire to each place stayed. The spare groups therefore go
+without a flip-flop, which keeps 0.089 ns of insertion margin at ss. The
+scan chains and the tree are then as they were without spares.

@@ -2,7 +2,10 @@ Spare-cell groups for release 1.2
 =================================
 
 Release 1.2 is a new base layout, so it gets spare cells for later
-metal-only ECOs. The new stage ``2_spares`` (flow/spares.tcl) runs after
+metal-only ECOs. This record is of the first trial, with a flip-flop in
+each group, on the ungated RTL. Once the clock gates were in, the spare
+flops cost the gated tree its insertion margin, and the groups lost their
+flop (section Flops left out, at the end). The new stage ``2_spares`` (flow/spares.tcl) runs after
 the power grid and before the scan swap. It reads the core, the rows, the
 taps, the macros and the soft blockages from the database and places one
 group of ten cells at every point of a 150 um grid that is clear of the
@@ -11,7 +14,7 @@ a free row site is more than 110 um from every group centre. Every spare
 cell is LOCKED (FIXED in the DEF) before global placement. The settings
 are the Spare cells block of flow/settings.tcl.
 
-A group has two rows. The lower one holds two nand2_2, two inv_2, the
+In the trial a group had two rows. The lower one holds two nand2_2, two inv_2, the
 conb_1 tie cell and two nor2_2, with a free site on each side of the tie
 cell for the npc.2 rule. The upper one holds a dfxtp_2, a mux2_2 and a
 buf_4. Every input of the group is on the tie cell's LO output
@@ -136,3 +139,19 @@ What failed or was not run
   empty east end of the south band and beside the twiddle SRAM. Their flops
   still pull ``clk_core`` leaves out to them, and the latest sink of the
   trial is one of them.
+
+Flops left out
+--------------
+
+On the gated RTL the clk_core tree has 0.07 to 0.09 ns of insertion margin
+at ss, at the FFT engine's flops beside the banks. With the 169 spare flops
+as sinks, the latest sink came at 3.655 ns against the 3.5 ns limit, and
+hung on their nearest leaves instead they either slowed those leaves to
+3.626 ns or took a 262 ps clock-pin slew at the core edge (run record
+Clock tree with clock gates, section With the spare cells). A spare flop
+without a clock would be an unclocked endpoint for the flow's checks and
+sign-off's constrained check. The groups of release 1.2 therefore hold
+nine cells without the dfxtp_2, 169 groups spread as before (1,521 cells,
+9,304 um2, 2.1% of the synthesized cell area), and an ECO that needs a
+register has to place a new cell. The flow's ``reports/spare_cells.txt``
+lists every group.
