@@ -10,7 +10,7 @@ POWER_DIR := $(CHECK_DIR)/power
 POWER_INPUTS := $(NETLIST) $(LAYOUT_DIR)/9_finish.odb $(SIGNOFF_CONFIG) signoff/power_sources.toml
 POWER_RUNS := acquisition_wide tracking_wide tracking_cruise
 POWER_CORES := 4
-POWER_TARGETS := "acquisition, wide=42.0" "tracking, wide=19.15" "tracking, cruise=11.04"
+POWER_TARGETS := acquisition_wide=42.0 tracking_wide=19.15 tracking_cruise=11.04
 
 POWER_COMMAND_acquisition_wide := $(SIGNOFF_CONFIG)
 POWER_COMMAND_tracking_wide := signoff/power/tracking_wide.toml -D power_run=test=mode_switch -D power_mode=wide
@@ -27,9 +27,8 @@ $(POWER_DIR)/%/report.json: $(POWER_INPUTS) signoff/power/tracking_wide.toml sig
 	@tail -1 $(POWER_DIR)/$*.log
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/report.json) $(CHECK_SCRIPTS)/power_breakdown.py
-	@$(PYTHON) $(CHECK_SCRIPTS)/power_breakdown.py "acquisition, wide=$(POWER_DIR)/acquisition_wide" \
-	    "tracking, wide=$(POWER_DIR)/tracking_wide" "tracking, cruise=$(POWER_DIR)/tracking_cruise" \
-	    $(addprefix --target ,$(POWER_TARGETS)) > $(POWER_DIR)/report.txt \
+	@$(PYTHON) $(CHECK_SCRIPTS)/power_breakdown.py $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run)) \
+	    $(addprefix --target ,$(POWER_TARGETS)) > $(POWER_DIR)/report.txt 2>&1 \
 	    || { cat $(POWER_DIR)/report.txt; exit 1; }
 	@grep '^power:' $(POWER_DIR)/report.txt
 
