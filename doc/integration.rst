@@ -169,21 +169,48 @@ west and on the east edge, because those points are the sources for
 which the block's IR drop is signed off.
 
 Within the block the static drop is at most 2.5% on each rail, with
-8 mW taken for each SRAM. Sign-off measures 0.39% (7.0 mV, at
-``u_capture1``) on VGND and 0.38% on VPWR with ideal supplies at the
-strap ends (closure run). The chip grid's drop up to those points adds
-to the block's own, so the chip may use at most the remaining 2.1%
-(about 38 mV at 1.80 V) on each rail from its supply to the ends of
-the block's straps.
+8 mW taken for each SRAM. Sign-off measures at most 0.37% (6.7 mV, at
+``u_capture1``) on VGND and 0.36% on VPWR with ideal supplies at the
+strap ends, in acquisition, the activity that draws the most. The chip
+grid's drop up to those points adds to the block's own, so the chip may
+use at most the remaining 2.1% (about 38 mV at 1.80 V) on each rail from
+its supply to the ends of the block's straps.
 
-Sign-off's power analysis of the workload run in wide mode at
-tt_025C_1v80 gives 121.7 mW, so the block draws about 68 mA at 1.80 V
-(closure run). The SRAMs account for 79.7 mW of that, an estimate,
-because their views are typical only and their power is what those
-views state. Clocks take 14.1 mW and leakage 0.08 mW. In cruise the
-core clock runs at half the rate, so the logic's share, about 42 mW,
-roughly halves, and the SRAMs, which are read less often, draw less as
-well. Cruise was not analysed.
+Sign-off's power analysis at tt_025C_1v80 gives these figures by
+activity (runs/power_1.2.rst). Acquisition is the workload run in wide,
+and tracking the mode-switch run's windows with the loop locked and
+acquisition idle. The SRAM part holds the fixed 8 mW per SRAM that the
+IR budget assumes and the views' clock-pin energy, which they charge on
+every edge whatever the chip select, so it is an estimate. The cells'
+power is the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Total (mW)
+     - Cells (mW)
+     - SRAM part, estimate (mW)
+     - Current at 1.80 V (mA)
+     - IR drop, VPWR / VGND
+   * - acquisition, wide
+     - 100.8
+     - 21.1
+     - 79.7
+     - 56
+     - 0.36% / 0.37%
+   * - tracking, wide
+     - 93.7
+     - 14.1
+     - 79.7
+     - 52
+     - 0.35% / 0.36%
+   * - tracking, cruise
+     - 77.9
+     - 10.1
+     - 67.9
+     - 43
+     - 0.29% / 0.30%
 
 Resets
 ======
@@ -315,6 +342,44 @@ every data port and compares the slack at each port with the routed
 block's own timing. In the closure run all 280 port timings agree
 within 10 ps.
 
+Release 1.2
+===========
+
+Release 1.2 is a new base layout, made by the flow from ``rtl/``, and a
+drop-in replacement for release 1.1. It adds clock gating, which is a
+power change only: every port, register and cycle count behaves as in 1.1,
+and the locked testbench passes unchanged on the RTL and on both netlists.
+
+* Ports, pin shapes, pin order and the outline are those of 1.1. The LEF
+  differs only in the antenna figures of the ports (gate area and the
+  largest ratios), because other cells now sit on each port's net.
+* Port timing is new in the Liberty models, and every port still meets
+  the budgets of section Port budgets, which sign-off's port checks and
+  ``make check-model`` (280 of 280 port timings) confirm. ``clk_core``
+  insertion at ss is 3.411 ns against 1.1's 3.313 ns, and skew 0.380 ns
+  against 0.451 ns.
+* Twelve clock gates on ``clk_core`` hold 5,034 of the 5,931 core flops
+  (specification, section Clock gating). Their test enable is
+  ``scan_en``, so every gate is open while the tester shifts, and they work
+  as in function in capture. In the functional modes ``scan_en`` must be
+  held low, as before. The SRAM clock pins are not gated.
+* 169 spare-cell groups without flip-flops are placed for metal-only ECOs
+  (section Spare cells).
+* Each gate's flops sit together in the scan chains, which are now 934 and
+  935 flops long with three lockup latches.
+* Power falls in every activity (section Power). The cells' power is
+  14.1 mW in tracking in wide against 1.1's 38.3 mW, 10.1 mW in tracking
+  in cruise against 22.1 mW, and 21.1 mW in acquisition against 42.0 mW.
+  The SRAM part is unchanged at 79.7 mW in wide and 67.9 mW in cruise, and
+  is an estimate. The chip therefore saves about 24 mW while tracking in
+  wide and 12 mW in cruise.
+* The GDS, both netlists, the SPEF files, the Liberty models and the SDCs
+  are new. The SDCs differ from 1.1's only in the flops that they name as
+  reference pins and in exception lists. The LEF differs as said above.
+* The host must stage RAMP_RATE with MODE at each switch (section Ramp
+  across a mode switch). This is not new in 1.2, but was not written down
+  before.
+
 Release 1.1
 ===========
 
@@ -388,4 +453,5 @@ the density checks of the layout deck were not run, and are left to
 the chip. The SRAMs are black boxes in DRC and LVS, which check only
 their abstracts and connections. Every timing and power figure that
 involves an SRAM rests on its typical-only view and is an estimate.
-Cruise power and the IR drop in cruise were not analysed.
+Power and IR drop were analysed in acquisition in wide and in tracking
+in wide and in cruise, not in a sweep in cruise.

@@ -1625,16 +1625,16 @@ short test can reach.
   samples for first-comb bits 2 and 6 to 13 stuck at either value, not
   bits 0, 1 and 3 to 5, and the capture's noise shows partial-sum bits 12,
   13 and 15 inverted, not bits 8 to 11, 14 or 16.
-* Three mutants of the 1.1 draw survive, and none can change anything at
-  the ports. ``u_peak_search.winner`` without a reset, and
-  ``acquisition_abort`` without a reset, are each loaded on the first
-  core edge in reset, because the clocks run while reset is held, and the
-  value they load is their reset value. The ring node changes the held
-  loop-state values and their command bits only together, at least two
-  core cycles before an apply, so loading ``load_freq`` outside an apply
-  gives the same values when they are used. The 1.0 draw's third
-  survivor, bit 25 of the mixer's saturation compare, which never decides
-  it, is not in the 1.1 draw.
+* Two mutants of the 1.2 draw survive, and neither can change anything at
+  the ports. The FFT engine gate's test pin stuck at 1 only keeps that
+  gate open, which costs power; sign-off could not prove it equivalent,
+  and its mutant runs use the testbench alone, which cannot see power.
+  ``make check-gate-edges`` counts the edges at that gate and would show
+  it. ``acquisition_abort`` without a reset is loaded on the first core
+  edge in reset, because the clocks run while reset is held, and the value
+  it loads is its reset value. Release 1.1's other survivors,
+  ``u_peak_search.winner`` without a reset and the ring node's
+  ``load_freq`` loaded outside an apply, are not in the 1.2 draw.
 * A core reset that starts between byte 1 and byte 6 of an APPLY or
   SNAPSHOT frame drops that command although the frame already showed ack.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
@@ -1652,8 +1652,8 @@ short test can reach.
   makes this happen). The substitute's word is then lost and the
   downlink keeps the word before it for one more boundary. Since release
   1.1 the ramp does not depend on boundaries, so no ramp step is lost.
-* The twelve testbench runs take about 40 s together on a quiet machine
-  and up to 57 s under load, against sign-off's aim of 40 s.
+* The twelve testbench runs take 40 to 57 s together, 56 s in the
+  release 1.2 sign-off, against sign-off's aim of 40 s.
 * The ramp run holds the words of each mode to one straight line, but
   does not join the two modes, because the ``clk_dac`` part of a word's
   latency is a different number of core cycles in each. Its measured

@@ -138,3 +138,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.529
      - release_1.1.rst
+   * - release 1.2: clock gating on a new base layout, from a clean checkout
+     - 280a9ce
+     - routed GDS, SIGNOFF PASS, own checks pass
+     - +0.721
+     - 0
+     - +0.020 (shift, ff)
+     - 0
+     - 0
+     - 0.549
+     - release_1.2.rst
