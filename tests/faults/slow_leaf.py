@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: a clk_core leaf net gets 20 kOhm at its driver in the hand-off parasitics."""
+"""Deliberate test bug: a clk_core leaf net gets 60 kOhm at its driver in the hand-off parasitics."""
 
 import re
 import sys
@@ -9,8 +9,9 @@ BUILD = Path(sys.argv[1] if len(sys.argv) > 1 else "build")
 SPEFS = [BUILD / "handoff/loddon_tbb_ss.spef", BUILD / "handoff/loddon_tbb_ff.spef"]
 LEAF = re.compile(r"clk_core_leaf_[\d_]+_out")
 
-# A nearly open via at the leaf buffer: its sinks arrive 0.4 to 0.5 ns late at ss and ff
-OHMS = 20000.0
+# A nearly open via at the leaf buffer. At 20 kOhm its sinks arrived 0.4 to 0.5 ns late, which
+# the gated tree of release 1.2 absorbed at an early leaf, so the via takes three times that.
+OHMS = 60000.0
 
 for spef in SPEFS:
     lines = spef.read_text().splitlines(keepends=True)
