@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: a clk_core leaf net gets 60 kOhm at its driver in the hand-off parasitics."""
+"""Deliberate test bug: the most loaded clk_core leaf net gets 20 kOhm at its driver in the hand-off parasitics."""
 
 import re
 import sys
@@ -9,9 +9,9 @@ BUILD = Path(sys.argv[1] if len(sys.argv) > 1 else "build")
 SPEFS = [BUILD / "handoff/loddon_tbb_ss.spef", BUILD / "handoff/loddon_tbb_ff.spef"]
 LEAF = re.compile(r"clk_core_leaf_[\d_]+_out")
 
-# A nearly open via at the leaf buffer. At 20 kOhm its sinks arrived 0.4 to 0.5 ns late, which
-# the gated tree of release 1.2 absorbed at an early leaf, so the via takes three times that.
-OHMS = 60000.0
+# A nearly open via at the leaf buffer. On a lightly loaded early leaf the gated tree of release
+# 1.2 absorbed even 60 kOhm, so the fault takes the leaf with the most capacitance.
+OHMS = 20000.0
 
 for spef in SPEFS:
     lines = spef.read_text().splitlines(keepends=True)
@@ -23,7 +23,15 @@ for spef in SPEFS:
             names[words[0]] = words[1]
     if not names:
         sys.exit(f"{spef}: no clk_core leaf net")
-    index, leaf = min(names.items(), key=lambda item: item[1])
+    loads = {}
+    for line in lines[first_net:]:
+        words = line.split()
+        if words[:1] == ["*D_NET"] and words[1] in names:
+            loads[words[1]] = float(words[2])
+    if not loads:
+        sys.exit(f"{spef}: no parasitics of a clk_core leaf net")
+    index = max(sorted(loads), key=lambda key: loads[key])
+    leaf = names[index]
 
     # Resistor at the leaf buffer's output pin
     start = next(n for n in range(first_net, len(lines)) if lines[n].split()[:2] == ["*D_NET", index])
