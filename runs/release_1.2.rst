@@ -121,6 +121,63 @@ groups lost their flop (runs/spare_cells.rst). The scan tracer of
 ``make check-scan`` learned to follow the delay cells that hold repair now
 puts on chain nets.
 
+Release run
+-----------
+
+In the same checkout, updated to the commit of the run record (98c92c7),
+``make handoff`` found nothing to rebuild, and ``signoff run
+signoff/loddon_tbb.toml --release`` applied the release bars. The first
+attempt failed on one planted fault:
+
+.. code-block:: text
+
+   FAIL  faults       15 of 16 items passed, 198 s
+           fail slow_leaf: the command exited with 0 and did not print
+           'check-tree: clk_core misses its limits'
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL loddon_tbb (not signed off): 31 passed; failed: faults
+
+The fault raises the resistance at one leaf buffer's output in the hand-off
+parasitics and expects ``make check-tree`` to fail. It took the leaf with
+the lowest name, which in the gated tree is an early, lightly loaded leaf:
+even at 60 kOhm its sinks came to 3.495 ns, inside the limit. The fault now
+takes the most loaded leaf, and at 20 kOhm ``make check-tree`` reads
+3.720 ns of insertion and 0.688 ns of skew at ss and fails, as it should.
+The design is unchanged.
+
+After that fix, at commit 9e51512, which changes only the fault's script
+and the run record, ``make handoff`` again found nothing to rebuild and
+the release run passed in 36 minutes:
+
+.. code-block:: text
+
+   PASS  lock rebuilt design size structure bench equiv coverage crossings
+         antenna grid macros parasitics electrical slack corners placement
+         gatesim exceptions clocks constrained sdc power ir mutants routing
+         lvs rtl drc goals
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   PASS  faults       16 of 16 items passed, 173 s
+   PASS  record       25 of 25 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS loddon_tbb: 32 passed; not applicable: frozen, levels
+
+Its figures equal those of the sign-off run at 280a9ce. The released views
+are the LEF, the nine Liberty models and the three SDCs in ``views/``, which
+the rebuilt check found equal to the ones just built. Release 1.2 is the
+commit that adds this record, tagged ``v1.2``.
+
+Rebuilt from its commit
+-----------------------
+
+``make start ECO_START=9e51512... ECO_START_NAME=1.2``, in another build
+folder, exported 9e51512, built it with its own Makefile in 207 s, found
+its final DEF equal to the checksum in ``runs/release_1.2.def.sha256``
+(``loddon_tbb/final.def: OK``), and ran sign-off's figure groups on it in
+444 s: 23 of 23 figures equal to the record. So an ECO can start from the
+release's own commit. CI (``.ci/run`` with an empty HOME) passed its seven
+steps at 98c92c7 in 19 minutes, and again at 9e51512.
+
 Not run, or left open
 ---------------------
 

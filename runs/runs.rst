@@ -148,3 +148,13 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.549
      - release_1.2.rst
+   * - release 1.2, release bars
+     - 9e51512
+     - SIGNOFF PASS --release, faults 16 of 16, rebuilt 13 of 13, record 25 of 25
+     - +0.721
+     - 0
+     - +0.020 (shift, ff)
+     - 0
+     - 0
+     - 0.549
+     - release_1.2.rst

@@ -76,6 +76,14 @@ Release 1.2) says what moved and why.
 
 ## Release 1.2
 
+Release 1.2 is the commit that adds the release record, tagged `v1.2`. At
+9e51512, which differs from 280a9ce only in a fault's script and documents,
+`make handoff` and `signoff run signoff/loddon_tbb.toml --release` gave
+SIGNOFF PASS, with all 16 planted faults caught and the released views equal
+to the ones just built (runs/release_1.2.rst). The target table above holds
+the figures of both runs, which are the same. `make start` rebuilds the
+release from its commit with the same DEF checksum and figures.
+
 Release 1.2 is built from `rtl/` by the flow alone: synthesis, floorplan,
 spare cells, placement, clock tree, routing and finishing. Its changes are:
 
