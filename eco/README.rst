@@ -19,7 +19,10 @@ Variable            Meaning
 ``ECO_SCOPE``       The instance that the patch changes
 ==================  =======================================================
 
-The one ECO so far is release 1.1's ramp change on release 1.0. It is kept as the flow's
+The start is release 1.2 unless the command names another, so that
+``make start`` alone rebuilds release 1.2 from its commit (0be6630, tag
+``v1.2``) and checks it. The one ECO so far is release 1.1's ramp change on
+release 1.0. It is kept as the flow's
 worked example, and CI runs it through global route:
 
 .. code-block:: sh

@@ -1,10 +1,11 @@
 # Start of an ECO: a released layout, rebuilt from its release commit
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
-# where NAME is ECO_START_NAME. make start rebuilds it and compares.
+# where NAME is ECO_START_NAME. make start rebuilds it and compares. By default the start
+# is release 1.2 (tag v1.2).
 
-ECO_START ?=
-ECO_START_NAME ?=
+ECO_START ?= 0be6630f46de83db4978887cff4514e39964e8e6
+ECO_START_NAME ?= 1.2
 RELEASE_COMMIT := $(ECO_START)
 RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src

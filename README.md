@@ -119,9 +119,10 @@ Release 1.1 is commit 4b1332c (tag `v1.1`): release 1.0's layout with the
 ramp ECO, signed off at 845c8cf (runs/release_1.1.rst). Its `make signoff`
 rebuilds 1.0 from that commit's history first, so it needs a full clone.
 Release 1.0 is commit dd98091 (tag `v1.0`), signed off at a36ba54
-(runs/release_1.0.rst). In this tree `make start ECO_START=COMMIT
-ECO_START_NAME=NAME` rebuilds a release from its commit and compares its DEF
-with the checksum in `runs/release_NAME.def.sha256`.
+(runs/release_1.0.rst). In this tree `make start` rebuilds release 1.2
+from its commit and compares its DEF with the checksum in
+`runs/release_1.2.def.sha256`; `ECO_START=COMMIT ECO_START_NAME=NAME`
+names another release.
 
 ## Known limitations
 
