@@ -202,4 +202,5 @@ include checks/ramp.mk
 include checks/power.mk
 include checks/ramp_switch.mk
 include checks/gate_edges.mk
+include checks/abort.mk
 include tests/unit/unit.mk

@@ -1677,11 +1677,14 @@ short test can reach.
   shows it. ``make check-gate-edges`` counts the edges at every gate in
   tracking and acquisition, and the gating unit testbench checks that
   every gate is shut while its unit is idle.
-* A CIC output shift in cruise that is off by one bit without saturating
-  leaves every phase angle as it was, so no loop telemetry in the
-  mode-switch run shows it. ``make check-switch`` catches a shift that
-  saturates (cruise with the wide shift of 12). Whether the loop unit
-  testbench catches the one-bit case was not tried.
+* A CIC output shift in cruise that is one bit off (14 or 16) doubles or
+  halves the loop samples but leaves their phase angles almost unchanged,
+  so every testbench run passes with it. The loop unit testbench compares
+  ``loop_i`` and ``loop_q`` bit-exactly with the model and fails at the
+  first cruise output (faults ``cruise_cic_shift_14`` and
+  ``cruise_cic_shift_16``). ``make check-switch`` catches the wide shift
+  of 12 kept in cruise. It also catches a shift of 16, by a narrow margin
+  in rate, but misses a shift of 14.
 * The mode-switch run's telemetry tolerances are twice the largest
   difference between model runs with the clock switches moved by up to
   128 cycles, not a closed-form bound.

@@ -217,6 +217,21 @@ command = "make BUILD=$build check-switch"
 says = "phase error off the model at 2 of 47 readings"
 
 [[fault]]
+patch = "tests/faults/cruise_cic_shift_14.patch"
+command = "make BUILD=$build unit"
+says = "unit: loop/files.f fails"
+
+[[fault]]
+patch = "tests/faults/cruise_cic_shift_16.patch"
+command = "make BUILD=$build unit"
+says = "unit: loop/files.f fails"
+
+[[fault]]
+patch = "tests/faults/transform_gate_follows_sequencer.patch"
+command = "make BUILD=$build check-abort"
+says = "the transform gate was shut in"
+
+[[fault]]
 patch = "tests/faults/physical_without_taps.patch"
 command = "make BUILD=$build $build/handoff/loddon_tbb_physical.v"
 says = "(sky130_fd_sc_hd__tapvpwrvgnd_1) is missing"

@@ -1,0 +1,27 @@
+# Acquisition left in the middle of a transform by an abort, a loop-state load and a mode
+# switch each way, on the RTL, with every transform and handover held to the reference model
+
+ABORT_DIR := $(CHECK_DIR)/abort
+ABORT_BENCH := tb/acq_abort_tb.sv
+
+.PHONY: check-abort
+
+$(ABORT_DIR)/rtl.f: $(RTL_FILES) $(ABORT_BENCH)
+	$(call zero_delay_list,$(RTL_FILES) $(ABORT_BENCH),)
+
+$(ABORT_DIR)/rtl.log: $(ABORT_DIR)/rtl.f $(CHECK_SCRIPTS)/abort_model.py $(wildcard model/loddon/*.py)
+	$(need_simulator)
+	@rm -f $@ $(ABORT_DIR)/rtl.dump
+	@start=$$(date +%s); \
+	$(SIM_RUN) $< +label=rtl +dump=$(abspath $(ABORT_DIR)/rtl.dump) > $@.new 2>&1; status=$$?; \
+	grep -h '^rtl[ :]' $@.new; \
+	echo "simulation took $$(( $$(date +%s) - start )) s" | tee -a $@.new; \
+	test $$status = 0 || { grep -hi 'error\|fatal' $@.new | head -20; echo "$@: the simulation failed" >&2; exit 1; }
+	@grep -q '^PASS' $@.new || { tail -20 $@.new; echo "$@: the testbench gave no PASS" >&2; exit 1; }
+	@$(PYTHON) $(CHECK_SCRIPTS)/abort_model.py $(ABORT_DIR)/rtl.dump > $(ABORT_DIR)/model.txt 2>&1; status=$$?; \
+	tee -a $@.new < $(ABORT_DIR)/model.txt; \
+	test $$status = 0 || { echo "$@: the run disagrees with the reference model" >&2; exit 1; }
+	@mv $@.new $@
+
+check-abort: $(ABORT_DIR)/rtl.log
+checks: check-abort

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Compare the abort run's transforms and handovers with the reference model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from loddon import acquisition, fft  # noqa: E402
+from loddon.phase_detector import cordic  # noqa: E402
+
+BUTTERFLIES = 1
+
+
+def parse(path):
+    captures = {}
+    transforms = []
+    handovers = []
+    end = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            if fields[0] == "capture" and len(fields) == 3 + acquisition.BLOCK:
+                captures[int(fields[1])] = (int(fields[2]), [int(word, 16) for word in fields[3:]])
+            elif fields[0] == "transform" and len(fields) == 8:
+                index, block = int(fields[1]), int(fields[2])
+                transforms.append({
+                    "index": index, "block": block, "rate": int(fields[3], 16), "bin": int(fields[4]),
+                    "word": int(fields[5], 16), "magnitude": int(fields[6]), "in_flight": fields[7] == "1",
+                })
+            elif fields[0] == "handover" and len(fields) == 15:
+                values = [int(field) for field in fields[1:3]] + [int(field, 16) for field in fields[3:6]] \
+                    + [int(field) for field in fields[6:12]] + [int(field, 16) for field in fields[12:15]]
+                keys = ("block", "cruise", "center", "rate_base", "rate_step", "hypotheses", "threshold", "sample",
+                        "hypothesis", "bin", "magnitude", "freq", "rate", "phase")
+                handovers.append(dict(zip(keys, values)))
+            elif fields[0] == "end" and len(fields) == 4:
+                end = tuple(int(field) for field in fields[1:])
+            else:
+                raise ValueError("unknown record")
+        except ValueError as error:
+            raise SystemExit(f"{path}:{number}: cannot read the line ({error})")
+    if end is None:
+        raise SystemExit(f"{path}: no end record, the run did not finish")
+    return captures, transforms, handovers, end
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("dump", type=Path)
+    args = parser.parse_args()
+    if not args.dump.is_file():
+        raise SystemExit(f"{args.dump}: no such file")
+
+    captures, transforms, handovers, end = parse(args.dump)
+    cases, transform_count, handover_count = end
+    table = fft.twiddle_table()
+    peaks = {}
+    failures = []
+
+    def model_peak(block, rate):
+        key = (block, rate)
+        if key not in peaks:
+            peaks[key] = acquisition.transform_peak(captures[block][1], rate, BUTTERFLIES, table)
+        return peaks[key]
+
+    if len(transforms) != transform_count or len(handovers) != handover_count:
+        failures.append(f"{len(transforms)} transforms and {len(handovers)} handovers recorded, "
+                        f"the run counted {transform_count} and {handover_count}")
+    in_flight = [record for record in transforms if record["in_flight"]]
+    if len(in_flight) != cases or len(handovers) < cases:
+        failures.append(f"{len(in_flight)} transforms in flight at an apply and {len(handovers)} handovers "
+                        f"for {cases} cases")
+
+    # Every transform, the ones left running by an apply among them
+    for record in transforms:
+        if record["block"] not in captures:
+            failures.append(f"transform {record['index']}: capture {record['block']} was not recorded")
+            continue
+        expected = model_peak(record["block"], record["rate"])
+        found = (record["bin"], record["word"], record["magnitude"])
+        if found != expected:
+            failures.append(f"transform {record['index']}: bin {found[0]}, value {found[1]:08x}, magnitude {found[2]}; "
+                            f"model bin {expected[0]}, value {expected[1]:08x}, magnitude {expected[2]}")
+        elif record["in_flight"]:
+            print(f"model: transform {record['index']}, in flight at the apply: bin {found[0]}, magnitude {found[2]}, "
+                  f"as the model")
+
+    # Every sweep that handed over, and its handover values
+    for record in handovers:
+        if record["block"] not in captures:
+            failures.append(f"handover: capture {record['block']} was not recorded")
+            continue
+        cruise = captures[record["block"]][0]
+        count = acquisition.hypothesis_count(record["hypotheses"], BUTTERFLIES)
+        best = None
+        for hypothesis in range(count):
+            rate = acquisition.rate_of(record["rate_base"], record["rate_step"], hypothesis)
+            found = model_peak(record["block"], rate)
+            if best is None or found[2] > best[3]:
+                best = (hypothesis, found[0], found[1], found[2], rate)
+        hypothesis, index, word, magnitude, rate = best
+        name = f"handover from capture {record['block']} ({'cruise' if cruise else 'wide'})"
+        if (record["hypothesis"], record["bin"], record["magnitude"]) != (hypothesis, index, magnitude):
+            failures.append(f"{name}: hypothesis {record['hypothesis']}, bin {record['bin']}, magnitude "
+                            f"{record['magnitude']}; model {hypothesis}, {index}, {magnitude}")
+            continue
+        if magnitude < record["threshold"]:
+            failures.append(f"{name}: the model's best magnitude {magnitude} is below the threshold "
+                            f"{record['threshold']}, so there is no handover to make")
+            continue
+        pd_phase, _ = cordic(*fft.unpack(word))
+        freq, new_rate, phase_add = acquisition.handover(record["center"], rate, index, pd_phase, record["sample"],
+                                                         cruise)
+        if (record["freq"], record["rate"], record["phase"]) != (freq, new_rate, phase_add):
+            failures.append(f"{name}: frequency {record['freq']:012x}, rate {record['rate']:012x}, phase step "
+                            f"{record['phase']:012x}; model {freq:012x}, {new_rate:012x}, {phase_add:012x}")
+            continue
+        print(f"model: {name}: {count} hypotheses, best {hypothesis} at bin {index}, magnitude {magnitude}, "
+              f"handover at loop sample {record['sample']} with frequency {freq:012x}, rate {new_rate:012x}, "
+              f"phase step {phase_add:012x}, as the model")
+
+    for failure in failures:
+        print(f"model: ERROR {failure}")
+    if failures:
+        return 1
+    print(f"model: {len(transforms)} transforms and {len(handovers)} handovers agree with the reference model")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

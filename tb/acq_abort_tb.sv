@@ -1,0 +1,684 @@
+`timescale 1ps / 1ps
+
+// Acquisition left in the middle of a transform by each kind of APPLY, on the RTL of the top
+module tb;
+
+  localparam realtime HI_HALF = 6410.0;
+  localparam realtime HI_PERIOD = 2.0 * HI_HALF;
+  localparam realtime ADC_HALF = 25640.0;
+  localparam realtime DAC_HALF = 9615.0;
+  localparam realtime RING_HALF = 50000.0;
+  localparam realtime TEST_HALF = 25000.0;
+  localparam realtime LO_OFFSET = 0.75 * HI_PERIOD;
+  localparam realtime WATCHDOG = 3.0e10;
+
+  // Tone and acquisition settings
+  // A wide bin is 2^34 units of ADC-sample frequency. The tone sits 24 bins below CENTER_FREQ,
+  // so the peak is at bin 1000 in wide and 976 in cruise, both negative bins. It has no
+  // Doppler rate, so hypothesis 3 (rate 0) is the best and the others smear it.
+  localparam logic [47:0] BIN_UNITS = 48'd1 << 34;
+  localparam int          TONE_BINS = -24;
+  localparam logic [47:0] CENTER_FREQ = 48'd40 << 34;
+  localparam logic [47:0] TONE_FREQ = CENTER_FREQ + 48'(longint'(TONE_BINS) * longint'(BIN_UNITS));
+  localparam real         AMPLITUDE = 1000.0;
+  localparam logic [47:0] RATE_STEP = 48'd1 << 30;
+  localparam logic [47:0] RATE_BASE = -(48'd3 * RATE_STEP);
+  localparam int          HYPOTHESES = 8;
+  localparam int          BEST_HYPOTHESIS = 3;
+  localparam int          THRESHOLD = 1024;
+
+  // Each case writes its APPLY some core cycles after the engine starts the best hypothesis's
+  // transform. The frame and the wait for a boundary add 30 to 130 cycles, and a stage takes
+  // 519 with its drain, so the four delays below put the applies in stages 10, 2, 5 and 7.
+  localparam int          STAGES = 10;
+  localparam int          STAGE_CYCLES = 519;
+
+  // Limits
+  localparam longint APPLY_WAIT_CYCLES = 2000;
+  localparam longint FINISH_WAIT_CYCLES = 6000;
+  localparam longint MAX_ACQUISITION_CYCLES = 300000;
+
+  // Registers
+  localparam logic [6:0] R_ID = 7'h00;
+  localparam logic [6:0] R_APPLY = 7'h02;
+  localparam logic [6:0] R_SNAPSHOT = 7'h03;
+  localparam logic [6:0] R_MODE = 7'h04;
+  localparam logic [6:0] R_CENTER_FREQ_LO = 7'h08;
+  localparam logic [6:0] R_RATE_BASE_LO = 7'h0A;
+  localparam logic [6:0] R_RATE_STEP_LO = 7'h0C;
+  localparam logic [6:0] R_HYPOTHESES = 7'h0E;
+  localparam logic [6:0] R_THRESHOLD = 7'h0F;
+  localparam logic [6:0] R_LOAD_FREQ_LO = 7'h14;
+  localparam logic [6:0] R_LOAD_RATE_LO = 7'h16;
+  localparam logic [6:0] R_LOAD_PHASE_LO = 7'h18;
+  localparam logic [6:0] R_STATUS = 7'h20;
+  localparam logic [6:0] R_PEAK = 7'h28;
+  localparam logic [6:0] R_PEAK_MAG = 7'h29;
+  localparam logic [6:0] R_FFT_CYCLES = 7'h2A;
+  localparam logic [7:0] ACK = 8'h01;
+  localparam logic [7:0] NOT_READY = 8'h02;
+  localparam logic [31:0] APPLY_SETTINGS = 32'h1;
+  localparam logic [31:0] APPLY_LOAD = 32'h2;
+  localparam logic [31:0] APPLY_ACQUIRE = 32'h4;
+  localparam logic [31:0] APPLY_ABORT = 32'h8;
+  localparam int SWEEP = 2;
+  localparam int TRACK = 3;
+  localparam string STATE_NAMES [0:3] = '{"idle", "capture", "sweep", "track"};
+
+  logic        clk_hi = 1'b0;
+  logic        clk_lo = 1'b0;
+  logic        clk_adc = 1'b0;
+  logic        clk_dac = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        test_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [11:0] adc_i = 12'd0;
+  logic [11:0] adc_q = 12'd0;
+  logic        adc_valid = 1'b0;
+  wire  [11:0] dl_cos;
+  wire  [11:0] dl_sin;
+  wire         dl_valid;
+  logic [7:0]  ring_in_data = 8'd0;
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_sof = 1'b0;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_valid;
+  wire         ring_out_sof;
+  wire  [7:0]  scan_out;
+  wire         clk_core_mon;
+
+  loddon_tbb dut (
+    .clk_hi         (clk_hi),
+    .clk_lo         (clk_lo),
+    .clk_adc        (clk_adc),
+    .clk_dac        (clk_dac),
+    .clk_ring       (clk_ring),
+    .test_clk       (test_clk),
+    .rst_core_n     (rst_n),
+    .rst_adc_n      (rst_n),
+    .rst_dac_n      (rst_n),
+    .rst_ring_n     (rst_n),
+    .adc_i          (adc_i),
+    .adc_q          (adc_q),
+    .adc_valid      (adc_valid),
+    .dl_cos         (dl_cos),
+    .dl_sin         (dl_sin),
+    .dl_valid       (dl_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out),
+    .clk_core_mon   (clk_core_mon)
+  );
+
+  // SRAM models quiet
+  defparam dut.u_capture0.u_macro.VERBOSE = 0;
+  defparam dut.u_capture1.u_macro.VERBOSE = 0;
+  defparam dut.u_bank0.u_macro.VERBOSE = 0;
+  defparam dut.u_bank1.u_macro.VERBOSE = 0;
+  defparam dut.u_bank2.u_macro.VERBOSE = 0;
+  defparam dut.u_bank3.u_macro.VERBOSE = 0;
+  defparam dut.u_twiddle.u_macro.VERBOSE = 0;
+
+  string label;
+  int    dump;
+  int    failures = 0;
+
+  initial begin
+    string path;
+    if (!$value$plusargs("label=%s", label)) begin
+      label = "rtl";
+    end
+    if (!$value$plusargs("dump=%s", path)) begin
+      $fatal(1, "no +dump= file for the model comparison");
+    end
+    dump = $fopen(path, "w");
+    if (dump == 0) begin
+      $fatal(1, "cannot write %s", path);
+    end
+  end
+
+  // Clocks
+  always #(HI_HALF) clk_hi = !clk_hi;
+
+  initial begin
+    #(HI_HALF + LO_OFFSET);
+    forever begin
+      clk_lo = 1'b1;
+      #(HI_PERIOD);
+      clk_lo = 1'b0;
+      #(HI_PERIOD);
+    end
+  end
+
+  initial begin
+    #(3700.0);
+    forever #(ADC_HALF) clk_adc = !clk_adc;
+  end
+
+  initial begin
+    #(1300.0);
+    forever #(DAC_HALF) clk_dac = !clk_dac;
+  end
+
+  initial begin
+    #(11900.0);
+    forever #(RING_HALF) clk_ring = !clk_ring;
+  end
+
+  always #(TEST_HALF) test_clk = !test_clk;
+
+  // Uplink tone, one sample per ADC cycle, with its phase kept exact in 48 bits
+  longint sample_index = 0;
+
+  function automatic int clamp12(input real value);
+    int rounded;
+    rounded = int'($floor(value + 0.5));
+    if (rounded > 2047) begin
+      return 2047;
+    end
+    if (rounded < -2048) begin
+      return -2048;
+    end
+    return rounded;
+  endfunction
+
+  always @(negedge clk_adc) begin
+    logic [47:0] phase;
+    real         angle;
+    phase = 48'(longint'(TONE_FREQ) * sample_index);
+    angle = 2.0 * 3.14159265358979323846 * real'(phase) / 281474976710656.0;
+    adc_i <= 12'(clamp12(AMPLITUDE * $cos(angle)));
+    adc_q <= 12'(clamp12(AMPLITUDE * $sin(angle)));
+    adc_valid <= 1'b1;
+    sample_index++;
+  end
+
+  longint core_cycles = 0;
+
+  always @(posedge clk_core_mon) begin
+    core_cycles++;
+  end
+
+  task automatic wait_cycles(input longint cycles);
+    longint target;
+    target = core_cycles + cycles;
+    wait (core_cycles >= target);
+  endtask
+
+  // Ring
+  logic [7:0] answer [0:6];
+  int         answer_count;
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid === 1'b1) begin
+      if (ring_out_sof === 1'b1) begin
+        answer_count = 0;
+      end
+      if (answer_count < 7) begin
+        answer[answer_count] = ring_out_data;
+        answer_count++;
+      end
+    end
+  end
+
+  task automatic ring_frame(input bit write, input logic [6:0] address, input logic [31:0] value,
+                            output logic [7:0] status, output logic [31:0] data);
+    logic [7:0] frame [0:6];
+    frame = '{8'h00, {write, address}, 8'h00, value[31:24], value[23:16], value[15:8], value[7:0]};
+    answer_count = 0;
+    for (int index = 0; index < 7; index++) begin
+      @(negedge clk_ring);
+      ring_in_data = frame[index];
+      ring_in_sof = index == 0;
+      ring_in_valid = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_sof = 1'b0;
+    ring_in_data = 8'h00;
+    repeat (4) @(negedge clk_ring);
+    status = answer_count == 7 ? answer[2] : 8'hXX;
+    data = {answer[3], answer[4], answer[5], answer[6]};
+  endtask
+
+  task automatic access(input bit write, input logic [6:0] address, input logic [31:0] value,
+                        output logic [31:0] data);
+    logic [7:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      ring_frame(write, address, value, status, data);
+      tries++;
+    end while (status === NOT_READY && tries < 100);
+    if (status !== ACK) begin
+      failures++;
+      $error("%s of register %h answered %h", write ? "write" : "read", address, status);
+    end
+  endtask
+
+  task automatic write_reg(input logic [6:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    access(1'b1, address, value, unused);
+  endtask
+
+  task automatic read_reg(input logic [6:0] address, output logic [31:0] value);
+    access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic write_wide(input logic [6:0] address, input logic [47:0] value);
+    write_reg(address, value[31:0]);
+    write_reg(address + 7'd1, {16'd0, value[47:32]});
+  endtask
+
+  // Capture blocks, as written into the capture buffers
+  logic [31:0] pending [0:1023];
+  int          captures = 0;
+  bit          capture_cruise [int];
+
+  // Transforms, and the apply that ends the sweep
+  int          transforms = 0;
+  int          sweep_starts = 0;
+  int          dechirp_block = -1;
+  logic [47:0] dechirp_rate;
+  int          transform_block = -1;
+  logic [47:0] transform_rate;
+  longint      transform_issues = 0;
+  logic [15:0] normal_fft_cycles = '0;
+
+  bit          apply_armed = 1'b0;
+  bit          apply_seen = 1'b0;
+  longint      apply_cycle;
+  bit          apply_busy;
+  int          apply_stage;
+  int          apply_count;
+  int          apply_state;
+
+  bit          in_flight = 1'b0;
+  bit          finished = 1'b0;
+  bit          cut_short = 1'b0;
+  int          flight_transform;
+  int          flight_block;
+  bit          flight_cruise;
+  longint      flight_busy_cycles;
+  longint      flight_issues;
+  longint      flight_end;
+  logic [15:0] flight_fft_cycles;
+  logic [9:0]  flight_bin;
+  logic [16:0] flight_magnitude;
+  longint      transform_edges = 0;
+  longint      flight_edges_from;
+  longint      flight_edges;
+
+  bit          watch_next = 1'b0;
+  longint      next_capture_cycle;
+  bit          next_capture_busy;
+  longint      next_start_cycle;
+  bit          next_start_busy;
+  bit          next_start_after_end;
+
+  // Handovers
+  int          handovers = 0;
+  longint      loop_samples = 0;
+  int          handover_block;
+  bit          handover_cruise;
+  longint      handover_index;
+  logic [15:0] handover_target;
+  logic [15:0] handover_theta;
+  logic [47:0] handover_freq;
+  logic [47:0] handover_rate;
+  logic [47:0] handover_phase;
+  logic [9:0]  handover_bin;
+  logic [3:0]  handover_hypothesis;
+  logic [16:0] handover_magnitude;
+
+  always @(posedge dut.u_fft_engine.clk_transform) begin
+    transform_edges++;
+  end
+
+  // Probes, at the falling edge, where each value is the one the next rising edge takes
+  always @(negedge dut.clk_core) begin
+    if (rst_n) begin
+
+      // Capture
+      if (dut.capture_start) begin
+        for (int n = 0; n < 1024; n++) begin
+          pending[n] = 'x;
+        end
+        if (watch_next && next_capture_cycle < 0) begin
+          next_capture_cycle = core_cycles;
+          next_capture_busy = dut.fft_busy;
+        end
+      end
+      if (dut.capture0_write) begin
+        pending[{1'b0, dut.capture_addr}] = dut.capture_wdata;
+      end
+      if (dut.capture1_write) begin
+        pending[{1'b1, dut.capture_addr}] = dut.capture_wdata;
+      end
+      if (dut.capture_done) begin
+        capture_cruise[captures] = dut.u_acq_sequencer.mode_capture;
+        $fwrite(dump, "capture %0d %0d", captures, dut.u_acq_sequencer.mode_capture);
+        for (int n = 0; n < 1024; n++) begin
+          if ($isunknown(pending[n])) begin
+            failures++;
+            $error("capture %0d: sample %0d was never written", captures, n);
+          end
+          $fwrite(dump, " %08h", pending[n]);
+        end
+        $fwrite(dump, "\n");
+        captures++;
+        sweep_starts = 0;
+      end
+      if (dut.capture_first) begin
+        loop_samples = 0;
+      end else if (dut.loop_valid) begin
+        loop_samples++;
+      end
+
+      // Dechirp passes of a sweep
+      if (dut.dechirp_start && !dut.dechirp_fill) begin
+        dechirp_block = captures - 1;
+        dechirp_rate = dut.dechirp_rate;
+      end
+
+      // The engine takes a start only while idle, so every start must find it idle
+      if (dut.fft_start) begin
+        if (dut.fft_busy) begin
+          failures++;
+          $error("an engine start at core cycle %0d found the engine busy, so the engine drops it", core_cycles);
+        end
+        if (watch_next && next_start_cycle < 0) begin
+          next_start_cycle = core_cycles;
+          next_start_busy = dut.fft_busy;
+          next_start_after_end = finished;
+        end
+        transform_block = dechirp_block;
+        transform_rate = dechirp_rate;
+        transform_issues = 0;
+        sweep_starts++;
+      end
+      if (dut.u_fft_engine.issue_valid) begin
+        transform_issues++;
+      end
+
+      // An apply that ends the sweep
+      if (apply_armed && (dut.acquisition_abort || dut.state_load || dut.mode_change)) begin
+        apply_armed = 1'b0;
+        apply_seen = 1'b1;
+        apply_cycle = core_cycles;
+        apply_busy = dut.fft_busy;
+        apply_stage = int'(dut.u_fft_engine.issue_stage);
+        apply_count = int'(dut.u_fft_engine.issue_count);
+        apply_state = int'(dut.sequencer_state);
+        if (dut.fft_busy) begin
+          in_flight = 1'b1;
+          flight_transform = transforms;
+          flight_block = transform_block;
+          flight_cruise = capture_cruise[transform_block];
+          flight_busy_cycles = 0;
+          flight_edges_from = transform_edges;
+        end
+      end
+
+      // The transform in flight, up to its done
+      if (in_flight) begin
+        if (dut.fft_done) begin
+          in_flight = 1'b0;
+          finished = 1'b1;
+          flight_end = core_cycles;
+          flight_issues = transform_issues;
+          flight_fft_cycles = dut.fft_cycles;
+          flight_bin = dut.peak_bin;
+          flight_magnitude = dut.peak_magnitude;
+          flight_edges = transform_edges - flight_edges_from;
+        end else if (!dut.fft_busy) begin
+          in_flight = 1'b0;
+          cut_short = 1'b1;
+          flight_end = core_cycles;
+        end else begin
+          flight_busy_cycles++;
+        end
+      end
+
+      if (dut.fft_done) begin
+        $fwrite(dump, "transform %0d %0d %012h %0d %04h%04h %0d %0d\n", transforms, transform_block, transform_rate,
+                dut.peak_bin, dut.peak_re, dut.peak_im, dut.peak_magnitude,
+                finished && flight_transform == transforms && flight_end == core_cycles);
+        if (!(in_flight || (finished && flight_end == core_cycles))) begin
+          normal_fft_cycles = dut.fft_cycles;
+        end
+        transforms++;
+      end
+
+      // Handover: the sequencer's load of the integrators together with its NCO phase step
+      if (dut.sequencer_load && dut.sequencer_add_valid) begin
+        handover_block = captures - 1;
+        handover_cruise = capture_cruise[captures - 1];
+        handover_index = loop_samples;
+        handover_target = dut.u_acq_sequencer.target;
+        handover_theta = dut.u_acq_sequencer.theta;
+        handover_freq = dut.sequencer_load_freq;
+        handover_rate = dut.sequencer_load_rate;
+        handover_phase = dut.sequencer_add_phase;
+        handover_bin = dut.best_bin;
+        handover_hypothesis = dut.best_hypothesis;
+        handover_magnitude = dut.best_magnitude;
+        $fwrite(dump, "handover %0d %0d %012h %012h %012h %0d %0d %0d %0d %0d %0d %012h %012h %012h\n",
+                handover_block, handover_cruise, dut.center_freq, dut.rate_base, dut.rate_step, dut.hypotheses,
+                dut.threshold, handover_index, handover_hypothesis, handover_bin, handover_magnitude,
+                handover_freq, handover_rate, handover_phase);
+        handovers++;
+      end
+    end
+  end
+
+  // Expected results
+  function automatic int tone_bin(input bit cruise);
+    return (TONE_BINS * (cruise ? 2 : 1)) & 1023;
+  endfunction
+
+  function automatic logic [47:0] expected_phase(input logic [15:0] theta, input int bin, input longint index);
+    longint k;
+    k = bin >= 512 ? bin - 1024 : bin;
+    return 48'(({32'd0, theta} << 32) + ((k * (index + 2)) << 38));
+  endfunction
+
+  // One case: an acquisition, the apply in the middle of the best hypothesis's transform, and
+  // the acquisition after it
+  task automatic run_case(input string name, input logic [31:0] command, input bit restarts, input int delay);
+    logic [31:0] status_word;
+    logic [31:0] peak;
+    logic [31:0] magnitude;
+    logic [31:0] fft_cycles;
+    longint      start;
+    int          first_handover;
+    bit          cruise;
+
+    apply_seen = 1'b0;
+    finished = 1'b0;
+    cut_short = 1'b0;
+    watch_next = 1'b0;
+    first_handover = handovers;
+
+    // Acquisition up to the best hypothesis's transform
+    start = core_cycles;
+    write_reg(R_APPLY, APPLY_ACQUIRE);
+    wait (sweep_starts == BEST_HYPOTHESIS + 1 && dut.fft_busy || core_cycles - start > MAX_ACQUISITION_CYCLES);
+    if (sweep_starts != BEST_HYPOTHESIS + 1) begin
+      $fatal(1, "%s: the sweep did not reach hypothesis %0d", name, BEST_HYPOTHESIS);
+    end
+    wait_cycles(delay);
+
+    // The apply
+    next_capture_cycle = -1;
+    next_start_cycle = -1;
+    apply_armed = 1'b1;
+    start = core_cycles;
+    write_reg(R_APPLY, command);
+    wait (apply_seen || core_cycles - start > APPLY_WAIT_CYCLES);
+    if (!apply_seen) begin
+      $fatal(1, "%s: the apply did not reach the sequencer within %0d cycles", name, APPLY_WAIT_CYCLES);
+    end
+    watch_next = 1'b1;
+    if (!restarts) begin
+      write_reg(R_APPLY, APPLY_ACQUIRE);
+    end
+
+    $display("%s: %s: the apply reached the sequencer in %s with the engine %s in stage %0d of %0d, issue cycle %0d of 512",
+             label, name, STATE_NAMES[apply_state], apply_busy ? "busy" : "idle", apply_stage + 1, STAGES,
+             apply_count + 1);
+    if (!apply_busy || apply_state != SWEEP || apply_stage != delay / STAGE_CYCLES) begin
+      failures++;
+      $error("%s: the apply did not fall in stage %0d of a transform (sequencer in %s, engine busy %0b, stage %0d)",
+             name, delay / STAGE_CYCLES + 1, STATE_NAMES[apply_state], apply_busy, apply_stage + 1);
+    end
+
+    // The transform in flight finishes under its own busy
+    wait (finished || cut_short || core_cycles - apply_cycle > FINISH_WAIT_CYCLES);
+    if (cut_short) begin
+      failures++;
+      $error("%s: the engine dropped busy %0d cycles after the apply without a done", name, flight_end - apply_cycle);
+    end else if (!finished) begin
+      failures++;
+      $error("%s: the transform in flight had no done within %0d cycles of the apply", name, FINISH_WAIT_CYCLES);
+    end else begin
+      $display("%s: %s: the transform went on for %0d cycles after the apply: %0d busy cycles, %0d gated edges, %0d issue cycles, FFT_CYCLES %0d, bin %0d, magnitude %0d",
+               label, name, flight_end - apply_cycle, flight_busy_cycles, flight_edges, flight_issues, flight_fft_cycles,
+               flight_bin, flight_magnitude);
+      if (flight_edges < flight_busy_cycles) begin
+        failures++;
+        $error("%s: the transform gate was shut in %0d of the %0d busy cycles after the apply", name,
+               flight_busy_cycles - flight_edges, flight_busy_cycles);
+      end
+      if (flight_issues != STAGES * 512) begin
+        failures++;
+        $error("%s: the transform issued %0d butterfly cycles, expected %0d", name, flight_issues, STAGES * 512);
+      end
+      if (flight_fft_cycles != normal_fft_cycles) begin
+        failures++;
+        $error("%s: the transform took %0d cycles, the ones before it %0d", name, flight_fft_cycles, normal_fft_cycles);
+      end
+      if (flight_bin != 10'(tone_bin(flight_cruise)) || flight_magnitude < THRESHOLD) begin
+        failures++;
+        $error("%s: the transform in flight found bin %0d with magnitude %0d, expected bin %0d at %0d or more", name,
+               flight_bin, flight_magnitude, tone_bin(flight_cruise), THRESHOLD);
+      end
+    end
+
+    // The next acquisition
+    wait (handovers > first_handover || core_cycles - apply_cycle > MAX_ACQUISITION_CYCLES);
+    if (handovers == first_handover) begin
+      failures++;
+      $error("%s: no handover within %0d core cycles of the apply", name, MAX_ACQUISITION_CYCLES);
+      return;
+    end
+    if (next_capture_cycle < 0 || next_start_cycle < 0) begin
+      failures++;
+      $error("%s: the next acquisition was not seen", name);
+    end else begin
+      $display("%s: %s: next capture %0d cycles after the apply with the engine %s, next engine start %0d cycles after the apply with the engine %s",
+               label, name, next_capture_cycle - apply_cycle, next_capture_busy ? "busy" : "idle",
+               next_start_cycle - apply_cycle, next_start_busy ? "busy" : "idle");
+      if (next_start_busy || !next_start_after_end) begin
+        failures++;
+        $error("%s: the next sweep started the engine before the transform in flight had finished", name);
+      end
+    end
+
+    cruise = handover_cruise;
+    write_reg(R_SNAPSHOT, 32'd1);
+    read_reg(R_STATUS, status_word);
+    read_reg(R_PEAK, peak);
+    read_reg(R_PEAK_MAG, magnitude);
+    read_reg(R_FFT_CYCLES, fft_cycles);
+    $display("%s: %s: next acquisition in %s: STATUS %h, bin %0d, hypothesis %0d of %0d, magnitude %0d, FFT_CYCLES %0d, handover at loop sample %0d, frequency %012h, rate %012h, phase step %012h",
+             label, name, cruise ? "cruise" : "wide", status_word, peak[9:0], peak[19:16], status_word[8:4],
+             magnitude[16:0], fft_cycles[15:0], handover_index, handover_freq, handover_rate, handover_phase);
+    if (handover_block <= flight_block) begin
+      failures++;
+      $error("%s: the handover came from capture %0d, not from one after the apply", name, handover_block);
+    end
+    if (int'(status_word[1:0]) != TRACK || !status_word[9] || status_word[3] !== cruise) begin
+      failures++;
+      $error("%s: STATUS %h after the handover", name, status_word);
+    end
+    if (peak[9:0] != 10'(tone_bin(cruise)) || int'(peak[19:16]) != BEST_HYPOTHESIS || int'(status_word[8:4]) != HYPOTHESES) begin
+      failures++;
+      $error("%s: bin %0d, hypothesis %0d of %0d, expected bin %0d, hypothesis %0d of %0d", name, peak[9:0],
+             peak[19:16], status_word[8:4], tone_bin(cruise), BEST_HYPOTHESIS, HYPOTHESES);
+    end
+    if (magnitude[16:0] < THRESHOLD) begin
+      failures++;
+      $error("%s: peak magnitude %0d below the threshold %0d", name, magnitude[16:0], THRESHOLD);
+    end
+    if (longint'(handover_target) != handover_index) begin
+      failures++;
+      $error("%s: handover aimed at loop sample %0d, made at %0d", name, handover_target, handover_index);
+    end
+
+    // With the rate at 0 the handover frequency is the tone's and the rate is 0 in either mode
+    if (handover_freq != TONE_FREQ || handover_rate != '0) begin
+      failures++;
+      $error("%s: handover frequency %012h and rate %012h, expected %012h and 0", name, handover_freq, handover_rate,
+             TONE_FREQ);
+    end
+    if (handover_phase != expected_phase(handover_theta, tone_bin(cruise), handover_index)) begin
+      failures++;
+      $error("%s: handover phase step %012h, expected %012h", name, handover_phase,
+             expected_phase(handover_theta, tone_bin(cruise), handover_index));
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] status_word;
+
+    #(1000000.0);
+    rst_n = 1'b1;
+    #(5000000.0);
+    read_reg(R_ID, value);
+    if (value[7:0] != 8'd1) begin
+      $fatal(1, "ID %h: the checks count the issue cycles of one butterfly", value);
+    end
+
+    write_reg(R_MODE, 32'd0);
+    write_reg(R_HYPOTHESES, HYPOTHESES);
+    write_reg(R_THRESHOLD, THRESHOLD);
+    write_wide(R_CENTER_FREQ_LO, CENTER_FREQ);
+    write_wide(R_RATE_BASE_LO, RATE_BASE);
+    write_wide(R_RATE_STEP_LO, RATE_STEP);
+    write_wide(R_LOAD_FREQ_LO, TONE_FREQ);
+    write_wide(R_LOAD_RATE_LO, 48'd0);
+    write_wide(R_LOAD_PHASE_LO, 48'd0);
+    write_reg(R_APPLY, APPLY_SETTINGS);
+
+    run_case("abort", APPLY_ABORT, 1'b0, 4800);
+    run_case("load", APPLY_LOAD, 1'b0, 560);
+
+    write_reg(R_MODE, 32'd1);
+    run_case("switch to cruise", APPLY_SETTINGS, 1'b1, 2200);
+    write_reg(R_MODE, 32'd0);
+    run_case("switch to wide", APPLY_SETTINGS, 1'b1, 3250);
+
+    $fwrite(dump, "end %0d %0d %0d\n", 4, transforms, handovers);
+    $fclose(dump);
+    $display("%s: %0d transforms, %0d handovers, %0d core cycles in all", label, transforms, handovers, core_cycles);
+    if (failures == 0) begin
+      $display("PASS %s", label);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG);
+    $fatal(1, "watchdog: the run did not end");
+  end
+
+endmodule
