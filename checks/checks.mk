@@ -19,7 +19,7 @@ MONITOR_LOAD_10fF := 0.010
 SDF_RUNS := $(foreach corner,$(SDF_CORNERS),$(foreach load,$(MONITOR_LOADS),$(corner)_$(load)))
 
 .PHONY: checks check-cases check-mux check-reset check-reset-stitched check-scan check-switch \
-    check-switch-netlist check-switch-sdf check-gating check-tree
+    check-switch-netlist check-switch-sdf check-gating check-tree tree-breakdown
 
 checks: check-mux check-reset check-reset-stitched check-scan check-switch check-switch-netlist \
     check-switch-sdf check-gating check-tree check-model sram-slew floorplan-check
@@ -276,3 +276,41 @@ check-tree: $(TREE_REPORTS)
 	@cat $^ > $(TREE_DIR)/report.txt
 	@grep -h 'sinks' $(TREE_DIR)/report.txt | grep -v '^    '
 	@! grep -q ' misses ' $(TREE_DIR)/report.txt || { echo "$@: clk_core misses its limits" >&2; exit 1; }
+
+# clk_core tree stage by stage, by group and by cell size, for the trial at ss and the routed
+# layout at ss and ff in wide mode, with the tree's power from the tracking-in-wide power
+# run. The record under runs/ is generated and committed.
+# The layouts, SPEFs and the power run are read as they were built and never made from here,
+# so they are not prerequisites, and the tables are written afresh on every call (seconds each).
+TREE_BREAKDOWN_DIR ?= $(CHECK_DIR)/tree_breakdown
+TREE_BREAKDOWN_RECORD ?= runs/tree_1.2.rst
+TREE_TRIAL ?= $(LAYOUT_DIR)/7_trial.odb
+TREE_POWER ?= $(CHECK_DIR)/power/tracking_wide/power/instances.tsv
+TREE_BREAKDOWN_LAYOUT_trial = $(TREE_TRIAL)
+TREE_BREAKDOWN_LAYOUT_routed = $(TREE_LAYOUT)
+TREE_BREAKDOWN_VIEWS := trial_ss routed_ss routed_ff
+
+# layout, corner, SPEF (none for the trial)
+define tree_breakdown_view
+$(TREE_BREAKDOWN_DIR)/$(1)_$(2)_stages.tsv: runs/tree_breakdown.tcl FORCE
+	@mkdir -p $$(@D)
+	@echo "tree breakdown: $(1) layout at $(2), log in $(TREE_BREAKDOWN_DIR)/$(1)_$(2).log"
+	@CORNER=$(2) CORNER_LIB=$(CORNER_LIB_$(2)) SRAM_LIBS="$(SRAM_LIBS)" TREE_LAYOUT=$(TREE_BREAKDOWN_LAYOUT_$(1)) \
+	    TREE_SPEF=$(3) TREE_SDC=$(SDC_DIR)/wide.sdc CORE_CLOCK_DRIVER=u_clock_gen.u_nand_mux.u_nand_out \
+	    TREE_OUT=$(TREE_BREAKDOWN_DIR)/$(1)_$(2).new $(ROUTER) -exit -no_init -threads $(THREADS) \
+	    runs/tree_breakdown.tcl > $(TREE_BREAKDOWN_DIR)/$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(TREE_BREAKDOWN_DIR)/$(1)_$(2).log; exit 1; }
+	@grep -h '^tree breakdown:' $(TREE_BREAKDOWN_DIR)/$(1)_$(2).log
+	@for table in groups cells stages; do \
+	    mv $(TREE_BREAKDOWN_DIR)/$(1)_$(2).new_$$$${table}.tsv $(TREE_BREAKDOWN_DIR)/$(1)_$(2)_$$$${table}.tsv || exit 1; done
+endef
+
+$(eval $(call tree_breakdown_view,trial,ss,))
+$(eval $(call tree_breakdown_view,routed,ss,$(TREE_SPEF_ss)))
+$(eval $(call tree_breakdown_view,routed,ff,$(TREE_SPEF_ff)))
+
+tree-breakdown: $(foreach view,$(TREE_BREAKDOWN_VIEWS),$(TREE_BREAKDOWN_DIR)/$(view)_stages.tsv) runs/tree_breakdown.py
+	@$(PYTHON) runs/tree_breakdown.py --tables $(TREE_BREAKDOWN_DIR) --power $(TREE_POWER) \
+	    --out $(TREE_BREAKDOWN_DIR)/tree.rst
+	@cp $(TREE_BREAKDOWN_DIR)/tree.rst $(TREE_BREAKDOWN_RECORD)
+	@echo "tree breakdown: $(TREE_BREAKDOWN_RECORD) written"
