@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the abort run's transforms and handovers with the reference model."""
+"""Compare the abort run's applies, transforms and handovers with the reference model."""
 
 import argparse
 import sys
@@ -13,9 +13,15 @@ from loddon.phase_detector import cordic  # noqa: E402
 
 BUTTERFLIES = 1
 
+# Telemetry state at an apply, and the sequencer state after it as the model names it
+STATES = ("idle", "capture", "sweep", "track")
+AFTER = {"IDLE": "idle", "START": "restart", "CAPTURE": "capture", "SWEEP": "sweep", "DECIDE": "sweep",
+         "PHASE": "sweep", "COMPUTE": "sweep", "WAIT": "sweep", "TRACK": "track"}
+
 
 def parse(path):
     captures = {}
+    applies = []
     transforms = []
     handovers = []
     end = None
@@ -24,8 +30,13 @@ def parse(path):
         if not fields:
             continue
         try:
-            if fields[0] == "capture" and len(fields) == 3 + acquisition.BLOCK:
-                captures[int(fields[1])] = (int(fields[2]), [int(word, 16) for word in fields[3:]])
+            if fields[0] == "capture" and len(fields) == 4 + acquisition.BLOCK:
+                captures[int(fields[1])] = (int(fields[2]), int(fields[3], 16), [int(word, 16) for word in fields[4:]])
+            elif fields[0] == "apply" and len(fields) == 6:
+                applies.append({
+                    "index": int(fields[1]), "state": STATES[int(fields[2])], "command": int(fields[3], 16),
+                    "busy": fields[4] == "1", "after": AFTER[fields[5]],
+                })
             elif fields[0] == "transform" and len(fields) == 8:
                 index, block = int(fields[1]), int(fields[2])
                 transforms.append({
@@ -42,11 +53,11 @@ def parse(path):
                 end = tuple(int(field) for field in fields[1:])
             else:
                 raise ValueError("unknown record")
-        except ValueError as error:
+        except (ValueError, IndexError, KeyError) as error:
             raise SystemExit(f"{path}:{number}: cannot read the line ({error})")
     if end is None:
         raise SystemExit(f"{path}: no end record, the run did not finish")
-    return captures, transforms, handovers, end
+    return captures, applies, transforms, handovers, end
 
 
 def main():
@@ -56,7 +67,7 @@ def main():
     if not args.dump.is_file():
         raise SystemExit(f"{args.dump}: no such file")
 
-    captures, transforms, handovers, end = parse(args.dump)
+    captures, applies, transforms, handovers, end = parse(args.dump)
     cases, transform_count, handover_count = end
     table = fft.twiddle_table()
     peaks = {}
@@ -65,16 +76,26 @@ def main():
     def model_peak(block, rate):
         key = (block, rate)
         if key not in peaks:
-            peaks[key] = acquisition.transform_peak(captures[block][1], rate, BUTTERFLIES, table)
+            peaks[key] = acquisition.transform_peak(captures[block][2], rate, BUTTERFLIES, table)
         return peaks[key]
 
     if len(transforms) != transform_count or len(handovers) != handover_count:
         failures.append(f"{len(transforms)} transforms and {len(handovers)} handovers recorded, "
                         f"the run counted {transform_count} and {handover_count}")
     in_flight = [record for record in transforms if record["in_flight"]]
-    if len(in_flight) != cases or len(handovers) < cases:
-        failures.append(f"{len(in_flight)} transforms in flight at an apply and {len(handovers)} handovers "
-                        f"for {cases} cases")
+    busy = sum(record["busy"] for record in applies)
+    if len(applies) != cases or len(in_flight) != busy or len(handovers) < cases:
+        failures.append(f"{len(applies)} applies, {len(in_flight)} transforms in flight at an apply of {busy} "
+                        f"with the engine busy, and {len(handovers)} handovers for {cases} cases")
+
+    # What the sequencer did with each apply
+    for record in applies:
+        expected = acquisition.after_apply(record["state"], record["command"])
+        name = f"apply {record['index']} (command {record['command']:x} in the {record['state']})"
+        if record["after"] != expected:
+            failures.append(f"{name}: the sequencer went to {record['after']}, the model to {expected}")
+        else:
+            print(f"model: {name}: {expected}, as the model")
 
     # Every transform, the ones left running by an apply among them
     for record in transforms:
@@ -95,8 +116,25 @@ def main():
         if record["block"] not in captures:
             failures.append(f"handover: capture {record['block']} was not recorded")
             continue
-        cruise = captures[record["block"]][0]
+        cruise, center, _ = captures[record["block"]]
         count = acquisition.hypothesis_count(record["hypotheses"], BUTTERFLIES)
+        name = f"handover from capture {record['block']} ({'cruise' if cruise else 'wide'})"
+
+        # The capture under the same settings
+        if center != record["center"]:
+            failures.append(f"{name}: the capture began with the carrier at {center:012x}, the handover has "
+                            f"CENTER_FREQ {record['center']:012x}")
+            continue
+
+        # The whole sweep under the settings in force at the handover
+        rates = [transform["rate"] for transform in transforms if transform["block"] == record["block"]]
+        expected_rates = [acquisition.rate_of(record["rate_base"], record["rate_step"], hypothesis)
+                          for hypothesis in range(count)]
+        if rates != expected_rates:
+            failures.append(f"{name}: the sweep ran rates {' '.join(f'{rate:012x}' for rate in rates)}; the settings "
+                            f"at the handover give {' '.join(f'{rate:012x}' for rate in expected_rates)}")
+            continue
+
         best = None
         for hypothesis in range(count):
             rate = acquisition.rate_of(record["rate_base"], record["rate_step"], hypothesis)
@@ -104,7 +142,6 @@ def main():
             if best is None or found[2] > best[3]:
                 best = (hypothesis, found[0], found[1], found[2], rate)
         hypothesis, index, word, magnitude, rate = best
-        name = f"handover from capture {record['block']} ({'cruise' if cruise else 'wide'})"
         if (record["hypothesis"], record["bin"], record["magnitude"]) != (hypothesis, index, magnitude):
             failures.append(f"{name}: hypothesis {record['hypothesis']}, bin {record['bin']}, magnitude "
                             f"{record['magnitude']}; model {hypothesis}, {index}, {magnitude}")
@@ -128,7 +165,8 @@ def main():
         print(f"model: ERROR {failure}")
     if failures:
         return 1
-    print(f"model: {len(transforms)} transforms and {len(handovers)} handovers agree with the reference model")
+    print(f"model: {len(applies)} applies, {len(transforms)} transforms and {len(handovers)} handovers agree with "
+          f"the reference model")
     return 0
 
 

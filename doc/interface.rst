@@ -619,7 +619,10 @@ time, so requests can only meet in the following cases.
      - Settings (bit 0), whatever they change, and an acquisition start
        restart acquisition with a new capture, so that one capture and
        its sweep always use one set of settings. A load ends
-       acquisition and tracks. An abort goes to idle.
+       acquisition and tracks. An abort goes to idle. When an apply
+       with settings also sets bit 1 or bit 3, the settings still take
+       effect, but the load or the abort decides the sequencer's next
+       state and no new capture begins.
    * - An apply reaches the core at the boundary at which the sequencer
        would hand over
      - The apply wins and the handover is not made. The cases above

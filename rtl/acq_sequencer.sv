@@ -17,6 +17,7 @@ module acq_sequencer #(
   input  logic [47:0] rate_step,
   input  logic [4:0]  hypotheses,
   input  logic [16:0] threshold,
+  input  logic        settings_applied,
   input  logic        acq_start,
   input  logic        acq_abort,
   input  logic        loop_state_load,
@@ -108,6 +109,7 @@ module acq_sequencer #(
   step_t       step;
   multiply_t   multiply_step;
   logic        acquiring;
+  logic        restart;
   logic        mode_capture;
   logic [4:0]  limit;
   logic [4:0]  issued;
@@ -167,6 +169,10 @@ module acq_sequencer #(
   end
 
   assign acquiring = state == CAPTURE || state == SWEEP || state == DECIDE || state == PHASE || state == COMPUTE || state == WAIT;
+
+  // Any settings restart a capture or sweep, not only a mode switch, so that one sweep
+  // runs under one set of them
+  assign restart = acq_start || (acquiring && (settings_applied || mode_cruise != mode_capture));
 
   // Telemetry state: idle, capture, sweep (up to the handover), track
   always_comb begin
@@ -246,7 +252,7 @@ module acq_sequencer #(
       end else if (loop_state_load) begin
         loop_enable <= 1'b1;
         state <= TRACK;
-      end else if (acq_start || (acquiring && mode_cruise != mode_capture)) begin
+      end else if (restart) begin
         loop_enable <= 1'b0;
         state <= START;
       end else begin

@@ -197,6 +197,7 @@ module loddon_tbb #(
   logic [47:0] state_load_freq;
   logic [47:0] state_load_rate;
   logic [47:0] state_load_phase;
+  logic        settings_applied;
   logic        mode_change;
   logic        state_load;
   logic        acquisition_start;
@@ -596,6 +597,7 @@ module loddon_tbb #(
     .rate_step       (rate_step),
     .hypotheses      (hypotheses),
     .threshold       (threshold),
+    .settings_applied (settings_applied),
     .acq_start       (acquisition_start),
     .acq_abort       (acquisition_abort),
     .loop_state_load (state_load),
@@ -766,7 +768,7 @@ module loddon_tbb #(
     .load_freq            (state_load_freq),
     .load_rate            (state_load_rate),
     .load_phase           (state_load_phase),
-    .settings_applied     (),
+    .settings_applied     (settings_applied),
     .mode_change          (mode_change),
     .state_load           (state_load),
     .acquisition_start    (acquisition_start),

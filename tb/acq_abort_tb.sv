@@ -1,6 +1,7 @@
 `timescale 1ps / 1ps
 
-// Acquisition left in the middle of a transform by each kind of APPLY, on the RTL of the top
+// Acquisition left in the middle of a transform by each kind of APPLY, and settings applied
+// in a capture, on the RTL of the top
 module tb;
 
   localparam realtime HI_HALF = 6410.0;
@@ -27,9 +28,18 @@ module tb;
   localparam int          BEST_HYPOTHESIS = 3;
   localparam int          THRESHOLD = 1024;
 
+  // Settings of the last cases. The sweep case moves RATE_BASE down two steps and runs six
+  // hypotheses, so the rate-0 one becomes hypothesis 5. The capture case then moves
+  // CENTER_FREQ up 8 bins, so the tone sits 32 bins below it.
+  localparam logic [47:0] LATE_RATE_BASE = -(48'd5 * RATE_STEP);
+  localparam int          LATE_HYPOTHESES = 6;
+  localparam int          LATE_BEST_HYPOTHESIS = 5;
+  localparam logic [47:0] LATE_CENTER_FREQ = CENTER_FREQ + 48'd8 * BIN_UNITS;
+  localparam int          LATE_TONE_BINS = TONE_BINS - 8;
+
   // Each case writes its APPLY some core cycles after the engine starts the best hypothesis's
   // transform. The frame and the wait for a boundary add 30 to 130 cycles, and a stage takes
-  // 519 with its drain, so the four delays below put the applies in stages 10, 2, 5 and 7.
+  // 519 with its drain, so the delays below put the applies in stages 10, 2, 5, 7, 4 and 6.
   localparam int          STAGES = 10;
   localparam int          STAGE_CYCLES = 519;
 
@@ -37,6 +47,7 @@ module tb;
   localparam longint APPLY_WAIT_CYCLES = 2000;
   localparam longint FINISH_WAIT_CYCLES = 6000;
   localparam longint MAX_ACQUISITION_CYCLES = 300000;
+  localparam longint RESTART_CYCLES = 600;
 
   // Registers
   localparam logic [6:0] R_ID = 7'h00;
@@ -61,6 +72,7 @@ module tb;
   localparam logic [31:0] APPLY_LOAD = 32'h2;
   localparam logic [31:0] APPLY_ACQUIRE = 32'h4;
   localparam logic [31:0] APPLY_ABORT = 32'h8;
+  localparam int CAPTURE = 1;
   localparam int SWEEP = 2;
   localparam int TRACK = 3;
   localparam string STATE_NAMES [0:3] = '{"idle", "capture", "sweep", "track"};
@@ -277,9 +289,22 @@ module tb;
     write_reg(address + 7'd1, {16'd0, value[47:32]});
   endtask
 
+  // Settings in force and staged, for the results after each apply
+  int          tone_bins = TONE_BINS;
+  int          best_expected = BEST_HYPOTHESIS;
+  int          hypotheses_expected = HYPOTHESES;
+  int          staged_tone_bins = TONE_BINS;
+  int          staged_best = BEST_HYPOTHESIS;
+  int          staged_hypotheses = HYPOTHESES;
+  int          cases = 0;
+
   // Capture blocks, as written into the capture buffers
   logic [31:0] pending [0:1023];
   int          captures = 0;
+  int          capture_starts = 0;
+  longint      capture_start_cycle;
+  logic [47:0] capture_center;
+  longint      block_start [int];
   bit          capture_cruise [int];
 
   // Transforms, and the apply that ends the sweep
@@ -294,7 +319,11 @@ module tb;
 
   bit          apply_armed = 1'b0;
   bit          apply_seen = 1'b0;
+  bit          reaction_pending = 1'b0;
+  int          applies = 0;
+  logic [31:0] apply_command;
   longint      apply_cycle;
+  longint      apply_capture_cycles;
   bit          apply_busy;
   int          apply_stage;
   int          apply_count;
@@ -348,6 +377,9 @@ module tb;
 
       // Capture
       if (dut.capture_start) begin
+        capture_starts++;
+        capture_start_cycle = core_cycles;
+        capture_center = dut.sequencer_load_freq;
         for (int n = 0; n < 1024; n++) begin
           pending[n] = 'x;
         end
@@ -364,7 +396,8 @@ module tb;
       end
       if (dut.capture_done) begin
         capture_cruise[captures] = dut.u_acq_sequencer.mode_capture;
-        $fwrite(dump, "capture %0d %0d", captures, dut.u_acq_sequencer.mode_capture);
+        block_start[captures] = capture_start_cycle;
+        $fwrite(dump, "capture %0d %0d %012h", captures, dut.u_acq_sequencer.mode_capture, capture_center);
         for (int n = 0; n < 1024; n++) begin
           if ($isunknown(pending[n])) begin
             failures++;
@@ -408,15 +441,30 @@ module tb;
         transform_issues++;
       end
 
-      // An apply that ends the sweep
-      if (apply_armed && (dut.acquisition_abort || dut.state_load || dut.mode_change)) begin
+      // The sequencer's state one edge after the apply's command pulses
+      if (reaction_pending) begin
+        reaction_pending = 1'b0;
+        $fwrite(dump, "apply %0d %0d %h %0d %s\n", applies, apply_state, apply_command[3:0], apply_busy,
+                dut.u_acq_sequencer.state.name());
+        applies++;
+      end
+
+      // An apply that ends the capture or sweep. settings_applied is taken at the register
+      // block's port, which the bench can read whether or not the top uses it.
+      if (apply_armed && (dut.acquisition_abort || dut.state_load || dut.u_config_regs.settings_applied)) begin
         apply_armed = 1'b0;
         apply_seen = 1'b1;
+        reaction_pending = 1'b1;
         apply_cycle = core_cycles;
+        apply_capture_cycles = core_cycles - capture_start_cycle;
         apply_busy = dut.fft_busy;
         apply_stage = int'(dut.u_fft_engine.issue_stage);
         apply_count = int'(dut.u_fft_engine.issue_count);
         apply_state = int'(dut.sequencer_state);
+
+        // A restart can begin the next capture before the APPLY frame's write has returned,
+        // so the watch for it starts here rather than in the case
+        watch_next = 1'b1;
         if (dut.fft_busy) begin
           in_flight = 1'b1;
           flight_transform = transforms;
@@ -480,9 +528,15 @@ module tb;
   end
 
   // Expected results
-  function automatic int tone_bin(input bit cruise);
-    return (TONE_BINS * (cruise ? 2 : 1)) & 1023;
+  function automatic int tone_bin(input int offset_bins, input bit cruise);
+    return (offset_bins * (cruise ? 2 : 1)) & 1023;
   endfunction
+
+  task automatic take_staged();
+    tone_bins = staged_tone_bins;
+    best_expected = staged_best;
+    hypotheses_expected = staged_hypotheses;
+  endtask
 
   function automatic logic [47:0] expected_phase(input logic [15:0] theta, input int bin, input longint index);
     longint k;
@@ -493,14 +547,11 @@ module tb;
   // One case: an acquisition, the apply in the middle of the best hypothesis's transform, and
   // the acquisition after it
   task automatic run_case(input string name, input logic [31:0] command, input bit restarts, input int delay);
-    logic [31:0] status_word;
-    logic [31:0] peak;
-    logic [31:0] magnitude;
-    logic [31:0] fft_cycles;
-    longint      start;
-    int          first_handover;
-    bit          cruise;
+    longint start;
+    int     first_handover;
+    int     flight_tone_bins;
 
+    cases++;
     apply_seen = 1'b0;
     finished = 1'b0;
     cut_short = 1'b0;
@@ -510,15 +561,16 @@ module tb;
     // Acquisition up to the best hypothesis's transform
     start = core_cycles;
     write_reg(R_APPLY, APPLY_ACQUIRE);
-    wait (sweep_starts == BEST_HYPOTHESIS + 1 && dut.fft_busy || core_cycles - start > MAX_ACQUISITION_CYCLES);
-    if (sweep_starts != BEST_HYPOTHESIS + 1) begin
-      $fatal(1, "%s: the sweep did not reach hypothesis %0d", name, BEST_HYPOTHESIS);
+    wait (sweep_starts == best_expected + 1 && dut.fft_busy || core_cycles - start > MAX_ACQUISITION_CYCLES);
+    if (sweep_starts != best_expected + 1) begin
+      $fatal(1, "%s: the sweep did not reach hypothesis %0d", name, best_expected);
     end
     wait_cycles(delay);
 
     // The apply
     next_capture_cycle = -1;
     next_start_cycle = -1;
+    apply_command = command;
     apply_armed = 1'b1;
     start = core_cycles;
     write_reg(R_APPLY, command);
@@ -526,7 +578,10 @@ module tb;
     if (!apply_seen) begin
       $fatal(1, "%s: the apply did not reach the sequencer within %0d cycles", name, APPLY_WAIT_CYCLES);
     end
-    watch_next = 1'b1;
+    flight_tone_bins = tone_bins;
+    if (command[0]) begin
+      take_staged();
+    end
     if (!restarts) begin
       write_reg(R_APPLY, APPLY_ACQUIRE);
     end
@@ -565,10 +620,10 @@ module tb;
         failures++;
         $error("%s: the transform took %0d cycles, the ones before it %0d", name, flight_fft_cycles, normal_fft_cycles);
       end
-      if (flight_bin != 10'(tone_bin(flight_cruise)) || flight_magnitude < THRESHOLD) begin
+      if (flight_bin != 10'(tone_bin(flight_tone_bins, flight_cruise)) || flight_magnitude < THRESHOLD) begin
         failures++;
         $error("%s: the transform in flight found bin %0d with magnitude %0d, expected bin %0d at %0d or more", name,
-               flight_bin, flight_magnitude, tone_bin(flight_cruise), THRESHOLD);
+               flight_bin, flight_magnitude, tone_bin(flight_tone_bins, flight_cruise), THRESHOLD);
       end
     end
 
@@ -590,7 +645,86 @@ module tb;
         failures++;
         $error("%s: the next sweep started the engine before the transform in flight had finished", name);
       end
+      if (restarts && next_capture_cycle - apply_cycle > RESTART_CYCLES) begin
+        failures++;
+        $error("%s: the next capture began %0d cycles after the apply, more than %0d", name,
+               next_capture_cycle - apply_cycle, RESTART_CYCLES);
+      end
     end
+    if (handover_block <= flight_block) begin
+      failures++;
+      $error("%s: the handover came from capture %0d, not from one after the apply", name, handover_block);
+    end
+    check_next_acquisition(name);
+  endtask
+
+  // A settings apply in the middle of a capture. The capture must begin again, so that the
+  // sweep and the handover come from samples taken with the new CENTER_FREQ.
+  task automatic run_capture_case(input string name, input int delay);
+    longint start;
+    int     first_handover;
+    int     first_capture_start;
+
+    cases++;
+    apply_seen = 1'b0;
+    watch_next = 1'b0;
+    first_handover = handovers;
+    first_capture_start = capture_starts;
+
+    // Acquisition into its capture
+    start = core_cycles;
+    write_reg(R_APPLY, APPLY_ACQUIRE);
+    wait (capture_starts > first_capture_start || core_cycles - start > APPLY_WAIT_CYCLES);
+    if (capture_starts == first_capture_start) begin
+      $fatal(1, "%s: the acquisition start began no capture", name);
+    end
+    wait_cycles(delay);
+
+    // The apply
+    next_capture_cycle = -1;
+    next_start_cycle = -1;
+    apply_command = APPLY_SETTINGS;
+    apply_armed = 1'b1;
+    start = core_cycles;
+    write_reg(R_APPLY, APPLY_SETTINGS);
+    wait (apply_seen || core_cycles - start > APPLY_WAIT_CYCLES);
+    if (!apply_seen) begin
+      $fatal(1, "%s: the apply did not reach the sequencer within %0d cycles", name, APPLY_WAIT_CYCLES);
+    end
+    take_staged();
+
+    $display("%s: %s: the apply reached the sequencer in %s, %0d cycles after the capture began, with the engine %s",
+             label, name, STATE_NAMES[apply_state], apply_capture_cycles, apply_busy ? "busy" : "idle");
+    if (apply_state != CAPTURE || apply_busy) begin
+      failures++;
+      $error("%s: the apply did not fall in a capture (sequencer in %s, engine busy %0b)", name,
+             STATE_NAMES[apply_state], apply_busy);
+    end
+
+    // The capture begins again
+    wait (handovers > first_handover || core_cycles - apply_cycle > MAX_ACQUISITION_CYCLES);
+    if (handovers == first_handover) begin
+      failures++;
+      $error("%s: no handover within %0d core cycles of the apply", name, MAX_ACQUISITION_CYCLES);
+      return;
+    end
+    if (next_capture_cycle < 0 || next_capture_cycle - apply_cycle > RESTART_CYCLES) begin
+      failures++;
+      $error("%s: the capture did not begin again within %0d cycles of the apply", name, RESTART_CYCLES);
+    end else begin
+      $display("%s: %s: the capture began again %0d cycles after the apply", label, name,
+               next_capture_cycle - apply_cycle);
+    end
+    check_next_acquisition(name);
+  endtask
+
+  // The acquisition after an apply, from its handover and a snapshot
+  task automatic check_next_acquisition(input string name);
+    logic [31:0] status_word;
+    logic [31:0] peak;
+    logic [31:0] magnitude;
+    logic [31:0] fft_cycles;
+    bit          cruise;
 
     cruise = handover_cruise;
     write_reg(R_SNAPSHOT, 32'd1);
@@ -601,18 +735,20 @@ module tb;
     $display("%s: %s: next acquisition in %s: STATUS %h, bin %0d, hypothesis %0d of %0d, magnitude %0d, FFT_CYCLES %0d, handover at loop sample %0d, frequency %012h, rate %012h, phase step %012h",
              label, name, cruise ? "cruise" : "wide", status_word, peak[9:0], peak[19:16], status_word[8:4],
              magnitude[16:0], fft_cycles[15:0], handover_index, handover_freq, handover_rate, handover_phase);
-    if (handover_block <= flight_block) begin
+    if (block_start[handover_block] < apply_cycle) begin
       failures++;
-      $error("%s: the handover came from capture %0d, not from one after the apply", name, handover_block);
+      $error("%s: the handover came from capture %0d, which began %0d cycles before the apply", name,
+             handover_block, apply_cycle - block_start[handover_block]);
     end
     if (int'(status_word[1:0]) != TRACK || !status_word[9] || status_word[3] !== cruise) begin
       failures++;
       $error("%s: STATUS %h after the handover", name, status_word);
     end
-    if (peak[9:0] != 10'(tone_bin(cruise)) || int'(peak[19:16]) != BEST_HYPOTHESIS || int'(status_word[8:4]) != HYPOTHESES) begin
+    if (peak[9:0] != 10'(tone_bin(tone_bins, cruise)) || int'(peak[19:16]) != best_expected
+        || int'(status_word[8:4]) != hypotheses_expected) begin
       failures++;
       $error("%s: bin %0d, hypothesis %0d of %0d, expected bin %0d, hypothesis %0d of %0d", name, peak[9:0],
-             peak[19:16], status_word[8:4], tone_bin(cruise), BEST_HYPOTHESIS, HYPOTHESES);
+             peak[19:16], status_word[8:4], tone_bin(tone_bins, cruise), best_expected, hypotheses_expected);
     end
     if (magnitude[16:0] < THRESHOLD) begin
       failures++;
@@ -629,10 +765,10 @@ module tb;
       $error("%s: handover frequency %012h and rate %012h, expected %012h and 0", name, handover_freq, handover_rate,
              TONE_FREQ);
     end
-    if (handover_phase != expected_phase(handover_theta, tone_bin(cruise), handover_index)) begin
+    if (handover_phase != expected_phase(handover_theta, tone_bin(tone_bins, cruise), handover_index)) begin
       failures++;
       $error("%s: handover phase step %012h, expected %012h", name, handover_phase,
-             expected_phase(handover_theta, tone_bin(cruise), handover_index));
+             expected_phase(handover_theta, tone_bin(tone_bins, cruise), handover_index));
     end
   endtask
 
@@ -667,7 +803,19 @@ module tb;
     write_reg(R_MODE, 32'd0);
     run_case("switch to wide", APPLY_SETTINGS, 1'b1, 3250);
 
-    $fwrite(dump, "end %0d %0d %0d\n", 4, transforms, handovers);
+    // Settings in a sweep and in a capture restart the acquisition, and a load in the same
+    // apply wins over them
+    write_wide(R_RATE_BASE_LO, LATE_RATE_BASE);
+    write_reg(R_HYPOTHESES, LATE_HYPOTHESES);
+    staged_best = LATE_BEST_HYPOTHESIS;
+    staged_hypotheses = LATE_HYPOTHESES;
+    run_case("settings in a sweep", APPLY_SETTINGS, 1'b1, 1600);
+    write_wide(R_CENTER_FREQ_LO, LATE_CENTER_FREQ);
+    staged_tone_bins = LATE_TONE_BINS;
+    run_capture_case("settings in a capture", 30000);
+    run_case("settings with a load", APPLY_SETTINGS | APPLY_LOAD, 1'b0, 2700);
+
+    $fwrite(dump, "end %0d %0d %0d\n", cases, transforms, handovers);
     $fclose(dump);
     $display("%s: %0d transforms, %0d handovers, %0d core cycles in all", label, transforms, handovers, core_cycles);
     if (failures == 0) begin

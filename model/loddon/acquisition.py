@@ -5,6 +5,29 @@ from .dechirp import MASK48, dechirp, to_signed
 
 BLOCK = 1024
 
+# APPLY command bits
+SETTINGS = 0x1
+LOAD = 0x2
+START = 0x4
+ABORT = 0x8
+
+
+def after_apply(state, command):
+    """What the sequencer does with an APPLY that reaches the core in a telemetry state.
+
+    state is "idle", "capture", "sweep" (up to the handover) or "track". The result is
+    "idle", "track", "restart" (a new capture) or the state unchanged. An abort goes before a
+    load and a load before a start. Settings restart a capture or sweep whatever they change,
+    so that one capture and its sweep use one set of them.
+    """
+    if command & ABORT:
+        return "idle"
+    if command & LOAD:
+        return "track"
+    if command & START or (command & SETTINGS and state in ("capture", "sweep")):
+        return "restart"
+    return state
+
 
 def capture(samples):
     """Capture-buffer contents: the first 1,024 valid loop samples as words."""

@@ -108,6 +108,7 @@ module tb;
     .rate_step      (rate_step),
     .hypotheses     (hypotheses),
     .threshold      (threshold),
+    .settings_applied(1'b0),
     .acq_start      (acq_start),
     .acq_abort      (acq_abort),
     .loop_state_load(loop_state_load),
