@@ -203,4 +203,5 @@ include checks/power.mk
 include checks/ramp_switch.mk
 include checks/gate_edges.mk
 include checks/abort.mk
+include checks/goals.mk
 include tests/unit/unit.mk

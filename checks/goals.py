@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Release 1.3's goals beside their figures, each with the report that it was read from.
+
+The goals are reported, not judged: the script fails only when a figure cannot be read.
+"""
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+MODES = ("wide", "cruise", "shift")
+SLOW = "ss_100C_1v60"
+FAST = "ff_n40C_1v95"
+
+# Release 1.2 at 280a9ce: the clock tree row of the power breakdown, the cells' power by
+# activity, and the clk_core tree cells of its hand-off netlist
+RELEASE_TREE_POWER_MW = 6.80
+RELEASE_CELLS_POWER_MW = {"acquisition_wide": 21.10, "tracking_wide": 14.05, "tracking_cruise": 10.07}
+RELEASE_TREE_CELLS = {"clkbuf_16": 782, "clkbuf_8": 0, "clkbuf_4": 383, "clkbuf_2": 0, "clkbuf_1": 0}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    return path.read_text()
+
+
+def tree_figures(folder, mode, corner):
+    path = folder / f"{mode}_{corner}.txt"
+    text = read(path)
+    found = re.search(rf"^{mode}\s+{corner}\s+(\d+) sinks\s+insertion ([0-9.]+) ns\s+skew ([0-9.]+) ns", text, re.M)
+    if not found:
+        raise Unreadable(f"{path} has no insertion and skew line")
+    return float(found[2]), float(found[3]), path
+
+
+def power_figures(path):
+    text = read(path)
+    cells = {}
+    for found in re.finditer(r"^power: (\w+): cells' power ([0-9.]+) mW", text, re.M):
+        cells[found[1]] = float(found[2])
+    header = re.search(r"^unit\s+(.+)$", text, re.M)
+    row = re.search(r"^clock tree\s+(.+)$", text, re.M)
+    if not header or not row:
+        raise Unreadable(f"{path} has no clock tree row in its table by unit")
+    tree = dict(zip(header[1].split(), (float(value) for value in row[1].split())))
+    for activity in RELEASE_CELLS_POWER_MW:
+        if activity not in cells or activity not in tree:
+            raise Unreadable(f"{path} has no figures for {activity}")
+    return cells, tree
+
+
+def tree_cells(path):
+    text = read(path)
+    counts = Counter()
+    for found in re.finditer(r"^\s*sky130_fd_sc_hd__(clkbuf_\d+)\s+clk_core_\w+", text, re.M):
+        counts[found[1]] += 1
+    if not counts:
+        raise Unreadable(f"{path} holds no clk_core tree buffer")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tree", type=Path, required=True, help="folder of make check-tree's reports")
+    parser.add_argument("--power", type=Path, required=True, help="make check-power's report")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json")
+    parser.add_argument("--netlist", type=Path, required=True, help="hand-off netlist")
+    arguments = parser.parse_args()
+
+    rows = []
+    unread = []
+
+    def goal(name, figure, target, met, source):
+        rows.append((name, figure, target, "met" if met else "missed", str(source)))
+
+    for mode in MODES:
+        try:
+            insertion, _, source = tree_figures(arguments.tree, mode, "ss")
+            goal(f"clk_core insertion, {mode}, ss", f"{insertion:.3f} ns", "at most 3.25 ns", insertion <= 3.25, source)
+        except Unreadable as error:
+            unread.append(str(error))
+        for corner in ("ss", "ff"):
+            try:
+                _, skew, source = tree_figures(arguments.tree, mode, corner)
+                goal(f"clk_core skew, {mode}, {corner}", f"{skew:.3f} ns", "at most 0.45 ns", skew <= 0.45, source)
+            except Unreadable as error:
+                unread.append(str(error))
+
+    try:
+        cells, tree = power_figures(arguments.power)
+        goal("clock tree power, tracking in wide", f"{tree['tracking_wide']:.2f} mW",
+             f"below {RELEASE_TREE_POWER_MW:.2f} mW", tree["tracking_wide"] < RELEASE_TREE_POWER_MW, arguments.power)
+        for activity, release in RELEASE_CELLS_POWER_MW.items():
+            goal(f"cells' power, {activity.replace('_', ' in ')}", f"{cells[activity]:.2f} mW",
+                 f"at most {release:.2f} mW", cells[activity] <= release, arguments.power)
+    except Unreadable as error:
+        unread.append(str(error))
+
+    try:
+        counts = tree_cells(arguments.netlist)
+        for size in RELEASE_TREE_CELLS:
+            rows.append((f"clk_core tree {size}", str(counts.get(size, 0)), f"1.2 had {RELEASE_TREE_CELLS[size]}",
+                         "count", str(arguments.netlist)))
+    except Unreadable as error:
+        unread.append(str(error))
+
+    try:
+        figures = json.loads(read(arguments.signoff)).get("figures", {})
+        name = f"setup_slack_wide_{SLOW}_ns"
+        if name not in figures:
+            raise Unreadable(f"{arguments.signoff} has no figure {name}")
+        goal("setup, wide, ss", f"{figures[name]:+.3f} ns", "at least +1.0 ns", figures[name] >= 1.0, arguments.signoff)
+        for mode in MODES:
+            name = f"hold_slack_{mode}_{FAST}_ns"
+            if name not in figures:
+                raise Unreadable(f"{arguments.signoff} has no figure {name}")
+            goal(f"hold, {mode}, ff", f"{figures[name]:+.3f} ns", "at least +0.05 ns", figures[name] >= 0.05,
+                 arguments.signoff)
+    except (Unreadable, json.JSONDecodeError) as error:
+        unread.append(str(error))
+
+    widths = [max(len(row[column]) for row in rows) for column in range(4)] if rows else []
+    for row in rows:
+        print("goals: " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[4])
+    met = sum(row[3] == "met" for row in rows)
+    judged = sum(row[3] in ("met", "missed") for row in rows)
+    print(f"goals: {met} of {judged} met")
+    for message in unread:
+        print(f"goals: cannot read a figure: {message}", file=sys.stderr)
+    return 1 if unread else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
