@@ -110,17 +110,17 @@ set scan_in_delay_stages 4
 set scan_out_port scan_out
 
 # Flops kept off the chains: the clock generator, both stages of every reset
-# synchronizer and the first stage of every data synchronizer. No chain may end on
-# any synchronizer stage.
-set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1*}
+# synchronizer, the first stage of every data synchronizer and the spare flops, whose
+# clocks and inputs an ECO rewires. No chain may end on any synchronizer stage.
+set scan_exclude {u_clock_gen/* u_rst_*/* */u_rst_*/* *u_sync*/stage1* spare_*}
 set synchronizer_flops {*u_sync*/stage*}
 
 # Spare cells
-# A group of ten cells (76 um2) goes at every point of a square grid over the core, and more
+# A group of ten cells (96 um2) goes at every point of a square grid over the core, and more
 # groups go where row area is still farther than spare_reach from every group centre, along
 # the core edge and beside macros. A pitch of 150 um puts open row area within 106 um of a
-# centre, so an ECO wire stays short, and the 169 groups take 2.5% of the placed cell area.
-# The lower row holds the tie cell in its middle with a free site on each side, for npc.2.
+# centre, so an ECO wire stays short. The lower row holds the tie cell in its middle with a
+# free site on each side, for npc.2. The upper row's flop gets its clock at the tree trial.
 set spare_pitch 150.0
 set spare_reach 110.0
 set spare_sample_step 20.0
@@ -133,7 +133,7 @@ set spare_lower_row {
     inv_b sky130_fd_sc_hd__inv_2  nor_a sky130_fd_sc_hd__nor2_2  nor_b sky130_fd_sc_hd__nor2_2
 }
 set spare_upper_row {
-    mux sky130_fd_sc_hd__mux2_2  buf sky130_fd_sc_hd__buf_4
+    mux sky130_fd_sc_hd__mux2_2  buf sky130_fd_sc_hd__buf_4  flop sky130_fd_sc_hd__dfxtp_1
 }
 
 # Global placement
@@ -160,11 +160,15 @@ set tree_drivers {trunk 2 branch auto}
 set tree_beside_fanout 5
 set tree_beside_max 8
 
-# Leaves are halved while they hold over tree_leaf_sinks sinks, where the clock-pin slew
-# at tt passes 150 ps, or over tree_leaf_load fF by the estimate, which sparse flops reach
-# first.
-set tree_leaf_sinks 30
-set tree_leaf_load 60
+# Leaves are halved while they hold over tree_leaf_sinks sinks or an estimated
+# tree_leaf_load fF, which sparse flops reach first. At 30 sinks and 60 fF release 1.2 had
+# 659 leaves, whose clkbuf_16 inputs made the branch nets 400 fF and the leaves half the
+# tree's power. At 40 and 100 the leaves are about 400 and the clock-pin slew stays under
+# 135 ps at tt. A leaf of at most tree_leaf_small_load fF gets the second of tree_leaf_sizes.
+set tree_leaf_sinks 40
+set tree_leaf_load 100
+set tree_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set tree_leaf_small_load 40
 
 # Clock gates on clk_core, the RTL's clock_gate wrappers, found by instance pattern. Each
 # is a node of the tree in place of a tree_gate_level buffer, among its own sinks, with
@@ -179,12 +183,34 @@ set tree_gate_levels {branch 1 leaf 1}
 set tree_gate_early_level trunk
 
 # Balance. Every leaf whose latest sink at ss leads the tree's latest by more than
-# tree_pad_skew gets one tree_pad_buffer in front, up to tree_pad_rounds times. A clkbuf_4
-# driving one leaf input adds about 0.29 ns at ss, and its input is 2.2 fF against 7.9 fF
-# for a clkbuf_16, which keeps the clock power of the delays low.
+# tree_pad_skew steps down one of tree_leaf_sizes while its load is within that size's
+# tree_leaf_size_loads (fF, for 150 ps at tt), and otherwise gets one tree_pad_buffer in
+# front, up to tree_pad_rounds times. A clkbuf_4 driving one leaf input adds about 0.29 ns
+# at ss. The threshold is the skew goal of 0.45 ns less the 0.10 to 0.15 ns that skew widens
+# from the trial to the routed layout.
 set tree_pad_skew 0.30
-set tree_pad_rounds 3
+set tree_pad_rounds 5
+set tree_leaf_size_loads {1e9 60 30}
 set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
+
+# The handover registers load from the sequencer's ungated mode_capture, so their leaves
+# are brought within tree_late_skew of the latest sink (setup in wide rose from +0.80 to
+# +1.18 ns at ss)
+set tree_late_sinks {u_acq_sequencer/loop_load_*}
+set tree_late_skew 0.08
+
+# Spare flip-flops hang on leaves of the gates that are shut in tracking, or else of the loop's
+# gates (clock tree trial)
+set spare_flop_master sky130_fd_sc_hd__dfxtp_1
+set spare_flop_gates {u_acq_sequencer/u_acquire_gate/u_gate u_acq_capture/u_capture_gate/u_gate
+    u_dechirp/u_dechirp_gate/u_gate u_fft_engine/u_transform_gate/u_gate u_peak_search/u_peak_gate/u_gate
+    u_config_regs/u_settings_gate/u_gate u_config_regs/u_telemetry_gate/u_gate}
+set spare_flop_fallback_gates {u_front_end/u_comb_gate/u_gate u_carrier_nco/u_nco_gate/u_gate
+    u_phase_detector/u_cordic_gate/u_gate u_loop_filter/u_filter_gate/u_gate u_turnaround/u_product_gate/u_gate}
+set spare_flop_margin 0.2
+set spare_flop_reach 120.0
+set spare_flop_per_leaf 2
+set spare_flop_pin_load 1.7
 
 set tree_wire_cap 0.17
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

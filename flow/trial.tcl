@@ -404,7 +404,11 @@ proc build_level {net group levels name report {at {}}} {
     foreach {part place} $places {
         incr index
         set child ${name}_$index
-        set buffer [odb::dbInst_create $::block $::buffer_master clk_core_${level}$child]
+        set master $::buffer_master
+        if {[llength $levels] == 0 && [part_load $part] <= $::tree_leaf_small_load} {
+            set master [[ord::get_db] findMaster [lindex $::tree_leaf_sizes 1]]
+        }
+        set buffer [odb::dbInst_create $::block $master clk_core_${level}$child]
         lassign $place x y
         place_cell $buffer $x $y PLACED
         set child_net [odb::dbNet_create $::block clk_core_${level}${child}_out]
@@ -446,12 +450,19 @@ foreach tree $gate_trees {
 global_connect
 detailed_placement
 
-# Early leaves get a buffer in front, beside them
+# Early leaves get a smaller driver, then a buffer in front
 # A gate is slower than the tap it replaces and the sparse units reach their flops late, so
 # the tree is timed at ss with wires estimated from the placement, and every leaf whose
-# latest sink leads the tree's latest by more than tree_pad_skew is delayed by one
-# tree_pad_buffer beside it, up to tree_pad_rounds times.
+# latest sink leads the tree's latest by more than tree_pad_skew steps down one size of
+# tree_leaf_sizes, or once at the smallest gets one tree_pad_buffer beside it, up to
+# tree_pad_rounds times. A smaller leaf driver also takes less clock power and puts less
+# load on the branch above it.
 set_propagated_clock [all_clocks]
+proc leaf_load {leaf} {
+    set net [get_nets [[[$leaf findITerm X] getNet] getName]]
+    return [expr {[$net capacitance [sta::cmd_corner] max] * 1e15}]
+}
+
 proc leaf_latest {leaf} {
     set latest -1e9
     foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
@@ -465,6 +476,24 @@ proc leaf_latest {leaf} {
     }
     return $latest
 }
+# Leaves of the late sinks, the capture registers of the handover load, take smaller drivers
+# until they are within tree_late_skew of the latest sink, so that their launch registers on
+# the free clock do not lead them. They get no pad closer than tree_pad_skew, which could
+# make them the latest.
+set late_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clk_core_leaf* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        foreach pattern $tree_late_sinks {
+            if {![$iterm isOutputSignal] && [string match $pattern [plain_name [[$iterm getInst] getName]]]} {
+                dict set late_leaves [$inst getName] 1
+            }
+        }
+    }
+}
+puts $report "[dict size $late_leaves] leaves hold late sinks"
 set pad_master [[ord::get_db] findMaster $tree_pad_buffer]
 set pads 0
 for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
@@ -476,11 +505,23 @@ for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
     }
     set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
     set padded 0
+    set resized 0
     dict for {name arrival} $latest {
-        if {$arrival >= $tree_latest - $tree_pad_skew} {
+        set early [expr {$arrival < $tree_latest - $tree_pad_skew}]
+        if {!$early && !([dict exists $late_leaves $name] && $arrival < $tree_latest - $tree_late_skew)} {
             continue
         }
         set leaf [$block findInst $name]
+        set size [lsearch -exact $tree_leaf_sizes [[$leaf getMaster] getName]]
+        if {$size >= 0 && $size < [llength $tree_leaf_sizes] - 1
+                && [leaf_load $leaf] <= [lindex $tree_leaf_size_loads [expr {$size + 1}]]} {
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $tree_leaf_sizes [expr {$size + 1}]]]
+            incr resized
+            continue
+        }
+        if {!$early} {
+            continue
+        }
         set input [$leaf findITerm A]
         set upper [$input getNet]
         set pad [odb::dbInst_create $block $pad_master clk_core_pad_[incr pads]]
@@ -494,14 +535,157 @@ for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
         [$pad findITerm X] connect $pad_net
         incr padded
     }
-    puts $report [format "pad round %d: tree latest %.3f ns, %d leaves delayed" $round $tree_latest $padded]
-    if {$padded == 0} {
+    puts $report [format "pad round %d: tree latest %.3f ns, %d leaves smaller, %d delayed" \
+        $round $tree_latest $resized $padded]
+    if {$padded + $resized == 0} {
         break
     }
     global_connect
     detailed_placement
 }
 dict set level_counts pad $pads
+
+# Spare flip-flops on early leaves of gated groups
+# Each spare flop's clock pin joins the nearest leaf below one of spare_flop_gates, which are
+# shut in tracking, or else below one of spare_flop_fallback_gates, whose latest sink leads the
+# tree's latest by spare_flop_margin or more, within spare_flop_reach of one of its sinks, at
+# most spare_flop_per_leaf to a leaf. The flop's load then cannot move the latest sink. A flop
+# that finds no leaf is removed, because a flop without a clock would be an unclocked endpoint
+# in every mode.
+proc gate_of_leaf {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [[$driver getMaster] getName]
+        if {[regexp {__s?dlclkp_} $cell]} {
+            return $driver
+        }
+        if {![regexp {__(clk)?buf_} $cell]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+estimate_parasitics -placement
+set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_leaf*]
+set tree_latest -1e9
+set candidates {}
+foreach name $leaves {
+    set leaf [$block findInst $name]
+    set latest [leaf_latest $leaf]
+    set tree_latest [expr {max($tree_latest, $latest)}]
+    set gate [gate_of_leaf $leaf]
+    if {$gate eq ""} {
+        continue
+    }
+    set tier ""
+    foreach {rank patterns} [list 0 $spare_flop_gates 1 $spare_flop_fallback_gates] {
+        foreach pattern $patterns {
+            if {$tier eq "" && [string match $pattern [plain_name [$gate getName]]]} {
+                set tier $rank
+            }
+        }
+    }
+    if {$tier ne ""} {
+        lappend candidates [list $leaf $latest $gate $tier]
+    }
+}
+set leaf_sinks [dict create]
+set leaf_room [dict create]
+set usable {}
+foreach candidate $candidates {
+    lassign $candidate leaf latest gate tier
+    if {$latest > $tree_latest - $spare_flop_margin} {
+        continue
+    }
+    set points {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        }
+    }
+    dict set leaf_sinks [$leaf getName] $points
+    set size [lsearch -exact $tree_leaf_sizes [[$leaf getMaster] getName]]
+    dict set leaf_room [$leaf getName] [expr {[lindex $tree_leaf_size_loads $size] - [leaf_load $leaf]}]
+    lappend usable $candidate
+}
+set spare_flops [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $spare_flop_master ? [$inst getName] : ""}}] spare_*]]
+set taken [dict create]
+set attached 0
+set removed 0
+array set tier_counts {0 0 1 0}
+foreach name $spare_flops {
+    set flop [$block findInst $name]
+    set clock [$flop findITerm CLK]
+    lassign [$clock getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set best ""
+    foreach tier {0 1} {
+        set best_distance $spare_flop_reach
+        foreach candidate $usable {
+            set leaf [lindex $candidate 0]
+            if {[lindex $candidate 3] != $tier || ([dict exists $taken [$leaf getName]]
+                    && [llength [dict get $taken [$leaf getName]]] >= $spare_flop_per_leaf)} {
+                continue
+            }
+            foreach {sink_x sink_y} [dict get $leaf_sinks [$leaf getName]] {
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                set added [expr {$distance * $tree_wire_cap + $spare_flop_pin_load}]
+                if {$distance < $best_distance && $added <= [dict get $leaf_room [$leaf getName]]} {
+                    set best_distance $distance
+                    set best $candidate
+                }
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        puts $report [format "%-28s removed, no leaf within %.0f um" $name $spare_flop_reach]
+        set low [$clock getNet]
+        $low setDoNotTouch 0
+        $flop setDoNotTouch 0
+        odb::dbInst_destroy $flop
+        $low setDoNotTouch 1
+        incr removed
+        continue
+    }
+    lassign $best leaf latest gate tier
+    incr tier_counts($tier)
+    dict set leaf_room [$leaf getName] [expr {[dict get $leaf_room [$leaf getName]] - $best_distance * $tree_wire_cap - $spare_flop_pin_load}]
+    dict lappend taken [$leaf getName] $name
+    set low [$clock getNet]
+    $flop setDoNotTouch 0
+    $low setDoNotTouch 0
+    $clock disconnect
+    $clock connect [[$leaf findITerm X] getNet]
+    $low setDoNotTouch 1
+    $flop setDoNotTouch 1
+    incr attached
+    puts $report [format "%-28s on %s below %s, %.0f um, %.3f ns ahead of the latest" \
+        $name [$leaf getName] [$gate getName] $best_distance [expr {$tree_latest - $latest}]]
+}
+estimate_parasitics -placement
+set after -1e9
+foreach name $leaves {
+    set after [expr {max($after, [leaf_latest [$block findInst $name]])}]
+}
+puts $report [format "spare flops: %d of %d clocked (%d shut in tracking, %d on other gates) from %d usable leaves, %d removed, tree latest %.3f ns before and %.3f ns after" \
+    $attached [llength $spare_flops] $tier_counts(0) $tier_counts(1) [llength $usable] $removed $tree_latest $after]
 
 dict for {level count} $level_counts {
     puts $report [format "%-8s %4d buffers" $level $count]
