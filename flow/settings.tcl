@@ -193,11 +193,6 @@ set tree_pad_rounds 5
 set tree_leaf_size_loads {1e9 60 30}
 set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
 
-# The handover registers load from the sequencer's ungated mode_capture, so their leaves
-# are brought within tree_late_skew of the latest sink (setup in wide rose from +0.80 to
-# +1.18 ns at ss)
-set tree_late_sinks {u_acq_sequencer/loop_load_*}
-set tree_late_skew 0.08
 
 # Spare flip-flops hang on leaves of the gates that are shut in tracking, or else of the loop's
 # gates (clock tree trial)

@@ -476,24 +476,6 @@ proc leaf_latest {leaf} {
     }
     return $latest
 }
-# Leaves of the late sinks, the capture registers of the handover load, take smaller drivers
-# until they are within tree_late_skew of the latest sink, so that their launch registers on
-# the free clock do not lead them. They get no pad closer than tree_pad_skew, which could
-# make them the latest.
-set late_leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![string match clk_core_leaf* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        foreach pattern $tree_late_sinks {
-            if {![$iterm isOutputSignal] && [string match $pattern [plain_name [[$iterm getInst] getName]]]} {
-                dict set late_leaves [$inst getName] 1
-            }
-        }
-    }
-}
-puts $report "[dict size $late_leaves] leaves hold late sinks"
 set pad_master [[ord::get_db] findMaster $tree_pad_buffer]
 set pads 0
 for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
@@ -507,8 +489,7 @@ for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
     set padded 0
     set resized 0
     dict for {name arrival} $latest {
-        set early [expr {$arrival < $tree_latest - $tree_pad_skew}]
-        if {!$early && !([dict exists $late_leaves $name] && $arrival < $tree_latest - $tree_late_skew)} {
+        if {$arrival >= $tree_latest - $tree_pad_skew} {
             continue
         }
         set leaf [$block findInst $name]
@@ -517,9 +498,6 @@ for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
                 && [leaf_load $leaf] <= [lindex $tree_leaf_size_loads [expr {$size + 1}]]} {
             $leaf swapMaster [[ord::get_db] findMaster [lindex $tree_leaf_sizes [expr {$size + 1}]]]
             incr resized
-            continue
-        }
-        if {!$early} {
             continue
         }
         set input [$leaf findITerm A]
