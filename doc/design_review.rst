@@ -13,7 +13,9 @@ design as built, and rows 26 to 32 come from the closure of the first
 signed-off layout. Rows 33 to 38 come from the review of release 1.0 and
 the change of release 1.1, which went through the same review, and rows
 39 to 51 from the review of release 1.1 and of the clock-gating change of
-release 1.2. Bench runs are named as in the testbench. Whether a
+release 1.2. Rows 52 to 54 are faults and gaps found by new runs on the
+1.2 RTL, and rows 55 to 65 come from the review of release 1.2 and of the
+plan for release 1.3. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -528,3 +530,125 @@ run has passed is recorded in runs/, not here.
      - No output reads them before that load.
      - sign-off's gatesim from random starts and all ones, ``make
        check-reset``
+   * - 52
+     - An abort, a loop-state load or a mode switch can end a sweep while
+       the FFT engine is in the middle of a transform. A transform gate or
+       reset tied to the sequencer's state would stop the transform half
+       way, and no run showed it (row 50).
+     - medium
+     - None needed. The engine has no abort and finishes under its own
+       busy, its gate follows that busy, and the next sweep waits for it.
+     - ``make check-abort`` (abort in stage 10, load in stage 2, switch
+       to cruise in stage 5 and back in stage 7), fault
+       ``transform_gate_follows_sequencer``
+   * - 53
+     - A CIC output shift in cruise one bit off (14 or 16) scales the loop
+       samples by 2 or 1/2 and hardly moves the phase angles, so every
+       testbench run passes with it.
+     - medium
+     - None in the RTL, which shifts by 15. The loop unit testbench
+       compares every loop sample bit for bit with the model.
+     - loop unit testbench (``make unit``), faults
+       ``cruise_cic_shift_14`` and ``cruise_cic_shift_16``
+   * - 54
+     - An APPLY with settings that leave MODE as it is, reaching the core
+       in a capture or a sweep, did not restart acquisition, against the
+       interface specification. A sweep then ran under two sets of
+       settings, or a handover added a peak from a capture around the old
+       CENTER_FREQ to the new one.
+     - high
+     - The register block's ``settings_applied`` pulse restarts the
+       sequencer in a capture or a sweep, after abort and load in
+       precedence (release 1.3). The reference model has the same rule.
+     - ``make check-abort`` (settings in a sweep, in a capture, with a
+       load), fault ``settings_apply_ignored``
+   * - 55
+     - clk_core insertion at ss had 0.089 ns of margin in 1.2, so any
+       change near the FFT engine's flops or their gate broke the 3.5 ns
+       limit.
+     - high
+     - The tree's stages were measured (runs/tree_1.2.rst) and the leaves
+       made larger and sized to their load, which lightens the branch
+       nets. The goal of 3.25 ns was not reached (runs/clock_tree_1.3.rst).
+     - ``make check-tree`` over every sink, ``make goals``
+   * - 56
+     - The spare groups held no flip-flop, so a metal-only fix that needs
+       a register was impossible.
+     - medium
+     - Each group is built with a dfxtp_1, which the tree trial clocks
+       from a gated leaf or removes (integration notes, section Spare
+       cells).
+     - ``make check-tree`` (spare flops among the sinks), sign-off's
+       equiv, gatesim, structure and constrained checks
+   * - 57
+     - Setup in wide fell 0.32 ns in 1.2 at the handover load, whose
+       capture registers sat behind the sequencer's gate on the root net
+       and were clocked 0.39 ns before their ungated launch register.
+       Shift hold at ff fell to +0.020 ns at a ring input.
+     - medium
+     - The 1.3 tree clocks the handover registers 0.02 ns before their
+       launch register. No rule of the tree holds that: a rule that
+       brought their leaves within 0.08 ns of the latest sink was tried and
+       changed nothing, so the figure rests on this layout. The ring
+       input's hold follows the port registers' mean clock arrival, which
+       the new tree moved.
+     - sign-off's slack check, ``make goals``
+   * - 58
+     - 1,165 tree buffers for 5,946 sinks in 1.2, 383 of them delay pads,
+       and the tree was 5.8 of the 14.1 mW of cells' power in tracking
+       in wide.
+     - medium
+     - Larger leaves, small leaves on clkbuf_8, early leaves on smaller
+       drivers before any pad.
+     - ``make check-power``, ``make tree-breakdown``, ``make goals``
+   * - 59
+     - Spare flip-flops beside the SRAM clock pins land on the latest
+       sinks and take about 0.22 ns of insertion.
+     - high
+     - A spare flop goes only on a leaf under a clock gate, never on an
+       SRAM leaf, whose latest sink leads the tree's latest by 0.2 ns or
+       more, and within the load that keeps its slew.
+     - ``make check-tree`` over every sink, the trial's spare report
+   * - 60
+     - Skew widens 0.1 to 0.17 ns from the trial to the routed layout, so
+       a pad threshold raised toward the limit misses the skew goal or the
+       limit once routed, and each pad removed moves a leaf earlier at ff.
+     - medium
+     - The threshold stays at 0.30 ns, the goal of 0.45 ns less the
+       widening. Hold at ff is judged on the routed layout.
+     - ``make check-tree`` at ss and ff, sign-off's slack check
+   * - 61
+     - The mux cells, the root driver and the ``clk_core`` load are held
+       by 4 to 6 ps of pulse margin, which neither the trial nor the
+       global route shows.
+     - high
+     - None of them changed in release 1.3.
+     - ``make check-mux``, ``make check-switch-sdf`` at ss, tt and ff
+   * - 62
+     - Goals stricter than the requirements, made bars, would block a
+       release that beats 1.2 everywhere else.
+     - low
+     - The goals are reported by ``make goals`` and the bars stay those of
+       1.2.
+     - ``make goals``
+   * - 63
+     - Ungated spare flip-flops would cost about 0.6 to 1.4 mW in
+       tracking in wide.
+     - medium
+     - Spare flops hang on gated leaves, those of gates shut in tracking
+       first. The power of every spare flop is read from the power runs.
+     - ``make check-power`` (runs/spare_flops.rst)
+   * - 64
+     - A spare flop whose clock pin is tied low is an unclocked endpoint
+       in every mode, and the flow's constraint check stops on it.
+     - medium
+     - A spare flop that finds no usable leaf is removed at the trial.
+     - the flow's SDC check in ``make handoff``, sign-off's constrained
+       check
+   * - 65
+     - Only about a third of the spare groups keep a flip-flop, because
+       usable gated leaves lie in the acquisition, configuration and loop
+       areas, not along the west and east edges or the top row.
+     - low
+     - None. An ECO there takes the nearest group's flop or a new cell.
+     - the trial's spare report, runs/spare_flops.rst

@@ -1381,6 +1381,21 @@ in the FFT engine), and 1.238 ns and 0.151 ns at ff, with 85 ps of
 clock-pin slew at tt (main build at 7077d19, ``make check-tree``). The
 insertion margin is therefore 0.09 ns, less than 1.1's 0.19 ns.
 
+Release 1.3 keeps that structure and changes the leaves
+(runs/tree_1.2.rst, runs/clock_tree_1.3.rst). In 1.2 the 659 leaves'
+clkbuf_16 inputs were about a quarter of each large branch net, and the
+leaves half of the tree's power in tracking. A leaf now holds up to 40
+sinks or 100 fF, a leaf of at most 40 fF is a clkbuf_8, and a leaf more
+than 0.3 ns ahead of the latest sink steps down to clkbuf_8 and then
+clkbuf_4, within 60 and 30 fF of load for 150 ps of slew at tt, before it
+gets a clkbuf_4 in front. The tree has 403 clkbuf_16, 113 clkbuf_8 and
+248 clkbuf_4 against 1.2's 782 and 383, and takes 4.41 mW in tracking in
+wide against 5.82 mW. Routed and extracted, insertion at ss is 3.392 ns
+and skew 0.403 ns in wide, 1.227 ns and 0.152 ns at ff, with 127 ps of
+clock-pin slew at tt. The latest sink is a settings register behind a
+gate in place of a tap. The same tree on the 1.2 RTL gave 3.320 ns, so
+the figure moves by about 0.07 ns with the placement.
+
 Timing budgets
 ==============
 
@@ -1456,7 +1471,10 @@ The flops of ``clock_gen``, both stages of every reset synchronizer and
 the first stage of every data synchronizer stay off the chains, and no
 chain ends on a synchronizer. The reset synchronizers must stay off,
 because a shifted 0 in a second stage would clear its whole domain in
-the middle of a shift. In ``test_mode`` each synchronizer passes its
+the middle of a shift. The spare flip-flops (release 1.3) stay off as
+well: an ECO that uses one rewires its D, Q and clock, and on a chain it
+would also have to be cut out of the chain and the chain stitched again,
+which changes the chain's length and the test patterns. In ``test_mode`` each synchronizer passes its
 pin instead. Synthesis at one butterfly gives 7,521 registers, a few of
 which stay off the chains, so a chain holds about 940 flops, 2% is
 about 19, and one load at 20 MHz takes about 47 us.
@@ -1663,15 +1681,23 @@ short test can reach.
   That run lets the new rate start at a step up to 16 cycles before the
   first edge of the new clock, so a step gained that close before a
   switch would pass as an early rate change. It tries one switch timing.
-* The spare-cell groups hold no flip-flop, because on ``clk_core`` the
-  spare flops took the tree past its insertion or clock-pin slew limit.
-* The clock-tree insertion margin at ss is 0.09 ns, at the FFT engine's
-  gated flops. A change that moves those flops or their gate needs
-  ``make check-tree`` before anything else.
-* No run aborts an acquisition in the middle of a transform with the real
-  FFT engine. The dechirp and transform gates follow their own busy, so
-  the work would finish as in release 1.1, but only the sequencer's unit
-  testbench (with a model of the engine) changes modes during a sweep.
+* Only 50 of the 169 spare groups keep their flip-flop, since a spare flop
+  needs a gated leaf 0.2 ns ahead of the latest sink within 120 um. The
+  west and east edges and the row above the SRAMs have none.
+* The clock-tree insertion margin at ss is 0.11 ns, at the configuration
+  settings registers, and about 0.07 ns of it moves with the placement. A
+  change that moves flops under a gate in place of a tap, or the gate,
+  needs ``make check-tree`` before anything else.
+* ``make check-abort`` ends acquisition in the middle of a transform with
+  the real FFT engine, by each kind of APPLY, but not during a dechirp
+  pass, in DECIDE, PHASE, COMPUTE or WAIT, nor with settings and an abort
+  in one APPLY. It runs on the RTL only, because it reads internal
+  signals. The sequencer's next START never waits for the engine's busy;
+  that is safe only because a capture outlasts a transform, and no run can
+  reach the sweep's guard on the engine's busy.
+* The testbench never applies settings during an acquisition, so sign-off's
+  mutant draw cannot catch a fault in the sequencer's restart on
+  ``settings_applied``. ``make check-abort`` covers it.
 * Each gate's enable covers its group's loads by construction and by the
   testbench's runs. A gate that stays open only costs power, so no port
   shows it. ``make check-gate-edges`` counts the edges at every gate in
