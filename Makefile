@@ -144,7 +144,7 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Continuous integration: the testbench through sign-off, unit benches, synthesis
+# Continuous integration: the testbench through sign-off, unit benches and the abort run, synthesis
 # and the flow through placement with its setup check, equivalence of the
 # synthesized and placed netlists, early sign-off on the placed DEF, the
 # floorplan check, and the ECO flow's worked example (release 1.1's ramp change on the
@@ -156,7 +156,7 @@ ci: $(CI_STEPS)
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_bench
 
-ci-unit: unit
+ci-unit: unit check-abort
 
 ci-synth: synth equiv
 
