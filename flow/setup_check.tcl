@@ -19,9 +19,34 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
     -generated_clocks
 set found [sta::redirect_string_end]
 
+# The spare flops' clock pins stay on their groups' tie nets until the tree trial gives each
+# a gated leaf or removes the flop, so before the trial they are left out of the unclocked
+# pins. The hand-off's constraint check and sign-off see them after it.
 set listing ""
 set endpoints 0
+set unclocked ""
+set unclocked_pins {}
 foreach line [split $found \n] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        set unclocked $line
+        continue
+    }
+    if {$unclocked ne "" && [regexp {^  (\S+)$} $line -> name]} {
+        if {![string match spare_*_flop/CLK [plain_name $name]]} {
+            lappend unclocked_pins $name
+        }
+        continue
+    }
+    if {$unclocked ne ""} {
+        if {[llength $unclocked_pins] > 0} {
+            append listing "$unclocked\n"
+            foreach name $unclocked_pins {
+                append listing "  $name\n"
+            }
+        }
+        set unclocked ""
+        set unclocked_pins {}
+    }
     if {[regexp {unconstrained endpoints} $line]} {
         set endpoints 1
         continue
@@ -38,6 +63,12 @@ foreach line [split $found \n] {
     set endpoints 0
     if {[string trim $line] ne ""} {
         append listing "$line\n"
+    }
+}
+if {$unclocked ne "" && [llength $unclocked_pins] > 0} {
+    append listing "$unclocked\n"
+    foreach name $unclocked_pins {
+        append listing "  $name\n"
     }
 }
 set out [open $report w]
