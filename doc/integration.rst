@@ -342,6 +342,43 @@ every data port and compares the slack at each port with the routed
 block's own timing. In the closure run all 280 port timings agree
 within 10 ps.
 
+Release 1.3
+===========
+
+Release 1.3 is a new base layout, made by the flow from ``rtl/``, and a
+drop-in replacement for release 1.2. Its clock tree is reworked for power
+and margin, its spare groups hold flip-flops, and the sequencer now
+restarts acquisition on a settings apply as the interface specification
+always said.
+
+* Ports, pin shapes, pin order and the outline are those of 1.2. The LEF
+  is unchanged apart from the antenna figures of the ports.
+* The RTL has one functional change. An APPLY with settings (bit 0) that
+  reaches the core during a capture or a sweep now restarts acquisition
+  with a new capture, as in the interface specification, section When
+  requests meet. In 1.2 the register block's ``settings_applied`` pulse
+  was left open, so the settings took effect in the middle of the sweep,
+  or the handover added a peak taken around the old CENTER_FREQ to the new
+  one. A host that stages acquisition settings only while acquisition is
+  idle or tracking sees no difference. ``make check-abort`` shows the old
+  behaviour failing and the new one passing.
+* ``clk_core`` insertion at ss is 3.392 ns against 1.2's 3.411 ns, skew
+  0.403 ns against 0.380 ns, and 1.227 / 0.152 ns at ff. The tree has
+  403 clkbuf_16, 113 clkbuf_8 and 248 clkbuf_4 (1.2: 782 clkbuf_16 and
+  383 clkbuf_4).
+* Port timing is new in the Liberty models, and every port still meets
+  the budgets of section Port budgets, which sign-off's port checks and
+  ``make check-model`` (280 of 280 port timings) confirm.
+* 50 spare flip-flops, in the spare groups (section Spare cells).
+* Power falls in every activity. The cells' power is 12.7 mW in tracking
+  in wide against 1.2's 14.1 mW, 9.3 mW in tracking in cruise against
+  10.1 mW, and 19.2 mW in acquisition against 21.1 mW. The clk_core tree
+  takes 4.4 mW of it in tracking in wide against 5.8 mW. The SRAM part is
+  an estimate and unchanged.
+* The GDS, both netlists, the SPEF files, the Liberty models and the SDCs
+  are new. The SDCs differ from 1.2's only in the flops that they name
+  as reference pins.
+
 Release 1.2
 ===========
 
@@ -408,27 +445,49 @@ Spare cells
 The routed layout carries 169 spare-cell groups for metal-only ECOs,
 placed and fixed before global placement. Each group holds two
 nand2_2, two nor2_2, two inv_2, a mux2_2, a buf_4 and a conb_1 tie
-cell, in two rows (1,521 cells, 9,304 um2).
+cell, in two rows, and 50 of them also a dfxtp_1 flip-flop.
 
 Groups on the 150 um grid are named by grid column and row,
 ``spare_C_R_ROLE`` (for example ``spare_7_3_nand_a``), and the 17 groups
 along the core edge and beside the SRAMs ``spare_edge_N_ROLE``. The
-roles are nand_a, nand_b, nor_a, nor_b, inv_a, inv_b, mux, buf and tie.
-The flow's report ``reports/spare_cells.txt`` gives each group's centre.
+roles are nand_a, nand_b, nor_a, nor_b, inv_a, inv_b, mux, buf, flop and
+tie. The flow's report ``reports/spare_cells.txt`` gives each group's
+centre, and ``reports/clock_trunk.txt`` each flop's clock.
 
 Every input of a group is on its tie cell's low output (net
 ``spare_C_R_low``), and every output is open. To use a gate, an ECO cuts
 its inputs off that net and connects its inputs and output to the new
-nets. The gates, tie cells and tie nets are dont_touch, so the ECO
+nets. The gates, flops, tie cells and tie nets are dont_touch, so the ECO
 script clears that first.
 
-The groups hold no flip-flop. A spare flop needs a clock, and on
-``clk_core`` the 169 of them took the tree past its 3.5 ns insertion
-limit or past the 150 ps clock-pin slew (runs/spare_cells.rst). An ECO
-that needs a register places a new cell.
+Spare flip-flops
+----------------
+
+A spare flop's D is on the tie net and its Q is open. Its clock pin is on
+a ``clk_core`` leaf under a clock gate, chosen by the tree trial: the
+nearest leaf within 120 um under a gate that is shut in tracking (33
+flops, below the dechirp, FFT engine, sequencer, peak search and capture
+gates), or else under a loop gate (17 flops, below the turnaround's and the
+phase detector's). Each such leaf leads the latest sink by 0.2 ns or more
+at the trial, so the flop's load moves no insertion figure. A flop under a
+shut gate sees no edge in tracking, and all 50 together take about
+13 uW in tracking in wide (runs/spare_flops.rst). The spare flops are off
+the scan chains.
+
+The 119 groups where no such leaf was in reach have no flop, which is
+most of the west and east edges and the row above the SRAMs. The map is in
+runs/spare_flops.rst.
+
+An ECO that uses a spare flop on the clock it has connects D and Q only.
+For another clock, or an ungated register, it moves the clock pin to a
+leaf of that clock nearby: cut CLK from its leaf net, connect it to the
+new leaf's net (``clk_core_leaf*_out`` nets, or a gate's leaf), and reroute
+that net. The new leaf gains the flop's pin (1.7 fF) and the wire, so the
+ECO reruns ``make check-tree``. A flop whose function needs a reset or an
+enable takes its gates from the group.
 
 The 150 um pitch puts 99% of the logic cells within 98 um of a group,
-so an ECO wire stays short, and the spares take about 2% of the cell
+so an ECO wire stays short, and the spares take about 3% of the cell
 area.
 
 Ramp across a mode switch

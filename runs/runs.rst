@@ -158,3 +158,73 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.549
      - release_1.2.rst
+   * - tree trial, wide-wire rule on the upper clock nets (1.2 RTL)
+     - 22f1550 + rule
+     - routed, make check-tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst (3.881 ns insertion)
+   * - tree trial, double spacing on the upper clock nets (1.2 RTL)
+     - 22f1550 + rule
+     - routed, make check-tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst (3.411 ns)
+   * - tree, leaves sized to load, balance by smaller drivers (1.2 RTL)
+     - 22f1550 + flow
+     - routed, sign-off slack
+     - +0.873
+     - 0
+     - +0.059 (shift, ff)
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst (3.403 ns, slew 208 ps at tt)
+   * - tree, and leaves of 40 sinks or 100 fF (1.2 RTL)
+     - 22f1550 + flow
+     - routed, sign-off slack, tracking power
+     - +0.796
+     - 0
+     - +0.048 (shift, ff)
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst (3.320 ns, 4.40 mW)
+   * - tree, sequencer's gate in place of a tap (1.2 RTL)
+     - 22f1550 + flow
+     - routed, make check-tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst (3.587 ns)
+   * - release 1.3 candidate
+     - 54d0988
+     - routed, sign-off slack, make check-power
+     - +1.183
+     - 0
+     - +0.084 (shift, ff)
+     - 0
+     - not read
+     - not read
+     - clock_tree_1.3.rst, tree_1.3.rst
+   * - release 1.3, make signoff from a clean checkout
+     - 47dd230
+     - SIGNOFF PASS, faults 17 of 17, every own check
+     - +1.183
+     - 0
+     - +0.084 (shift, ff)
+     - 0
+     - 0
+     - 0.541
+     - release_1.3.rst

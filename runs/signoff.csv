@@ -6,19 +6,19 @@ loddon_tbb,bench_max_phase_error_deg,0.176
 loddon_tbb,bench_min_core_pulse_ns,6.41
 loddon_tbb,bench_sweep_cycles,45713
 loddon_tbb,bench_transport_cycles,13
-loddon_tbb,cell_area_um2,549218
-loddon_tbb,cells_power_mw,21.0971
+loddon_tbb,cell_area_um2,541497
+loddon_tbb,cells_power_mw,19.1978
 loddon_tbb,core_area_um2,4.66035e+06
 loddon_tbb,die_area_um2,4.754e+06
-loddon_tbb,excepted_endpoints,40392
+loddon_tbb,excepted_endpoints,40390
 loddon_tbb,exceptions,35
 loddon_tbb,fft_cycles_per_butterfly_pair,2595
-loddon_tbb,hold_slack_ns,0.019724
+loddon_tbb,hold_slack_ns,0.083953
 loddon_tbb,hypotheses_per_butterfly,8
 loddon_tbb,max_delays_ns,207.69
 loddon_tbb,period_ns,12.82
-loddon_tbb,power_mw,100.79
-loddon_tbb,setup_slack_ns,0.721141
-loddon_tbb,synth_cells,42907
-loddon_tbb,timed_endpoints,68582
-loddon_tbb,wire_length_um,2.68961e+06
+loddon_tbb,power_mw,98.8935
+loddon_tbb,setup_slack_ns,1.1833
+loddon_tbb,synth_cells,42473
+loddon_tbb,timed_endpoints,68586
+loddon_tbb,wire_length_um,2.71299e+06
