@@ -14,13 +14,11 @@ the test clock.
 
 ![Routed layout](runs/pictures/routed.png)
 
-**Release 1.2 is signed off at commit 280a9ce.** It is a new base layout
-of the same block, a drop-in replacement for release 1.1 at its ports, pins
-and outline, that recovers power by clock gating. Twelve clock gates hold
-5,034 of the 5,931 core flops, so that in tracking the acquisition engine
-and the configuration registers stop, and the front end and loop clock only
-as often as they load. The cells' power in tracking falls from 38.3 to 14.1
-mW in wide and from 22.1 to 10.1 mW in cruise (runs/power_1.2.rst). One
+**Release 1.3 is signed off at commit 47dd230.** It is a new base layout
+of the same block, a drop-in replacement for release 1.2 at its ports, pins
+and outline, with a clock tree reworked for power and margin, spare
+flip-flops, and one RTL fix: a settings apply during an acquisition now
+restarts it, as the interface specification says. One
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, with an empty
 build folder, gave SIGNOFF PASS with the outline goal and the locked
 testbench, and every one of the project's own checks passed.
@@ -28,111 +26,162 @@ testbench, and every one of the project's own checks passed.
 
 ## Targets and results
 
-Figures are from that run at commit 280a9ce (runs/release_1.2.rst), unless
+Figures are from that run at commit 47dd230 (runs/release_1.3.rst), unless
 a row names another run. Timing and power through the SRAMs are estimates,
 because the SRAM views are typical only. The last column gives release
-1.1's figure where it differs.
+1.2's figure where it differs.
 
-| target | specification | measured | 1.1 |
+| target | specification | measured | 1.2 |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +0.721 ns wide (78 MHz), +2.564 cruise (39 MHz), +11.099 shift (20 MHz) | +1.042, +2.531, +11.165 |
-| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.226 ns at ss, +0.020 at ff (worst mode, shift, a ring input) | +0.262, +0.052 |
-| clk_core skew over every sink, gated or not, every mode, ss and ff | at most 0.6 ns | 0.380 ns at ss, 0.151 at ff (make check-tree, routed and extracted) | 0.451, 0.156 |
-| clk_core insertion from the clock pin | at most 3.5 ns | 3.411 ns wide, 3.384 cruise, 3.329 shift at ss; 1.238 at ff | 3.313 wide |
+| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.183 ns wide (78 MHz), +2.342 cruise (39 MHz), +11.261 shift (20 MHz) | +0.721, +2.564, +11.099 |
+| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.331 ns at ss, +0.084 at ff (worst mode, shift, a ring input) | +0.226, +0.020 |
+| clk_core skew over every sink, gated, spare or not, every mode, ss and ff | at most 0.6 ns | 0.403 ns at ss, 0.152 at ff (make check-tree, routed and extracted) | 0.380, 0.151 |
+| clk_core insertion from the clock pin | at most 3.5 ns | 3.392 ns wide, 3.351 cruise, 3.302 shift at ss; 1.227 at ff | 3.411, 3.384, 3.329; 1.238 |
 | ADC port | valid 23 ns after clk_adc, held 2 ns | met (sign-off slack and sdc checks) | |
 | downlink port | 9.6 ns output delay to clk_dac | met | |
 | ring ports | 40 ns input and output delay | met | |
-| clock-pin slew at tt | at most 150 ps | 113 ps (clk_core 85 ps) | 143 |
-| SRAM input slew | at most 0.5 ns (the SRAM views' default) | 0.382 ns at ss (make sram-slew, routed and extracted) | 0.342 |
-| utilization, outline | 45%, 3:2, die at most 4,770,000 um2 | 44.7%; core 2,644.08 x 1,762.56 um (1.500); die 4,753,999 um2; LEF pins and outline as in 1.1 | 45.1% |
+| clock-pin slew at tt | at most 150 ps | 126 ps (clk_core 127 ps by make check-tree) | 113 (85) |
+| SRAM input slew | at most 0.5 ns (the SRAM views' default) | 0.339 ns at ss (make sram-slew, routed and extracted) | 0.382 |
+| utilization, outline | 45%, 3:2, die at most 4,770,000 um2 | 44.7%; core 2,644.08 x 1,762.56 um (1.500); die 4,753,999 um2; LEF pins and outline as in 1.2 | |
 | pin sides | ADC west, downlink east, ring south | met (floorplan check) | |
 | layers | signals met1 to met4, grid met4 and met5 | met (routing check) | |
-| static IR drop, 8 mW per SRAM | at most 2.5% per rail in every activity | 0.37% in acquisition, 0.36% tracking in wide, 0.30% in cruise (make check-power) | 0.39% |
-| cells' power in tracking, tt (SRAM part apart, an estimate) | at most half of 1.1's | 14.05 mW wide (1.1: 38.31), 10.07 mW cruise (1.1: 22.09) (make check-power) | |
-| cells' power in acquisition, wide, tt | below 1.1's | 21.10 mW (1.1: 42.03); total with the SRAM part 100.8 mW | 121.7 total |
-| clock gates | setup and hold of every gate at ss and ff in every mode | 12 gates, setup at least +4.466 ns, hold at least +0.846 ns (make check-gating) | none |
-| scan | eight chains | eight chains of 934 (three) and 935 (five) flops, 3 lockup latches, each gate's flops together; the shift simulation passes | 939, 933, 934 |
+| static IR drop, 8 mW per SRAM | at most 2.5% per rail in every activity | 0.37% in acquisition, 0.36% tracking in wide, 0.30% in cruise (make check-power) | |
+| cells' power in tracking, tt (SRAM part apart, an estimate) | at most half of 1.1's (19.15 and 11.04 mW) | 12.67 mW wide, 9.33 mW cruise (make check-power) | 14.05, 10.07 |
+| cells' power in acquisition, wide, tt | below 1.1's 42.03 mW | 19.20 mW; total with the SRAM part 98.9 mW | 21.10; 100.8 |
+| clock gates | setup and hold of every gate at ss and ff in every mode | 12 gates, setup at least +3.469 ns, hold at least +0.810 ns (make check-gating) | +4.466, +0.846 |
+| scan | eight chains | eight chains of 934 (two) and 935 (six) flops, 3 lockup latches, each gate's flops together, spare flops off; the shift simulation passes | 934 (three), 935 (five) |
 | DRC, LVS | clean | clean (0 deck markers, LVS 11 of 11) | |
-| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +4.091 ns, hold at least +0.403 ns (make check-gating) | +4.175, +0.367 |
+| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +4.178 ns, hold at least +0.375 ns (make check-gating) | +4.091, +0.403 |
 | netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 20,648 cycles; worst phase error 0.181 degrees zero-delay and annotated, within 1 LSB of the model; mux output 6.410 ns zero-delay on the routed netlist, 6.406 / 6.406 / 6.410 ns at ss / tt / ff annotated (make check-switch-sdf) | |
 | glitch-free mux alone, clk_lo offset over a whole clk_hi period | pulses at least 6.4 ns | 6.410 / 6.408 / 6.407 ns at the NAND3 output at ss / tt / ff (make check-mux) | |
-| clock monitor port clk_core_mon, 5 to 10 fF | pulses at least 6.4 ns | 6.404 / 6.404 / 6.409 ns routed at ss / tt / ff (make check-switch-sdf) | 6.405 / 6.405 / 6.408 |
+| clock monitor port clk_core_mon, 5 to 10 fF | pulses at least 6.4 ns | 6.405 / 6.404 / 6.409 ns routed at ss / tt / ff (make check-switch-sdf) | 6.404 / 6.404 / 6.409 |
 | downlink ramp | one RAMP_RATE step per 64 core cycles, with and without uplink, and across a mode switch with RAMP_RATE staged | bench run ramp passes; on the annotated routed netlist it passes (make check-ramp-switch, check-ramp-sdf) | |
-| timing model against the block | within 10 ps at every data port | 280 of 280 port timings in wide and cruise at ss and ff (make check-model) | |
+| timing model against the block | within 10 ps at every data port | 280 of 280 port timings in wide and cruise at ss and ff (make check-model) | 280 of 280 |
 | transform cycles | at most 5,600 / BUTTERFLIES | 5,190 with one butterfly | |
 | sweep cycles with the decision | at most 64,000 | 45,713 | |
 | rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 | |
 | loop transport delay | at most 24 core cycles | 13 | |
-| size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 50,570 placed cells with one butterfly, 1,521 of them spare cells | 48,380 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.6%; 96.7% and 95% | 96.7%, 90% |
+| size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 49,752 placed cells with one butterfly, among them 1,571 spare cells | 50,570 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.6%; 96.7% and 95% | |
 
-Setup in wide is 0.32 ns below 1.1's, on the sequencer's handover load
-(`mode_capture` to `loop_load_freq[47]`). The load register is behind the
-sequencer's gate, which hangs on the root net, so its clock arrives 0.39 ns
-before that of the ungated flop that launches the path. Shift hold at ff is
-0.03 ns below 1.1's, on a ring input port in the new placement. Both are
-met. The change note in the integration notes (section
-Release 1.2) says what moved and why.
+Insertion gains 0.019 ns on 1.2 and skew loses 0.023 ns. The latest sink
+is now a settings register behind its gate on a trunk net
+(runs/clock_tree_1.3.rst). Setup in wide is 0.46 ns better, because the
+new tree clocks the handover registers 0.02 ns before their launch register
+instead of 0.39 ns. Gating setup falls to +3.469 ns at the loop filter's
+gate and is far inside its bar.
 
-## Release 1.2
+### Goals of release 1.3
 
-Release 1.2 is the commit that adds the release record, tagged `v1.2`. At
-9e51512, which differs from 280a9ce only in a fault's script and documents,
-`make handoff` and `signoff run signoff/loddon_tbb.toml --release` gave
-SIGNOFF PASS, with all 16 planted faults caught and the released views equal
-to the ones just built (runs/release_1.2.rst). The target table above holds
-the figures of both runs, which are the same. `make start` rebuilds the
-release from its commit with the same DEF checksum and figures.
+`make goals` prints each goal of release 1.3 beside its figure and the
+report that it came from. The goals are reported, not bars. From the run
+above:
 
-Release 1.2 is built from `rtl/` by the flow alone: synthesis, floorplan,
-spare cells, placement, clock tree, routing and finishing. Its changes are:
+```
+goals: clk_core insertion, wide, ss        3.392 ns   at most 3.25 ns    missed  build/checks/tree/wide_ss.txt
+goals: clk_core skew, wide, ss             0.403 ns   at most 0.45 ns    met     build/checks/tree/wide_ss.txt
+goals: clk_core skew, wide, ff             0.152 ns   at most 0.45 ns    met     build/checks/tree/wide_ff.txt
+goals: clk_core insertion, cruise, ss      3.351 ns   at most 3.25 ns    missed  build/checks/tree/cruise_ss.txt
+goals: clk_core skew, cruise, ss           0.403 ns   at most 0.45 ns    met     build/checks/tree/cruise_ss.txt
+goals: clk_core skew, cruise, ff           0.152 ns   at most 0.45 ns    met     build/checks/tree/cruise_ff.txt
+goals: clk_core insertion, shift, ss       3.302 ns   at most 3.25 ns    missed  build/checks/tree/shift_ss.txt
+goals: clk_core skew, shift, ss            0.403 ns   at most 0.45 ns    met     build/checks/tree/shift_ss.txt
+goals: clk_core skew, shift, ff            0.152 ns   at most 0.45 ns    met     build/checks/tree/shift_ff.txt
+goals: clock tree power, tracking in wide  5.42 mW    below 6.80 mW      met     build/checks/power/report.txt
+goals: cells' power, acquisition in wide   19.20 mW   at most 21.10 mW   met     build/checks/power/report.txt
+goals: cells' power, tracking in wide      12.67 mW   at most 14.05 mW   met     build/checks/power/report.txt
+goals: cells' power, tracking in cruise    9.33 mW    at most 10.07 mW   met     build/checks/power/report.txt
+goals: clk_core tree clkbuf_16             403        1.2 had 782        count   build/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_8              113        1.2 had 0          count   build/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_4              248        1.2 had 383        count   build/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_2              0          1.2 had 0          count   build/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_1              0          1.2 had 0          count   build/handoff/loddon_tbb.v
+goals: setup, wide, ss                     +1.183 ns  at least +1.0 ns   met     build/signoff/loddon_tbb/report.json
+goals: hold, wide, ff                      +0.100 ns  at least +0.05 ns  met     build/signoff/loddon_tbb/report.json
+goals: hold, cruise, ff                    +0.100 ns  at least +0.05 ns  met     build/signoff/loddon_tbb/report.json
+goals: hold, shift, ff                     +0.084 ns  at least +0.05 ns  met     build/signoff/loddon_tbb/report.json
+goals: 14 of 17 met
+```
 
-* Clock gating in the RTL (specification, section Clock gating): twelve
-  gates behind the `clock_gate` wrapper, with enables from ungated
-  registers and `scan_en` on every test pin. The locked testbench passes
-  unchanged on the RTL and on both netlists, with every cycle count of 1.1.
-* The gates are nodes of the `clk_core` tree, each in place of a tree
-  buffer, so that no gated path gains a stage (specification, section
-  Clock-tree insertion, and runs/clock_gating_budget.rst).
-* 169 spare-cell groups for metal-only ECOs, without flip-flops (integration
+Insertion misses its goal of 3.25 ns in every mode, after the attempts
+recorded in runs/clock_tree_1.3.rst, and its best figure is the one above. The
+gate on every gated path (an sdlclkp_4, the largest of its kind in the library) and
+the fixed root, which drives 2.3 mm to the trunk places, are what limit it.
+The clock tree row is the power check's clock tree part, which holds every
+clkbuf cell as release 1.2's 6.80 mW did; the clk_core tree alone is
+4.41 mW against 5.82 mW.
+
+## Release 1.3
+
+Release 1.3 is the commit that adds the release record, tagged `v1.3`.
+In the checkout of the sign-off run, `signoff run signoff/loddon_tbb.toml
+--release` gave SIGNOFF PASS with 32 checks, all 20 planted faults caught
+and the released views equal to the ones just built (runs/release_1.3.rst).
+`make start` rebuilds the release from its commit with the same DEF
+checksum (runs/release_1.3.def.sha256). CI passed its seven steps at 0a4842c
+in 21 minutes.
+
+Release 1.3 is built from `rtl/` by the flow alone. Its changes are:
+
+* The `clk_core` tree keeps 1.2's structure with larger leaves sized to
+  their load, and early leaves move to smaller drivers before they get a
+  delay pad (runs/tree_1.2.rst, runs/clock_tree_1.3.rst, runs/tree_1.3.rst).
+  The tree has 403 clkbuf_16, 113 clkbuf_8 and 248 clkbuf_4 against 1.2's
+  782 clkbuf_16 and 383 clkbuf_4, and takes 4.41 mW in tracking in wide
+  against 5.82 mW.
+* Every spare group is built with a flip-flop, and the tree trial clocks
+  it from a gated leaf that leads the latest sink by 0.2 ns or more, or
+  removes it: 50 of 169 groups keep one (runs/spare_flops.rst, integration
   notes, section Spare cells).
-* The ramp change of 1.1 is part of `rtl/turnaround.sv`, and the ECO flow
-  is a build variant started from a named release commit (eco/README.rst).
+* A settings apply in a capture or a sweep restarts acquisition
+  (interface specification, section When requests meet). In 1.2 the
+  register block's pulse was left open (design review, row 54).
+* New runs: `make check-abort` ends acquisition in the middle of a
+  transform with the real FFT engine, by every kind of APPLY, and checks
+  the settings restart. The loop unit testbench is shown to catch a CIC
+  shift one bit off in cruise. `make tree-breakdown` and `make goals`
+  report the tree and the goals.
 
 Power by activity, cells' power at tt, from sign-off's power check (the
-SRAM part, an estimate, is the same in both releases):
+SRAM part, an estimate, is the same in every release):
 
-| activity | 1.1 | 1.2 | SRAM part |
-|---|---|---|---|
-| acquisition, wide | 42.03 mW | 21.10 mW | 79.7 mW |
-| tracking, wide | 38.31 mW | 14.05 mW | 79.7 mW |
-| tracking, cruise | 22.09 mW | 10.07 mW | 67.9 mW |
+| activity | 1.2 | 1.3 | clk_core tree in 1.3 (1.2) | SRAM part |
+|---|---|---|---|---|
+| acquisition, wide | 21.10 mW | 19.20 mW | not split | 79.7 mW |
+| tracking, wide | 14.05 mW | 12.67 mW | 4.41 mW (5.82) | 79.7 mW |
+| tracking, cruise | 10.07 mW | 9.33 mW | not split | 67.9 mW |
+
+The clk_core tree's figure is from `make tree-breakdown`
+(runs/tree_1.2.rst, runs/tree_1.3.rst).
 
 ## Earlier releases
 
 Each release is rebuilt from its own commit with its own Makefile:
 
-    git worktree add ../loddon_tbb-1.1 4b1332c
-    cd ../loddon_tbb-1.1 && ln -s /var/cache/SOMEWHERE build && make signoff
+    git worktree add ../loddon_tbb-1.2 0be6630
+    cd ../loddon_tbb-1.2 && ln -s /var/cache/SOMEWHERE build && make signoff
 
-Release 1.1 is commit 4b1332c (tag `v1.1`): release 1.0's layout with the
-ramp ECO, signed off at 845c8cf (runs/release_1.1.rst). Its `make signoff`
-rebuilds 1.0 from that commit's history first, so it needs a full clone.
-Release 1.0 is commit dd98091 (tag `v1.0`), signed off at a36ba54
-(runs/release_1.0.rst). In this tree `make start` rebuilds release 1.2
-from its commit and compares its DEF with the checksum in
-`runs/release_1.2.def.sha256`; `ECO_START=COMMIT ECO_START_NAME=NAME`
-names another release.
+Release 1.2 is commit 0be6630 (tag `v1.2`), signed off at 280a9ce
+(runs/release_1.2.rst): clock gating, twelve gates on `clk_core`, and spare
+groups without flip-flops. Release 1.1 is commit 4b1332c (tag `v1.1`):
+release 1.0's layout with the ramp ECO, signed off at 845c8cf
+(runs/release_1.1.rst). Its `make signoff` rebuilds 1.0 from that commit's
+history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
+`v1.0`), signed off at a36ba54 (runs/release_1.0.rst). In this tree
+`make start` rebuilds release 1.3 from its commit and compares its DEF
+with the checksum in `runs/release_1.3.def.sha256`;
+`ECO_START=COMMIT ECO_START_NAME=NAME` names another release.
 
 ## Known limitations
 
 They are listed in the specification (section Known limitations). The main
 ones are that SRAM timing and power rest on typical-only views and are
 estimates, that the twelve testbench runs take about 56 s against
-sign-off's aim of 40 s, that the clock tree keeps only 0.09 ns of insertion
-margin at ss, and that the spare groups have no flip-flop. Metal fill and
-the layout deck's density checks were not run and are left to the chip, and
-the SRAMs are black boxes in DRC and LVS.
+sign-off's aim of 40 s, that the clock tree keeps 0.11 ns of insertion
+margin at ss (the goal of 3.25 ns was not reached), and that only 50 of the
+169 spare groups have a flip-flop. Metal fill and the layout deck's density
+checks were not run and are left to the chip, and the SRAMs are black boxes
+in DRC and LVS.
 
 ## Using the repository
 
@@ -163,6 +212,7 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 | `make unit` | the unit testbenches against the reference model |
 | `make bench` | the top-level testbench through sign-off |
 | `make checks` | the project's own checks, power by activity among them (see [checks/README.rst](checks/README.rst)) |
+| `make tree-breakdown`, `make goals` | the clk_core tree stage by stage with its power, and release 1.3's goals beside their figures (records, not pass or fail) |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command and the own checks |
 
 The documents are in `doc/`: the specification, the interface specification
