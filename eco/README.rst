@@ -19,9 +19,11 @@ Variable            Meaning
 ``ECO_SCOPE``       The instance that the patch changes
 ==================  =======================================================
 
-The start is release 1.2 unless the command names another, so that
-``make start`` alone rebuilds release 1.2 from its commit (0be6630, tag
-``v1.2``) and checks it. The one ECO so far is release 1.1's ramp change on
+The start is release 1.3 unless the command names another, so that
+``make start`` alone rebuilds release 1.3 from its commit (e0598cf, tag
+``v1.3``) and checks it. From release 1.3 some spare groups hold a clocked
+flip-flop, and the integration notes (section Spare cells) say how an ECO
+uses one. The one ECO so far is release 1.1's ramp change on
 release 1.0. It is kept as the flow's
 worked example, and CI runs it through global route:
 

@@ -2,10 +2,10 @@
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
 # where NAME is ECO_START_NAME. make start rebuilds it and compares. By default the start
-# is release 1.2 (tag v1.2).
+# is release 1.3 (tag v1.3).
 
-ECO_START ?= 0be6630f46de83db4978887cff4514e39964e8e6
-ECO_START_NAME ?= 1.2
+ECO_START ?= e0598cf01763269c9b5a8ed14800fb4a74b22742
+ECO_START_NAME ?= 1.3
 RELEASE_COMMIT := $(ECO_START)
 RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src
