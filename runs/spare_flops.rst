@@ -31,6 +31,18 @@ an unclocked endpoint in every mode, and the flow's constraint check stops
 on it. The spare flops are named ``spare_C_R_flop``, are dont_touch, and
 are off the scan chains (``scan_exclude``).
 
+Checks
+------
+
+On the candidate build at 54d0988, whose DEF is the release's, sign-off's
+equiv, rtl, gatesim, structure and constrained checks ran one at a time
+(``--only``, each with its own ``--out``) and passed with 6, 7, 24, 7 and
+26 items. No ``[[allow]]`` entry was needed for the spare flops. A first
+build that kept every flop, with the clock pins of the unreachable ones on
+their tie nets, failed the hand-off's constraint check on those pins
+(``sdc alone: wide_ss fails check_setup``), which is why such flops are
+removed.
+
 Density
 -------
 
