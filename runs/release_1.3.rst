@@ -181,7 +181,8 @@ folder, exported aae2653 (the commit that records the sign-off run, with the
 same flow as 47dd230), built it with its own Makefile in 303 s, found its
 final DEF equal to the checksum in ``runs/release_1.3.def.sha256``
 (``loddon_tbb/final.def: OK``), and ran sign-off's figure groups on it: 23
-of 23 figures equal to the record. A first attempt from 47dd230 itself also
+of 23 figures equal to the record. ``make start`` with its new default, the
+tagged commit e0598cf, gave the same (DEF equal, 23 of 23 figures). A first attempt from 47dd230 itself also
 found the DEF equal, but compared the figures with 1.2's record, which that
 commit still holds, and failed on the power and setup figures, as it
 should. CI (``.ci/run`` with an empty HOME) passed its seven steps at
