@@ -3,14 +3,27 @@
 # build/ is a link to a scratch folder, made by hand before the first run.
 
 TOP := loddon_tbb
-BUILD := build
 THREADS := 4
 SYNTH_THREADS := 8
 PYTHON := python3
 
-ifeq ($(wildcard $(BUILD)/.),)
-$(error $(BUILD)/ is missing: link it to a scratch folder first)
+# Design
+# DESIGN picks one of the two products of this RTL: loddon_tbb (one butterfly) or
+# loddon_tbb_dual (two). designs/DESIGN.mk names its design description, sign-off
+# configuration, flow settings and build folder; the module and its GDS cell are loddon_tbb
+# in both.
+DESIGN := loddon_tbb
+ifeq ($(wildcard designs/$(DESIGN).mk),)
+$(error DESIGN=$(DESIGN) has no designs/$(DESIGN).mk)
 endif
+include designs/$(DESIGN).mk
+BUILD := $(DESIGN_BUILD)
+export DESIGN_SETTINGS
+
+ifeq ($(wildcard build/.),)
+$(error build/ is missing: link it to a scratch folder first)
+endif
+$(shell mkdir -p $(BUILD))
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -36,14 +49,13 @@ $(BUILD)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib Makefile
 	    /direction *: *input *;/ { print "        max_transition : $(SRAM_INPUT_MAX_TRANSITION) ;" }' $< > $@
 
 # Design
-# The RTL files, in compile order, come from design.json, which sign-off reads too.
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL files, in compile order, come from the design description, which sign-off reads too.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["files"]))')
 RESET_INPUTS := rst_core_n rst_adc_n rst_dac_n rst_ring_n
 SDC_DIR := constraints
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 SYNTH_SDC := $(SDC_DIR)/wide.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 SYNTH_DIR := $(BUILD)/synth

@@ -1,6 +1,7 @@
 {
   "top": "loddon_tbb",
   "files": [
+    "rtl/config/loddon_tbb_pkg.sv",
     "rtl/sine_table_pkg.sv",
     "rtl/clock_nand_mux.sv",
     "rtl/clock_mux.sv",

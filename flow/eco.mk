@@ -143,7 +143,7 @@ eco-finish: $(ECO_DIR)/9_finish.odb
 eco-record: $(ECO_DIR)/reports/patch.txt
 
 $(ECO_DIR)/record.key: $(START_DEF) $(ECO_DIR)/9_finish.odb $(ECO_DIR)/patch_plan.json $(FLOW_SCRIPTS)/eco_record.py \
-    $(FLOW_SCRIPTS)/settings.tcl FORCE
+    $(FLOW_SCRIPTS)/settings.tcl $(DESIGN_SETTINGS) FORCE
 	$(call eco_key,record)
 
 $(ECO_DIR)/reports/patch.txt: $(ECO_DIR)/record.key

@@ -40,8 +40,8 @@ $(FLOW_CELL_LEF): $(CELL_LEF)
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) NETLIST=$(NETLIST) THREADS=$(THREADS) \
     PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) CELL_LEF=$(FLOW_CELL_LEF) \
     SRAM_LEFS="$(FLOW_SRAM_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-    SDC_DIR=$(SDC_DIR) PLACE_MODE=$(PLACE_MODE)
-FLOW_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/wire_rc.tcl
+    SDC_DIR=$(SDC_DIR) PLACE_MODE=$(PLACE_MODE) DESIGN_SETTINGS=$(DESIGN_SETTINGS)
+FLOW_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/settings.tcl $(DESIGN_SETTINGS) $(FLOW_SCRIPTS)/wire_rc.tcl
 FLOW_SDCS = $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 
 # script, log name, extra environment
@@ -174,7 +174,7 @@ $(LAYOUT_DIR)/reports/timing_final.txt: $(foreach corner,$(CORNERS),$(HANDOFF_DI
 	    $(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_MODE_SCRIPTS)
 	$(call layout_run,final_timing.tcl,final_timing,HANDOFF_DIR=$(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/9_finish.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl $(DESIGN_SETTINGS)
 	@mkdir -p $(@D)
 	$(call layout_run,views.tcl,netlist,$(HANDOFF_ENV) VIEW=netlist)
 

@@ -18,17 +18,6 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set grid_layers {met1 met4 met5}
 
-# Floorplan
-# Cells (0.50 mm2 with scan), taps (0.08 mm2) and SRAMs (2 x 683.1 x 416.54 plus
-# 5 x 479.78 x 397.5 um, 1.52 mm2) add up to 2.10 mm2, which at 45% utilization
-# needs a core of 4.66 mm2. At 3:2 that is 2,644 x 1,763 um, taken as 5,748 sites
-# of 0.46 um by 648 rows of 2.72 um.
-set core_width 2644.08
-set core_height 1762.56
-set core_margin_x 10.12
-set core_margin_y 10.88
-set utilization_target 45.0
-set utilization_tolerance 3.0
 
 # Cells that no step may resize or replace: the glitch-free mux, whose NAND
 # drives are matched, and the test muxes of the other clocks. Instance patterns
@@ -43,8 +32,6 @@ set upper_row {u_capture0 u_capture1 u_bank2 u_bank3}
 set lower_row {u_twiddle u_bank0 u_bank1}
 set lower_row_under {u_capture1 u_bank2 u_bank3}
 set port1_pins {addr1* dout1* clk1 csb1}
-set south_band 640.0
-set middle_band 250.0
 set macro_edge_gap 40.0
 set macro_channel 60.0
 set macro_halo 10.0
@@ -150,62 +137,6 @@ set place_pad 1
 set core_clock_driver u_clock_gen/*/u_nand_out
 set core_clock_keep {*u_monitor}
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_levels {trunk 2 tap 1 branch 1 leaf 1}
-
-# Buffers per place. Each place gets this many clkbuf_16 side by side, and each drives its
-# own share of the place's sinks. With one trunk buffer for half the die, the routed trunk
-# net reached 350 fF and its stage 0.83 ns at ss. At auto a place gets one buffer for about
-# tree_beside_fanout of its leaves, at most tree_beside_max.
-set tree_drivers {trunk 2 branch auto}
-set tree_beside_fanout 5
-set tree_beside_max 8
-
-# Leaves are halved while they hold over tree_leaf_sinks sinks or an estimated
-# tree_leaf_load fF, which sparse flops reach first. At 30 sinks and 60 fF release 1.2 had
-# 659 leaves, whose clkbuf_16 inputs made the branch nets 400 fF and the leaves half the
-# tree's power. At 40 and 100 the leaves are about 400 and the clock-pin slew stays under
-# 135 ps at tt. A leaf of at most tree_leaf_small_load fF gets the second of tree_leaf_sizes.
-set tree_leaf_sinks 40
-set tree_leaf_load 100
-set tree_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-set tree_leaf_small_load 40
-
-# Clock gates on clk_core, the RTL's clock_gate wrappers, found by instance pattern. Each
-# is a node of the tree in place of a tree_gate_level buffer, among its own sinks, with
-# tree_gate_levels below it. Its clkbuf_16 sit beside it, so that it sees a short, light
-# net, because an sdlclkp_4 is 0.1 ns slower than a clkbuf_16 at 10 fF but 0.4 ns slower
-# at 150 fF. A gate whose sinks surround a tree_gate_early_level place sits at that place
-# instead, in place of a buffer of that level. The large acquisition gates and the phase
-# detector's get their clock 0.65 ns earlier there, which pays for the gate.
-set tree_gate_cells {u_*/u_*_gate/u_gate}
-set tree_gate_level tap
-set tree_gate_levels {branch 1 leaf 1}
-set tree_gate_early_level trunk
-
-# Balance. Every leaf whose latest sink at ss leads the tree's latest by more than
-# tree_pad_skew steps down one of tree_leaf_sizes while its load is within that size's
-# tree_leaf_size_loads (fF, for 150 ps at tt), and otherwise gets one tree_pad_buffer in
-# front, up to tree_pad_rounds times. A clkbuf_4 driving one leaf input adds about 0.29 ns
-# at ss. The threshold is the skew goal of 0.45 ns less the 0.10 to 0.15 ns that skew widens
-# from the trial to the routed layout.
-set tree_pad_skew 0.30
-set tree_pad_rounds 5
-set tree_leaf_size_loads {1e9 60 30}
-set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
-
-
-# Spare flip-flops hang on leaves of the gates that are shut in tracking, or else of the loop's
-# gates (clock tree trial)
-set spare_flop_master sky130_fd_sc_hd__dfxtp_1
-set spare_flop_gates {u_acq_sequencer/u_acquire_gate/u_gate u_acq_capture/u_capture_gate/u_gate
-    u_dechirp/u_dechirp_gate/u_gate u_fft_engine/u_transform_gate/u_gate u_peak_search/u_peak_gate/u_gate
-    u_config_regs/u_settings_gate/u_gate u_config_regs/u_telemetry_gate/u_gate}
-set spare_flop_fallback_gates {u_front_end/u_comb_gate/u_gate u_carrier_nco/u_nco_gate/u_gate
-    u_phase_detector/u_cordic_gate/u_gate u_loop_filter/u_filter_gate/u_gate u_turnaround/u_product_gate/u_gate}
-set spare_flop_margin 0.2
-set spare_flop_reach 120.0
-set spare_flop_per_leaf 2
-set spare_flop_pin_load 1.7
 
 set tree_wire_cap 0.17
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -262,3 +193,9 @@ set cap_margin 10
 # Finishing
 set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# The design's own settings: outline, band heights, clock tree and spare flip-flops
+if {![info exists ::env(DESIGN_SETTINGS)]} {
+    error "settings: DESIGN_SETTINGS names no design's settings file"
+}
+source $::env(DESIGN_SETTINGS)

@@ -6,7 +6,7 @@
 // turnaround scales the tracked frequency for the downlink NCO on clk_dac, and
 // settings and telemetry ride the register ring on clk_ring.
 module loddon_tbb #(
-  parameter int BUTTERFLIES = 1
+  parameter int BUTTERFLIES = design_pkg::BUTTERFLIES
 ) (
   input  logic        clk_hi,
   input  logic        clk_lo,

@@ -1,0 +1,5 @@
+# loddon_tbb_dual: two radix-2 butterflies, on an outline of its own
+DESIGN_DESCRIPTION := designs/loddon_tbb_dual.json
+DESIGN_BUILD := build/dual
+DESIGN_SETTINGS := designs/loddon_tbb_dual.tcl
+SIGNOFF_CONFIG := signoff/loddon_tbb_dual.toml

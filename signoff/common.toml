@@ -1,0 +1,128 @@
+# Sign-off settings common to loddon_tbb and loddon_tbb_dual, the same RTL at one and at two
+# butterflies: modes, SRAM views, inserted scan, port budgets the specification leaves open, and
+# crossings. Each design's configuration includes this file beside its own limits; $build is
+# that configuration's build folder.
+
+# The DRC deck runs flat on one core and takes most of an hour on these dies.
+patience = 3
+
+[[mode]]
+name = "wide"
+sdc = ["constraints/wide.sdc"]
+
+[[mode]]
+name = "cruise"
+sdc = ["constraints/cruise.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The layout was made with run-time copies of the SRAM abstracts that carry
+# gate area on every input pin, so that antenna repair protects them. The
+# Liberty copies hold every SRAM input to 0.5 ns in place of the view's 0.04 ns
+# on address and mask pins, which no cell meets (Makefile, SRAM_LIBS).
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "$build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Ports that the specification gives no budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "test_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["u_config_regs.mode_cruise", "u_clock_gen.hi_sync", "u_clock_gen.lo_sync", "u_clock_gen.hi_enable", "u_clock_gen.lo_enable"]
+to = ["u_clock_gen.hi_sync", "u_clock_gen.lo_sync", "clk_core_mon"]
+reason = "break-before-make enables of the glitch-free mux: each leg's first enable flop samples the select and the other leg's enables on its own falling edge, so a late sample only delays the switch by one cycle of that leg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.read_gray", "u_adc_fifo.write_gray", "u_adc_port.drops_gray", "u_config_regs.apply_acknowledge", "u_config_regs.snapshot_acknowledge", "u_downlink_nco.word_acknowledge", "u_ring_node.apply_request", "u_ring_node.snapshot_request", "u_turnaround.dl_request", "u_clock_gen.lo_enable"]
+reason = "Gray pointers and the drop count, handshake requests and acknowledges, and the clock status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_*", "u_ring_node.apply_command"]
+reason = "settings held stable by the ring node while its apply request is up, taken by the core only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.snapshot_words"]
+reason = "telemetry held stable by the core until the ring node has seen the acknowledge through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_turnaround.dl_word"]
+reason = "downlink word held stable while its request is up, taken after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in test mode every reset synchronizer is bypassed by its pin, which the tester holds inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
+reason = "each reset pin reaches only reset synchronizers, which release on the clock of the domain they reset"
