@@ -160,8 +160,9 @@ bench:
 # and the flow through placement with its setup check, equivalence of the
 # synthesized and placed netlists, early sign-off on the placed DEF, the
 # floorplan check, and the ECO flow's worked example (release 1.1's ramp change on the
-# rebuilt 1.0 layout) through global route
-CI_STEPS := ci-bench ci-unit ci-synth ci-place ci-equiv-placed ci-early ci-eco
+# rebuilt 1.0 layout) through global route. designs/DESIGN.mk lists each design's steps, and
+# .ci/run takes the two designs side by side.
+CI_STEPS := $(DESIGN_CI_STEPS)
 
 ci: $(CI_STEPS)
 

@@ -1,4 +1,4 @@
-include = ["signoff/loddon_tbb.limits.toml", "signoff/common.toml", "signoff/power_sources.toml"]
+include = ["signoff/loddon_tbb.limits.toml", "signoff/common.toml", "signoff/loddon_tbb.power_sources.toml"]
 design = "design.json"
 
 # A second build folder is judged with -D build=FOLDER, and the power check's activity with

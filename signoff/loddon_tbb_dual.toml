@@ -1,4 +1,4 @@
-include = ["signoff/loddon_tbb_dual.limits.toml", "signoff/common.toml"]
+include = ["signoff/loddon_tbb_dual.limits.toml", "signoff/common.toml", "signoff/loddon_tbb_dual.power_sources.toml"]
 design = "designs/loddon_tbb_dual.json"
 
 # loddon_tbb_dual: the same RTL at two butterflies (rtl/config/loddon_tbb_dual_pkg.sv), on an
