@@ -1,6 +1,7 @@
 # Acquisition left in the middle of a transform by an abort, a loop-state load, a mode switch
-# each way, settings and settings with a load, and settings applied in a capture, on the RTL,
-# with every apply, transform and handover held to the reference model
+# each way, settings and settings with a load, in a dechirp pass by an abort, and settings
+# applied in a capture, on the RTL of either design, with every apply, transform and handover
+# held to the reference model
 
 ABORT_DIR := $(CHECK_DIR)/abort
 ABORT_BENCH := tb/acq_abort_tb.sv

@@ -11,8 +11,6 @@ sys.path.insert(0, str(ROOT / "model"))
 from loddon import acquisition, fft  # noqa: E402
 from loddon.phase_detector import cordic  # noqa: E402
 
-BUTTERFLIES = 1
-
 # Telemetry state at an apply, and the sequencer state after it as the model names it
 STATES = ("idle", "capture", "sweep", "track")
 AFTER = {"IDLE": "idle", "START": "restart", "CAPTURE": "capture", "SWEEP": "sweep", "DECIDE": "sweep",
@@ -20,6 +18,7 @@ AFTER = {"IDLE": "idle", "START": "restart", "CAPTURE": "capture", "SWEEP": "swe
 
 
 def parse(path):
+    butterflies = None
     captures = {}
     applies = []
     transforms = []
@@ -30,7 +29,11 @@ def parse(path):
         if not fields:
             continue
         try:
-            if fields[0] == "capture" and len(fields) == 4 + acquisition.BLOCK:
+            if fields[0] == "butterflies" and len(fields) == 2 and butterflies is None:
+                butterflies = int(fields[1])
+                if butterflies not in (1, 2):
+                    raise ValueError(f"{butterflies} butterflies")
+            elif fields[0] == "capture" and len(fields) == 4 + acquisition.BLOCK:
                 captures[int(fields[1])] = (int(fields[2]), int(fields[3], 16), [int(word, 16) for word in fields[4:]])
             elif fields[0] == "apply" and len(fields) == 6:
                 applies.append({
@@ -57,7 +60,9 @@ def parse(path):
             raise SystemExit(f"{path}:{number}: cannot read the line ({error})")
     if end is None:
         raise SystemExit(f"{path}: no end record, the run did not finish")
-    return captures, applies, transforms, handovers, end
+    if butterflies is None:
+        raise SystemExit(f"{path}: no butterflies record, the bench did not read the ID register")
+    return butterflies, captures, applies, transforms, handovers, end
 
 
 def main():
@@ -67,7 +72,7 @@ def main():
     if not args.dump.is_file():
         raise SystemExit(f"{args.dump}: no such file")
 
-    captures, applies, transforms, handovers, end = parse(args.dump)
+    butterflies, captures, applies, transforms, handovers, end = parse(args.dump)
     cases, transform_count, handover_count = end
     table = fft.twiddle_table()
     peaks = {}
@@ -76,7 +81,7 @@ def main():
     def model_peak(block, rate):
         key = (block, rate)
         if key not in peaks:
-            peaks[key] = acquisition.transform_peak(captures[block][2], rate, BUTTERFLIES, table)
+            peaks[key] = acquisition.transform_peak(captures[block][2], rate, butterflies, table)
         return peaks[key]
 
     if len(transforms) != transform_count or len(handovers) != handover_count:
@@ -117,7 +122,7 @@ def main():
             failures.append(f"handover: capture {record['block']} was not recorded")
             continue
         cruise, center, _ = captures[record["block"]]
-        count = acquisition.hypothesis_count(record["hypotheses"], BUTTERFLIES)
+        count = acquisition.hypothesis_count(record["hypotheses"], butterflies)
         name = f"handover from capture {record['block']} ({'cruise' if cruise else 'wide'})"
 
         # The capture under the same settings
@@ -166,7 +171,7 @@ def main():
     if failures:
         return 1
     print(f"model: {len(applies)} applies, {len(transforms)} transforms and {len(handovers)} handovers agree with "
-          f"the reference model")
+          f"the reference model with BUTTERFLIES {butterflies}")
     return 0
 
 

@@ -113,6 +113,11 @@ command = "make BUILD=$build check-abort"
 says = "settings in a capture: the capture did not begin again"
 
 [[fault]]
+patch = "tests/faults/start_ignores_dechirp_pass.patch"
+command = "make BUILD=$build check-abort"
+says = "before the dechirp pass ended"
+
+[[fault]]
 patch = "tests/faults/physical_without_taps.patch"
 command = "make BUILD=$build $build/handoff/loddon_tbb_physical.v"
 says = "(sky130_fd_sc_hd__tapvpwrvgnd_1) is missing"

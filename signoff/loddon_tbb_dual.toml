@@ -23,3 +23,21 @@ value = "power_mw - macro_power_mw"
 synth = "$build/synth/loddon_tbb.v"
 def = "$build/loddon_tbb/final.def"
 gds = "$build/handoff/loddon_tbb.gds"
+
+# Planted faults
+# The abort check and its faults run on both designs, since the bench and its model take the
+# butterfly count from the ID register.
+[[fault]]
+patch = "tests/faults/transform_gate_follows_sequencer.patch"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-abort"
+says = "the transform gate was shut in"
+
+[[fault]]
+patch = "tests/faults/settings_apply_ignored.patch"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-abort"
+says = "settings in a capture: the capture did not begin again"
+
+[[fault]]
+patch = "tests/faults/start_ignores_dechirp_pass.patch"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-abort"
+says = "before the dechirp pass ended"

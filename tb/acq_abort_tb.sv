@@ -1,7 +1,7 @@
 `timescale 1ps / 1ps
 
-// Acquisition left in the middle of a transform by each kind of APPLY, and settings applied
-// in a capture, on the RTL of the top
+// Acquisition left in the middle of a transform by each kind of APPLY, settings applied in a
+// capture and an abort in a dechirp pass, on the RTL of the top at either butterfly count
 module tb;
 
   localparam realtime HI_HALF = 6410.0;
@@ -37,17 +37,26 @@ module tb;
   localparam logic [47:0] LATE_CENTER_FREQ = CENTER_FREQ + 48'd8 * BIN_UNITS;
   localparam int          LATE_TONE_BINS = TONE_BINS - 8;
 
-  // Each case writes its APPLY some core cycles after the engine starts the best hypothesis's
-  // transform. The frame and the wait for a boundary add 30 to 130 cycles, and a stage takes
-  // 519 with its drain, so the delays below put the applies in stages 10, 2, 5, 7, 4 and 6.
+  // Each case writes its APPLY a number of core cycles into a planned stage of the best
+  // hypothesis's transform. The frame and the wait for a boundary add 30 to 130 cycles, so
+  // the offsets into the stage stay below 120 to land the apply in the same stage at both
+  // butterfly counts, whose stages issue 256 and 512 cycles.
   localparam int          STAGES = 10;
-  localparam int          STAGE_CYCLES = 519;
+  localparam int          DRAIN_CYCLES = 7;
+
+  // The dechirp cases write their abort this many cycles into the pass, which writes 512
+  // words in about as many cycles. The early one leaves room for the START that follows it
+  // to reach the sequencer before the pass ends.
+  localparam int          PASS_WORDS = 512;
+  localparam int          LATE_PASS_OFFSET = 200;
+  localparam int          EARLY_PASS_OFFSET = 20;
 
   // Limits
   localparam longint APPLY_WAIT_CYCLES = 2000;
   localparam longint FINISH_WAIT_CYCLES = 6000;
   localparam longint MAX_ACQUISITION_CYCLES = 300000;
   localparam longint RESTART_CYCLES = 600;
+  localparam longint IDLE_WATCH_CYCLES = 2000;
 
   // Registers
   localparam logic [6:0] R_ID = 7'h00;
@@ -289,6 +298,11 @@ module tb;
     write_reg(address + 7'd1, {16'd0, value[47:32]});
   endtask
 
+  // Butterflies from the ID register, and the stage timing that follows from them
+  int          butterflies;
+  int          stage_issues;
+  int          stage_cycles;
+
   // Settings in force and staged, for the results after each apply
   int          tone_bins = TONE_BINS;
   int          best_expected = BEST_HYPOTHESIS;
@@ -345,9 +359,42 @@ module tb;
   longint      flight_edges_from;
   longint      flight_edges;
 
+  // Dechirp passes, and the pass left running by an apply
+  int          dechirp_starts = 0;
+  int          dechirp_words = 0;
+  longint      dechirp_edges = 0;
+  bit          apply_dechirp_busy;
+  int          apply_pass_words;
+  bit          pass_in_flight = 1'b0;
+  bit          pass_finished = 1'b0;
+  bit          pass_cut_short = 1'b0;
+  longint      pass_busy_cycles;
+  longint      pass_load_cycles;
+  longint      pass_edges_from;
+  longint      pass_transform_edges_from;
+  longint      pass_edges;
+  longint      pass_transform_edges;
+  longint      pass_end;
+  int          pass_words;
+
+  // Engine work and the START after an abort in a pass
+  bit          engine_armed = 1'b0;
+  bit          engine_watch = 1'b0;
+  int          engine_starts_after;
+  longint      engine_busy_after;
+  bit          start_watch = 1'b0;
+  longint      start_cycle;
+  bit          start_dechirp_busy;
+
+  // Edges through the other gates of the acquisition engine
+  longint      acquire_edges = 0;
+  longint      capture_edges = 0;
+  longint      peak_edges = 0;
+
   bit          watch_next = 1'b0;
   longint      next_capture_cycle;
   bit          next_capture_busy;
+  bit          next_capture_dechirp_busy;
   longint      next_start_cycle;
   bit          next_start_busy;
   bit          next_start_after_end;
@@ -371,6 +418,22 @@ module tb;
     transform_edges++;
   end
 
+  always @(posedge dut.u_dechirp.clk_dechirp) begin
+    dechirp_edges++;
+  end
+
+  always @(posedge dut.u_acq_sequencer.clk_acquire) begin
+    acquire_edges++;
+  end
+
+  always @(posedge dut.u_acq_capture.clk_capture) begin
+    capture_edges++;
+  end
+
+  always @(posedge dut.u_peak_search.clk_peak) begin
+    peak_edges++;
+  end
+
   // Probes, at the falling edge, where each value is the one the next rising edge takes
   always @(negedge dut.clk_core) begin
     if (rst_n) begin
@@ -386,6 +449,7 @@ module tb;
         if (watch_next && next_capture_cycle < 0) begin
           next_capture_cycle = core_cycles;
           next_capture_busy = dut.fft_busy;
+          next_capture_dechirp_busy = dut.dechirp_busy;
         end
       end
       if (dut.capture0_write) begin
@@ -408,6 +472,8 @@ module tb;
         $fwrite(dump, "\n");
         captures++;
         sweep_starts = 0;
+        dechirp_starts = 0;
+        engine_watch = 1'b0;
       end
       if (dut.capture_first) begin
         loop_samples = 0;
@@ -419,6 +485,25 @@ module tb;
       if (dut.dechirp_start && !dut.dechirp_fill) begin
         dechirp_block = captures - 1;
         dechirp_rate = dut.dechirp_rate;
+        dechirp_starts++;
+        dechirp_words = 0;
+      end
+      if (dut.u_dechirp.load_valid) begin
+        dechirp_words++;
+      end
+
+      if (start_watch && dut.acquisition_start) begin
+        start_watch = 1'b0;
+        start_cycle = core_cycles;
+        start_dechirp_busy = dut.dechirp_busy;
+      end
+
+      // From an abort in a pass to the end of the next capture the engine must stay idle
+      if (engine_watch && dut.fft_start) begin
+        engine_starts_after++;
+      end
+      if (engine_watch && dut.fft_busy) begin
+        engine_busy_after++;
       end
 
       // The engine takes a start only while idle, so every start must find it idle
@@ -461,6 +546,15 @@ module tb;
         apply_stage = int'(dut.u_fft_engine.issue_stage);
         apply_count = int'(dut.u_fft_engine.issue_count);
         apply_state = int'(dut.sequencer_state);
+        apply_dechirp_busy = dut.dechirp_busy;
+        apply_pass_words = dechirp_words - int'(dut.u_dechirp.load_valid);
+        if (engine_armed) begin
+          engine_armed = 1'b0;
+          engine_watch = 1'b1;
+          engine_starts_after = 0;
+          engine_busy_after = 0;
+          start_watch = 1'b1;
+        end
 
         // A restart can begin the next capture before the APPLY frame's write has returned,
         // so the watch for it starts here rather than in the case
@@ -472,6 +566,13 @@ module tb;
           flight_cruise = capture_cruise[transform_block];
           flight_busy_cycles = 0;
           flight_edges_from = transform_edges;
+        end
+        if (dut.dechirp_busy) begin
+          pass_in_flight = 1'b1;
+          pass_busy_cycles = 0;
+          pass_load_cycles = 0;
+          pass_edges_from = dechirp_edges;
+          pass_transform_edges_from = transform_edges;
         end
       end
 
@@ -492,6 +593,27 @@ module tb;
           flight_end = core_cycles;
         end else begin
           flight_busy_cycles++;
+        end
+      end
+
+      // The dechirp pass in flight, up to its done
+      if (pass_in_flight) begin
+        if (dut.dechirp_done) begin
+          pass_in_flight = 1'b0;
+          pass_finished = 1'b1;
+          pass_end = core_cycles;
+          pass_words = dechirp_words;
+          pass_edges = dechirp_edges - pass_edges_from;
+          pass_transform_edges = transform_edges - pass_transform_edges_from;
+        end else if (!dut.dechirp_busy) begin
+          pass_in_flight = 1'b0;
+          pass_cut_short = 1'b1;
+          pass_end = core_cycles;
+        end else begin
+          pass_busy_cycles++;
+          if (dut.u_dechirp.load_valid) begin
+            pass_load_cycles++;
+          end
         end
       end
 
@@ -546,7 +668,8 @@ module tb;
 
   // One case: an acquisition, the apply in the middle of the best hypothesis's transform, and
   // the acquisition after it
-  task automatic run_case(input string name, input logic [31:0] command, input bit restarts, input int delay);
+  task automatic run_case(input string name, input logic [31:0] command, input bit restarts, input int stage,
+                          input int offset);
     longint start;
     int     first_handover;
     int     flight_tone_bins;
@@ -565,7 +688,7 @@ module tb;
     if (sweep_starts != best_expected + 1) begin
       $fatal(1, "%s: the sweep did not reach hypothesis %0d", name, best_expected);
     end
-    wait_cycles(delay);
+    wait_cycles((stage - 1) * stage_cycles + offset);
 
     // The apply
     next_capture_cycle = -1;
@@ -586,13 +709,13 @@ module tb;
       write_reg(R_APPLY, APPLY_ACQUIRE);
     end
 
-    $display("%s: %s: the apply reached the sequencer in %s with the engine %s in stage %0d of %0d, issue cycle %0d of 512",
+    $display("%s: %s: the apply reached the sequencer in %s with the engine %s in stage %0d of %0d, issue cycle %0d of %0d",
              label, name, STATE_NAMES[apply_state], apply_busy ? "busy" : "idle", apply_stage + 1, STAGES,
-             apply_count + 1);
-    if (!apply_busy || apply_state != SWEEP || apply_stage != delay / STAGE_CYCLES) begin
+             apply_count + 1, stage_issues);
+    if (!apply_busy || apply_state != SWEEP || apply_stage != stage - 1) begin
       failures++;
       $error("%s: the apply did not fall in stage %0d of a transform (sequencer in %s, engine busy %0b, stage %0d)",
-             name, delay / STAGE_CYCLES + 1, STATE_NAMES[apply_state], apply_busy, apply_stage + 1);
+             name, stage, STATE_NAMES[apply_state], apply_busy, apply_stage + 1);
     end
 
     // The transform in flight finishes under its own busy
@@ -612,9 +735,10 @@ module tb;
         $error("%s: the transform gate was shut in %0d of the %0d busy cycles after the apply", name,
                flight_busy_cycles - flight_edges, flight_busy_cycles);
       end
-      if (flight_issues != STAGES * 512) begin
+      if (flight_issues != STAGES * stage_issues) begin
         failures++;
-        $error("%s: the transform issued %0d butterfly cycles, expected %0d", name, flight_issues, STAGES * 512);
+        $error("%s: the transform issued %0d butterfly cycles, expected %0d", name, flight_issues,
+               STAGES * stage_issues);
       end
       if (flight_fft_cycles != normal_fft_cycles) begin
         failures++;
@@ -718,6 +842,162 @@ module tb;
     check_next_acquisition(name);
   endtask
 
+  // An abort in the best hypothesis's dechirp pass. The pass must finish under its own busy
+  // with its gate open, and the engine must not start the aborted hypothesis's transform.
+  // With start_at_once the bench writes ACQUIRE straight after the abort, so that START
+  // reaches the sequencer while the pass still runs and the capture must wait for its end.
+  // Otherwise the acquisition engine's gates must stay shut in idle until ACQUIRE.
+  task automatic run_pass_case(input string name, input bit start_at_once, input int offset);
+    longint      start;
+    int          first_handover;
+    longint      dechirp_from;
+    longint      transform_from;
+    longint      acquire_from;
+    longint      capture_from;
+    longint      peak_from;
+    longint      idle_edges [string];
+    logic [31:0] status_word;
+
+    cases++;
+    apply_seen = 1'b0;
+    watch_next = 1'b0;
+    pass_finished = 1'b0;
+    pass_cut_short = 1'b0;
+    first_handover = handovers;
+
+    // Acquisition up to the best hypothesis's dechirp pass
+    start = core_cycles;
+    write_reg(R_APPLY, APPLY_ACQUIRE);
+    wait (dechirp_starts == best_expected + 1 && dut.dechirp_busy || core_cycles - start > MAX_ACQUISITION_CYCLES);
+    if (dechirp_starts != best_expected + 1) begin
+      $fatal(1, "%s: the sweep did not reach hypothesis %0d", name, best_expected);
+    end
+    wait_cycles(offset);
+
+    // The abort
+    next_capture_cycle = -1;
+    next_start_cycle = -1;
+    start_cycle = -1;
+    apply_command = APPLY_ABORT;
+    engine_armed = 1'b1;
+    apply_armed = 1'b1;
+    start = core_cycles;
+    write_reg(R_APPLY, APPLY_ABORT);
+    wait (apply_seen || core_cycles - start > APPLY_WAIT_CYCLES);
+    if (!apply_seen) begin
+      $fatal(1, "%s: the apply did not reach the sequencer within %0d cycles", name, APPLY_WAIT_CYCLES);
+    end
+    if (start_at_once) begin
+      write_reg(R_APPLY, APPLY_ACQUIRE);
+    end
+
+    $display("%s: %s: the apply reached the sequencer in %s with the dechirp %s after %0d of %0d words and the engine %s",
+             label, name, STATE_NAMES[apply_state], apply_dechirp_busy ? "busy" : "idle", apply_pass_words,
+             PASS_WORDS, apply_busy ? "busy" : "idle");
+    if (apply_state != SWEEP || !apply_dechirp_busy || apply_busy) begin
+      failures++;
+      $error("%s: the apply did not fall in a dechirp pass (sequencer in %s, dechirp busy %0b, engine busy %0b)",
+             name, STATE_NAMES[apply_state], apply_dechirp_busy, apply_busy);
+    end
+
+    // The pass finishes under its own busy
+    wait (pass_finished || pass_cut_short || core_cycles - apply_cycle > FINISH_WAIT_CYCLES);
+    if (pass_cut_short) begin
+      failures++;
+      $error("%s: the dechirp dropped busy %0d cycles after the apply without a done", name, pass_end - apply_cycle);
+    end else if (!pass_finished) begin
+      failures++;
+      $error("%s: the dechirp pass had no done within %0d cycles of the apply", name, FINISH_WAIT_CYCLES);
+    end else begin
+      $display("%s: %s: the pass went on for %0d cycles after the apply: %0d busy cycles, %0d dechirp gate edges, %0d words written, %0d transform gate edges, %0d words in the pass",
+               label, name, pass_end - apply_cycle, pass_busy_cycles, pass_edges, pass_load_cycles,
+               pass_transform_edges, pass_words);
+      if (pass_edges < pass_busy_cycles) begin
+        failures++;
+        $error("%s: the dechirp gate was shut in %0d of the %0d busy cycles after the apply", name,
+               pass_busy_cycles - pass_edges, pass_busy_cycles);
+      end
+      if (pass_transform_edges < pass_load_cycles) begin
+        failures++;
+        $error("%s: the transform gate was shut in %0d of the %0d cycles that wrote a dechirp word after the apply",
+               name, pass_load_cycles - pass_transform_edges, pass_load_cycles);
+      end
+      if (pass_words != PASS_WORDS) begin
+        failures++;
+        $error("%s: the pass wrote %0d words, expected %0d", name, pass_words, PASS_WORDS);
+      end
+    end
+
+    // Idle with the acquisition engine's gates shut, then ACQUIRE
+    if (!start_at_once) begin
+      dechirp_from = dechirp_edges;
+      transform_from = transform_edges;
+      acquire_from = acquire_edges;
+      capture_from = capture_edges;
+      peak_from = peak_edges;
+      wait_cycles(IDLE_WATCH_CYCLES);
+      idle_edges["dechirp"] = dechirp_edges - dechirp_from;
+      idle_edges["transform"] = transform_edges - transform_from;
+      idle_edges["acquire"] = acquire_edges - acquire_from;
+      idle_edges["capture"] = capture_edges - capture_from;
+      idle_edges["peak"] = peak_edges - peak_from;
+      write_reg(R_SNAPSHOT, 32'd1);
+      read_reg(R_STATUS, status_word);
+      $display("%s: %s: %0d idle cycles after the pass: STATUS %h, gate edges dechirp %0d, transform %0d, acquire %0d, capture %0d, peak %0d",
+               label, name, IDLE_WATCH_CYCLES, status_word, idle_edges["dechirp"], idle_edges["transform"],
+               idle_edges["acquire"], idle_edges["capture"], idle_edges["peak"]);
+      foreach (idle_edges[gate]) begin
+        if (idle_edges[gate] != 0) begin
+          failures++;
+          $error("%s: the %s gate passed %0d edges in idle after the pass", name, gate, idle_edges[gate]);
+        end
+      end
+      if (status_word[1:0] != 2'd0) begin
+        failures++;
+        $error("%s: STATUS %h after the abort, expected the idle state", name, status_word);
+      end
+      if (start_cycle >= 0 || next_capture_cycle >= 0) begin
+        failures++;
+        $error("%s: the sequencer started or captured before ACQUIRE", name);
+      end
+      write_reg(R_APPLY, APPLY_ACQUIRE);
+    end
+
+    // The next acquisition
+    wait (handovers > first_handover || core_cycles - apply_cycle > MAX_ACQUISITION_CYCLES);
+    if (handovers == first_handover) begin
+      failures++;
+      $error("%s: no handover within %0d core cycles of the apply", name, MAX_ACQUISITION_CYCLES);
+      return;
+    end
+    if (start_cycle < 0 || next_capture_cycle < 0 || next_start_cycle < 0) begin
+      failures++;
+      $error("%s: the next acquisition was not seen", name);
+    end else begin
+      $display("%s: %s: START reached the sequencer %0d cycles after the apply with the dechirp %s, the capture began %0d cycles after START and %0d after the pass ended, next engine start %0d cycles after the apply",
+               label, name, start_cycle - apply_cycle, start_dechirp_busy ? "busy" : "idle",
+               next_capture_cycle - start_cycle, next_capture_cycle - pass_end, next_start_cycle - apply_cycle);
+      if (start_at_once && !start_dechirp_busy) begin
+        failures++;
+        $error("%s: START reached the sequencer after the pass had ended, so the case missed its aim", name);
+      end
+      if (next_capture_dechirp_busy || next_capture_cycle < pass_end) begin
+        failures++;
+        $error("%s: the capture began %0d cycles before the dechirp pass ended", name, pass_end - next_capture_cycle);
+      end else if (next_capture_cycle - start_cycle > RESTART_CYCLES) begin
+        failures++;
+        $error("%s: the capture began %0d cycles after START, more than %0d", name, next_capture_cycle - start_cycle,
+               RESTART_CYCLES);
+      end
+    end
+    if (engine_starts_after != 0 || engine_busy_after != 0) begin
+      failures++;
+      $error("%s: the engine had %0d starts and %0d busy cycles between the apply and the end of the next capture",
+             name, engine_starts_after, engine_busy_after);
+    end
+    check_next_acquisition(name);
+  endtask
+
   // The acquisition after an apply, from its handover and a snapshot
   task automatic check_next_acquisition(input string name);
     logic [31:0] status_word;
@@ -780,9 +1060,15 @@ module tb;
     rst_n = 1'b1;
     #(5000000.0);
     read_reg(R_ID, value);
-    if (value[7:0] != 8'd1) begin
-      $fatal(1, "ID %h: the checks count the issue cycles of one butterfly", value);
+    butterflies = int'(value[7:0]);
+    if (value[31:8] != 24'h4C5442 || (butterflies != 1 && butterflies != 2)) begin
+      $fatal(1, "ID %h is not that of a build with one or two butterflies", value);
     end
+    stage_issues = 512 / butterflies;
+    stage_cycles = stage_issues + DRAIN_CYCLES;
+    $fwrite(dump, "butterflies %0d\n", butterflies);
+    $display("%s: ID %h, BUTTERFLIES %0d, a stage of %0d issue cycles and %0d with its drain", label, value,
+             butterflies, stage_issues, stage_cycles);
 
     write_reg(R_MODE, 32'd0);
     write_reg(R_HYPOTHESES, HYPOTHESES);
@@ -795,13 +1081,13 @@ module tb;
     write_wide(R_LOAD_PHASE_LO, 48'd0);
     write_reg(R_APPLY, APPLY_SETTINGS);
 
-    run_case("abort", APPLY_ABORT, 1'b0, 4800);
-    run_case("load", APPLY_LOAD, 1'b0, 560);
+    run_case("abort", APPLY_ABORT, 1'b0, 10, 100);
+    run_case("load", APPLY_LOAD, 1'b0, 2, 41);
 
     write_reg(R_MODE, 32'd1);
-    run_case("switch to cruise", APPLY_SETTINGS, 1'b1, 2200);
+    run_case("switch to cruise", APPLY_SETTINGS, 1'b1, 5, 90);
     write_reg(R_MODE, 32'd0);
-    run_case("switch to wide", APPLY_SETTINGS, 1'b1, 3250);
+    run_case("switch to wide", APPLY_SETTINGS, 1'b1, 7, 60);
 
     // Settings in a sweep and in a capture restart the acquisition, and a load in the same
     // apply wins over them
@@ -809,11 +1095,15 @@ module tb;
     write_reg(R_HYPOTHESES, LATE_HYPOTHESES);
     staged_best = LATE_BEST_HYPOTHESIS;
     staged_hypotheses = LATE_HYPOTHESES;
-    run_case("settings in a sweep", APPLY_SETTINGS, 1'b1, 1600);
+    run_case("settings in a sweep", APPLY_SETTINGS, 1'b1, 4, 43);
     write_wide(R_CENTER_FREQ_LO, LATE_CENTER_FREQ);
     staged_tone_bins = LATE_TONE_BINS;
     run_capture_case("settings in a capture", 30000);
-    run_case("settings with a load", APPLY_SETTINGS | APPLY_LOAD, 1'b0, 2700);
+    run_case("settings with a load", APPLY_SETTINGS | APPLY_LOAD, 1'b0, 6, 80);
+
+    // An abort in a dechirp pass, followed by ACQUIRE once idle and then at once
+    run_pass_case("abort in a dechirp pass", 1'b0, LATE_PASS_OFFSET);
+    run_pass_case("abort and start in a dechirp pass", 1'b1, EARLY_PASS_OFFSET);
 
     $fwrite(dump, "end %0d %0d %0d\n", cases, transforms, handovers);
     $fclose(dump);
