@@ -73,7 +73,7 @@ LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
 
 include tools/tools.mk
 
-.PHONY: synth equiv equiv-placed lint model bench early clean ci $(CI_STEPS) signoff FORCE
+.PHONY: synth equiv equiv-placed lint model bench early clean ci $(CI_STEPS) signoff signoff-design FORCE
 
 FORCE:
 
@@ -186,13 +186,23 @@ ECO_EXAMPLE := ECO_START=dd9809198b3b982e837de8cda8a0795573098031 ECO_START_NAME
 ci-eco:
 	$(MAKE) $(ECO_EXAMPLE) eco-global
 
-# Sign-off of the whole design from a clean checkout: the layout to GDS, the
-# sign-off command, then the project's own checks. Every part runs, and the
-# target fails if any of them failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: full-signoff-inputs
+# Sign-off of both designs from a clean checkout, one after the other: each design's layout to
+# GDS, the sign-off command, then the project's own checks. Every part runs, and the target
+# fails if any of them failed. SIGNOFF_FLAGS=--record renews each design's rows of
+# runs/signoff.csv. SIGNOFF_DESIGNS=NAME takes one design.
+SIGNOFF_DESIGNS := loddon_tbb loddon_tbb_dual
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	    $(MAKE) DESIGN=$$design signoff-design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: full-signoff-inputs
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -233,7 +233,7 @@ check-switch-sdf: $(SWITCH_DIR)/routed_zero_delay.log $(foreach run,$(SDF_RUNS),
 
 # Clock-gating checks on the mux legs and on every clock gate of the hand-off netlist, from
 # sign-off's timing results
-GATING_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+GATING_TIMING ?= $(SIGNOFF_OUT)/timing
 GATING_NETLIST ?= $(BUILD)/handoff/$(TOP).v
 
 check-gating:

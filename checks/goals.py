@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.3's goals beside their figures, each with the report that it was read from.
+"""Each design's goals beside their figures, each with the report that it was read from.
 
 The goals are reported, not judged: the script fails only when a figure cannot be read.
 """
@@ -15,11 +15,28 @@ MODES = ("wide", "cruise", "shift")
 SLOW = "ss_100C_1v60"
 FAST = "ff_n40C_1v95"
 
-# Release 1.2 at 280a9ce: the clock tree row of the power breakdown, the cells' power by
-# activity, and the clk_core tree cells of its hand-off netlist
-RELEASE_TREE_POWER_MW = 6.80
-RELEASE_CELLS_POWER_MW = {"acquisition_wide": 21.10, "tracking_wide": 14.05, "tracking_cruise": 10.07}
-RELEASE_TREE_CELLS = {"clkbuf_16": 782, "clkbuf_8": 0, "clkbuf_4": 383, "clkbuf_2": 0, "clkbuf_1": 0}
+# loddon_tbb keeps release 1.3's goals, set against release 1.2 at 280a9ce: the clock tree row
+# of the power breakdown, the cells' power by activity, and the clk_core tree cells of its
+# hand-off netlist. loddon_tbb_dual has release 2.0's, set against release 1.3 at e0598cf:
+# 0.15 ns of insertion margin, and the cells' power in tracking within 5% of 1.3's.
+GOALS = {
+    "loddon_tbb": {
+        "insertion_ns": 3.25,
+        "setup_ns": 1.0,
+        "tree_power_mw": 6.80,
+        "cells_power_mw": {"acquisition_wide": 21.10, "tracking_wide": 14.05, "tracking_cruise": 10.07},
+        "tree_cells": {"clkbuf_16": 782, "clkbuf_8": 0, "clkbuf_4": 383, "clkbuf_2": 0, "clkbuf_1": 0},
+        "reference": "1.2",
+    },
+    "loddon_tbb_dual": {
+        "insertion_ns": 3.35,
+        "setup_ns": 0.5,
+        "tree_power_mw": None,
+        "cells_power_mw": {"tracking_wide": 12.67 * 1.05, "tracking_cruise": 9.33 * 1.05},
+        "tree_cells": {"clkbuf_16": 403, "clkbuf_8": 113, "clkbuf_4": 248, "clkbuf_2": 0, "clkbuf_1": 0},
+        "reference": "1.3",
+    },
+}
 
 
 class Unreadable(Exception):
@@ -41,7 +58,7 @@ def tree_figures(folder, mode, corner):
     return float(found[2]), float(found[3]), path
 
 
-def power_figures(path):
+def power_figures(path, activities):
     text = read(path)
     cells = {}
     for found in re.finditer(r"^power: (\w+): cells' power ([0-9.]+) mW", text, re.M):
@@ -51,7 +68,7 @@ def power_figures(path):
     if not header or not row:
         raise Unreadable(f"{path} has no clock tree row in its table by unit")
     tree = dict(zip(header[1].split(), (float(value) for value in row[1].split())))
-    for activity in RELEASE_CELLS_POWER_MW:
+    for activity in activities:
         if activity not in cells or activity not in tree:
             raise Unreadable(f"{path} has no figures for {activity}")
     return cells, tree
@@ -69,11 +86,13 @@ def tree_cells(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", choices=sorted(GOALS), required=True)
     parser.add_argument("--tree", type=Path, required=True, help="folder of make check-tree's reports")
     parser.add_argument("--power", type=Path, required=True, help="make check-power's report")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json")
     parser.add_argument("--netlist", type=Path, required=True, help="hand-off netlist")
     arguments = parser.parse_args()
+    goals = GOALS[arguments.design]
 
     rows = []
     unread = []
@@ -84,7 +103,8 @@ def main():
     for mode in MODES:
         try:
             insertion, _, source = tree_figures(arguments.tree, mode, "ss")
-            goal(f"clk_core insertion, {mode}, ss", f"{insertion:.3f} ns", "at most 3.25 ns", insertion <= 3.25, source)
+            goal(f"clk_core insertion, {mode}, ss", f"{insertion:.3f} ns", f"at most {goals['insertion_ns']:.2f} ns",
+                 insertion <= goals["insertion_ns"], source)
         except Unreadable as error:
             unread.append(str(error))
         for corner in ("ss", "ff"):
@@ -95,10 +115,14 @@ def main():
                 unread.append(str(error))
 
     try:
-        cells, tree = power_figures(arguments.power)
-        goal("clock tree power, tracking in wide", f"{tree['tracking_wide']:.2f} mW",
-             f"below {RELEASE_TREE_POWER_MW:.2f} mW", tree["tracking_wide"] < RELEASE_TREE_POWER_MW, arguments.power)
-        for activity, release in RELEASE_CELLS_POWER_MW.items():
+        cells, tree = power_figures(arguments.power, goals["cells_power_mw"])
+        if goals["tree_power_mw"] is not None:
+            goal("clock tree power, tracking in wide", f"{tree['tracking_wide']:.2f} mW",
+                 f"below {goals['tree_power_mw']:.2f} mW", tree["tracking_wide"] < goals["tree_power_mw"], arguments.power)
+        else:
+            rows.append(("clock tree power, tracking in wide", f"{tree['tracking_wide']:.2f} mW", "", "figure",
+                         str(arguments.power)))
+        for activity, release in goals["cells_power_mw"].items():
             goal(f"cells' power, {activity.replace('_', ' in ')}", f"{cells[activity]:.2f} mW",
                  f"at most {release:.2f} mW", cells[activity] <= release, arguments.power)
     except Unreadable as error:
@@ -106,8 +130,8 @@ def main():
 
     try:
         counts = tree_cells(arguments.netlist)
-        for size in RELEASE_TREE_CELLS:
-            rows.append((f"clk_core tree {size}", str(counts.get(size, 0)), f"1.2 had {RELEASE_TREE_CELLS[size]}",
+        for size, release in goals["tree_cells"].items():
+            rows.append((f"clk_core tree {size}", str(counts.get(size, 0)), f"{goals['reference']} had {release}",
                          "count", str(arguments.netlist)))
     except Unreadable as error:
         unread.append(str(error))
@@ -117,7 +141,8 @@ def main():
         name = f"setup_slack_wide_{SLOW}_ns"
         if name not in figures:
             raise Unreadable(f"{arguments.signoff} has no figure {name}")
-        goal("setup, wide, ss", f"{figures[name]:+.3f} ns", "at least +1.0 ns", figures[name] >= 1.0, arguments.signoff)
+        goal("setup, wide, ss", f"{figures[name]:+.3f} ns", f"at least {goals['setup_ns']:+.1f} ns",
+             figures[name] >= goals["setup_ns"], arguments.signoff)
         for mode in MODES:
             name = f"hold_slack_{mode}_{FAST}_ns"
             if name not in figures:
