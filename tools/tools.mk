@@ -24,6 +24,11 @@ EQUIV_JOB = sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS
 EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1
 EQUIV_SUMMARY = grep -h "Verdict" $(EQUIV_DIR)/run.log
 
+# Elaboration
+# The RTL as one flat module, in which library cells such as the clock gates stay instances.
+# The output file follows, then the sources.
+ELAB_RUN = $(SYNTHESIS) elab --top $(TOP) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) -o
+
 # Simulation
 # A testbench file list follows, then plusargs. The testbench top is always tb.
 SIM_RUN = $(SIMULATOR) sim --threads $(THREADS) --top tb -f
