@@ -37,6 +37,14 @@ define simulate
 	@grep -q '^PASS' $(2) || { tail -30 $(2); echo "$@: the testbench gave no PASS" >&2; exit 1; }
 endef
 
+# Clock gates of the design
+# The RTL elaborated for this design names every clock gate that its netlists must hold.
+ELABORATED := $(CHECK_DIR)/elaborated/$(TOP).v
+
+$(ELABORATED): $(RTL_FILES) $(SLOW_LIB) $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	@$(ELAB_RUN) $@ $(RTL_FILES) > $(@D)/elaborate.log 2>&1 || { rm -f $@; tail -20 $(@D)/elaborate.log; exit 1; }
+
 # Glitch-free mux, annotated
 # The clock generator is synthesized on its own by the project's synthesis script, and
 # simulated with SDF at three corners and both monitor loads, each with its minimum and
@@ -231,15 +239,15 @@ $(SWITCH_DIR)/routed_zero_delay.f: $(SDF_NETLIST) $(SWITCH_BENCH)
 
 check-switch-sdf: $(SWITCH_DIR)/routed_zero_delay.log $(foreach run,$(SDF_RUNS),$(SDF_DIR)/$(run).log)
 
-# Clock-gating checks on the mux legs and on every clock gate of the hand-off netlist, from
-# sign-off's timing results
+# Clock-gating checks on the mux legs and on every clock gate of the design, from sign-off's
+# timing results, with the hand-off netlist held to the design's gates
 GATING_TIMING ?= $(SIGNOFF_OUT)/timing
 GATING_NETLIST ?= $(BUILD)/handoff/$(TOP).v
 
-check-gating:
+check-gating: $(ELABORATED)
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) $(CHECK_SCRIPTS)/gating_report.py --timing $(GATING_TIMING) --netlist $(GATING_NETLIST) \
-	    --out $(CHECK_DIR)/gating.txt
+	    --design $(ELABORATED) --out $(CHECK_DIR)/gating.txt
 
 # clk_core tree: insertion from the clock pin and skew over every sink, gated or not, by mode
 # at ss and ff, and the clock-pin slew at tt. A routed layout is read with its extracted

@@ -6,23 +6,27 @@ GATE_EDGES_FINAL_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 
 .PHONY: check-gate-edges check-gate-edges-final
 
-# Probes of every sdlclkp instance, from the netlist itself
-$(GATE_EDGES_DIR)/synth/gate_probes.sv: $(NETLIST) $(CHECK_SCRIPTS)/gate_probes.py
+# Probes of every sdlclkp instance, from the netlist itself, which must hold the design's gates
+$(GATE_EDGES_DIR)/synth/gate_probes.sv: $(NETLIST) $(ELABORATED) $(CHECK_SCRIPTS)/gate_probes.py
 	@mkdir -p $(@D)
-	@$(PYTHON) $(CHECK_SCRIPTS)/gate_probes.py $< --out $@ --list $(@D)/gates.txt
+	@$(PYTHON) $(CHECK_SCRIPTS)/gate_probes.py $< --design $(ELABORATED) --out $@ --list $(@D)/gates.txt
 
 # The hand-off netlist is only read here. Without it the check fails rather than start the layout.
-$(GATE_EDGES_DIR)/final/gate_probes.sv: $(wildcard $(GATE_EDGES_FINAL_NETLIST)) $(CHECK_SCRIPTS)/gate_probes.py
+$(GATE_EDGES_DIR)/final/gate_probes.sv: $(wildcard $(GATE_EDGES_FINAL_NETLIST)) $(ELABORATED) $(CHECK_SCRIPTS)/gate_probes.py
 	@test -s $(GATE_EDGES_FINAL_NETLIST) || { echo "$@: no routed netlist $(GATE_EDGES_FINAL_NETLIST), run make handoff first" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@$(PYTHON) $(CHECK_SCRIPTS)/gate_probes.py $(GATE_EDGES_FINAL_NETLIST) --out $@ --list $(@D)/gates.txt
+	@$(PYTHON) $(CHECK_SCRIPTS)/gate_probes.py $(GATE_EDGES_FINAL_NETLIST) --design $(ELABORATED) --out $@ \
+	    --list $(@D)/gates.txt
 
-$(GATE_EDGES_DIR)/synth/files.f: $(NETLIST) $(GATE_EDGES_DIR)/synth/gate_probes.sv $(GATE_EDGES_BENCH)
-	$(call zero_delay_list,$(NETLIST) $(GATE_EDGES_DIR)/synth/gate_probes.sv $(GATE_EDGES_BENCH),)
+# The design's package gives the bench its butterfly count
+GATE_EDGES_PACKAGE := $(strip $(foreach file,$(RTL_FILES),$(if $(findstring /config/,$(file)),$(file))))
+
+$(GATE_EDGES_DIR)/synth/files.f: $(NETLIST) $(GATE_EDGES_DIR)/synth/gate_probes.sv $(GATE_EDGES_PACKAGE) $(GATE_EDGES_BENCH)
+	$(call zero_delay_list,$(GATE_EDGES_PACKAGE) $(NETLIST) $(@D)/gate_probes.sv $(GATE_EDGES_BENCH),)
 
 # Flops at 1 ns, as for any netlist with a clock tree
-$(GATE_EDGES_DIR)/final/files.f: $(GATE_EDGES_DIR)/final/gate_probes.sv $(GATE_EDGES_BENCH)
-	$(call zero_delay_list,$(GATE_EDGES_FINAL_NETLIST) $(GATE_EDGES_DIR)/final/gate_probes.sv $(GATE_EDGES_BENCH),#1)
+$(GATE_EDGES_DIR)/final/files.f: $(GATE_EDGES_DIR)/final/gate_probes.sv $(GATE_EDGES_PACKAGE) $(GATE_EDGES_BENCH)
+	$(call zero_delay_list,$(GATE_EDGES_PACKAGE) $(GATE_EDGES_FINAL_NETLIST) $(@D)/gate_probes.sv $(GATE_EDGES_BENCH),#1)
 
 $(GATE_EDGES_DIR)/%/edges.log: $(GATE_EDGES_DIR)/%/files.f
 	$(need_simulator)

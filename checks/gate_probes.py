@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a probe module for every sdlclkp clock gate of a netlist."""
+"""Write a probe module for every sdlclkp clock gate of a netlist, which must hold the design's gates."""
 
 import argparse
 import re
@@ -7,7 +7,7 @@ import sys
 
 GATE_CELL = re.compile(r"^\s*(sky130_fd_sc_hd__sdlclkp_\d+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
-GATE_NAME = re.compile(r"^u_(\w+)\.u_(\w+)_gate\.u_gate$")
+GATE_NAME = re.compile(r"^u_(\w+)\.(?:\w+\.)*u_(\w+)_gate\.u_gate$")
 
 
 def reference(net):
@@ -39,22 +39,43 @@ def read_gates(path):
     return gates
 
 
+def gate_names(path):
+    """Instance names of the sdlclkp cells of a netlist or of the elaborated RTL."""
+    with open(path) as text:
+        return {match.group(2).lstrip("\\") for match in map(GATE_CELL.match, text) if match}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", required=True, help="table of the gates found")
+    parser.add_argument("--design", required=True, help="the RTL elaborated for the design, which names its gates")
     arguments = parser.parse_args()
 
     gates = read_gates(arguments.netlist)
     if not gates:
         sys.exit(f"gate probes: no sdlclkp instance in {arguments.netlist}")
 
+    # The netlist must hold exactly the design's gates
+    design = gate_names(arguments.design)
+    if not design:
+        sys.exit(f"gate probes: no sdlclkp instance in {arguments.design}")
+    found = {instance for cell, instance, pins in gates}
+    missing = sorted(design - found)
+    extra = sorted(found - design)
+    for instance in missing:
+        print(f"gate probes: {instance} of the design is not in {arguments.netlist}", file=sys.stderr)
+    for instance in extra:
+        print(f"gate probes: {instance} of {arguments.netlist} is not in the design", file=sys.stderr)
+    if missing or extra:
+        sys.exit(f"gate probes: {len(found)} clock gates in {arguments.netlist}, the design has {len(design)}")
+
     rows = []
     for cell, instance, pins in gates:
         name = GATE_NAME.match(instance)
         if not name:
-            sys.exit(f"gate probes: {instance} is not named u_<unit>.u_<group>_gate.u_gate")
+            sys.exit(f"gate probes: {instance} is not named u_<unit>.u_<group>_gate.u_gate, with or without a block between")
         if "GCLK" not in pins or "CLK" not in pins:
             sys.exit(f"gate probes: {instance} has no GCLK or CLK connection")
         rows.append((name.group(1), name.group(2), instance, cell, pins["GCLK"].strip()))
@@ -104,7 +125,7 @@ def main():
     with open(arguments.list, "w") as table:
         for unit, group, instance, cell, net in rows:
             table.write(f"{group}\t{instance}\t{cell}\t{net}\n")
-    print(f"gate probes: {len(rows)} clock gates in {arguments.netlist}")
+    print(f"gate probes: {len(rows)} clock gates in {arguments.netlist}, as in the design")
 
 
 if __name__ == "__main__":

@@ -39,7 +39,7 @@ def read_results(path):
 
 
 def netlist_gates(path):
-    """Instance names of every clock-gate cell in a netlist."""
+    """Instance names of every clock-gate cell in a netlist or in the elaborated RTL."""
     return sorted(plain(match.group(2)) for match in map(GATE_CELL.match, path.read_text().splitlines()) if match)
 
 
@@ -56,16 +56,25 @@ def worst_slacks(rows, pin, roles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="sign-off's timing folder, holding MODE/CORNER/")
-    parser.add_argument("--netlist", required=True, help="the layout's netlist, which names the clock gates")
+    parser.add_argument("--netlist", required=True, help="the layout's netlist, which must hold the design's gates")
+    parser.add_argument("--design", required=True, help="the RTL elaborated for the design, which names the clock gates")
     parser.add_argument("--out", help="table of the slacks")
     args = parser.parse_args()
 
     faults = []
     netlist = Path(args.netlist)
-    if not netlist.is_file():
-        print(f"gating: {netlist} is missing", file=sys.stderr)
+    design = Path(args.design)
+    for path in (netlist, design):
+        if not path.is_file():
+            print(f"gating: {path} is missing", file=sys.stderr)
+            return 1
+    gates = netlist_gates(design)
+    if not gates:
+        print(f"gating: no clock gate in {design}", file=sys.stderr)
         return 1
-    gates = netlist_gates(netlist)
+    laid = netlist_gates(netlist)
+    faults += [f"{gate} of the design is not in {netlist.name}" for gate in gates if gate not in laid]
+    faults += [f"{gate} of {netlist.name} is not in the design" for gate in laid if gate not in gates]
 
     checks = []
     for mode in GATE_MODES:
@@ -105,7 +114,8 @@ def main():
                 cells.append(f"{slacks[role]:.3f}")
         table.append(f"{mode:7s} {corner:13s} {label:40s}  {cells[0]:>10s}  {cells[1]:>9s}")
 
-    table.append(f"{len(gates)} clock gates in {netlist.name}, {len(checks)} checks, {len(faults)} faults")
+    table.append(f"{len(gates)} clock gates in the design, {len(laid)} in {netlist.name}, {len(checks)} checks, "
+                 f"{len(faults)} faults")
     text = "\n".join(table)
     print(text)
     if args.out:

@@ -876,6 +876,14 @@ units 131 between them. In cruise the NCO gate opens on every other edge,
 because a sample arrives every 2 core cycles, and the other figures stay
 about the same.
 
+At two butterflies (loddon_tbb_dual) the second butterfly's registers take
+gates of their own, on the same enables as the first unit's, so the design
+has fourteen gates. ``u_fft_engine.g_second.u_second_transform_gate``
+clocks the second unit's operand registers and its butterfly (452 flops),
+and ``u_peak_search.g_second.u_second_peak_gate`` the absolute values and
+magnitudes of lanes 2 and 3 (214 flops). The first unit's gates keep the
+852 and 338 flops of the table.
+
 Wake-up
 -------
 

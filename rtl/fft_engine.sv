@@ -220,23 +220,21 @@ module fft_engine #(
     twiddle_data <= twiddle_p1_rdata;
   end
 
-  // Bank to lane crossbar and twiddle rotation
-  logic [LANES-1:0][9:0]        operand_lanes;
-  logic [BUTTERFLIES-1:0][31:0] operand_a;
-  logic [BUTTERFLIES-1:0][31:0] operand_b;
-  logic [BUTTERFLIES-1:0][31:0] operand_twiddle;
+  // Bank to lane crossbar and twiddle rotation, first unit
+  logic [LANES-1:0][9:0] operand_lanes;
+  logic [31:0]           operand_a;
+  logic [31:0]           operand_b;
+  logic [31:0]           operand_twiddle;
 
   assign operand_lanes = lane_addresses(tag[2].stage, tag[2].count);
 
   always_ff @(posedge clk_transform) begin
-    for (int unit = 0; unit < BUTTERFLIES; unit++) begin
-      operand_a[unit] <= read_data[bank_of(operand_lanes[2 * unit])];
-      operand_b[unit] <= read_data[bank_of(operand_lanes[2 * unit + 1])];
-      if (tag[2].rotate[unit]) begin
-        operand_twiddle[unit] <= {16'(-twiddle_data[15:0]), twiddle_data[31:16]};
-      end else begin
-        operand_twiddle[unit] <= twiddle_data;
-      end
+    operand_a <= read_data[bank_of(operand_lanes[0])];
+    operand_b <= read_data[bank_of(operand_lanes[1])];
+    if (tag[2].rotate[0]) begin
+      operand_twiddle <= {16'(-twiddle_data[15:0]), twiddle_data[31:16]};
+    end else begin
+      operand_twiddle <= twiddle_data;
     end
   end
 
@@ -245,19 +243,44 @@ module fft_engine #(
 
   butterfly u_butterfly0 (
     .clk     (clk_transform),
-    .a       (operand_a[0]),
-    .b       (operand_b[0]),
-    .twiddle (operand_twiddle[0]),
+    .a       (operand_a),
+    .b       (operand_b),
+    .twiddle (operand_twiddle),
     .x       (lane_result[0]),
     .y       (lane_result[1])
   );
 
+  // Second unit, with a transform gate of its own on the same enable
+  // Its registers are variables apart from the first unit's, because a variable written under
+  // two gated clocks would have two drivers.
   if (BUTTERFLIES == 2) begin : g_second
+    logic        clk_second;
+    logic [31:0] second_a;
+    logic [31:0] second_b;
+    logic [31:0] second_twiddle;
+
+    clock_gate u_second_transform_gate (
+      .clk         (clk),
+      .enable      (transform_enable),
+      .test_enable (test_enable),
+      .gated_clk   (clk_second)
+    );
+
+    always_ff @(posedge clk_second) begin
+      second_a <= read_data[bank_of(operand_lanes[2])];
+      second_b <= read_data[bank_of(operand_lanes[3])];
+      if (tag[2].rotate[1]) begin
+        second_twiddle <= {16'(-twiddle_data[15:0]), twiddle_data[31:16]};
+      end else begin
+        second_twiddle <= twiddle_data;
+      end
+    end
+
     butterfly u_butterfly1 (
-      .clk     (clk_transform),
-      .a       (operand_a[1]),
-      .b       (operand_b[1]),
-      .twiddle (operand_twiddle[1]),
+      .clk     (clk_second),
+      .a       (second_a),
+      .b       (second_b),
+      .twiddle (second_twiddle),
       .x       (lane_result[2]),
       .y       (lane_result[3])
     );

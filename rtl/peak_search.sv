@@ -59,14 +59,14 @@ module peak_search #(
     .gated_clk   (clk_peak)
   );
 
-  // Absolute values, kept as sign and magnitude to avoid carrying re and im
-  sample_t [LANES-1:0] absolute;
+  // Absolute values, kept as sign and magnitude to avoid carrying re and im, lanes 0 and 1
+  sample_t [1:0] absolute;
 
   always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       absolute <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         absolute[lane].valid <= in_valid[lane];
         absolute[lane].bin <= in_bin[lane];
         absolute[lane].negative_re <= in_re[lane][15];
@@ -77,14 +77,14 @@ module peak_search #(
     end
   end
 
-  // Alpha-max-beta-min magnitude
-  candidate_t [LANES-1:0] measured;
+  // Alpha-max-beta-min magnitude, lanes 0 and 1
+  candidate_t [1:0] measured;
 
   always_ff @(posedge clk_peak or negedge rst_n) begin
     if (!rst_n) begin
       measured <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         measured[lane].sample <= absolute[lane];
         if (absolute[lane].abs_re > absolute[lane].abs_im) begin
           measured[lane].magnitude <= {1'b0, absolute[lane].abs_re} + {2'b0, absolute[lane].abs_im[15:1]};
@@ -95,12 +95,63 @@ module peak_search #(
     end
   end
 
+  // Lanes 2 and 3, from the second butterfly, with a peak gate of their own on the same enable
+  // As in the FFT engine, their registers are variables apart from those of lanes 0 and 1.
+  candidate_t [LANES-1:0] entrants;
+
+  if (LANES == 4) begin : g_second
+    logic             clk_second;
+    sample_t [1:0]    second_absolute;
+    candidate_t [1:0] second_measured;
+
+    clock_gate u_second_peak_gate (
+      .clk         (clk),
+      .enable      (peak_enable),
+      .test_enable (test_enable),
+      .gated_clk   (clk_second)
+    );
+
+    always_ff @(posedge clk_second or negedge rst_n) begin
+      if (!rst_n) begin
+        second_absolute <= '0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          second_absolute[lane].valid <= in_valid[lane + 2];
+          second_absolute[lane].bin <= in_bin[lane + 2];
+          second_absolute[lane].negative_re <= in_re[lane + 2][15];
+          second_absolute[lane].negative_im <= in_im[lane + 2][15];
+          second_absolute[lane].abs_re <= in_re[lane + 2][15] ? 16'(-in_re[lane + 2]) : in_re[lane + 2];
+          second_absolute[lane].abs_im <= in_im[lane + 2][15] ? 16'(-in_im[lane + 2]) : in_im[lane + 2];
+        end
+      end
+    end
+
+    always_ff @(posedge clk_second or negedge rst_n) begin
+      if (!rst_n) begin
+        second_measured <= '0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          second_measured[lane].sample <= second_absolute[lane];
+          if (second_absolute[lane].abs_re > second_absolute[lane].abs_im) begin
+            second_measured[lane].magnitude <= {1'b0, second_absolute[lane].abs_re} + {2'b0, second_absolute[lane].abs_im[15:1]};
+          end else begin
+            second_measured[lane].magnitude <= {1'b0, second_absolute[lane].abs_im} + {2'b0, second_absolute[lane].abs_re[15:1]};
+          end
+        end
+      end
+    end
+
+    assign entrants = {second_measured, measured};
+  end else begin : g_first
+    assign entrants = measured;
+  end
+
   // Lane tournament, the lower lane wins a tie
   candidate_t [LEVELS:0][LANES-1:0] round;
 
   always_comb begin
     round = '0;
-    round[0] = measured;
+    round[0] = entrants;
     for (int level = 0; level < LEVELS; level++) begin
       for (int pair = 0; pair < (LANES >> (level + 1)); pair++) begin
         if (round[level][2 * pair + 1].sample.valid && (!round[level][2 * pair].sample.valid || round[level][2 * pair + 1].magnitude > round[level][2 * pair].magnitude)) begin

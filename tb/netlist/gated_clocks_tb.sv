@@ -31,7 +31,8 @@ module tb;
   localparam longint SETTLE_CYCLES = 512;
   localparam int     FILL_ENTRIES = 256;
   localparam longint MAX_FILL_CYCLES = 300;
-  localparam longint MAX_FFT_CYCLES = 5600;
+  localparam int     BUTTERFLIES = design_pkg::BUTTERFLIES;
+  localparam longint MAX_FFT_CYCLES = 5600 / BUTTERFLIES;
   localparam longint MAX_SWEEP_CYCLES = 64000;
   localparam longint MAX_ACQUISITION_CYCLES = 250000;
   localparam int     RESET_TRIES = 4;
@@ -62,12 +63,13 @@ module tb;
   localparam int TRACK = 3;
 
   // Edges a gate may pass in tracking, per 64 core cycles (one loop sample), in wide and in cruise
-  // The acquisition units and the settings stay shut, since no APPLY falls in a window. The
-  // others open for the cycles that their enables give per loop sample: the combs and the
-  // output word (5), every ADC sample that the NCO takes (16 or 32, the loop's kick falls on
-  // one of them), the CORDIC's ten stages, the loop filter from the phase detector's input to
-  // its update (13, as TRANSPORT reports), the turnaround's strobe, eight multiply steps and
-  // launch (10), and the loop sample count (1). Each bound leaves one edge either way.
+  // The acquisition units and the settings stay shut, since no APPLY falls in a window, and so
+  // do the second butterfly's gates in a design with two. The others open for the cycles that
+  // their enables give per loop sample: the combs and the output word (5), every ADC sample that
+  // the NCO takes (16 or 32, the loop's kick falls on one of them), the CORDIC's ten stages, the
+  // loop filter from the phase detector's input to its update (13, as TRANSPORT reports), the
+  // turnaround's strobe, eight multiply steps and launch (10), and the loop sample count (1).
+  // Each bound leaves one edge either way.
   typedef struct {
     string group;
     real   wide_low;
@@ -76,20 +78,22 @@ module tb;
     real   cruise_high;
   } bound_t;
 
-  localparam int GROUPS = 12;
-  bound_t bounds [0:GROUPS-1] = '{
-    '{"capture",   0.0,  0.0,  0.0,  0.0},
-    '{"acquire",   0.0,  0.0,  0.0,  0.0},
-    '{"dechirp",   0.0,  0.0,  0.0,  0.0},
-    '{"transform", 0.0,  0.0,  0.0,  0.0},
-    '{"peak",      0.0,  0.0,  0.0,  0.0},
-    '{"settings",  0.0,  0.0,  0.0,  0.0},
-    '{"comb",      4.0,  6.0,  4.0,  6.0},
-    '{"nco",      15.0, 17.0, 31.0, 33.0},
-    '{"cordic",    9.0, 11.0,  9.0, 11.0},
-    '{"filter",   12.0, 14.0, 12.0, 14.0},
-    '{"product",   9.0, 11.0,  9.0, 11.0},
-    '{"telemetry", 0.0,  2.0,  0.0,  2.0}
+  localparam int BOUNDS = 14;
+  bound_t bounds [0:BOUNDS-1] = '{
+    '{"capture",           0.0,  0.0,  0.0,  0.0},
+    '{"acquire",           0.0,  0.0,  0.0,  0.0},
+    '{"dechirp",           0.0,  0.0,  0.0,  0.0},
+    '{"transform",         0.0,  0.0,  0.0,  0.0},
+    '{"second_transform",  0.0,  0.0,  0.0,  0.0},
+    '{"peak",              0.0,  0.0,  0.0,  0.0},
+    '{"second_peak",       0.0,  0.0,  0.0,  0.0},
+    '{"settings",          0.0,  0.0,  0.0,  0.0},
+    '{"comb",              4.0,  6.0,  4.0,  6.0},
+    '{"nco",              15.0, 17.0, 31.0, 33.0},
+    '{"cordic",            9.0, 11.0,  9.0, 11.0},
+    '{"filter",           12.0, 14.0, 12.0, 14.0},
+    '{"product",           9.0, 11.0,  9.0, 11.0},
+    '{"telemetry",         0.0,  2.0,  0.0,  2.0}
   };
 
   logic        clk_hi = 1'b0;
@@ -217,15 +221,20 @@ module tb;
   // Core cycles, and the runs of consecutive cycles in which each gate passed an edge
   longint core_cycles = 0;
   longint release_cycle = 0;
-  longint last_edges [0:GROUPS-1];
-  longint open_run [0:GROUPS-1];
-  longint longest_run [0:GROUPS-1];
-  longint last_open [0:GROUPS-1];
-  longint first_open_after [0:GROUPS-1];
+  longint last_edges [];
+  longint open_run [];
+  longint longest_run [];
+  longint last_open [];
+  longint first_open_after [];
   longint open_from = 64'h7FFF_FFFF_FFFF_FFFF;
 
   initial begin
-    for (int index = 0; index < GROUPS; index++) begin
+    last_edges = new[probes.gates];
+    open_run = new[probes.gates];
+    longest_run = new[probes.gates];
+    last_open = new[probes.gates];
+    first_open_after = new[probes.gates];
+    for (int index = 0; index < probes.gates; index++) begin
       last_edges[index] = 0;
       open_run[index] = 0;
       longest_run[index] = 0;
@@ -239,7 +248,7 @@ module tb;
   end
 
   always @(negedge clk_core_mon) begin
-    for (int index = 0; index < probes.gates && index < GROUPS; index++) begin
+    for (int index = 0; index < last_edges.size(); index++) begin
       if (probes.edges[index] != last_edges[index]) begin
         open_run[index]++;
         last_open[index] = core_cycles;
@@ -260,6 +269,15 @@ module tb;
     for (int index = 0; index < probes.gates; index++) begin
       if (probes.group[index] == group) begin
         return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int bound_of(input string group);
+    for (int entry = 0; entry < BOUNDS; entry++) begin
+      if (bounds[entry].group == group) begin
+        return entry;
       end
     end
     return -1;
@@ -344,13 +362,14 @@ module tb;
 
   // Edges of every gate over a window of core cycles, with no ring traffic
   task automatic count_window(input string name, input bit cruise);
-    longint opening [0:GROUPS-1];
+    longint opening [];
     longint start;
     real    rate;
     real    low;
     real    high;
     int     bound;
     string  line;
+    opening = new[probes.gates];
     for (int index = 0; index < probes.gates; index++) begin
       opening[index] = probes.edges[index];
     end
@@ -360,12 +379,7 @@ module tb;
     for (int index = 0; index < probes.gates; index++) begin
       rate = real'(probes.edges[index] - opening[index]) * 64.0 / real'(core_cycles - start);
       line = {line, $sformatf(" %s %0d", probes.group[index], probes.edges[index] - opening[index])};
-      bound = -1;
-      for (int entry = 0; entry < GROUPS; entry++) begin
-        if (bounds[entry].group == probes.group[index]) begin
-          bound = entry;
-        end
-      end
+      bound = bound_of(probes.group[index]);
       if (bound < 0) begin
         failures++;
         $error("no bound for the %s gate (%s)", probes.group[index], probes.path[index]);
@@ -469,17 +483,14 @@ module tb;
     int          transform;
     bit          after_fill;
 
-    // Every gate the bench has bounds for must be in the netlist, and the reverse
-    // The probe module names its gates in its own initial block, so we look a little later.
+    // Every gate of the netlist must have bounds. The probes were written only for a netlist
+    // that holds exactly the design's gates, and they name them in their own initial block, so
+    // we look a little later.
     #(1000.0);
-    if (probes.gates != GROUPS) begin
-      failures++;
-      $error("%0d clock gates in the netlist, the bench has bounds for %0d", probes.gates, GROUPS);
-    end
-    for (int entry = 0; entry < GROUPS; entry++) begin
-      if (gate_of(bounds[entry].group) < 0) begin
+    for (int index = 0; index < probes.gates; index++) begin
+      if (bound_of(probes.group[index]) < 0) begin
         failures++;
-        $error("no %s gate in the netlist", bounds[entry].group);
+        $error("no bound for the %s gate (%s)", probes.group[index], probes.path[index]);
       end
     end
     acquire = gate_of("acquire");
@@ -498,6 +509,10 @@ module tb;
              fill_edges, fill_cycles);
     #(5000000.0);
     read_reg(R_ID, value);
+    if (int'(value[7:0]) != BUTTERFLIES) begin
+      failures++;
+      $error("ID gives %0d butterflies, the design's package %0d", value[7:0], BUTTERFLIES);
+    end
 
     // Tracking: the loop loaded in lock through the ring, uplink running, acquisition idle
     write_reg(R_MODE, 32'd0);
@@ -533,7 +548,7 @@ module tb;
     do begin
       read_status(status_word);
     end while (status_word[3:2] !== 2'b00 && core_cycles < 10_000_000);
-    for (int index = 0; index < GROUPS; index++) begin
+    for (int index = 0; index < probes.gates; index++) begin
       longest_run[index] = 0;
     end
     start_cycle = core_cycles;
@@ -554,7 +569,7 @@ module tb;
       rst_core_n = 1'b1;
       release_cycle = core_cycles;
       open_from = release_cycle;
-      for (int index = 0; index < GROUPS; index++) begin
+      for (int index = 0; index < probes.gates; index++) begin
         longest_run[index] = 0;
         first_open_after[index] = -1;
       end

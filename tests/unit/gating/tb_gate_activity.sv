@@ -1,16 +1,81 @@
 // Clock gates of the whole block: open for the twiddle fill, closed while idle, open in shift
 `timescale 1ps / 1ps
 
+// Every clock gate of the elaborated design, with its edges
+package gate_list_pkg;
+
+  string paths [$];
+  int    edges [$];
+
+  function automatic int add(input string path);
+    paths.push_back(path);
+    edges.push_back(0);
+    return paths.size() - 1;
+  endfunction
+
+endpackage
+
+// Bound into every clock_gate instance
+module gate_counter (
+  input logic gated_clk
+);
+
+  int index = -1;
+
+  initial begin
+    index = gate_list_pkg::add($sformatf("%m"));
+  end
+
+  always @(posedge gated_clk) begin
+    if (index >= 0) begin
+      gate_list_pkg::edges[index]++;
+    end
+  end
+
+endmodule
+
+bind clock_gate gate_counter u_counter (.gated_clk (gated_clk));
+
 module tb;
 
   localparam time HI_HALF = 6410;
-  localparam int GATES = 12;
   localparam int FILL_CYCLES = 400;
   localparam int IDLE_CYCLES = 4096;
   localparam int SHIFT_CYCLES = 100;
 
   // A substitute boundary every 128 cycles opens the turnaround gate for its multiply and launch
   localparam int PRODUCT_PER_BOUNDARY = 10;
+  localparam int PRODUCT_FILL = (FILL_CYCLES / 128 + 1) * PRODUCT_PER_BOUNDARY;
+  localparam int PRODUCT_IDLE = (IDLE_CYCLES / 128 + 1) * PRODUCT_PER_BOUNDARY;
+
+  // Edges each gate may pass in the fill and while idle
+  // The dechirp gate stays open for the whole fill, and the transform gates (the second
+  // butterfly's too, on the same enable) for each of the 256 twiddle writes.
+  typedef struct {
+    string group;
+    int    fill_low;
+    int    fill_high;
+    int    idle_low;
+    int    idle_high;
+  } rule_t;
+
+  localparam int RULES = 14;
+  rule_t rules [0:RULES-1] = '{
+    '{"acquire",          0,   0,            0, 0},
+    '{"capture",          0,   0,            0, 0},
+    '{"dechirp",          259, 259,          0, 0},
+    '{"transform",        256, 256,          0, 0},
+    '{"second_transform", 256, 256,          0, 0},
+    '{"peak",             0,   0,            0, 0},
+    '{"second_peak",      0,   0,            0, 0},
+    '{"comb",             0,   0,            0, 0},
+    '{"nco",              0,   0,            0, 0},
+    '{"cordic",           0,   0,            0, 0},
+    '{"filter",           0,   0,            0, 0},
+    '{"product",          0,   PRODUCT_FILL, 1, PRODUCT_IDLE},
+    '{"settings",         0,   0,            0, 0},
+    '{"telemetry",        0,   0,            0, 0}
+  };
 
   logic        clk_hi = 1'b0;
   logic        clk_lo = 1'b0;
@@ -30,10 +95,8 @@ module tb;
   logic [7:0]  scan_out;
   logic        clk_core_mon;
 
-  string       names [GATES] = '{"acquire", "capture", "dechirp", "transform", "peak", "comb", "nco",
-                                 "cordic", "filter", "product", "settings", "telemetry"};
-  logic [GATES-1:0] gated;
-  int          edges [GATES];
+  int          gates;
+  string       groups [$];
   int          core_edges = 0;
   int          errors = 0;
   int          checks = 0;
@@ -82,18 +145,6 @@ module tb;
   defparam dut.u_bank3.u_macro.VERBOSE = 0;
   defparam dut.u_twiddle.u_macro.VERBOSE = 0;
 
-  assign gated = {dut.u_config_regs.clk_telemetry, dut.u_config_regs.clk_settings, dut.u_turnaround.clk_product,
-                  dut.u_loop_filter.clk_filter, dut.u_phase_detector.clk_cordic, dut.u_carrier_nco.clk_nco,
-                  dut.u_front_end.clk_comb, dut.u_peak_search.clk_peak, dut.u_fft_engine.clk_transform,
-                  dut.u_dechirp.clk_dechirp, dut.u_acq_capture.clk_capture, dut.u_acq_sequencer.clk_acquire};
-
-  // Edge counts
-  for (genvar gate = 0; gate < GATES; gate++) begin : g_count
-    always @(posedge gated[gate]) begin
-      edges[gate]++;
-    end
-  end
-
   always @(posedge dut.clk_core) begin
     core_edges++;
   end
@@ -108,20 +159,58 @@ module tb;
 
   task automatic clear_counts();
     core_edges = 0;
-    for (int gate = 0; gate < GATES; gate++) begin
-      edges[gate] = 0;
+    for (int gate = 0; gate < gates; gate++) begin
+      gate_list_pkg::edges[gate] = 0;
     end
   endtask
 
   task automatic report(input string phase);
-    for (int gate = 0; gate < GATES; gate++) begin
-      $display("%s: %-9s %0d of %0d edges", phase, names[gate], edges[gate], core_edges);
+    for (int gate = 0; gate < gates; gate++) begin
+      $display("%s: %-16s %0d of %0d edges", phase, groups[gate], gate_list_pkg::edges[gate], core_edges);
     end
   endtask
 
+  // u_<group>_gate, the clock gate's instance above its counter
+  function automatic string group_of(input string path);
+    int stop;
+    int start;
+    stop = path.len() - 1;
+    while (stop > 0 && path[stop] != ".") stop--;
+    start = stop - 1;
+    while (start > 0 && path[start] != ".") start--;
+    if (stop - start < 9 || path.substr(start + 1, start + 2) != "u_" || path.substr(stop - 5, stop - 1) != "_gate") begin
+      return "";
+    end
+    return path.substr(start + 3, stop - 6);
+  endfunction
+
+  function automatic int rule_of(input string group);
+    for (int rule = 0; rule < RULES; rule++) begin
+      if (rules[rule].group == group) begin
+        return rule;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_range(input string phase, input int gate, input int low, input int high);
+    int count;
+    count = gate_list_pkg::edges[gate];
+    check(count >= low && count <= high, $sformatf("%s: the %s gate passes %0d edges, expected %0d to %0d", phase,
+                                                   groups[gate], count, low, high));
+  endtask
+
   initial begin
-    for (int gate = 0; gate < GATES; gate++) begin
-      edges[gate] = 0;
+    int rule;
+
+    // The gates of the design, as the counters bound into them found them
+    #1;
+    gates = gate_list_pkg::paths.size();
+    $display("%0d clock gates in the design, BUTTERFLIES = %0d", gates, dut.BUTTERFLIES);
+    check(gates > 0, "no clock gate in the design");
+    for (int gate = 0; gate < gates; gate++) begin
+      groups.push_back(group_of(gate_list_pkg::paths[gate]));
+      check(rule_of(groups[gate]) >= 0, $sformatf("no rule for the clock gate %s", gate_list_pkg::paths[gate]));
     end
 
     // Twiddle fill after reset
@@ -131,25 +220,21 @@ module tb;
     rst_n = 1'b1;
     wait (core_edges == FILL_CYCLES);
     report("fill");
-    for (int gate = 0; gate < GATES; gate++) begin
-      case (names[gate])
-        "dechirp": check(edges[gate] == 259, "dechirp gate not open for the whole fill");
-        "transform": check(edges[gate] == 256, "FFT gate not open for every twiddle write");
-        "product": check(edges[gate] <= (FILL_CYCLES / 128 + 1) * PRODUCT_PER_BOUNDARY, "turnaround gate open too often");
-        default: check(edges[gate] == 0, $sformatf("%s gate opens after reset", names[gate]));
-      endcase
+    for (int gate = 0; gate < gates; gate++) begin
+      rule = rule_of(groups[gate]);
+      if (rule >= 0) begin
+        check_range("fill", gate, rules[rule].fill_low, rules[rule].fill_high);
+      end
     end
 
     // Idle without samples or ring traffic
     clear_counts();
     wait (core_edges == IDLE_CYCLES);
     report("idle");
-    for (int gate = 0; gate < GATES; gate++) begin
-      if (names[gate] == "product") begin
-        check(edges[gate] > 0, "no substitute boundary reached the turnaround");
-        check(edges[gate] <= (IDLE_CYCLES / 128 + 1) * PRODUCT_PER_BOUNDARY, "turnaround gate open too often");
-      end else begin
-        check(edges[gate] == 0, $sformatf("%s gate opens while idle", names[gate]));
+    for (int gate = 0; gate < gates; gate++) begin
+      rule = rule_of(groups[gate]);
+      if (rule >= 0) begin
+        check_range("idle", gate, rules[rule].idle_low, rules[rule].idle_high);
       end
     end
 
@@ -161,8 +246,8 @@ module tb;
     wait (core_edges == SHIFT_CYCLES);
     @(negedge dut.clk_core);
     report("shift");
-    for (int gate = 0; gate < GATES; gate++) begin
-      check(edges[gate] == SHIFT_CYCLES, $sformatf("%s gate closed in shift", names[gate]));
+    for (int gate = 0; gate < gates; gate++) begin
+      check_range("shift", gate, SHIFT_CYCLES, SHIFT_CYCLES);
     end
 
     $display("%0d passed, %0d failed", checks - errors, errors);
