@@ -24,6 +24,14 @@ synth = "$build/synth/loddon_tbb.v"
 def = "$build/loddon_tbb/final.def"
 gds = "$build/handoff/loddon_tbb.gds"
 
+# The locked testbench writes HYPOTHESES of at most 16, which leaves the sequencer's limit of
+# 8 x BUTTERFLIES untaken at two butterflies. This run writes 31 and finds a tone that only
+# hypothesis 12 matches.
+[[extra_bench]]
+top = "sweep_limit_tb"
+files = ["tb/sweep_limit_tb.sv"]
+plusargs = ["+test=sweep_limit"]
+
 # Planted faults
 # The abort check and its faults run on both designs, since the bench and its model take the
 # butterfly count from the ID register.

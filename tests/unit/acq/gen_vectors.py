@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the acquisition unit-test vectors into a build folder."""
 
+import argparse
 import math
 import random
 import sys
@@ -15,8 +16,10 @@ HANDOVER_FIRST = 1024
 HANDOVER_LAST = 8192
 
 # center, rate base, rate step, hypotheses, threshold, phase detector answer, cruise
+# The first setting is above the limit of eight hypotheses a butterfly at either count, so the
+# sequencer's limit acts in both designs.
 SCENARIOS = [
-    (0x0123_4567_89AB, 0x0000_0001_0000, 0x0000_0000_8001, 16, 0x00100, 0x2345, 0),
+    (0x0123_4567_89AB, 0x0000_0001_0000, 0x0000_0000_8001, 20, 0x00100, 0x2345, 0),
     (0xFEDC_BA98_7654, 0x0000_0020_0001, (-0x0000_0003_0003) & dechirp.MASK48, 8, 0x00200, 0xC123, 1),
 ]
 
@@ -49,7 +52,11 @@ def peaks(rng, count):
 
 
 def main():
-    out = Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--butterflies", type=int, choices=(1, 2), required=True)
+    arguments = parser.parse_args()
+    out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(7)
 
@@ -69,12 +76,12 @@ def main():
         script = peaks(rng, 16)
         script[3] = (script[3][0], 0x1F00, script[3][2], script[3][3])
         script[6] = (script[6][0], 0x1F00, script[6][2], script[6][3])
-        hypotheses = acquisition.hypothesis_count(count)
+        hypotheses = acquisition.hypothesis_count(count, arguments.butterflies)
         best = max(range(hypotheses), key=lambda h: (script[h][1], -h))
         index, magnitude = script[best][0], script[best][1]
         rate = acquisition.rate_of(base, step, best)
         params = [center, base, step, count, threshold, phase, cruise,
-                  (best << 48) | (index << 32) | magnitude, (script[best][2] << 16) | script[best][3]]
+                  (best << 48) | (index << 32) | magnitude, (script[best][2] << 16) | script[best][3], hypotheses]
         write_lines(out / f"sequencer{number}_params.hex", params, 16)
         write_lines(out / f"sequencer{number}_peaks.hex",
                     [(b << 48) | (m << 32) | (re << 16) | im for b, m, re, im in script], 16)

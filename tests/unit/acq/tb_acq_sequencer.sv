@@ -1,7 +1,10 @@
 // Sequencer unit testbench: real capture and dechirp, a scripted FFT engine and phase detector
 module tb;
 
-  localparam int TRANSFORM_CYCLES = 2650;
+  // A scripted transform takes as long as the engine's: ten stages of 512 / BUTTERFLIES issue
+  // cycles, each with seven cycles of drain
+  localparam int BUTTERFLIES = design_pkg::BUTTERFLIES;
+  localparam int TRANSFORM_CYCLES = 10 * (512 / BUTTERFLIES + 7);
   localparam int HANDOVER_FIRST = 1024;
 
   logic        clk = 1'b0;
@@ -79,7 +82,7 @@ module tb;
   logic [16:0] best_magnitude;
   logic [16:0] sweep_cycles;
 
-  logic [63:0]  params [0:8];
+  logic [63:0]  params [0:9];
   logic [63:0]  script [0:15];
   logic [143:0] handover [0:7167];
 
@@ -99,7 +102,7 @@ module tb;
 
   always #5 clk = ~clk;
 
-  acq_sequencer #(.BUTTERFLIES(2)) u_acq_sequencer (
+  acq_sequencer #(.BUTTERFLIES(BUTTERFLIES)) u_acq_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
     .mode_cruise    (mode_cruise),
@@ -352,7 +355,8 @@ module tb;
 
   task automatic check_telemetry(input logic found);
     check(peak_found == found, "peak_found");
-    check(hypotheses_done == 5'(params[3]), "hypotheses_done");
+    check(hypotheses_done == 5'(params[9]), $sformatf("hypotheses_done %0d for the setting %0d, expected %0d",
+                                                     hypotheses_done, params[3], params[9]));
     check({best_hypothesis, best_bin, best_magnitude} == {params[7][51:48], params[7][41:32], params[7][16:0]},
           $sformatf("best %0d %0d %05x, expected %012x", best_hypothesis, best_bin, best_magnitude, params[7]));
     check(sweep_cycles <= 17'd64000, "sweep over 64,000 cycles");

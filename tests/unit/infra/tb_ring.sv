@@ -9,6 +9,10 @@ module tb;
   localparam logic [7:0] NOT_READY = 8'h02;
   localparam logic [7:0] ERROR = 8'h03;
 
+  // The ID register reads "LTB" and the design's butterfly count
+  localparam int          BUTTERFLIES = design_pkg::BUTTERFLIES;
+  localparam logic [31:0] IDENTITY = {24'h4C5442, 8'(BUTTERFLIES)};
+
   logic clk_ring = 1'b0;
   logic clk_core = 1'b0;
   logic rst_ring_n = 1'b0;
@@ -128,7 +132,7 @@ module tb;
 
   assign loop_sample = boundary;
 
-  ring_node #(.BUTTERFLIES(2)) u_ring_node (
+  ring_node #(.BUTTERFLIES(BUTTERFLIES)) u_ring_node (
     .clk                  (clk_ring),
     .rst_n                (ring_rst_n),
     .crossing_rst_n       (ring_crossing_rst_n),
@@ -159,7 +163,7 @@ module tb;
     .snapshot_words       (snapshot_words)
   );
 
-  config_regs #(.BUTTERFLIES(2)) u_config_regs (
+  config_regs #(.BUTTERFLIES(BUTTERFLIES)) u_config_regs (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .boundary             (boundary),
@@ -423,10 +427,10 @@ module tb;
     idle_ring(5);
 
     // Reads and writes
-    check_read(7'h00, 32'h4C54_4202);
+    check_read(7'h00, IDENTITY);
     check_read(7'h05, {10'd0, 6'd22, 2'd0, 6'd13, 2'd0, 6'd2});
     check_read(7'h10, 32'h3420_6F34);
-    check_read(7'h0E, 32'd16);
+    check_read(7'h0E, 32'(8 * BUTTERFLIES));
     write_register(7'h08, 32'h89AB_CDEF);
     write_register(7'h09, 32'hFFFF_4567);
     write_register(7'h10, 32'h1234_5678);
@@ -444,7 +448,7 @@ module tb;
     transact(1'b0, 7'h2F, 32'h1111_2222, ERROR, value);
     transact(1'b1, 7'h00, 32'h1111_2222, ERROR, value);
     transact(1'b1, 7'h21, 32'h1111_2222, ERROR, value);
-    check_read(7'h00, 32'h4C54_4202);
+    check_read(7'h00, IDENTITY);
 
     // A frame for another node is forwarded with its hop count decremented
     frame = make_frame(8'd3, 1'b1, 7'h08, 8'h77, 32'h0102_0304);
@@ -489,7 +493,7 @@ module tb;
     check_read(7'h08, 32'h89AB_CDEF);
     check_read(7'h10, 32'h1234_5678);
     check_read(7'h14, 32'h0000_0000);
-    if (kf_wide !== 6'd13 || hypotheses !== 5'd16) begin
+    if (kf_wide !== 6'd13 || hypotheses !== 5'(8 * BUTTERFLIES)) begin
       $error("applied gains or hypotheses wrong");
       errors++;
     end

@@ -209,7 +209,7 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 | `make start`, `make eco` | a release rebuilt from its commit, and a functional ECO on it (see [eco/README.rst](eco/README.rst)) |
 | `make views` | the released copies of the LEF, Liberty and SDCs in `views/` |
 | `make equiv equiv-placed` | proofs of the synthesized and the placed, scan-stitched netlists against the RTL |
-| `make unit` | the unit testbenches against the reference model |
+| `make unit` | the unit testbenches against the reference model, at the butterfly count of the design's configuration package |
 | `make bench` | the top-level testbench through sign-off |
 | `make checks` | the project's own checks, power by activity among them (see [checks/README.rst](checks/README.rst)) |
 | `make tree-breakdown`, `make goals` | the clk_core tree stage by stage with its power, and release 1.3's goals beside their figures (records, not pass or fail) |
