@@ -37,6 +37,8 @@ set tree_leaf_sinks 40
 set tree_leaf_load 100
 set tree_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set tree_leaf_small_load 40
+# Leaves whose sinks lie on both sides of a macro are halved (0: off, as in release 1.3)
+set tree_leaf_split_at_macros 0
 
 # Clock gates on clk_core, the RTL's clock_gate wrappers, found by instance pattern. Each
 # is a node of the tree in place of a tree_gate_level buffer, among its own sinks, with
@@ -49,6 +51,8 @@ set tree_gate_cells {u_*/u_*_gate/u_gate}
 set tree_gate_level tap
 set tree_gate_levels {branch 1 leaf 1}
 set tree_gate_early_level trunk
+# Gates that hang at a trunk place wherever their sinks lie (none here)
+set tree_gate_early_cells {}
 
 # Balance. Every leaf whose latest sink at ss leads the tree's latest by more than
 # tree_pad_skew steps down one of tree_leaf_sizes while its load is within that size's

@@ -36,6 +36,8 @@ set tree_leaf_sinks 40
 set tree_leaf_load 100
 set tree_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set tree_leaf_small_load 40
+# Leaves whose sinks lie on both sides of a macro are halved
+set tree_leaf_split_at_macros 1
 
 # Clock gates on clk_core, the RTL's clock_gate wrappers, found by instance pattern. Each
 # is a node of the tree in place of a tree_gate_level buffer, among its own sinks, with
@@ -48,6 +50,12 @@ set tree_gate_cells {u_*/u_*_gate/u_gate}
 set tree_gate_level tap
 set tree_gate_levels {branch 1 leaf 1}
 set tree_gate_early_level trunk
+# Gates that hang at a trunk place wherever their sinks lie. On a trunk net the second
+# butterfly's gates took their clock 0.76 ns later than their twins. The settings, comb and
+# telemetry gates were then the latest, and here the trial's insertion fell from 3.436 to
+# 3.293 ns; with every gate here it was 3.346 ns.
+set tree_gate_early_cells {*/g_second/u_second_*_gate/u_gate u_config_regs/u_settings_gate/u_gate
+    u_front_end/u_comb_gate/u_gate u_config_regs/u_telemetry_gate/u_gate}
 
 # Balance. Every leaf whose latest sink at ss leads the tree's latest by more than
 # tree_pad_skew steps down one of tree_leaf_sizes while its load is within that size's
@@ -66,7 +74,8 @@ set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set spare_flop_master sky130_fd_sc_hd__dfxtp_1
 set spare_flop_gates {u_acq_sequencer/u_acquire_gate/u_gate u_acq_capture/u_capture_gate/u_gate
     u_dechirp/u_dechirp_gate/u_gate u_fft_engine/u_transform_gate/u_gate u_peak_search/u_peak_gate/u_gate
-    u_config_regs/u_settings_gate/u_gate u_config_regs/u_telemetry_gate/u_gate}
+    u_config_regs/u_settings_gate/u_gate u_config_regs/u_telemetry_gate/u_gate
+    u_fft_engine/g_second/u_second_transform_gate/u_gate u_peak_search/g_second/u_second_peak_gate/u_gate}
 set spare_flop_fallback_gates {u_front_end/u_comb_gate/u_gate u_carrier_nco/u_nco_gate/u_gate
     u_phase_detector/u_cordic_gate/u_gate u_loop_filter/u_filter_gate/u_gate u_turnaround/u_product_gate/u_gate}
 set spare_flop_margin 0.2

@@ -290,13 +290,28 @@ proc leaf_parts {group count} {
     set pending [lsearch -all -inline -not -exact [split_sinks $cells $count] {}]
     while {[llength $pending] > 0} {
         set pending [lassign $pending part]
-        if {[llength $part] > 1 && ([llength $part] > $::tree_leaf_sinks || [part_load $part] > $::tree_leaf_load)} {
+        if {[llength $part] > 1 && ([llength $part] > $::tree_leaf_sinks || [part_load $part] > $::tree_leaf_load
+                || ($::tree_leaf_split_at_macros && [part_across_macro $part]))} {
             lappend pending {*}[split_sinks $part 2]
         } else {
             lappend parts $part
         }
     }
     return $parts
+}
+
+# A part whose sinks centre on a macro lies on both sides of it, and its leaf wire goes round
+# the macro: two sinks 480 um apart took 921 um of wire and 189 ps of slew at tt.
+proc part_across_macro {part} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc part_load {part} {
@@ -371,14 +386,24 @@ proc build_level {net group levels name report {at {}}} {
 
         # A gate whose sinks lie around this place hangs on the parent net right here, a
         # level early, and its own buffers sit beside it. The parent net passes this place
-        # anyway, so the gate costs it only a pin, and the gate's branch skips a stage.
+        # anyway, so the gate costs it only a pin, and the gate's branch skips a stage. A gate
+        # of tree_gate_early_cells hangs here wherever its sinks lie.
         if {$level eq $::tree_gate_early_level} {
             set rest {}
             foreach sink $part {
                 lassign $sink - - iterm - hook gate box
                 lassign $place x y
-                if {$hook ne "" && $x >= [lindex $box 0] && $y >= [lindex $box 1] \
-                        && $x <= [lindex $box 2] && $y <= [lindex $box 3]} {
+                set early 0
+                if {$hook ne ""} {
+                    set early [expr {$x >= [lindex $box 0] && $y >= [lindex $box 1] \
+                        && $x <= [lindex $box 2] && $y <= [lindex $box 3]}]
+                    foreach pattern $::tree_gate_early_cells {
+                        if {[string match $pattern [plain_name [$gate getName]]]} {
+                            set early 1
+                        }
+                    }
+                }
+                if {$early} {
                     place_cell $gate $x $y PLACED
                     $iterm disconnect
                     $iterm connect $net
