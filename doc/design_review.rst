@@ -14,8 +14,10 @@ signed-off layout. Rows 33 to 38 come from the review of release 1.0 and
 the change of release 1.1, which went through the same review, and rows
 39 to 51 from the review of release 1.1 and of the clock-gating change of
 release 1.2. Rows 52 to 54 are faults and gaps found by new runs on the
-1.2 RTL, and rows 55 to 65 come from the review of release 1.2 and of the
-plan for release 1.3. Bench runs are named as in the testbench. Whether a
+1.2 RTL, rows 55 to 65 come from the review of release 1.2 and of the
+plan for release 1.3, and rows 66 to 74 from the review of release 1.3 and
+of the plan for release 2.0, which adds the derivative ``loddon_tbb_dual``
+(the same RTL at two butterflies). Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -652,3 +654,85 @@ run has passed is recorded in runs/, not here.
      - low
      - None. An ECO there takes the nearest group's flop or a new cell.
      - the trial's spare report, runs/spare_flops.rst
+   * - 66
+     - Release 1.3 missed its insertion goal of 3.25 ns (3.392 ns, 0.108 ns
+       of margin). Root repeaters and splitting a loaded gate were not
+       tried, and the root stage drives 2.3 mm at 0.73 ns with a 0.64 ns
+       slew at the gates.
+     - medium
+     - On the derivative, root repeaters were tried at the tree trial and
+       were slower (4.025, 3.812 and 3.674 ns against 3.388 ns), so they
+       were dropped. The loaded gates were split in the RTL (row 72), and
+       named gates hang at a trunk place. For ``loddon_tbb`` the change is
+       left to a later base layout, since its DEF stays release 1.3's.
+     - ``make cts-trial``, ``make tree-breakdown`` and ``make check-tree``
+       on the derivative (runs/clock_tree_2.0.rst)
+   * - 67
+     - Only 50 of 169 spare groups of release 1.3 keep a flip-flop, none
+       along the west and east edges or above the SRAMs.
+     - low
+     - None for ``loddon_tbb``. The derivative's count and map are
+       recorded.
+     - the trial's spare report on the derivative (runs/clock_tree_2.0.rst)
+   * - 68
+     - The testbench's twelve runs take about 56 s against sign-off's aim
+       of 40 s.
+     - low
+     - None. They were measured at both butterfly counts, and the two
+       designs take the same time within about 1%.
+     - sign-off's bench check on each design
+   * - 69
+     - ``make check-abort`` never ends acquisition during a dechirp pass.
+     - medium
+     - Two cases end it there, one staying idle and one with START at
+       once, and check the pass, its gates and the next acquisition.
+     - ``make check-abort``, fault ``start_ignores_dechirp_pass``
+   * - 70
+     - The abort check and its model run at one butterfly only: the bench
+       stops unless the ID register gives one butterfly, and times each
+       apply on a 519-cycle stage.
+     - high
+     - The bench and the model take the count from the ID register (a
+       stage of 512/B + 7 cycles, 5,120/B issue cycles).
+     - ``make check-abort`` on each design, and the three abort faults of
+       each sign-off configuration
+   * - 71
+     - An outline derived by shared scripts would move ``loddon_tbb``'s
+       layout, since its core was sized from the planned area, not the
+       measured one.
+     - high
+     - Each design's settings (``designs/``) hold its own outline, band
+       heights and tree settings, and ``loddon_tbb`` keeps release 1.3's.
+       The derivative's outline was derived at its first placement and
+       then fixed.
+     - the DEF checksum of the ``loddon_tbb`` build against
+       runs/release_1.3.def.sha256 after every change
+   * - 72
+     - The second butterfly's flops land behind the transform and peak
+       gates, 52% and 63% more sinks on the two slowest gates.
+     - medium
+     - At two butterflies the second unit's flops have their own
+       transform and peak gates on the same enables. The gate checks take
+       their list from the elaborated RTL, and the tree trial is judged
+       per gate group.
+     - ``make check-tree``, ``make check-gating`` and
+       ``make check-gate-edges`` on the derivative
+   * - 73
+     - The committed power feed points and power windows are
+       ``loddon_tbb``'s, so on a larger die the east feeds would sit inside
+       the straps' ends.
+     - medium
+     - ``make power-sources`` writes each design's feed points from its own
+       grid stage, and each design has its own tracking windows.
+     - ``make check-power-sources``, sign-off's grid and IR checks and
+       ``make check-power`` on the derivative
+   * - 74
+     - A define for ``BUTTERFLIES`` would reach neither synthesis nor
+       equivalence, and the second butterfly's code would never be
+       covered or mutated.
+     - medium
+     - A one-line package in each design's file list sets the count. CI
+       runs the derivative's coverage and mutants, and its locked limits
+       hold ``bench_butterflies`` to at least 2.
+     - CI's steps for the derivative, sign-off's goal on
+       ``bench_butterflies``

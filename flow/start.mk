@@ -1,8 +1,9 @@
 # Start of an ECO: a released layout, rebuilt from its release commit
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
-# where NAME is ECO_START_NAME. make start rebuilds it and compares. By default the start
-# is release 1.3 (tag v1.3).
+# where NAME is ECO_START_NAME (runs/release_NAME_loddon_tbb_dual.def.sha256 for the
+# derivative). make start rebuilds it and compares. By default the start is loddon_tbb's
+# release 1.3 (tag v1.3); the derivative's start is named on the command line.
 
 ECO_START ?= e0598cf01763269c9b5a8ed14800fb4a74b22742
 ECO_START_NAME ?= 1.3
@@ -51,7 +52,7 @@ start-build: MAKEOVERRIDES :=
 start-build: $(RELEASE_DIR)/exported
 	@echo "start: building $(RELEASE_COMMIT) in $(RELEASE_BUILD)"
 	@start=$$(date +%s); \
-	env $(addprefix -u ,$(RELEASE_SETTINGS)) $(MAKE) -C $(RELEASE_SRC) BUILD=$(RELEASE_BUILD) $(RELEASE_TARGETS) \
+	env $(addprefix -u ,$(RELEASE_SETTINGS)) $(MAKE) -C $(RELEASE_SRC) BUILD=$(RELEASE_BUILD) DESIGN=$(DESIGN) $(RELEASE_TARGETS) \
 	    > $(RELEASE_DIR)/build.log 2>&1 || { tail -30 $(RELEASE_DIR)/build.log; exit 1; }; \
 	echo "build $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_TIMES)
 
@@ -62,7 +63,7 @@ start-build: $(RELEASE_DIR)/exported
 # exceptions the timing figures, and bench and goals the testbench's. The lock check is left
 # out because it reads a folder beside the project's root, and the decks because they take
 # most of an hour.
-RELEASE_DEF_SUM := runs/release_$(ECO_START_NAME).def.sha256
+RELEASE_DEF_SUM := runs/release_$(ECO_START_NAME)$(if $(filter-out $(TOP),$(DESIGN)),_$(DESIGN)).def.sha256
 RELEASE_SIGNOFF := $(abspath $(RELEASE_DIR)/signoff_figures)
 RELEASE_SIGNOFF_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
 RELEASE_SIGNOFF_CORES := 8
@@ -73,7 +74,7 @@ define release_check
 	echo "start: sign-off figures, log in $(RELEASE_DIR)/signoff.log"; \
 	rm -rf $(RELEASE_SIGNOFF); \
 	start=$$(date +%s); \
-	(cd $(RELEASE_SRC) && signoff run signoff/$(TOP).toml --only $(RELEASE_SIGNOFF_CHECKS) -j $(RELEASE_SIGNOFF_CORES) \
+	(cd $(RELEASE_SRC) && signoff run $(SIGNOFF_CONFIG) --only $(RELEASE_SIGNOFF_CHECKS) -j $(RELEASE_SIGNOFF_CORES) \
 	    -D build=$(RELEASE_BUILD) --out $(RELEASE_SIGNOFF)) > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_TIMES); \
 	tail -1 $(RELEASE_DIR)/signoff.log; \

@@ -11,7 +11,7 @@ import sys
 TOLERANCE = 0.02
 
 
-def load_record(path):
+def load_record(path, design):
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle))
     if not rows or set(rows[0]) != {"name", "figure", "value"}:
@@ -20,7 +20,10 @@ def load_record(path):
     for row in rows:
         if None in row.values() or None in row:
             raise ValueError(f"{path}: cannot read the row {row}")
-        record[row["figure"]] = (row["name"], row["value"], float(row["value"]))
+        if row["name"] == design:
+            record[row["figure"]] = (row["name"], row["value"], float(row["value"]))
+    if not record:
+        raise ValueError(f"{path}: no figure is recorded for {design}")
     return record
 
 
@@ -43,8 +46,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        record = load_record(args.record)
         design, values, scales = load_figures(args.report)
+        record = load_record(args.record, design)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"compare: {error}", file=sys.stderr)
         return 1
