@@ -80,7 +80,7 @@ $(eval $(call flow_stage,5_stitch,$(FLOW_DIR)/4_global.key $(FLOW_SCRIPTS)/stitc
 $(eval $(call flow_stage,6_place,$(FLOW_DIR)/5_stitch.key $(FLOW_SCRIPTS)/place.tcl $(FLOW_SDCS),5_stitch))
 $(eval $(call flow_stage,7_trial,$(FLOW_DIR)/6_place.key $(FLOW_SCRIPTS)/trial.tcl $(FLOW_SCRIPTS)/clock_walk.tcl $(FLOW_SDCS),6_place))
 
-.PHONY: floorplan place cts-trial picture floorplan-check
+.PHONY: floorplan place cts-trial picture floorplan-check bank-reads
 
 floorplan: $(FLOW_DIR)/2_grid.odb
 
@@ -92,6 +92,14 @@ place: $(FLOW_DIR)/6_place.odb $(PLACE_TIMING)
 
 $(FLOW_DIR)/reports/timing_6_place_%.txt: $(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/timing.tcl
 	$(call flow_run,timing.tcl,timing_6_place_$*,STAGE=6_place MODE=$*)
+
+# Bank reads at placement: the half-period path from each bank's port 1 into the read
+# registers, and on to each butterfly's operands
+bank-reads: $(FLOW_DIR)/reports/bank_reads.txt
+	@cat $<
+
+$(FLOW_DIR)/reports/bank_reads.txt: $(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/bank_reads.tcl
+	$(call flow_run,bank_reads.tcl,bank_reads,)
 
 # clk_core insertion and skew after the trial tree, by mode and corner
 TREE_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/tree_$(mode)_$(corner).txt))

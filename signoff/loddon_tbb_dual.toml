@@ -49,3 +49,16 @@ says = "settings in a capture: the capture did not begin again"
 patch = "tests/faults/start_ignores_dechirp_pass.patch"
 command = "make DESIGN=loddon_tbb_dual BUILD=$build check-abort"
 says = "before the dechirp pass ended"
+
+# Released views, committed by make DESIGN=loddon_tbb_dual views
+[[rebuilt]]
+committed = "views/loddon_tbb_dual/loddon_tbb_dual.lef"
+built = "$build/handoff/loddon_tbb.lef"
+
+[[rebuilt]]
+committed = "views/loddon_tbb_dual/loddon_tbb_dual_*_*.lib"
+built = "$build/handoff/loddon_tbb_*_*.lib"
+
+[[rebuilt]]
+committed = "views/loddon_tbb_dual/loddon_tbb_dual_*.sdc"
+built = "$build/handoff/loddon_tbb_*.sdc"
