@@ -18,7 +18,9 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     if {[llength $pins] == 0} {
         error "no port-1 read pins on $bank.u_macro"
     }
-    puts "bank reads: $bank"
+    set report [open $summary a]
+    puts $report "\n$bank port 1 into the read registers"
+    close $report
     report_checks -path_delay max -corner ss -from $pins -format end -digits 3 >> $summary
 }
 
@@ -29,7 +31,9 @@ if {[llength [get_cells -quiet {u_fft_engine.g_second.second_*}]] > 0} {
 }
 foreach {unit pattern} $units {
     set ends [get_pins -quiet -of_objects [get_cells $pattern] -filter "direction == input"]
-    puts "bank reads: $unit butterfly, [llength [get_cells $pattern]] operand registers"
+    set report [open $summary a]
+    puts $report "\nread registers into the $unit butterfly's [llength [get_cells $pattern]] operand registers"
+    close $report
     report_checks -path_delay max -corner ss -from [get_pins {u_fft_engine.read_data*/CLK}] -to $ends \
         -format end -digits 3 >> $summary
 }
