@@ -186,17 +186,23 @@ ECO_EXAMPLE := ECO_START=dd9809198b3b982e837de8cda8a0795573098031 ECO_START_NAME
 ci-eco:
 	$(MAKE) $(ECO_EXAMPLE) eco-global
 
-# Sign-off of both designs from a clean checkout, one after the other: each design's layout to
-# GDS, the sign-off command, then the project's own checks. Every part runs, and the target
-# fails if any of them failed. SIGNOFF_FLAGS=--record renews each design's rows of
-# runs/signoff.csv. SIGNOFF_DESIGNS=NAME takes one design.
+# Sign-off of both designs from a clean checkout, side by side: each design's layout to GDS,
+# the sign-off command, then the project's own checks, with its log in build/signoff_DESIGN.log.
+# Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# each design's rows of runs/signoff.csv. SIGNOFF_DESIGNS=NAME takes one design.
 SIGNOFF_DESIGNS := loddon_tbb loddon_tbb_dual
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 
 signoff:
-	@status=0; \
+	@pids=""; \
 	for design in $(SIGNOFF_DESIGNS); do \
-	    $(MAKE) DESIGN=$$design signoff-design || status=1; \
+	    echo "signoff: $$design, log in build/signoff_$$design.log"; \
+	    $(MAKE) DESIGN=$$design signoff-design > build/signoff_$$design.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	    echo "signoff: $$design"; grep -E '^SIGNOFF|^make.*Error|FAIL' build/signoff_$$design.log; \
 	done; \
 	exit $$status
 

@@ -7,10 +7,11 @@ takes uplink samples from the ADC, finds the carrier with an FFT search
 over Doppler rate, tracks it with a third-order loop, and synthesizes
 the coherent downlink carrier for the modulator. It is one flat sky130hd
 block, ``loddon_tbb``, with seven SRAM macros, and it is sized by one
-parameter, ``BUTTERFLIES`` (1 or 2, default 1). We build with one
-butterfly, and unless a figure says otherwise it is for one. Two
-butterflies remain an accepted alternative, and their figures are given
-beside those for one.
+parameter, ``BUTTERFLIES`` (1 or 2). The repository builds two products
+of the same RTL: ``loddon_tbb`` with one butterfly, and the derivative
+``loddon_tbb_dual`` with two, which acquires twice as fast on an outline of
+its own (section Derivative with two butterflies). Unless a figure says
+otherwise it is for one butterfly.
 
 What the chip sees at the pins and registers is in the interface
 specification, and what chip integration provides and receives is in
@@ -1636,6 +1637,60 @@ at one butterfly (commit a7bbd35 and later). The pulse is measured on
      - worst loop phase error
      - at most 5
      - 0.176
+
+Derivative with two butterflies
+===============================
+
+``loddon_tbb_dual`` is the same RTL with ``BUTTERFLIES`` = 2, set by the
+package ``rtl/config/loddon_tbb_dual_pkg.sv`` at the head of its file list
+(``designs/loddon_tbb_dual.json``), so that synthesis, equivalence,
+coverage and the mutant draw all elaborate it as built. The module and its
+GDS cell keep the name ``loddon_tbb``, because a chip holds one of the two.
+Ports, pin sides and order, SRAMs, clocks, modes, constraints and port
+budgets are those of ``loddon_tbb``. ``make DESIGN=loddon_tbb_dual`` builds
+it in ``build/dual``, and ``signoff/loddon_tbb_dual.toml`` signs it off
+against its own limits.
+
+A transform takes 2,630 core cycles in the testbench (at most 2,800), and a
+sweep holds 16 rate hypotheses per capture block. The second butterfly,
+its operand registers and lanes 2 and 3 of the peak search have their own
+transform and peak gates on the same enables as the first unit's, so the
+derivative has fourteen gates (section Gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``loddon_tbb``
+     - ``loddon_tbb_dual``
+   * - synthesized cells, registers
+     - 42,480, 7,531
+     - 47,839, 8,192
+   * - cells, taps and SRAMs at placement (mm2)
+     - 2.084
+     - 2.139
+   * - core (um), utilization
+     - 2,644.08 x 1,762.56, 44.7%
+     - 2,669.84 x 1,778.88, 45.0%
+   * - die (mm2)
+     - 4.754
+     - 4.844
+   * - ``clk_core`` sinks
+     - 5,997
+     - 6,676
+
+The outline was derived from the first placement's measured area at 45%
+and 3:2 and then fixed (runs/placement_2.0_dual.rst). The macro rows and
+band heights are those of ``loddon_tbb``; the upper row's gaps widen with
+the core, and the north band is 71 um high. Each design's flow settings
+(``designs/``) hold its outline, band heights and clock-tree settings, and
+each design's power feed points come from its own grid.
+
+The derivative's clock tree hangs the second butterfly's gates and the
+settings, comb and telemetry gates at a trunk place wherever their sinks
+lie, and halves a leaf whose sinks lie on both sides of a macro
+(runs/clock_tree_2.0.rst). Both rules are off in ``loddon_tbb``, whose
+layout stays release 1.3's.
 
 Known limitations
 =================
