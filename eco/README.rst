@@ -23,7 +23,9 @@ The start is release 1.3 unless the command names another, so that
 ``make start`` alone rebuilds release 1.3 from its commit (e0598cf, tag
 ``v1.3``) and checks it. From release 1.3 some spare groups hold a clocked
 flip-flop, and the integration notes (section Spare cells) say how an ECO
-uses one. The one ECO so far is release 1.1's ramp change on
+uses one. The derivative has no default start: ``make DESIGN=loddon_tbb_dual
+start`` needs ``ECO_START`` and ``ECO_START_NAME``, and compares its DEF
+with ``runs/release_NAME_loddon_tbb_dual.def.sha256``. The one ECO so far is release 1.1's ramp change on
 release 1.0. It is kept as the flow's
 worked example, and CI runs it through global route:
 
