@@ -215,13 +215,13 @@ $(LAYOUT_DIR)/reports/sdc_alone_%.txt: $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).v $
 # Released views: commit-ready copies of the LEF, the Liberty and the SDCs
 # They are renewed only on request, before a release commit, so that sign-off's rebuilt
 # check compares the committed copies with views built afresh.
-# The derivative's copies carry its name, in a folder of their own.
+# The derivative's copies go to a folder named after it, under the block's own file names.
 VIEWS_DIR := $(DESIGN_VIEWS_DIR)
-RELEASED_VIEWS := $(patsubst $(TOP)%,$(VIEWS_DIR)/$(DESIGN)%,$(TOP).lef $(notdir $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)))
+RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(notdir $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)))
 
 views: $(RELEASED_VIEWS)
 
-$(VIEWS_DIR)/$(DESIGN)%: $(HANDOFF_DIR)/$(TOP)% $(SDC_ALONE)
+$(VIEWS_DIR)/%: $(HANDOFF_DIR)/% $(SDC_ALONE)
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -52,13 +52,13 @@ says = "before the dechirp pass ended"
 
 # Released views, committed by make DESIGN=loddon_tbb_dual views
 [[rebuilt]]
-committed = "views/loddon_tbb_dual/loddon_tbb_dual.lef"
+committed = "views/loddon_tbb_dual/loddon_tbb.lef"
 built = "$build/handoff/loddon_tbb.lef"
 
 [[rebuilt]]
-committed = "views/loddon_tbb_dual/loddon_tbb_dual_*_*.lib"
+committed = "views/loddon_tbb_dual/loddon_tbb_*_*.lib"
 built = "$build/handoff/loddon_tbb_*_*.lib"
 
 [[rebuilt]]
-committed = "views/loddon_tbb_dual/loddon_tbb_dual_*.sdc"
+committed = "views/loddon_tbb_dual/loddon_tbb_*.sdc"
 built = "$build/handoff/loddon_tbb_*.sdc"
