@@ -22,3 +22,26 @@ loddon_tbb,setup_slack_ns,1.1833
 loddon_tbb,synth_cells,42473
 loddon_tbb,timed_endpoints,68586
 loddon_tbb,wire_length_um,2.71299e+06
+loddon_tbb_dual,bench_butterflies,2
+loddon_tbb_dual,bench_fft_cycles,2630
+loddon_tbb_dual,bench_hypotheses,16
+loddon_tbb_dual,bench_max_phase_error_deg,0.176
+loddon_tbb_dual,bench_min_core_pulse_ns,6.41
+loddon_tbb_dual,bench_sweep_cycles,50465
+loddon_tbb_dual,bench_transport_cycles,13
+loddon_tbb_dual,cell_area_um2,600990
+loddon_tbb_dual,cells_power_mw,22.0569
+loddon_tbb_dual,core_area_um2,4.74932e+06
+loddon_tbb_dual,die_area_um2,4.84387e+06
+loddon_tbb_dual,excepted_endpoints,43460
+loddon_tbb_dual,exceptions,35
+loddon_tbb_dual,fft_cycles_per_butterfly_pair,2630
+loddon_tbb_dual,hold_slack_ns,0.093891
+loddon_tbb_dual,hypotheses_per_butterfly,8
+loddon_tbb_dual,max_delays_ns,207.69
+loddon_tbb_dual,period_ns,12.82
+loddon_tbb_dual,power_mw,101.766
+loddon_tbb_dual,setup_slack_ns,1.18855
+loddon_tbb_dual,synth_cells,47832
+loddon_tbb_dual,timed_endpoints,73852
+loddon_tbb_dual,wire_length_um,3.00358e+06
