@@ -45,7 +45,7 @@ proc chain_loads {net out_port} {
                 if {$next ne "NULL"} {
                     lappend queue [list $next $parity]
                 }
-            } elseif {[regexp {__(clk)?inv_} $cell]} {
+            } elseif {[regexp {__((clk)?inv|bufinv)_} $cell]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} {
                     lappend queue [list $next [expr {1 - $parity}]]
