@@ -3,7 +3,9 @@ Loddon-TBB integration notes
 ============================
 
 Loddon-TBB is delivered as one flat hard block, ``loddon_tbb``, with its
-seven SRAMs inside. The chip provides six clocks, four resets, the
+seven SRAMs inside, in one of two designs: ``loddon_tbb`` with one
+butterfly, or the derivative ``loddon_tbb_dual`` with two (section Derivative
+loddon_tbb_dual). The chip provides six clocks, four resets, the
 supply grid and the neighbours at its pins: the ADC on the west edge,
 the modulator's downlink input on the east edge and the register ring
 on the south edge. The clock pins sit at the southwest corner, beside
@@ -341,6 +343,72 @@ wide and cruise models at ss and ff in a wrapper with a register on
 every data port and compares the slack at each port with the routed
 block's own timing. In the closure run all 280 port timings agree
 within 10 ps.
+
+Derivative loddon_tbb_dual
+==========================
+
+``loddon_tbb_dual`` is the same block with two butterflies, delivered as
+its own hard block for a chip that needs faster acquisition: a transform
+takes 2,630 core cycles against 5,190, and a sweep holds 16 rate
+hypotheses per capture block against 8. A chip holds one of the two, so the
+derivative's cell is also called ``loddon_tbb``, and its views are in
+``views/loddon_tbb_dual/`` under the block's file names. Everything in the
+sections above holds for it, except what this section gives.
+
+* The die is 2,690.08 x 1,800.64 um (4.844 mm2) against 2,664.32 x
+  1,784.32 um. The 74 pins on the west and south edges sit where they sit
+  on ``loddon_tbb``, and the 25 east-edge pins (``dl_*``) at the same
+  heights on the new east edge, 25.76 um further out. Layers, pin shapes
+  and pin order are the same.
+* The ID register reads 0x4C54_4202, and HYPOTHESES takes 1 to 16
+  (interface specification, section Registers).
+* The met5 straps run across the new width, and the chip grid must feed both
+  ends of every one, at the points in
+  ``signoff/loddon_tbb_dual.power_sources.toml``.
+* The block has fourteen clock gates on ``clk_core``, two of them for the
+  second butterfly on the same enables as the first unit's. Scan has eight
+  chains as in ``loddon_tbb``, with more flops each.
+* Port timing meets the budgets of section Port budgets, which sign-off's
+  port checks and ``make check-model`` on the derivative's views (280 of 280
+  port timings) confirm.
+* Power by activity at tt, from ``make DESIGN=loddon_tbb_dual check-power``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Activity
+       - Total (mW)
+       - Cells (mW)
+       - SRAM part, estimate (mW)
+       - Current at 1.80 V (mA)
+       - IR drop, VPWR / VGND
+     * - acquisition, wide
+       - 101.8
+       - 22.1
+       - 79.7
+       - 57
+       - 0.36% / 0.37%
+     * - tracking, wide
+       - 92.2
+       - 12.5
+       - 79.7
+       - 51
+       - 0.35% / 0.36%
+     * - tracking, cruise
+       - 77.2
+       - 9.3
+       - 67.9
+       - 43
+       - 0.29% / 0.30%
+
+  In tracking the second butterfly's gates are shut with the rest of the
+  acquisition engine, so the cells' power stays at ``loddon_tbb``'s (12.7 and
+  9.3 mW in release 1.3). In acquisition it is 22.1 mW against
+  ``loddon_tbb``'s 19.2 mW, and the SRAM part is the same estimate.
+
+* The spare groups are those of section Spare cells, 170 of them on the
+  derivative's grid, and 61 hold a spare flip-flop on a gated leaf by the
+  same rules (runs/clock_tree_2.0.rst).
 
 Release 1.3
 ===========

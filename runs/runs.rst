@@ -228,3 +228,54 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.541
      - release_1.3.rst
+
+   * - loddon_tbb_dual, first placement (1.3 settings, second butterfly behind the first unit's gates)
+     - d2c6407
+     - routed, sign-off slack, make check-tree
+     - +1.392
+     - 0
+     - +0.037 (shift, ff)
+     - 4 tracks at global route
+     - 0 (router)
+     - 0.565 at placement
+     - placement_2.0_dual.rst; tree 3.517 ns, over the bar
+   * - loddon_tbb_dual, own gates on trunk nets
+     - f01d0dc
+     - routed, make check-tree
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+     - clock_tree_2.0.rst (3.573 ns, 170 ps)
+   * - loddon_tbb_dual, gates at trunk places, leaves halved across macros
+     - 391c6de
+     - routed, sign-off slack, make check-tree
+     - +1.189
+     - 0
+     - +0.094 (wide, ff)
+     - 4 tracks at global route
+     - 0 (router)
+     - not read
+     - clock_tree_2.0.rst (3.407 ns, 0.426 ns, 138 ps)
+   * - loddon_tbb_dual, full sign-off of the routed layout
+     - d1f53c1
+     - SIGNOFF PASS, 31 passed, faults 3 of 3
+     - +1.189
+     - 0
+     - +0.094 (wide, ff)
+     - 4 tracks at global route
+     - 0
+     - 0.601
+     - release_2.0.rst
+   * - loddon_tbb, sign-off after the two-design change (DEF equal to 1.3's)
+     - f01d0dc (own checks at 391c6de)
+     - SIGNOFF PASS, 32 passed, faults 18 of 18, record 25 of 25, every own check
+     - +1.183
+     - 0
+     - +0.084 (shift, ff)
+     - 0
+     - 0
+     - 0.541
+     - release_2.0.rst

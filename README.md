@@ -12,70 +12,70 @@ daisy-chained register ring. The core clock comes from a glitch-free mux, on
 78 MHz in wide mode and 39 MHz in cruise, and scan shift runs every domain on
 the test clock.
 
-![Routed layout](runs/pictures/routed.png)
+The repository builds two designs from the same RTL. `loddon_tbb` has one
+radix-2 butterfly and is release 1.3's layout. `loddon_tbb_dual` has two,
+which halve the transform and double the rate hypotheses per capture block, on
+an outline 2% larger. A chip holds one of the two, so both are the block
+`loddon_tbb` at their pins; `make DESIGN=loddon_tbb_dual` builds the
+derivative in `build/dual`.
 
-**Release 1.3 is signed off at commit 47dd230.** It is a new base layout
-of the same block, a drop-in replacement for release 1.2 at its ports, pins
-and outline, with a clock tree reworked for power and margin, spare
-flip-flops, and one RTL fix: a settings apply during an acquisition now
-restarts it, as the interface specification says. One
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, with an empty
-build folder, gave SIGNOFF PASS with the outline goal and the locked
-testbench, and every one of the project's own checks passed.
-`signoff/pending` is empty. The RTL of record is `rtl/`.
+![Routed layout of loddon_tbb](runs/pictures/routed.png)
+
+**Release 2.0 holds both designs.** `loddon_tbb` is release 1.3 as
+released: every change of this release leaves its final DEF byte-equal to
+1.3's (`runs/release_1.3.def.sha256`). `loddon_tbb_dual` is laid out on its
+own outline and signed off against its own limits
+(`signoff/loddon_tbb_dual.limits.toml`). The derivative's sign-off of its
+routed layout at d1f53c1 gave SIGNOFF PASS with 31 checks, and every own
+check passed on it once check-scan followed the inverting buffers that
+repair put on one chain (a82d28e). `signoff/pending` is empty. The RTL of record is
+`rtl/`, with `rtl/config/` setting the butterfly count of each design.
 
 ## Targets and results
 
-Figures are from that run at commit 47dd230 (runs/release_1.3.rst), unless
-a row names another run. Timing and power through the SRAMs are estimates,
-because the SRAM views are typical only. The last column gives release
-1.2's figure where it differs.
+Each design is signed off against its own limits (`signoff/NAME.limits.toml`)
+and the specification. `loddon_tbb`'s figures are from release 1.3's run at
+47dd230 (runs/release_1.3.rst): its layout is unchanged, and its sign-off at
+f01d0dc gave the same record (25 of 25). `loddon_tbb_dual`'s are from its
+sign-off at d1f53c1 and its own checks on that layout (runs/runs.rst). Timing and power through the SRAMs are estimates, because
+the SRAM views are typical only.
 
-| target | specification | measured | 1.2 |
+| target | specification | `loddon_tbb` | `loddon_tbb_dual` |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.183 ns wide (78 MHz), +2.342 cruise (39 MHz), +11.261 shift (20 MHz) | +0.721, +2.564, +11.099 |
-| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.331 ns at ss, +0.084 at ff (worst mode, shift, a ring input) | +0.226, +0.020 |
-| clk_core skew over every sink, gated, spare or not, every mode, ss and ff | at most 0.6 ns | 0.403 ns at ss, 0.152 at ff (make check-tree, routed and extracted) | 0.380, 0.151 |
-| clk_core insertion from the clock pin | at most 3.5 ns | 3.392 ns wide, 3.351 cruise, 3.302 shift at ss; 1.227 at ff | 3.411, 3.384, 3.329; 1.238 |
-| ADC port | valid 23 ns after clk_adc, held 2 ns | met (sign-off slack and sdc checks) | |
-| downlink port | 9.6 ns output delay to clk_dac | met | |
-| ring ports | 40 ns input and output delay | met | |
-| clock-pin slew at tt | at most 150 ps | 126 ps (clk_core 127 ps by make check-tree) | 113 (85) |
-| SRAM input slew | at most 0.5 ns (the SRAM views' default) | 0.339 ns at ss (make sram-slew, routed and extracted) | 0.382 |
-| utilization, outline | 45%, 3:2, die at most 4,770,000 um2 | 44.7%; core 2,644.08 x 1,762.56 um (1.500); die 4,753,999 um2; LEF pins and outline as in 1.2 | |
-| pin sides | ADC west, downlink east, ring south | met (floorplan check) | |
-| layers | signals met1 to met4, grid met4 and met5 | met (routing check) | |
-| static IR drop, 8 mW per SRAM | at most 2.5% per rail in every activity | 0.37% in acquisition, 0.36% tracking in wide, 0.30% in cruise (make check-power) | |
-| cells' power in tracking, tt (SRAM part apart, an estimate) | at most half of 1.1's (19.15 and 11.04 mW) | 12.67 mW wide, 9.33 mW cruise (make check-power) | 14.05, 10.07 |
-| cells' power in acquisition, wide, tt | below 1.1's 42.03 mW | 19.20 mW; total with the SRAM part 98.9 mW | 21.10; 100.8 |
-| clock gates | setup and hold of every gate at ss and ff in every mode | 12 gates, setup at least +3.469 ns, hold at least +0.810 ns (make check-gating) | +4.466, +0.846 |
-| scan | eight chains | eight chains of 934 (two) and 935 (six) flops, 3 lockup latches, each gate's flops together, spare flops off; the shift simulation passes | 934 (three), 935 (five) |
-| DRC, LVS | clean | clean (0 deck markers, LVS 11 of 11) | |
-| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +4.178 ns, hold at least +0.375 ns (make check-gating) | +4.091, +0.403 |
-| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 20,648 cycles; worst phase error 0.181 degrees zero-delay and annotated, within 1 LSB of the model; mux output 6.410 ns zero-delay on the routed netlist, 6.406 / 6.406 / 6.410 ns at ss / tt / ff annotated (make check-switch-sdf) | |
-| glitch-free mux alone, clk_lo offset over a whole clk_hi period | pulses at least 6.4 ns | 6.410 / 6.408 / 6.407 ns at the NAND3 output at ss / tt / ff (make check-mux) | |
-| clock monitor port clk_core_mon, 5 to 10 fF | pulses at least 6.4 ns | 6.405 / 6.404 / 6.409 ns routed at ss / tt / ff (make check-switch-sdf) | 6.404 / 6.404 / 6.409 |
-| downlink ramp | one RAMP_RATE step per 64 core cycles, with and without uplink, and across a mode switch with RAMP_RATE staged | bench run ramp passes; on the annotated routed netlist it passes (make check-ramp-switch, check-ramp-sdf) | |
-| timing model against the block | within 10 ps at every data port | 280 of 280 port timings in wide and cruise at ss and ff (make check-model) | 280 of 280 |
-| transform cycles | at most 5,600 / BUTTERFLIES | 5,190 with one butterfly | |
-| sweep cycles with the decision | at most 64,000 | 45,713 | |
-| rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 | |
-| loop transport delay | at most 24 core cycles | 13 | |
-| size | planned about 48,000 placed cells with one butterfly (the original estimate was 38,000 with two) | 49,752 placed cells with one butterfly, among them 1,571 spare cells | 50,570 |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.6%; 96.7% and 95% | |
+| setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met in every mode | +1.183 ns wide (78 MHz), +2.342 cruise (39 MHz), +11.261 shift (20 MHz) | +1.189 ns wide, +3.134 cruise, +11.537 shift |
+| hold at ss and ff, 0.05 ns uncertainty | met in every mode | +0.331 ns at ss, +0.084 at ff (shift, a ring input) | +0.349 ns at ss, +0.094 at ff (wide and cruise) |
+| clk_core skew over every sink, gated, spare or not, every mode, ss and ff | at most 0.6 ns | 0.403 ns at ss, 0.152 at ff (make check-tree, routed and extracted) | 0.426 ns at ss, 0.172 at ff |
+| clk_core insertion from the clock pin | at most 3.5 ns | 3.392 ns wide, 3.351 cruise, 3.302 shift at ss; 1.227 at ff | 3.407 ns wide, 3.393 cruise, 3.329 shift at ss; 1.234 at ff |
+| ADC, downlink and ring ports | 23 ns valid and 2 ns held after clk_adc; 9.6 ns output delay to clk_dac; 40 ns in and out on the ring | met (sign-off slack and sdc checks) | met |
+| clock-pin slew at tt | at most 150 ps | 127 ps on clk_core (make check-tree) | 138 ps |
+| SRAM input slew | at most 0.5 ns (the SRAM views' default) | 0.339 ns at ss (make sram-slew, routed and extracted) | 0.337 ns |
+| utilization, outline | 45%, 3:2; die at most 4,770,000 um2 (`loddon_tbb`), 5,000,000 um2 (`loddon_tbb_dual`) | 44.7% at placement; core 2,644.08 x 1,762.56 um; die 4,753,999 um2 | 45.0% at placement; core 2,669.84 x 1,778.88 um (1.501); die 4,843,866 um2 |
+| pin sides | ADC west, downlink east, ring south | met (floorplan check) | met; west and south pins where `loddon_tbb` has them, east pins at the same heights |
+| layers | signals met1 to met4, grid met4 and met5 | met (routing check) | met |
+| static IR drop, 8 mW per SRAM | at most 2.5% per rail in every activity | 0.37% in acquisition, 0.36% tracking in wide, 0.30% in cruise (make check-power) | 0.37% in acquisition, 0.36% tracking in wide, 0.30% in cruise |
+| cells' power in tracking, tt (SRAM part apart, an estimate) | at most half of 1.1's (19.15 and 11.04 mW) | 12.67 mW wide, 9.33 mW cruise (make check-power) | 12.54 mW wide, 9.28 mW cruise |
+| cells' power in acquisition, wide, tt | `loddon_tbb`: below 1.1's 42.03 mW | 19.20 mW; total with the SRAM part 98.9 mW | 22.06 mW; total 101.8 mW (recorded, no bar) |
+| clock gates | setup and hold of every gate at ss and ff in every mode | 12 gates, setup at least +3.469 ns, hold at least +0.810 ns (make check-gating) | 14 gates, setup at least +4.129 ns, hold at least +0.836 ns |
+| scan | eight chains balanced within 2% | eight chains of 934 and 935 flops, 3 lockup latches, spare flops off; the shift simulation passes | eight chains of 1,017 and 1,018 flops; the shift simulation passes |
+| DRC, LVS | clean | clean (0 deck markers, LVS 11 of 11) | clean |
+| all modes on one routed database, gating checks of the mux at ss and ff | met | slack 81 of 81 items; mux gating setup at least +4.178 ns, hold at least +0.375 ns | slack 81 of 81 items; mux gating setup at least +4.053 ns, hold at least +0.439 ns |
+| netlist simulation: in-lock start from ring-loaded state, wide to cruise and back within 40,000 core cycles | pulses at the mux output at least 6.4 ns, phase error at most 5 degrees | 20,648 cycles; worst phase error 0.181 degrees; mux output 6.406 / 6.406 / 6.410 ns at ss / tt / ff annotated (make check-switch-sdf) | 20,648 cycles; 0.181 degrees; mux output 6.406 / 6.406 / 6.410 ns at ss / tt / ff annotated |
+| glitch-free mux alone, clk_lo offset over a whole clk_hi period | pulses at least 6.4 ns | 6.410 / 6.408 / 6.407 ns at ss / tt / ff (make check-mux) | the same cells and runs: 6.410 / 6.408 / 6.407 ns |
+| clock monitor port clk_core_mon, 5 to 10 fF | pulses at least 6.4 ns | 6.405 / 6.404 / 6.409 ns routed at ss / tt / ff (make check-switch-sdf) | 6.406 / 6.404 / 6.409 ns |
+| timing model against the block | within 10 ps at every data port | 280 of 280 port timings (make check-model) | 280 of 280 |
+| transform cycles | at most 5,600 / BUTTERFLIES | 5,190 | 2,630 |
+| sweep cycles with the decision | at most 64,000 | 45,713 | 50,465 |
+| rate hypotheses per sweep | at least 8 x BUTTERFLIES | 8 | 16 |
+| loop transport delay | at most 24 core cycles | 13 | 13 |
+| size | planned about 48,000 placed cells with one butterfly, about 53,000 with two | 49,752 placed cells, 1,571 of them spare | 55,085 placed cells |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% and 98.6%; 96.7% and 95% | 99.8% and 98.6% (with the sweep-limit bench); 96.7% and 95% |
 
-Insertion gains 0.019 ns on 1.2 and skew loses 0.023 ns. The latest sink
-is now a settings register behind its gate on a trunk net
-(runs/clock_tree_1.3.rst). Setup in wide is 0.46 ns better, because the
-new tree clocks the handover registers 0.02 ns before their launch register
-instead of 0.39 ns. Gating setup falls to +3.469 ns at the loop filter's
-gate and is far inside its bar.
+### Goals
 
-### Goals of release 1.3
-
-`make goals` prints each goal of release 1.3 beside its figure and the
-report that it came from. The goals are reported, not bars. From the run
-above:
+`make goals` prints each goal beside its figure and the report that it came
+from; `loddon_tbb` keeps release 1.3's goals and `loddon_tbb_dual` has
+release 2.0's. The goals are reported, not bars. For `loddon_tbb`, from
+release 1.3's run (the same layout):
 
 ```
 goals: clk_core insertion, wide, ss        3.392 ns   at most 3.25 ns    missed  build/checks/tree/wide_ss.txt
@@ -110,6 +110,37 @@ the fixed root, which drives 2.3 mm to the trunk places, are what limit it.
 The clock tree row is the power check's clock tree part, which holds every
 clkbuf cell as release 1.2's 6.80 mW did; the clk_core tree alone is
 4.41 mW against 5.82 mW.
+
+## Release 2.0
+
+Release 2.0 adds the derivative and keeps `loddon_tbb` exactly as released
+in 1.3. Its changes are:
+
+* Two designs from one RTL. A one-line package in each design's file list
+  (`rtl/config/`) sets `BUTTERFLIES`, so synthesis, equivalence, coverage and
+  the mutant draw elaborate each design as built. `designs/DESIGN.mk` names
+  each design's description, sign-off configuration, flow settings and build
+  folder, and `designs/DESIGN.tcl` holds its outline, band heights and
+  clock-tree settings. `loddon_tbb`'s final DEF was checked against release
+  1.3's checksum after every change.
+* At two butterflies the second unit's flops have their own transform and
+  peak gates on the same enables (runs/second_butterfly_gates.rst). The gate
+  checks take their list from the design's elaborated RTL.
+* The derivative's outline comes from its first placement at 45% and 3:2
+  (runs/placement_2.0_dual.rst). Its tree hangs named gates at the trunk
+  places and halves leaves that lie across a macro, two rules that are off
+  for `loddon_tbb` (runs/clock_tree_2.0.rst). Root repeaters were tried and
+  dropped.
+* Each design's power feed points are made by `make power-sources` from its
+  own grid and checked by `make check-power-sources`, and each has its own
+  tracking windows (`signoff/power/DESIGN/`).
+* `make check-abort` runs at either butterfly count and ends acquisition in
+  a dechirp pass too. The unit benches take the design's count, and a
+  sweep-limit bench (`tb/sweep_limit_tb.sv`) covers the derivative's limit of
+  16 hypotheses. `make signoff` signs off both designs side by side, and CI
+  runs the derivative's steps beside `loddon_tbb`'s.
+
+The derivative's routed layout is in runs/pictures/routed_dual.png.
 
 ## Release 1.3
 
@@ -161,6 +192,8 @@ Each release is rebuilt from its own commit with its own Makefile:
     git worktree add ../loddon_tbb-1.2 0be6630
     cd ../loddon_tbb-1.2 && ln -s /var/cache/SOMEWHERE build && make signoff
 
+Release 1.3 is commit e0598cf (tag `v1.3`), signed off at 47dd230
+(runs/release_1.3.rst); `loddon_tbb` of release 2.0 is its layout unchanged.
 Release 1.2 is commit 0be6630 (tag `v1.2`), signed off at 280a9ce
 (runs/release_1.2.rst): clock gating, twelve gates on `clk_core`, and spare
 groups without flip-flops. Release 1.1 is commit 4b1332c (tag `v1.1`):
@@ -170,30 +203,40 @@ history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
 `v1.0`), signed off at a36ba54 (runs/release_1.0.rst). In this tree
 `make start` rebuilds release 1.3 from its commit and compares its DEF
 with the checksum in `runs/release_1.3.def.sha256`;
-`ECO_START=COMMIT ECO_START_NAME=NAME` names another release.
+`ECO_START=COMMIT ECO_START_NAME=NAME` names another release, and
+`DESIGN=loddon_tbb_dual` the derivative, which has no default start.
 
 ## Known limitations
 
 They are listed in the specification (section Known limitations). The main
 ones are that SRAM timing and power rest on typical-only views and are
-estimates, that the twelve testbench runs take about 56 s against
-sign-off's aim of 40 s, that the clock tree keeps 0.11 ns of insertion
-margin at ss (the goal of 3.25 ns was not reached), and that only 50 of the
-169 spare groups have a flip-flop. Metal fill and the layout deck's density
-checks were not run and are left to the chip, and the SRAMs are black boxes
-in DRC and LVS.
+estimates, and that the twelve testbench runs take 80 to 90 s under load (56 s
+on a quiet machine) against sign-off's aim of 40 s, at either butterfly
+count. `loddon_tbb` keeps 0.11 ns of insertion margin at ss (its goal of
+3.25 ns was not reached) and `loddon_tbb_dual` 0.09 ns (its goal was 0.15 ns).
+Only 50 of `loddon_tbb`'s 169 spare groups and 61 of the derivative's 170
+have a flip-flop. Metal fill and the layout deck's density checks were not
+run and are left to the chip, and the SRAMs are black boxes in DRC and LVS.
 
 ## Using the repository
 
 The test command:
 
     make ci
+    make DESIGN=loddon_tbb_dual ci
 
-CI runs it through `.ci/run`, which takes the seven steps of `make ci` one
-at a time and closes with a count of passed and failed steps. The last step
-runs the ECO flow's worked example, release 1.1's ramp change on release
-1.0 rebuilt from the history, through global route, so the checkout needs
-the full history (not a shallow clone).
+CI runs both through `.ci/run`, which takes each design's steps one at a
+time, the two designs side by side, and closes with a count of passed and
+failed steps for each. For `loddon_tbb` these are the testbench with
+coverage and mutants, the unit benches and the abort run, synthesis and
+equivalence, the flow through placement with its checks, equivalence of the
+placed netlist, early sign-off and the ECO flow's worked example (release
+1.1's ramp change on release 1.0 rebuilt from the history, through global
+route, so the checkout needs the full history). For `loddon_tbb_dual` they
+are the testbench with coverage and mutants, synthesis and equivalence, and
+the flow through placement with early sign-off. CI leaves to
+`make signoff` the clock tree, routing, GDS, extraction, the full sign-off
+and every own check on the routed layouts.
 
 It needs the installed sign-off command `signoff`, OpenROAD, Verilator, KLayout
 and the four tools named in [tools/README.rst](tools/README.rst), which also
@@ -204,7 +247,7 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 |---|---|
 | `make synth` | the netlist of `rtl/` at ss_100C_1v60 |
 | `make place` | floorplan, power grid, scan, placement and placed timing per mode of that netlist from scratch (the flow's own stages, which CI runs) |
-| `make finish` | the routed, filled layout (`build/loddon_tbb/9_finish.odb` and `final.def`) |
+| `make finish` | the routed, filled layout (`build/loddon_tbb/9_finish.odb` and `final.def`; `build/dual/loddon_tbb/` for the derivative) |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, physical netlist, SPEF per corner, one SDC per mode) |
 | `make start`, `make eco` | a release rebuilt from its commit, and a functional ECO on it (see [eco/README.rst](eco/README.rst)) |
 | `make views` | the released copies of the LEF, Liberty and SDCs in `views/` |
@@ -212,8 +255,12 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 | `make unit` | the unit testbenches against the reference model, at the butterfly count of the design's configuration package |
 | `make bench` | the top-level testbench through sign-off |
 | `make checks` | the project's own checks, power by activity among them (see [checks/README.rst](checks/README.rst)) |
-| `make tree-breakdown`, `make goals` | the clk_core tree stage by stage with its power, and release 1.3's goals beside their figures (records, not pass or fail) |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the own checks |
+| `make tree-breakdown`, `make goals` | the clk_core tree stage by stage with its power, and the design's goals beside their figures (records, not pass or fail) |
+| `make power-sources` | the design's power feed points for sign-off, from its own grid |
+| `make signoff` | both designs from a clean checkout to GDS, the sign-off command and the own checks, side by side (logs in `build/signoff_DESIGN.log`) |
+
+Every target takes `DESIGN=loddon_tbb_dual` for the derivative, which builds
+in `build/dual`; without it the target is for `loddon_tbb`.
 
 The documents are in `doc/`: the specification, the interface specification
 (ports, ring frames, registers and the outcome of every conflict), the
