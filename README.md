@@ -111,6 +111,32 @@ The clock tree row is the power check's clock tree part, which holds every
 clkbuf cell as release 1.2's 6.80 mW did; the clk_core tree alone is
 4.41 mW against 5.82 mW.
 
+For `loddon_tbb_dual`, from its sign-off at d1f53c1 and its own checks:
+
+```
+goals: clk_core insertion, wide, ss        3.407 ns   at most 3.35 ns    missed  build/dual/checks/tree/wide_ss.txt
+goals: clk_core skew, wide, ss             0.426 ns   at most 0.45 ns    met     build/dual/checks/tree/wide_ss.txt
+goals: clk_core skew, wide, ff             0.172 ns   at most 0.45 ns    met     build/dual/checks/tree/wide_ff.txt
+goals: clk_core insertion, cruise, ss      3.393 ns   at most 3.35 ns    missed  build/dual/checks/tree/cruise_ss.txt
+goals: clk_core insertion, shift, ss       3.329 ns   at most 3.35 ns    met     build/dual/checks/tree/shift_ss.txt
+goals: clk_core skew, shift, ss            0.426 ns   at most 0.45 ns    met     build/dual/checks/tree/shift_ss.txt
+goals: cells' power, tracking in wide      12.54 mW   at most 13.30 mW   met     build/dual/checks/power/report.txt
+goals: cells' power, tracking in cruise    9.28 mW    at most 9.80 mW    met     build/dual/checks/power/report.txt
+goals: clk_core tree clkbuf_16             425        1.3 had 403        count   build/dual/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_8              168        1.3 had 113        count   build/dual/handoff/loddon_tbb.v
+goals: clk_core tree clkbuf_4              281        1.3 had 248        count   build/dual/handoff/loddon_tbb.v
+goals: setup, wide, ss                     +1.189 ns  at least +0.5 ns   met     build/dual/signoff/loddon_tbb_dual/report.json
+goals: hold, wide, ff                      +0.094 ns  at least +0.05 ns  met     build/dual/signoff/loddon_tbb_dual/report.json
+goals: hold, shift, ff                     +0.109 ns  at least +0.05 ns  met     build/dual/signoff/loddon_tbb_dual/report.json
+goals: 13 of 15 met
+```
+
+(Lines for the skew in cruise and at ff, and for the hold in cruise, are left
+out here; all are met.) The derivative misses its insertion margin of 0.15 ns
+in wide and cruise, with 0.093 ns at worst. Its latest sinks are the groups
+on the root net, which all wait for the root stage; the attempts are in
+runs/clock_tree_2.0.rst.
+
 ## Release 2.0
 
 Release 2.0 adds the derivative and keeps `loddon_tbb` exactly as released
