@@ -74,7 +74,8 @@ Changes
        (``tree_leaf_split_at_macros``)
      - the 189 ps slew, at a leaf of two transform sinks 480 um apart on
        both sides of a bank, with 921 um of wire and 171 fF
-     - kept: routed 3.407 ns, skew 0.426 ns, slew 138 ps
+     - kept: 3.341 ns at the trial; routed 3.407 ns, skew 0.426 ns, slew
+       138 ps
 
 Result
 ------
@@ -119,6 +120,23 @@ a loop gate, within 120 um and at least 0.2 ns ahead of the latest sink).
 The others are removed: most lie along the west and east edges and above
 the SRAMs, where no gated leaf comes within reach, as in release 1.3 (50 of
 169).
+
+Stage table
+-----------
+
+``make DESIGN=loddon_tbb_dual tree-breakdown`` writes the derivative's stage
+table to ``runs/tree_2.0_dual.rst``, beside release 1.3's. Its latest groups,
+routed at ss, are the three on the root net at the east trunk place:
+
+.. code-block:: text
+
+   group                        sinks  pin+mux  root   gate   branch  leaf   total
+   fft_engine/transform         861    0.474    0.799  0.830  0.774   0.528  3.407
+   dechirp/dechirp              779    0.474    0.800  0.831  0.775   0.497  3.379
+   fft_engine/second_transform  456    0.474    0.801  0.829  0.772   0.495  3.376
+
+The root stage takes 0.80 ns here against 0.73 ns in release 1.3, since the
+root net carries four more gates and runs 26 um further east.
 
 Not run
 -------

@@ -120,7 +120,7 @@ def read_power(path):
 # Formatting
 
 def label(group):
-    found = re.match(r"u_(\w+)\.u_(\w+?)_gate\.u_gate$", group)
+    found = re.match(r"u_(\w+)\.(?:\w+\.)?u_(\w+?)_gate\.u_gate$", group)
     return f"{found[1]}/{found[2]}" if found else group
 
 
@@ -218,6 +218,7 @@ def main():
     fast_latest, fast_skew = overall(fast)
     trial_latest, trial_skew = overall(trial)
     sinks = sum(row["sinks"] for row in routed["groups"])
+    gate_count = len([group for group in groups if group != "ungated"])
     worst = routed["paths"][groups[0]]
     out = []
     write = out.append
@@ -229,7 +230,7 @@ def main():
     write("")
     write(paragraph(
         f"``clk_core`` reaches {sinks:,} sinks from the mux through one root clkbuf_16 and the planned levels, "
-        f"with the twelve clock gates as nodes of the tree. Routed and extracted, in wide mode, its insertion "
+        f"with the {gate_count} clock gates as nodes of the tree. Routed and extracted, in wide mode, its insertion "
         f"is {routed_latest:.3f} ns at ss with {routed_skew:.3f} ns of skew, and {fast_latest:.3f} ns with "
         f"{fast_skew:.3f} ns at ff. The trial before repair gave {trial_latest:.3f} ns and {trial_skew:.3f} ns at "
         f"ss. The latest sink at ss is under {label(groups[0])}."))
