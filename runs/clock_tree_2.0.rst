@@ -136,7 +136,7 @@ routed at ss, are the three on the root net at the east trunk place:
    fft_engine/second_transform  456    0.474    0.801  0.829  0.772   0.495  3.376
 
 The root stage takes 0.80 ns here against 0.73 ns in release 1.3, since the
-root net carries four more gates and runs 26 um further east.
+root net carries ten gates against five and runs 26 um further east.
 
 Not run
 -------
