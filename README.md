@@ -25,20 +25,20 @@ derivative in `build/dual`.
 released: every change of this release leaves its final DEF byte-equal to
 1.3's (`runs/release_1.3.def.sha256`). `loddon_tbb_dual` is laid out on its
 own outline and signed off against its own limits
-(`signoff/loddon_tbb_dual.limits.toml`). The derivative's sign-off of its
-routed layout at d1f53c1 gave SIGNOFF PASS with 31 checks, and every own
-check passed on it once check-scan followed the inverting buffers that
-repair put on one chain (a82d28e). `signoff/pending` is empty. The RTL of record is
+(`signoff/loddon_tbb_dual.limits.toml`). One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at a82d28e, with an empty build
+folder, built both designs and gave SIGNOFF PASS for each, and every one of
+the project's own checks passed on both (runs/release_2.0.rst).
+`signoff/pending` is empty. The RTL of record is
 `rtl/`, with `rtl/config/` setting the butterfly count of each design.
 
 ## Targets and results
 
 Each design is signed off against its own limits (`signoff/NAME.limits.toml`)
-and the specification. `loddon_tbb`'s figures are from release 1.3's run at
-47dd230 (runs/release_1.3.rst): its layout is unchanged, and its sign-off at
-f01d0dc gave the same record (25 of 25). `loddon_tbb_dual`'s are from its
-sign-off at d1f53c1 and its own checks on that layout (runs/runs.rst). Timing and power through the SRAMs are estimates, because
-the SRAM views are typical only.
+and the specification. Figures are from that run at a82d28e unless a row
+names another run; `loddon_tbb`'s equal release 1.3's record, since its
+layout is unchanged. Timing and power through the SRAMs are estimates,
+because the SRAM views are typical only.
 
 | target | specification | `loddon_tbb` | `loddon_tbb_dual` |
 |---|---|---|---|
@@ -111,7 +111,7 @@ The clock tree row is the power check's clock tree part, which holds every
 clkbuf cell as release 1.2's 6.80 mW did; the clk_core tree alone is
 4.41 mW against 5.82 mW.
 
-For `loddon_tbb_dual`, from its sign-off at d1f53c1 and its own checks:
+For `loddon_tbb_dual`, from the same run's sign-off and own checks:
 
 ```
 goals: clk_core insertion, wide, ss        3.407 ns   at most 3.35 ns    missed  build/dual/checks/tree/wide_ss.txt
