@@ -1733,8 +1733,9 @@ short test can reach.
   makes this happen). The substitute's word is then lost and the
   downlink keeps the word before it for one more boundary. Since release
   1.1 the ramp does not depend on boundaries, so no ramp step is lost.
-* The twelve testbench runs take 40 to 57 s together, 56 s in the
-  release 1.2 sign-off, against sign-off's aim of 40 s.
+* The twelve testbench runs take 40 to 57 s together on a quiet machine
+  (56 s in the release 1.2 sign-off) and 80 to 92 s under load, against
+  sign-off's aim of 40 s. The two designs take the same time within about 1%.
 * The ramp run holds the words of each mode to one straight line, but
   does not join the two modes, because the ``clk_dac`` part of a word's
   latency is a different number of core cycles in each. Its measured
@@ -1744,17 +1745,22 @@ short test can reach.
   That run lets the new rate start at a step up to 16 cycles before the
   first edge of the new clock, so a step gained that close before a
   switch would pass as an early rate change. It tries one switch timing.
-* Only 50 of the 169 spare groups keep their flip-flop, since a spare flop
-  needs a gated leaf 0.2 ns ahead of the latest sink within 120 um. The
-  west and east edges and the row above the SRAMs have none.
+* Only 50 of the 169 spare groups keep their flip-flop (61 of 170 on the
+  derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
+  latest sink within 120 um. The west and east edges and the row above the
+  SRAMs have none.
 * The clock-tree insertion margin at ss is 0.11 ns, at the configuration
   settings registers, and about 0.07 ns of it moves with the placement. A
   change that moves flops under a gate in place of a tap, or the gate,
-  needs ``make check-tree`` before anything else.
+  needs ``make check-tree`` before anything else. The derivative keeps
+  0.093 ns, against its goal of 0.15 ns, at the groups on the root net.
 * ``make check-abort`` ends acquisition in the middle of a transform with
-  the real FFT engine, by each kind of APPLY, but not during a dechirp
-  pass, in DECIDE, PHASE, COMPUTE or WAIT, nor with settings and an abort
-  in one APPLY. It runs on the RTL only, because it reads internal
+  the real FFT engine, by each kind of APPLY, and in a dechirp pass by an
+  abort, at either butterfly count, but not in a dechirp pass by a load, a
+  switch or settings, in DECIDE, PHASE, COMPUTE or WAIT, nor with settings
+  and an abort in one APPLY. At two butterflies the transform in flight ends
+  before the next capture starts, so a capture beside a running transform is
+  reached at one butterfly only. It runs on the RTL only, because it reads internal
   signals. The sequencer's next START never waits for the engine's busy;
   that is safe only because a capture outlasts a transform, and no run can
   reach the sweep's guard on the engine's busy.
@@ -1766,6 +1772,10 @@ short test can reach.
   shows it. ``make check-gate-edges`` counts the edges at every gate in
   tracking and acquisition, and the gating unit testbench checks that
   every gate is shut while its unit is idle.
+* At two butterflies the locked testbench writes at most 16 hypotheses, so
+  the sequencer's limit of 8 x BUTTERFLIES is taken only by the derivative's
+  extra bench (``tb/sweep_limit_tb.sv``), which sign-off runs but does not
+  count at a release.
 * A CIC output shift in cruise that is one bit off (14 or 16) doubles or
   halves the loop samples but leaves their phase angles almost unchanged,
   so every testbench run passes with it. The loop unit testbench compares
