@@ -82,9 +82,29 @@ Release runs
 In the same checkout, after each design's sign-off run, ``signoff run
 signoff/NAME.toml --release`` with its own ``--out``:
 
-Both release runs were started in that checkout as each sign-off run ended.
-Their lines are added here when they end; until then release 2.0 is not
-tagged.
+Both were started as each sign-off run ended and took about an hour each,
+beside the own checks:
+
+.. code-block:: text
+
+   loddon_tbb
+   PASS  rebuilt      13 of 13 items passed, 8 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  faults       21 of 21 items passed, 315 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS loddon_tbb: 32 passed; not applicable: frozen, levels
+
+   loddon_tbb_dual
+   PASS  rebuilt      13 of 13 items passed, 5 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  faults       3 of 3 items passed, 22 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS loddon_tbb_dual: 32 passed; not applicable: frozen, levels
+
+``loddon_tbb``'s faults include the three planted only at a release. A
+release run leaves out the derivative's extra bench, so its coverage there is
+99.7% of lines and 98.4% of branches (99.8% and 98.6% with the bench), and
+``loddon_tbb``'s is 99.8% and 98.6%.
 
 Before and after
 ----------------

@@ -28,8 +28,10 @@ own outline and signed off against its own limits
 (`signoff/loddon_tbb_dual.limits.toml`). One `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at a82d28e, with an empty build
 folder, built both designs and gave SIGNOFF PASS for each, and every one of
-the project's own checks passed on both (runs/release_2.0.rst).
-`signoff/pending` is empty. The RTL of record is
+the project's own checks passed on both (runs/release_2.0.rst). In the
+same checkout `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
+for each, with 32 checks, every planted fault caught and the released views
+equal to the ones just built. `signoff/pending` is empty. The RTL of record is
 `rtl/`, with `rtl/config/` setting the butterfly count of each design.
 
 ## Targets and results
