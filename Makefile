@@ -20,8 +20,10 @@ include designs/$(DESIGN).mk
 BUILD := $(DESIGN_BUILD)
 export DESIGN_SETTINGS
 
-ifeq ($(wildcard build/.),)
-$(error build/ is missing: link it to a scratch folder first)
+# The build folder's root is build/, a link to a scratch folder, unless BUILD names another.
+BUILD_ROOT := $(if $(filter build build/%,$(BUILD)),build,$(BUILD))
+ifeq ($(wildcard $(BUILD_ROOT)/.),)
+$(error $(BUILD_ROOT)/ is missing: link it to a scratch folder first)
 endif
 $(shell mkdir -p $(BUILD))
 
