@@ -76,6 +76,19 @@ as it had after every change of this release, and its figures equal release
 d1f53c1, since no later commit changed a flow stage's output; its checksum is
 in ``runs/release_2.0_loddon_tbb_dual.def.sha256``.
 
+Release commit and rebuild
+--------------------------
+
+Release 2.0 is commit a9ce76d (tag ``v2.0``), which holds this record. It
+adds one fix after the sign-off commit: the Makefile's guard on the build
+folder, which stopped ``make start`` on an exported release and changes no
+build output. ``make ECO_START=a9ce76d ECO_START_NAME=2.0 start``, with and
+without ``DESIGN=loddon_tbb_dual``, rebuilt each design from that commit in
+about 4.5 minutes, with the DEF checksums of ``runs/release_2.0.def.sha256``
+and ``runs/release_2.0_loddon_tbb_dual.def.sha256`` and 23 of 23 sign-off
+figures equal to the record. The ECO flow's default start stays release 1.3
+for ``loddon_tbb``.
+
 Release runs
 ------------
 
@@ -155,9 +168,7 @@ Before and after
 Not run
 -------
 
-``make start`` for release 2.0 was not run: rebuilding either design from
-the release commit is left to the next use of the ECO flow, whose default
-start stays release 1.3 for ``loddon_tbb``. Metal fill and the deck's
+Metal fill and the deck's
 density checks were not run, and the SRAMs stay black boxes in DRC and LVS.
 CI passed at a82d28e (7 of 7 steps for ``loddon_tbb``, 3 of 3 for the
 derivative) in 41 minutes, with both clean sign-off runs beside it; it was not

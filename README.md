@@ -31,7 +31,9 @@ folder, built both designs and gave SIGNOFF PASS for each, and every one of
 the project's own checks passed on both (runs/release_2.0.rst). In the
 same checkout `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
 for each, with 32 checks, every planted fault caught and the released views
-equal to the ones just built. `signoff/pending` is empty. The RTL of record is
+equal to the ones just built. Release 2.0 is commit a9ce76d (tag `v2.0`),
+and `make start` rebuilds either design from it with the same DEF checksum.
+`signoff/pending` is empty. The RTL of record is
 `rtl/`, with `rtl/config/` setting the butterfly count of each design.
 
 ## Targets and results
