@@ -171,5 +171,5 @@ Not run
 Metal fill and the deck's
 density checks were not run, and the SRAMs stay black boxes in DRC and LVS.
 CI passed at a82d28e (7 of 7 steps for ``loddon_tbb``, 3 of 3 for the
-derivative) in 41 minutes, with both clean sign-off runs beside it; it was not
-timed on a quiet machine, where release 1.3's took 19 to 21 minutes.
+derivative) in 41 minutes, with both clean sign-off runs beside it, and
+again at 51bd843 in 19 minutes with nothing else running.
