@@ -159,6 +159,13 @@ says = "the timing model and the block differ at these ports"
 release = true
 needs = ["$build/loddon_tbb/*.odb", "$build/synth/*"]
 
+[[fault]]
+name = "feed_point_moved"
+build = "python3 tests/faults/move_feed_point.py signoff/loddon_tbb.power_sources.toml"
+command = "make BUILD=$build check-power-sources"
+says = "signoff/loddon_tbb.power_sources.toml differs from the feed points"
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/synth/*"]
+
 # Released views, committed by make views
 [[rebuilt]]
 committed = "views/loddon_tbb.lef"

@@ -50,6 +50,40 @@ patch = "tests/faults/start_ignores_dechirp_pass.patch"
 command = "make DESIGN=loddon_tbb_dual BUILD=$build check-abort"
 says = "before the dechirp pass ended"
 
+# Faults in the derivative's own floorplan, chains, clock tree and feed points. Each entry
+# names the databases that make expects before it will leave the flow's stages alone.
+[[fault]]
+name = "macro_in_keepout"
+build = "make DESIGN=loddon_tbb_dual BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/macro_into_keepout.py $build"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build floorplan-check"
+says = "FAIL  no cell in the 10 um keep-out of a macro"
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/loddon_tbb/2_spares.odb",
+    "$build/loddon_tbb/3_swap.odb",
+    "$build/loddon_tbb/4_global.odb", "$build/loddon_tbb/5_stitch.odb", "$build/loddon_tbb/6_place.odb",
+    "$build/loddon_tbb/placed.def"]
+
+[[fault]]
+name = "scan_plan_reordered"
+build = "make DESIGN=loddon_tbb_dual BUILD=$build $build/loddon_tbb/6_place.odb && python3 tests/faults/swap_scan_plan.py $build"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-scan"
+says = "scan: chain 3 differs from the plan from flop 400 on"
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*", "$build/checks/scan/scan.v"]
+
+[[fault]]
+name = "slow_leaf"
+build = "make DESIGN=loddon_tbb_dual BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-tree"
+says = "check-tree: clk_core misses its limits"
+release = true
+needs = ["$build/loddon_tbb/*.odb", "$build/synth/*", "$build/handoff/loddon_tbb_*.spef"]
+
+[[fault]]
+name = "feed_point_moved"
+build = "python3 tests/faults/move_feed_point.py signoff/loddon_tbb_dual.power_sources.toml"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-power-sources"
+says = "signoff/loddon_tbb_dual.power_sources.toml differs from the feed points"
+needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/synth/*"]
+
 # Released views, committed by make DESIGN=loddon_tbb_dual views
 [[rebuilt]]
 committed = "views/loddon_tbb_dual/loddon_tbb.lef"
