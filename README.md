@@ -277,7 +277,7 @@ says which tool runs each step. `build/` must be a link to a scratch folder
 |---|---|
 | `make synth` | the netlist of `rtl/` at ss_100C_1v60 |
 | `make place` | floorplan, power grid, scan, placement and placed timing per mode of that netlist from scratch (the flow's own stages, which CI runs) |
-| `make finish` | the routed, filled layout (`build/loddon_tbb/9_finish.odb` and `final.def`; `build/dual/loddon_tbb/` for the derivative) |
+| `make finish` | the routed layout with filler and decap cells in the rows, after the router's DRC and antenna checks (`build/loddon_tbb/9_finish.odb` and `final.def`; `build/dual/loddon_tbb/` for the derivative); it holds no metal fill, which was never run |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, physical netlist, SPEF per corner, one SDC per mode) |
 | `make start`, `make eco` | a release rebuilt from its commit, and a functional ECO on it (see [eco/README.rst](eco/README.rst)) |
 | `make views` | the released copies of the LEF, Liberty and SDCs in `views/` |
