@@ -235,4 +235,5 @@ include checks/ramp_switch.mk
 include checks/gate_edges.mk
 include checks/abort.mk
 include checks/goals.mk
+include checks/sram_energy.mk
 include tests/unit/unit.mk
