@@ -79,6 +79,12 @@ def main():
         if "GCLK" not in pins or "CLK" not in pins:
             sys.exit(f"gate probes: {instance} has no GCLK or CLK connection")
         rows.append((name.group(1), name.group(2), instance, cell, pins["GCLK"].strip()))
+
+    # A gate of a wrapper that the top holds more than once, such as an SRAM port's, is named
+    # by its instance as well (capture0_port1)
+    names = [row[1] for row in rows]
+    rows = [(unit, f"{unit}_{group}" if names.count(group) > 1 else group, instance, cell, net)
+            for unit, group, instance, cell, net in rows]
     rows.sort()
 
     groups = [row[1] for row in rows]

@@ -282,6 +282,12 @@ is static and must be low in functional operation, and ``scan_en`` must
 be held low there too. Each chain ends in an AND with ``scan_en``, so
 ``scan_out`` is low in wide and cruise.
 
+While the tester shifts, the SRAMs are read and written at random, so
+their contents are unknown after test. The twiddle table is rewritten
+only after a core reset, so the chip must hold ``rst_core_n`` low with
+``test_mode`` low, as at power-up, before it uses the block again
+(specification, section Scan).
+
 Hand-off views
 ==============
 

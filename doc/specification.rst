@@ -462,9 +462,10 @@ Memories
 
 All seven macros are sky130 OpenRAM 1rw1r macros. Port 0 reads and
 writes and has its data pins on the macro's south edge. Port 1 only
-reads and has its data pins on the north edge. Both ports are clocked by
-``clk_core``. Read data leave the macro after the falling edge, so a
-read has half a period before the register that takes it.
+reads and has its data pins on the north edge. Both ports run on
+``clk_core``, each through a clock gate of its own. Read data leave the
+macro after the falling edge, so a read has half a period before the
+register that takes it.
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +489,23 @@ read has half a period before the register that takes it.
      - twiddle table
 
 Each wrapper instance in the top holds one macro named ``u_macro``, with
-the write mask tied to all ones, both clock pins on ``clk_core``, chip
-select the inverse of enable and write enable the inverse of write.
+the write mask tied to all ones, chip select the inverse of enable and
+write enable the inverse of write. From release 2.1 the wrapper also
+holds a clock gate for each port, ``u_port0_gate`` and ``u_port1_gate``,
+whose outputs ``clk_port0`` and ``clk_port1`` drive the pins ``clk0`` and
+``clk1``. Each gate opens on its port's enable, so a clock pin sees a
+rising edge exactly when the port samples a low chip select, and stays
+low otherwise. The gate passes the whole high phase, so a read completes
+after the falling edge as before, and the read registers take port-1 data
+at the next edge of ``clk_core``. The wrapper's test enable is ``scan_en``
+(section Scan).
+
+In simulation each wrapper checks every access. A port whose enable is
+high at a rising edge of ``clk_core`` must see that edge at its clock pin,
+or the simulation reports an access with the gate shut and fails. The
+check is left out of synthesis and equivalence, which define
+``SYNTHESIS``, and runs in the simulator and in Verilator, which sign-off
+uses for the testbench.
 
 The twiddle table entry k holds {cos, sin} = {T[256 - k], T[k]} for k =
 0 to 255, both non-negative, so W = cos - j sin. The sequencer fills it
@@ -746,15 +762,16 @@ Clock gating
 ============
 
 Most registers of the core load only on an enable, so from release 1.2
-twelve register groups take ``clk_core`` through a clock gate. Each gate
-is an instance of the wrapper ``clock_gate`` (one
-sky130_fd_sc_hd__sdlclkp_4, a latch that is open while the clock is low,
-followed by an AND). It sits inside its unit as ``u_<group>_gate``, and
-its output net is ``clk_<group>``. The SRAM clock pins stay on
-``clk_core``, because their power figure is an estimate and they are the
-latest sinks of the tree. So do the clock generator, every synchronizer
-and reset synchronizer, and all logic on ``clk_adc``, ``clk_dac`` and
-``clk_ring``.
+twelve register groups take ``clk_core`` through a clock gate. Release
+2.1 adds a gate at each of the fourteen SRAM clock pins, which makes 26
+gates in ``loddon_tbb``. Each gate is an instance of the wrapper
+``clock_gate`` (one sky130_fd_sc_hd__sdlclkp_4, a latch that is open
+while the clock is low, followed by an AND). It sits inside its unit as
+``u_<group>_gate``, and its output net is ``clk_<group>``. The SRAM gates
+sit inside the SRAM wrappers as ``u_port0_gate`` and ``u_port1_gate``,
+so the checks name them by instance and port (``capture0_port1``). The
+clock generator, every synchronizer and reset synchronizer, and all logic
+on ``clk_adc``, ``clk_dac`` and ``clk_ring`` stay ungated.
 
 The rule for every gate is that its enable must be high in each cycle at
 whose closing edge any register of its group loads, clears, counts or
@@ -766,6 +783,17 @@ gate's clock pin sits above the group's part of the tree and sees each
 edge early by that part's insertion delay, which is why deep enable logic
 is not allowed. The control registers that feed the enables (states, busy
 flags, counters and pipeline valids) stay on ``clk_core``.
+
+An SRAM port's group is its macro pin, and its enable is the port's own
+enable, which is high in exactly the cycles at whose closing edge the
+port reads or writes. All seven wrappers meet the rule with no logic
+after the register. The capture buffers' write enables are the capture's
+``capture0_write`` and ``capture1_write`` registers, their read enable is
+the dechirp's ``capture_read_enable`` register, and the bank and twiddle
+enables are the FFT engine's ``bank_p0_enable``, ``bank_p1_enable``,
+``twiddle_p0_enable`` and ``twiddle_p1_enable`` registers (port-0 write
+is the same register as port-0 enable). Every one of them is on the
+ungated ``clk_core`` and is reset by the core reset.
 
 Gates
 -----
@@ -865,8 +893,51 @@ end of the run, and acquisition from the first START to the handover.
      - ``snapshot_take`` or a loop sample
      - 1.6%
      - 1.6%
+   * - ``u_capture0.u_port0_gate``, ``u_capture1.u_port0_gate``
+     - capture buffer write port
+     - 0
+     - ``capture0_write``, ``capture1_write`` (capture write-port
+       registers)
+     - 0
+     - 0.5% each
+   * - ``u_capture0.u_port1_gate``, ``u_capture1.u_port1_gate``
+     - capture buffer read port
+     - 0
+     - dechirp ``capture_read_enable``
+     - 0
+     - 3.7% each
+   * - ``u_bank0.u_port0_gate`` to ``u_bank3.u_port0_gate``
+     - bank write port
+     - 0
+     - FFT engine ``bank_p0_enable`` (dechirp loads, butterfly
+       write-back)
+     - 0
+     - 20.2% each
+   * - ``u_bank0.u_port1_gate`` to ``u_bank3.u_port1_gate``
+     - bank read port
+     - 0
+     - FFT engine ``bank_p1_enable`` (butterfly reads)
+     - 0
+     - 18.3% each
+   * - ``u_twiddle.u_port0_gate``
+     - twiddle table write port
+     - 0
+     - FFT engine ``twiddle_p0_enable`` (dechirp ``tw_fill_valid``)
+     - 0
+     - 0 (256 edges after each core reset)
+   * - ``u_twiddle.u_port1_gate``
+     - twiddle table read port
+     - 0
+     - FFT engine ``twiddle_p1_enable`` (butterfly reads)
+     - 0
+     - 36.7%
 
-The gates hold 5,034 flops, and 897 flops stay on ``clk_core``. The
+The register gates hold 5,034 flops, and 897 flops stay on ``clk_core``.
+The SRAM gates hold no flops, since each drives one macro clock pin. No
+memory is read or written in tracking, so none of them opens there. The
+SRAM rows come from the workload run on the release 2.1 RTL, with an
+edge counter on every gate (111,623 core cycles of acquisition and 25,476
+of tracking), in which the other rows came out as before. The
 largest ungated group is the front end's mixer and integrators (365
 flops with the valids and output flags). They load on four successive
 cycles of each ADC sample, so in wide a gate over them would be open on
@@ -879,9 +950,10 @@ about the same.
 
 At two butterflies (loddon_tbb_dual) the second butterfly's registers take
 gates of their own, on the same enables as the first unit's, so the design
-has fourteen gates. ``u_fft_engine.g_second.u_second_transform_gate``
-clocks the second unit's operand registers and its butterfly (452 flops),
-and ``u_peak_search.g_second.u_second_peak_gate`` the absolute values and
+has 28 gates, with the same fourteen SRAM gates.
+``u_fft_engine.g_second.u_second_transform_gate`` clocks the second
+unit's operand registers and its butterfly (452 flops), and
+``u_peak_search.g_second.u_second_peak_gate`` the absolute values and
 magnitudes of lanes 2 and 3 (214 flops). The first unit's gates keep the
 852 and 338 flops of the table.
 
@@ -915,7 +987,8 @@ keeps running while the reset is held, so each gate closes within one
 low phase. Gated registers with a reset are cleared without a clock.
 Registers without a reset keep their old contents until their first
 load, and no output reads them before it. When the reset is released,
-the FILL pulse opens the dechirp and FFT gates for the twiddle fill.
+the FILL pulse opens the dechirp and FFT gates and the twiddle table's
+write port for the twiddle fill.
 
 An ADC reset also resets the FIFO's read side, so ``fifo_valid`` stays
 low and the NCO and comb gates stay closed until samples return. The
@@ -943,6 +1016,27 @@ others. In capture (``scan_en`` low) each gate follows its enable, which
 is computed from the shifted-in state, so a gated flop captures only when
 that state opens its gate. The gate latches are not scan flops and are
 on no chain. In the functional modes ``scan_en`` is held low.
+
+The SRAM gates take ``scan_en`` as well, through the wrappers'
+``test_enable`` input, so in shift both clock pins of every macro see
+every ``test_clk`` edge, as they did before the pins had gates. This is
+preferred over gates that follow the port enables in shift (test pin tied
+low), because it keeps one rule for every gate and leaves the macros'
+clocks in shift mode, and so the tree and the timing in that mode, as in
+release 2.0. Following the enables would not protect the memories
+either. The port enables, write enables, addresses and data are scan
+flops or come from them, so while the tester shifts, each port reads or
+writes at random with either choice, and in capture it accesses its macro
+whenever the shifted-in state enables it.
+
+The contents of all seven SRAMs are therefore unknown after test. The
+capture buffers and banks need nothing, because every acquisition writes
+them before it reads them. The twiddle table is written only by the
+sequencer's fill after a core reset, so after test the chip must hold
+``rst_core_n`` low with ``test_mode`` low, as at power-up, before it uses
+the block. The fill that follows the release rewrites all 256 entries
+within about 260 cycles, long before the first transform reads them,
+since a capture alone takes 1,024 loop samples.
 
 Modes
 =====
@@ -1405,6 +1499,12 @@ clock-pin slew at tt. The latest sink is a settings register behind a
 gate in place of a tap. The same tree on the 1.2 RTL gave 3.320 ns, so
 the figure moves by about 0.07 ns with the placement.
 
+All figures of this section are from layouts before release 2.1, in which
+the SRAM clock pins were ungated sinks with leaves of their own. In 2.1
+each of those pins sits behind its port's gate. No layout has placed the
+SRAM gates yet, so their place in the tree and the insertion and skew
+with them are still to be measured (``make check-tree``).
+
 Timing budgets
 ==============
 
@@ -1655,7 +1755,7 @@ A transform takes 2,630 core cycles in the testbench (at most 2,800), and a
 sweep holds 16 rate hypotheses per capture block. The second butterfly,
 its operand registers and lanes 2 and 3 of the peak search have their own
 transform and peak gates on the same enables as the first unit's, so the
-derivative has fourteen gates (section Gates).
+derivative has 28 gates (section Gates).
 
 .. list-table::
    :header-rows: 1
@@ -1772,6 +1872,16 @@ short test can reach.
   shows it. ``make check-gate-edges`` counts the edges at every gate in
   tracking and acquisition, and the gating unit testbench checks that
   every gate is shut while its unit is idle.
+* An SRAM gate whose enable is tied high changes no data, because the
+  macro still takes its chip select at every edge and the chip select
+  follows the port's enable. Such a mutant passes every testbench run, so
+  sign-off's mutant draw would count it as a survivor. ``make
+  check-gate-edges`` catches it, since every SRAM port must pass no edge
+  in tracking (fault ``capture_write_gate_open``), and so does the gating
+  unit testbench, which holds every SRAM port shut while the block is
+  idle. The opposite fault, a gate that stays shut while its port is
+  enabled, loses accesses, and the wrappers' access check reports it in
+  every simulation of the RTL (fault ``capture_read_gate_shut``).
 * At two butterflies the locked testbench writes at most 16 hypotheses, so
   the sequencer's limit of 8 x BUTTERFLIES is taken only by the derivative's
   extra bench (``tb/sweep_limit_tb.sv``), which sign-off runs but does not

@@ -370,27 +370,29 @@ module loddon_tbb #(
   );
 
   sram_512x32 u_capture0 (
-    .clk       (clk_core),
-    .p0_enable (capture0_enable),
-    .p0_write  (capture0_write),
-    .p0_addr   (capture_addr),
-    .p0_wdata  (capture_wdata),
-    .p0_rdata  (),
-    .p1_enable (capture_read_enable),
-    .p1_addr   (capture_read_addr),
-    .p1_rdata  (capture0_read_data)
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (capture0_enable),
+    .p0_write    (capture0_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (capture_read_enable),
+    .p1_addr     (capture_read_addr),
+    .p1_rdata    (capture0_read_data)
   );
 
   sram_512x32 u_capture1 (
-    .clk       (clk_core),
-    .p0_enable (capture1_enable),
-    .p0_write  (capture1_write),
-    .p0_addr   (capture_addr),
-    .p0_wdata  (capture_wdata),
-    .p0_rdata  (),
-    .p1_enable (capture_read_enable),
-    .p1_addr   (capture_read_addr),
-    .p1_rdata  (capture1_read_data)
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (capture1_enable),
+    .p0_write    (capture1_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (capture_read_enable),
+    .p1_addr     (capture_read_addr),
+    .p1_rdata    (capture1_read_data)
   );
 
   // Dechirp
@@ -494,63 +496,68 @@ module loddon_tbb #(
   );
 
   sram_256x32 u_bank0 (
-    .clk       (clk_core),
-    .p0_enable (bank_p0_enable[0]),
-    .p0_write  (bank_p0_write[0]),
-    .p0_addr   (bank_p0_addr[0]),
-    .p0_wdata  (bank_p0_wdata[0]),
-    .p0_rdata  (),
-    .p1_enable (bank_p1_enable[0]),
-    .p1_addr   (bank_p1_addr[0]),
-    .p1_rdata  (bank_p1_rdata[0])
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (bank_p0_enable[0]),
+    .p0_write    (bank_p0_write[0]),
+    .p0_addr     (bank_p0_addr[0]),
+    .p0_wdata    (bank_p0_wdata[0]),
+    .p0_rdata    (),
+    .p1_enable   (bank_p1_enable[0]),
+    .p1_addr     (bank_p1_addr[0]),
+    .p1_rdata    (bank_p1_rdata[0])
   );
 
   sram_256x32 u_bank1 (
-    .clk       (clk_core),
-    .p0_enable (bank_p0_enable[1]),
-    .p0_write  (bank_p0_write[1]),
-    .p0_addr   (bank_p0_addr[1]),
-    .p0_wdata  (bank_p0_wdata[1]),
-    .p0_rdata  (),
-    .p1_enable (bank_p1_enable[1]),
-    .p1_addr   (bank_p1_addr[1]),
-    .p1_rdata  (bank_p1_rdata[1])
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (bank_p0_enable[1]),
+    .p0_write    (bank_p0_write[1]),
+    .p0_addr     (bank_p0_addr[1]),
+    .p0_wdata    (bank_p0_wdata[1]),
+    .p0_rdata    (),
+    .p1_enable   (bank_p1_enable[1]),
+    .p1_addr     (bank_p1_addr[1]),
+    .p1_rdata    (bank_p1_rdata[1])
   );
 
   sram_256x32 u_bank2 (
-    .clk       (clk_core),
-    .p0_enable (bank_p0_enable[2]),
-    .p0_write  (bank_p0_write[2]),
-    .p0_addr   (bank_p0_addr[2]),
-    .p0_wdata  (bank_p0_wdata[2]),
-    .p0_rdata  (),
-    .p1_enable (bank_p1_enable[2]),
-    .p1_addr   (bank_p1_addr[2]),
-    .p1_rdata  (bank_p1_rdata[2])
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (bank_p0_enable[2]),
+    .p0_write    (bank_p0_write[2]),
+    .p0_addr     (bank_p0_addr[2]),
+    .p0_wdata    (bank_p0_wdata[2]),
+    .p0_rdata    (),
+    .p1_enable   (bank_p1_enable[2]),
+    .p1_addr     (bank_p1_addr[2]),
+    .p1_rdata    (bank_p1_rdata[2])
   );
 
   sram_256x32 u_bank3 (
-    .clk       (clk_core),
-    .p0_enable (bank_p0_enable[3]),
-    .p0_write  (bank_p0_write[3]),
-    .p0_addr   (bank_p0_addr[3]),
-    .p0_wdata  (bank_p0_wdata[3]),
-    .p0_rdata  (),
-    .p1_enable (bank_p1_enable[3]),
-    .p1_addr   (bank_p1_addr[3]),
-    .p1_rdata  (bank_p1_rdata[3])
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (bank_p0_enable[3]),
+    .p0_write    (bank_p0_write[3]),
+    .p0_addr     (bank_p0_addr[3]),
+    .p0_wdata    (bank_p0_wdata[3]),
+    .p0_rdata    (),
+    .p1_enable   (bank_p1_enable[3]),
+    .p1_addr     (bank_p1_addr[3]),
+    .p1_rdata    (bank_p1_rdata[3])
   );
 
   sram_256x32 u_twiddle (
-    .clk       (clk_core),
-    .p0_enable (twiddle_p0_enable),
-    .p0_write  (twiddle_p0_write),
-    .p0_addr   (twiddle_p0_addr),
-    .p0_wdata  (twiddle_p0_wdata),
-    .p0_rdata  (),
-    .p1_enable (twiddle_p1_enable),
-    .p1_addr   (twiddle_p1_addr),
-    .p1_rdata  (twiddle_p1_rdata)
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .p0_enable   (twiddle_p0_enable),
+    .p0_write    (twiddle_p0_write),
+    .p0_addr     (twiddle_p0_addr),
+    .p0_wdata    (twiddle_p0_wdata),
+    .p0_rdata    (),
+    .p1_enable   (twiddle_p1_enable),
+    .p1_addr     (twiddle_p1_addr),
+    .p1_rdata    (twiddle_p1_rdata)
   );
 
   // Peak search

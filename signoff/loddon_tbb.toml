@@ -134,6 +134,16 @@ command = "make BUILD=$build check-gate-edges"
 says = "tracking in wide: the acquire gate passes 64.00 edges per 64 core cycles"
 
 [[fault]]
+patch = "tests/faults/capture_read_gate_shut.patch"
+command = "make BUILD=$build unit"
+says = "a port 1 access with its clock gate shut"
+
+[[fault]]
+patch = "tests/faults/capture_write_gate_open.patch"
+command = "make BUILD=$build check-gate-edges"
+says = "tracking in wide: the capture0_port0 gate passes 64.00 edges per 64 core cycles"
+
+[[fault]]
 name = "slow_leaf"
 build = "make BUILD=$build $build/handoff/loddon_tbb_ss.spef $build/handoff/loddon_tbb_ff.spef && python3 tests/faults/slow_leaf.py $build"
 command = "make BUILD=$build check-tree"

@@ -84,6 +84,17 @@ command = "make DESIGN=loddon_tbb_dual BUILD=$build check-power-sources"
 says = "signoff/loddon_tbb_dual.power_sources.toml differs from the feed points"
 needs = ["$build/loddon_tbb/1_floorplan.odb", "$build/loddon_tbb/2_grid.odb", "$build/synth/*"]
 
+# The SRAM gates are the same in both designs
+[[fault]]
+patch = "tests/faults/capture_read_gate_shut.patch"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build unit"
+says = "a port 1 access with its clock gate shut"
+
+[[fault]]
+patch = "tests/faults/capture_write_gate_open.patch"
+command = "make DESIGN=loddon_tbb_dual BUILD=$build check-gate-edges"
+says = "tracking in wide: the capture0_port0 gate passes 64.00 edges per 64 core cycles"
+
 # Released views, committed by make DESIGN=loddon_tbb_dual views
 [[rebuilt]]
 committed = "views/loddon_tbb_dual/loddon_tbb.lef"

@@ -63,37 +63,58 @@ module tb;
   localparam int TRACK = 3;
 
   // Edges a gate may pass in tracking, per 64 core cycles (one loop sample), in wide and in cruise
-  // The acquisition units and the settings stay shut, since no APPLY falls in a window, and so
-  // do the second butterfly's gates in a design with two. The others open for the cycles that
-  // their enables give per loop sample: the combs and the output word (5), every ADC sample that
-  // the NCO takes (16 or 32, the loop's kick falls on one of them), the CORDIC's ten stages, the
-  // loop filter from the phase detector's input to its update (13, as TRANSPORT reports), the
-  // turnaround's strobe, eight multiply steps and launch (10), and the loop sample count (1).
-  // Each bound leaves one edge either way.
+  // The acquisition units, the SRAM ports and the settings stay shut, since no APPLY falls in a
+  // window, and so do the second butterfly's gates in a design with two. The others open for the
+  // cycles that their enables give per loop sample: the combs and the output word (5), every ADC
+  // sample that the NCO takes (16 or 32, the loop's kick falls on one of them), the CORDIC's ten
+  // stages, the loop filter from the phase detector's input to its update (13, as TRANSPORT
+  // reports), the turnaround's strobe, eight multiply steps and launch (10), and the loop sample
+  // count (1). Each bound leaves one edge either way.
+  // In an acquisition every SRAM port must pass at least the edges of one hypothesis: 512
+  // capture writes or dechirp reads, 256 bank writes of the dechirp and 2,560 reads and writes
+  // of the transform in each bank, and 5,120 / B twiddle reads (-1 leaves a gate unchecked
+  // there). The twiddle table's write port passes none, because the table is written only after
+  // a core reset.
   typedef struct {
     string group;
     real   wide_low;
     real   wide_high;
     real   cruise_low;
     real   cruise_high;
+    int    acquisition_low;
+    int    acquisition_high;
   } bound_t;
 
-  localparam int BOUNDS = 14;
+  localparam int BOUNDS = 28;
   bound_t bounds [0:BOUNDS-1] = '{
-    '{"capture",           0.0,  0.0,  0.0,  0.0},
-    '{"acquire",           0.0,  0.0,  0.0,  0.0},
-    '{"dechirp",           0.0,  0.0,  0.0,  0.0},
-    '{"transform",         0.0,  0.0,  0.0,  0.0},
-    '{"second_transform",  0.0,  0.0,  0.0,  0.0},
-    '{"peak",              0.0,  0.0,  0.0,  0.0},
-    '{"second_peak",       0.0,  0.0,  0.0,  0.0},
-    '{"settings",          0.0,  0.0,  0.0,  0.0},
-    '{"comb",              4.0,  6.0,  4.0,  6.0},
-    '{"nco",              15.0, 17.0, 31.0, 33.0},
-    '{"cordic",            9.0, 11.0,  9.0, 11.0},
-    '{"filter",           12.0, 14.0, 12.0, 14.0},
-    '{"product",           9.0, 11.0,  9.0, 11.0},
-    '{"telemetry",         0.0,  2.0,  0.0,  2.0}
+    '{"capture",           0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"acquire",           0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"dechirp",           0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"transform",         0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"second_transform",  0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"peak",              0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"second_peak",       0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"settings",          0.0,  0.0,  0.0,  0.0,   -1, -1},
+    '{"comb",              4.0,  6.0,  4.0,  6.0,   -1, -1},
+    '{"nco",              15.0, 17.0, 31.0, 33.0,   -1, -1},
+    '{"cordic",            9.0, 11.0,  9.0, 11.0,   -1, -1},
+    '{"filter",           12.0, 14.0, 12.0, 14.0,   -1, -1},
+    '{"product",           9.0, 11.0,  9.0, 11.0,   -1, -1},
+    '{"telemetry",         0.0,  2.0,  0.0,  2.0,   -1, -1},
+    '{"capture0_port0",    0.0,  0.0,  0.0,  0.0,  512, -1},
+    '{"capture0_port1",    0.0,  0.0,  0.0,  0.0,  512, -1},
+    '{"capture1_port0",    0.0,  0.0,  0.0,  0.0,  512, -1},
+    '{"capture1_port1",    0.0,  0.0,  0.0,  0.0,  512, -1},
+    '{"bank0_port0",       0.0,  0.0,  0.0,  0.0, 2816, -1},
+    '{"bank0_port1",       0.0,  0.0,  0.0,  0.0, 2560, -1},
+    '{"bank1_port0",       0.0,  0.0,  0.0,  0.0, 2816, -1},
+    '{"bank1_port1",       0.0,  0.0,  0.0,  0.0, 2560, -1},
+    '{"bank2_port0",       0.0,  0.0,  0.0,  0.0, 2816, -1},
+    '{"bank2_port1",       0.0,  0.0,  0.0,  0.0, 2560, -1},
+    '{"bank3_port0",       0.0,  0.0,  0.0,  0.0, 2816, -1},
+    '{"bank3_port1",       0.0,  0.0,  0.0,  0.0, 2560, -1},
+    '{"twiddle_port0",     0.0,  0.0,  0.0,  0.0,    0,  0},
+    '{"twiddle_port1",     0.0,  0.0,  0.0,  0.0, 2560, -1}
   };
 
   logic        clk_hi = 1'b0;
@@ -396,6 +417,43 @@ module tb;
     $display("%s", line);
   endtask
 
+  // Edges of every gate from an ACQUIRE to the poll that found the sequencer tracking
+  longint acquisition_from [];
+
+  task automatic mark_acquisition();
+    acquisition_from = new[probes.gates];
+    for (int index = 0; index < probes.gates; index++) begin
+      acquisition_from[index] = probes.edges[index];
+    end
+  endtask
+
+  task automatic count_acquisition(input string name, input longint start_cycle);
+    longint count;
+    int     bound;
+    string  line;
+    line = $sformatf("%s: %s, %0d core cycles:", label, name, core_cycles - start_cycle);
+    for (int index = 0; index < probes.gates; index++) begin
+      count = probes.edges[index] - acquisition_from[index];
+      line = {line, $sformatf(" %s %0d", probes.group[index], count)};
+      bound = bound_of(probes.group[index]);
+      if (bound < 0 || bounds[bound].acquisition_low < 0) begin
+        continue;
+      end
+      if (count < bounds[bound].acquisition_low
+          || (bounds[bound].acquisition_high >= 0 && count > bounds[bound].acquisition_high)) begin
+        failures++;
+        if (bounds[bound].acquisition_high < 0) begin
+          $error("%s: the %s gate passes %0d edges, at least %0d", name, probes.group[index], count,
+                 bounds[bound].acquisition_low);
+        end else begin
+          $error("%s: the %s gate passes %0d edges, %0d to %0d", name, probes.group[index], count,
+                 bounds[bound].acquisition_low, bounds[bound].acquisition_high);
+        end
+      end
+    end
+    $display("%s", line);
+  endtask
+
   // Sweep figures of the last acquisition, from one snapshot
   task automatic sweep_figures(input string name);
     logic [31:0] status_word;
@@ -552,8 +610,10 @@ module tb;
       longest_run[index] = 0;
     end
     start_cycle = core_cycles;
+    mark_acquisition();
     write_reg(R_APPLY, APPLY_ACQUIRE);
     wait_for_track("acquisition", start_cycle);
+    count_acquisition("acquisition", start_cycle);
     sweep_figures("acquisition");
     wait_cycles(SETTLE_CYCLES);
     count_window("tracking after the handover", 1'b0);

@@ -195,27 +195,29 @@ module tb;
   );
 
   sram_512x32 u_capture0 (
-    .clk      (clk),
-    .p0_enable(capture0_enable),
-    .p0_write (capture0_write),
-    .p0_addr  (capture_addr),
-    .p0_wdata (capture_wdata),
-    .p0_rdata (),
-    .p1_enable(read_enable),
-    .p1_addr  (read_addr),
-    .p1_rdata (read_data0)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (capture0_enable),
+    .p0_write    (capture0_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (read_enable),
+    .p1_addr     (read_addr),
+    .p1_rdata    (read_data0)
   );
 
   sram_512x32 u_capture1 (
-    .clk      (clk),
-    .p0_enable(capture1_enable),
-    .p0_write (capture1_write),
-    .p0_addr  (capture_addr),
-    .p0_wdata (capture_wdata),
-    .p0_rdata (),
-    .p1_enable(read_enable),
-    .p1_addr  (read_addr),
-    .p1_rdata (read_data1)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (capture1_enable),
+    .p0_write    (capture1_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (read_enable),
+    .p1_addr     (read_addr),
+    .p1_rdata    (read_data1)
   );
 
   defparam u_capture0.u_macro.VERBOSE = 0;

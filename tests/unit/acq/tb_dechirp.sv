@@ -98,27 +98,29 @@ module tb;
   );
 
   sram_512x32 u_capture0 (
-    .clk      (clk),
-    .p0_enable(capture0_enable),
-    .p0_write (capture0_write),
-    .p0_addr  (capture_addr),
-    .p0_wdata (capture_wdata),
-    .p0_rdata (),
-    .p1_enable(read_enable),
-    .p1_addr  (read_addr),
-    .p1_rdata (read_data0)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (capture0_enable),
+    .p0_write    (capture0_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (read_enable),
+    .p1_addr     (read_addr),
+    .p1_rdata    (read_data0)
   );
 
   sram_512x32 u_capture1 (
-    .clk      (clk),
-    .p0_enable(capture1_enable),
-    .p0_write (capture1_write),
-    .p0_addr  (capture_addr),
-    .p0_wdata (capture_wdata),
-    .p0_rdata (),
-    .p1_enable(read_enable),
-    .p1_addr  (read_addr),
-    .p1_rdata (read_data1)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (capture1_enable),
+    .p0_write    (capture1_write),
+    .p0_addr     (capture_addr),
+    .p0_wdata    (capture_wdata),
+    .p0_rdata    (),
+    .p1_enable   (read_enable),
+    .p1_addr     (read_addr),
+    .p1_rdata    (read_data1)
   );
 
   defparam u_capture0.u_macro.VERBOSE = 0;
@@ -128,7 +130,7 @@ module tb;
   always @(posedge clk) begin
     if (rst_n && tw_fill_valid) begin
       checks++;
-      if (tw_fill_addr != 8'(fill_count) || tw_fill_data != twiddle[fill_count]) begin
+      if (tw_fill_addr !== 8'(fill_count) || tw_fill_data !== twiddle[fill_count]) begin
         errors++;
         $error("twiddle %0d: addr %0d data %08x, expected %08x", fill_count, tw_fill_addr, tw_fill_data, twiddle[fill_count]);
       end
@@ -136,7 +138,7 @@ module tb;
     end
     if (rst_n && load_valid) begin
       checks++;
-      if ({load_addr0, load_addr1, load_data0, load_data1} != expected[pass_number * 512 + load_count]) begin
+      if ({load_addr0, load_addr1, load_data0, load_data1} !== expected[pass_number * 512 + load_count]) begin
         errors++;
         if (errors < 10) begin
           $error("rate %0d cycle %0d: got %03x %03x %08x %08x, expected %021x", pass_number, load_count,

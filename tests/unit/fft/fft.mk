@@ -25,15 +25,19 @@ unit-fft:
 	printf '%s\n' $(abspath $(FFT_UNIT_SOURCES)) > $(FFT_UNIT_OUT)/files.f
 	$(SIM_RUN) $(FFT_UNIT_OUT)/files.f +vectors=$(abspath $(FFT_UNIT_OUT))/vectors
 
+# The clock gates are linted with the unit benches' stand-in for the kit's cell
+FFT_UNIT_GATES := $(FFT_UNIT_RTL)/clock_gate.sv $(abspath tests/unit/common/clock_gate_cell.sv)
+
 lint-fft:
 	for butterflies in 1 2; do \
-	  verilator --lint-only -Wall -GBUTTERFLIES=$$butterflies --top-module fft_engine \
-	    $(FFT_UNIT_RTL)/fft_engine.sv $(FFT_UNIT_RTL)/butterfly.sv || exit 1; \
+	  verilator --lint-only -Wall -GBUTTERFLIES=$$butterflies --top-module fft_engine $(FFT_UNIT_DIR)/lint.vlt \
+	    $(FFT_UNIT_RTL)/fft_engine.sv $(FFT_UNIT_RTL)/butterfly.sv $(FFT_UNIT_GATES) || exit 1; \
 	done
 	for lanes in 2 4; do \
-	  verilator --lint-only -Wall -GLANES=$$lanes --top-module peak_search $(FFT_UNIT_RTL)/peak_search.sv || exit 1; \
+	  verilator --lint-only -Wall -GLANES=$$lanes --top-module peak_search $(FFT_UNIT_DIR)/lint.vlt \
+	    $(FFT_UNIT_RTL)/peak_search.sv $(FFT_UNIT_GATES) || exit 1; \
 	done
 	verilator --lint-only -Wall $(FFT_UNIT_DIR)/lint.vlt --top-module sram_256x32 \
-	  $(FFT_UNIT_RTL)/sram_256x32.sv $(FFT_UNIT_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+	  $(FFT_UNIT_RTL)/sram_256x32.sv $(FFT_UNIT_GATES) $(FFT_UNIT_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 	verilator --lint-only -Wall $(FFT_UNIT_DIR)/lint.vlt --top-module sram_512x32 \
-	  $(FFT_UNIT_RTL)/sram_512x32.sv $(FFT_UNIT_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+	  $(FFT_UNIT_RTL)/sram_512x32.sv $(FFT_UNIT_GATES) $(FFT_UNIT_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v

@@ -103,63 +103,68 @@ module fft_bench #(
   );
 
   sram_256x32 u_bank0 (
-    .clk       (clk),
-    .p0_enable (bank_p0_enable[0]),
-    .p0_write  (bank_p0_write[0]),
-    .p0_addr   (bank_p0_addr[0]),
-    .p0_wdata  (bank_p0_wdata[0]),
-    .p0_rdata  (bank_p0_rdata[0]),
-    .p1_enable (bank_p1_enable[0]),
-    .p1_addr   (bank_p1_addr[0]),
-    .p1_rdata  (bank_p1_rdata[0])
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (bank_p0_enable[0]),
+    .p0_write    (bank_p0_write[0]),
+    .p0_addr     (bank_p0_addr[0]),
+    .p0_wdata    (bank_p0_wdata[0]),
+    .p0_rdata    (bank_p0_rdata[0]),
+    .p1_enable   (bank_p1_enable[0]),
+    .p1_addr     (bank_p1_addr[0]),
+    .p1_rdata    (bank_p1_rdata[0])
   );
 
   sram_256x32 u_bank1 (
-    .clk       (clk),
-    .p0_enable (bank_p0_enable[1]),
-    .p0_write  (bank_p0_write[1]),
-    .p0_addr   (bank_p0_addr[1]),
-    .p0_wdata  (bank_p0_wdata[1]),
-    .p0_rdata  (bank_p0_rdata[1]),
-    .p1_enable (bank_p1_enable[1]),
-    .p1_addr   (bank_p1_addr[1]),
-    .p1_rdata  (bank_p1_rdata[1])
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (bank_p0_enable[1]),
+    .p0_write    (bank_p0_write[1]),
+    .p0_addr     (bank_p0_addr[1]),
+    .p0_wdata    (bank_p0_wdata[1]),
+    .p0_rdata    (bank_p0_rdata[1]),
+    .p1_enable   (bank_p1_enable[1]),
+    .p1_addr     (bank_p1_addr[1]),
+    .p1_rdata    (bank_p1_rdata[1])
   );
 
   sram_256x32 u_bank2 (
-    .clk       (clk),
-    .p0_enable (bank_p0_enable[2]),
-    .p0_write  (bank_p0_write[2]),
-    .p0_addr   (bank_p0_addr[2]),
-    .p0_wdata  (bank_p0_wdata[2]),
-    .p0_rdata  (bank_p0_rdata[2]),
-    .p1_enable (bank_p1_enable[2]),
-    .p1_addr   (bank_p1_addr[2]),
-    .p1_rdata  (bank_p1_rdata[2])
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (bank_p0_enable[2]),
+    .p0_write    (bank_p0_write[2]),
+    .p0_addr     (bank_p0_addr[2]),
+    .p0_wdata    (bank_p0_wdata[2]),
+    .p0_rdata    (bank_p0_rdata[2]),
+    .p1_enable   (bank_p1_enable[2]),
+    .p1_addr     (bank_p1_addr[2]),
+    .p1_rdata    (bank_p1_rdata[2])
   );
 
   sram_256x32 u_bank3 (
-    .clk       (clk),
-    .p0_enable (bank_p0_enable[3]),
-    .p0_write  (bank_p0_write[3]),
-    .p0_addr   (bank_p0_addr[3]),
-    .p0_wdata  (bank_p0_wdata[3]),
-    .p0_rdata  (bank_p0_rdata[3]),
-    .p1_enable (bank_p1_enable[3]),
-    .p1_addr   (bank_p1_addr[3]),
-    .p1_rdata  (bank_p1_rdata[3])
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (bank_p0_enable[3]),
+    .p0_write    (bank_p0_write[3]),
+    .p0_addr     (bank_p0_addr[3]),
+    .p0_wdata    (bank_p0_wdata[3]),
+    .p0_rdata    (bank_p0_rdata[3]),
+    .p1_enable   (bank_p1_enable[3]),
+    .p1_addr     (bank_p1_addr[3]),
+    .p1_rdata    (bank_p1_rdata[3])
   );
 
   sram_256x32 u_twiddle (
-    .clk       (clk),
-    .p0_enable (twiddle_p0_enable),
-    .p0_write  (twiddle_p0_write),
-    .p0_addr   (twiddle_p0_addr),
-    .p0_wdata  (twiddle_p0_wdata),
-    .p0_rdata  (twiddle_p0_rdata),
-    .p1_enable (twiddle_p1_enable),
-    .p1_addr   (twiddle_p1_addr),
-    .p1_rdata  (twiddle_p1_rdata)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .p0_enable   (twiddle_p0_enable),
+    .p0_write    (twiddle_p0_write),
+    .p0_addr     (twiddle_p0_addr),
+    .p0_wdata    (twiddle_p0_wdata),
+    .p0_rdata    (twiddle_p0_rdata),
+    .p1_enable   (twiddle_p1_enable),
+    .p1_addr     (twiddle_p1_addr),
+    .p1_rdata    (twiddle_p1_rdata)
   );
 
   // The macro models print every access unless told otherwise

@@ -50,7 +50,8 @@ module tb;
 
   // Edges each gate may pass in the fill and while idle
   // The dechirp gate stays open for the whole fill, and the transform gates (the second
-  // butterfly's too, on the same enable) for each of the 256 twiddle writes.
+  // butterfly's too, on the same enable) and the twiddle table's write port for each of the
+  // 256 twiddle writes. A gate in an SRAM wrapper goes by its instance and port.
   typedef struct {
     string group;
     int    fill_low;
@@ -59,7 +60,7 @@ module tb;
     int    idle_high;
   } rule_t;
 
-  localparam int RULES = 14;
+  localparam int RULES = 28;
   rule_t rules [0:RULES-1] = '{
     '{"acquire",          0,   0,            0, 0},
     '{"capture",          0,   0,            0, 0},
@@ -74,7 +75,21 @@ module tb;
     '{"filter",           0,   0,            0, 0},
     '{"product",          0,   PRODUCT_FILL, 1, PRODUCT_IDLE},
     '{"settings",         0,   0,            0, 0},
-    '{"telemetry",        0,   0,            0, 0}
+    '{"telemetry",        0,   0,            0, 0},
+    '{"capture0_port0",   0,   0,            0, 0},
+    '{"capture0_port1",   0,   0,            0, 0},
+    '{"capture1_port0",   0,   0,            0, 0},
+    '{"capture1_port1",   0,   0,            0, 0},
+    '{"bank0_port0",      0,   0,            0, 0},
+    '{"bank0_port1",      0,   0,            0, 0},
+    '{"bank1_port0",      0,   0,            0, 0},
+    '{"bank1_port1",      0,   0,            0, 0},
+    '{"bank2_port0",      0,   0,            0, 0},
+    '{"bank2_port1",      0,   0,            0, 0},
+    '{"bank3_port0",      0,   0,            0, 0},
+    '{"bank3_port1",      0,   0,            0, 0},
+    '{"twiddle_port0",    256, 256,          0, 0},
+    '{"twiddle_port1",    0,   0,            0, 0}
   };
 
   logic        clk_hi = 1'b0;
@@ -184,6 +199,19 @@ module tb;
     return path.substr(start + 3, stop - 6);
   endfunction
 
+  // The instance below the top that holds a gate, without its u_
+  function automatic string unit_of(input string path);
+    string top;
+    int    stop;
+    top = "tb.dut.u_";
+    if (path.len() <= top.len() || path.substr(0, top.len() - 1) != top) begin
+      return "";
+    end
+    stop = top.len();
+    while (stop < path.len() && path[stop] != ".") stop++;
+    return path.substr(top.len(), stop - 1);
+  endfunction
+
   function automatic int rule_of(input string group);
     for (int rule = 0; rule < RULES; rule++) begin
       if (rules[rule].group == group) begin
@@ -210,6 +238,16 @@ module tb;
     check(gates > 0, "no clock gate in the design");
     for (int gate = 0; gate < gates; gate++) begin
       groups.push_back(group_of(gate_list_pkg::paths[gate]));
+    end
+    for (int gate = 0; gate < gates; gate++) begin
+      int same;
+      same = 0;
+      foreach (groups[other]) begin
+        if (group_of(gate_list_pkg::paths[other]) == group_of(gate_list_pkg::paths[gate])) same++;
+      end
+      if (same > 1) begin
+        groups[gate] = {unit_of(gate_list_pkg::paths[gate]), "_", groups[gate]};
+      end
       check(rule_of(groups[gate]) >= 0, $sformatf("no rule for the clock gate %s", gate_list_pkg::paths[gate]));
     end
 
