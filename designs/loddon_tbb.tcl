@@ -48,6 +48,9 @@ set tree_leaf_split_at_macros 0
 # instead, in place of a buffer of that level. The large acquisition gates and the phase
 # detector's get their clock 0.65 ns earlier there, which pays for the gate.
 set tree_gate_cells {u_*/u_*_gate/u_gate}
+# The SRAM port gates drive one macro clock pin each and take the place of that pin's leaf,
+# beside the pin in the band that it faces, so no other sink's path changes
+set tree_leaf_gate_cells {u_*/u_port?_gate/u_gate}
 set tree_gate_level tap
 set tree_gate_levels {branch 1 leaf 1}
 set tree_gate_early_level trunk

@@ -138,19 +138,31 @@ proc centroid {points} {
 # Clock gates on clk_core, by instance pattern
 # Every gate on the tree must match tree_gate_cells and every match must hang on clk_core, so
 # that a gate which synthesis renamed or moved to another clock stops the build here.
+# Gates of tree_leaf_gate_cells drive one SRAM clock pin each and take the place of that
+# pin's leaf; the others head a group of registers.
 set walk [clock_walk $root_net]
 set gates {}
+set leaf_gates {}
 foreach inst [$block getInsts] {
-    if {[string match $tree_gate_cells [plain_name [$inst getName]]]} {
+    set name [plain_name [$inst getName]]
+    set leaf_gate 0
+    foreach pattern $tree_leaf_gate_cells {
+        if {[string match $pattern $name]} {
+            set leaf_gate 1
+        }
+    }
+    if {$leaf_gate} {
+        lappend leaf_gates $inst
+    } elseif {[string match $tree_gate_cells $name]} {
         lappend gates $inst
     }
 }
 foreach gate [dict get $walk gates] {
-    if {$gate ni $gates} {
+    if {$gate ni $gates && $gate ni $leaf_gates} {
         error "clock gate [$gate getName] on clk_core does not match $tree_gate_cells"
     }
 }
-foreach gate $gates {
+foreach gate [concat $gates $leaf_gates] {
     if {[[$gate findITerm CLK] getNet] ne $root_net} {
         error "clock gate [$gate getName] is not on the bare clock net"
     }
@@ -177,7 +189,7 @@ proc bare_sinks {net} {
 }
 
 set sinks [bare_sinks $root_net]
-set gate_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+set gate_nets [lmap gate [concat $gates $leaf_gates] {[$gate findITerm GCLK] getNet}]
 foreach sink [dict get $walk sinks] {
     set net [[lindex $sink 0] getNet]
     if {$net ne $root_net && $net ni $gate_nets} {
@@ -206,6 +218,20 @@ foreach gate $gates {
         [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     lappend sinks [list $x $y [$gate findITerm CLK] $load $tree_gate_level $gate $box]
     lappend gate_trees [list $gate $gate_net $gate_sinks $box]
+}
+
+# A leaf gate joins the tree as its SRAM pin, with the pin's place and load, and is placed
+# where that pin's leaf would go, beside the pin in the band that it faces.
+foreach gate $leaf_gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    $gate_net setSigType CLOCK
+    set gate_sinks [bare_sinks $gate_net]
+    if {[llength $gate_sinks] != 1
+            || [[[[lindex $gate_sinks 0 2] getInst] getMaster] getType] ne "BLOCK"} {
+        error "leaf gate [$gate getName] must drive one macro clock pin"
+    }
+    lassign [lindex $gate_sinks 0] x y - load
+    lappend sinks [list $x $y [$gate findITerm CLK] $load leaf_gate $gate]
 }
 
 # Load of a group in fF: its clock pins and a Steiner estimate of the wire between them
@@ -281,7 +307,7 @@ proc leaf_parts {group count} {
     set cells {}
     set parts {}
     foreach sink $group {
-        if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK"} {
+        if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK" || [lindex $sink 4] eq "leaf_gate"} {
             lappend parts [list $sink]
         } else {
             lappend cells $sink
@@ -362,7 +388,7 @@ proc build_level {net group levels name report {at {}}} {
 
     if {[llength $levels] == 0} {
         foreach sink $group {
-            if {[llength $sink] > 4} {
+            if {[llength $sink] > 4 && [lindex $sink 4] ne "leaf_gate"} {
                 error "gate [[lindex $sink 5] getName] reached the leaves: tree_gate_level names no level of the tree"
             }
         }
@@ -394,7 +420,7 @@ proc build_level {net group levels name report {at {}}} {
                 lassign $sink - - iterm - hook gate box
                 lassign $place x y
                 set early 0
-                if {$hook ne ""} {
+                if {$hook ne "" && $hook ne "leaf_gate"} {
                     set early [expr {$x >= [lindex $box 0] && $y >= [lindex $box 1] \
                         && $x <= [lindex $box 2] && $y <= [lindex $box 3]}]
                     foreach pattern $::tree_gate_early_cells {
@@ -429,6 +455,16 @@ proc build_level {net group levels name report {at {}}} {
     foreach {part place} $places {
         incr index
         set child ${name}_$index
+        if {[llength $levels] == 0 && [llength $part] == 1 && [lindex $part 0 4] eq "leaf_gate"} {
+            lassign [lindex $part 0] - - iterm - - gate
+            lassign $place x y
+            place_cell $gate $x $y PLACED
+            $iterm disconnect
+            $iterm connect $net
+            dict incr ::gate_counts leaf
+            puts $report [format "%-28s (%6.0f, %6.0f)  gate in place of a leaf" [$gate getName] $x $y]
+            continue
+        }
         set master $::buffer_master
         if {[llength $levels] == 0 && [part_load $part] <= $::tree_leaf_small_load} {
             set master [[ord::get_db] findMaster [lindex $::tree_leaf_sizes 1]]
@@ -483,14 +519,21 @@ detailed_placement
 # tree_pad_rounds times. A smaller leaf driver also takes less clock power and puts less
 # load on the branch above it.
 set_propagated_clock [all_clocks]
+proc leaf_pins {leaf} {
+    if {[regexp {__s?dlclkp_} [[$leaf getMaster] getName]]} {
+        return {CLK GCLK}
+    }
+    return {A X}
+}
+
 proc leaf_load {leaf} {
-    set net [get_nets [[[$leaf findITerm X] getNet] getName]]
+    set net [get_nets [[[$leaf findITerm [lindex [leaf_pins $leaf] 1]] getNet] getName]]
     return [expr {[$net capacitance [sta::cmd_corner] max] * 1e15}]
 }
 
 proc leaf_latest {leaf} {
     set latest -1e9
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    foreach iterm [[[$leaf findITerm [lindex [leaf_pins $leaf] 1]] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
@@ -505,7 +548,8 @@ set pad_master [[ord::get_db] findMaster $tree_pad_buffer]
 set pads 0
 for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
     estimate_parasitics -placement
-    set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_leaf*]
+    set leaves [concat [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_leaf*] \
+        [lmap gate $leaf_gates {$gate getName}]]
     set latest [dict create]
     foreach name $leaves {
         dict set latest $name [leaf_latest [$block findInst $name]]
@@ -525,7 +569,7 @@ for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
             incr resized
             continue
         }
-        set input [$leaf findITerm A]
+        set input [$leaf findITerm [lindex [leaf_pins $leaf] 0]]
         set upper [$input getNet]
         set pad [odb::dbInst_create $block $pad_master clk_core_pad_[incr pads]]
         lassign [$leaf getLocation] x y
@@ -582,6 +626,9 @@ proc gate_of_leaf {leaf} {
 estimate_parasitics -placement
 set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_leaf*]
 set tree_latest -1e9
+foreach gate $leaf_gates {
+    set tree_latest [expr {max($tree_latest, [leaf_latest $gate])}]
+}
 set candidates {}
 foreach name $leaves {
     set leaf [$block findInst $name]
@@ -684,8 +731,8 @@ foreach name $spare_flops {
 }
 estimate_parasitics -placement
 set after -1e9
-foreach name $leaves {
-    set after [expr {max($after, [leaf_latest [$block findInst $name]])}]
+foreach leaf [concat [lmap name $leaves {$block findInst $name}] $leaf_gates] {
+    set after [expr {max($after, [leaf_latest $leaf])}]
 }
 puts $report [format "spare flops: %d of %d clocked (%d shut in tracking, %d on other gates) from %d usable leaves, %d removed, tree latest %.3f ns before and %.3f ns after" \
     $attached [llength $spare_flops] $tier_counts(0) $tier_counts(1) [llength $usable] $removed $tree_latest $after]
@@ -704,7 +751,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-foreach gate $gates {
+foreach gate [concat $gates $leaf_gates] {
     $gate setDoNotTouch 1
 }
 $core_net setDoNotTouch 1
