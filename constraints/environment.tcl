@@ -14,6 +14,11 @@ set_timing_derate -late -net_delay 1.05
 set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+# Their setup and hold requirements are typical values too, and each moves the pessimistic
+# way: setup up by 10%, hold toward positive. Every hold value of both views is negative
+# (-0.056 ns), so that direction is a factor of 0.90.
+set_timing_derate -late -cell_check 1.10 $sram_cells
+set_timing_derate -early -cell_check 0.90 $sram_cells
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
