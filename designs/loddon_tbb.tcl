@@ -81,3 +81,12 @@ set spare_flop_margin 0.2
 set spare_flop_reach 120.0
 set spare_flop_per_leaf 2
 set spare_flop_pin_load 1.7
+
+# Repair margins (flow/settings.tcl, Clock tree and repair). Against the extracted layout the
+# routed estimate reads setup about 0.45 ns low and hold up to 0.12 ns high: at 0.05 and
+# 0.10 the 2.1 layout came out at +0.73 ns setup in wide at ss, short of the +1.0 ns goal,
+# and a ring input missed hold in shift at ff by 0.018 ns. At 0.30 and 0.15 setup is
+# +1.34 ns; at 0.60 it was +1.42 ns, but the repair's buffers took the tree's skew to
+# 0.459 ns, over its goal.
+set setup_margin 0.30
+set hold_margin 0.15

@@ -85,3 +85,9 @@ set spare_flop_margin 0.2
 set spare_flop_reach 120.0
 set spare_flop_per_leaf 2
 set spare_flop_pin_load 1.7
+
+# Repair margins (flow/settings.tcl, Clock tree and repair). Against the extracted layout the
+# routed estimate reads setup about 0.45 ns low: at 0.05 the 2.1 layout came out at +0.885 ns
+# setup in wide at ss, short of the +1.0 ns goal. At 0.30 it is +1.06 ns; at 0.60 it was
+# +1.77 ns, with 3.494 ns of insertion, 6 ps inside the limit.
+set setup_margin 0.30

@@ -31,6 +31,42 @@ global_route -start_incremental
 repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Port buffers again
+# Repair may rebuild a port's cone and hang logic straight on the pin, which sign-off's
+# port-buffer rule fails: rst_dac_n of the derivative at a setup margin of 0.30. Such loads
+# get a buffer of their own; clock pins and kept nets are left alone, as at placement.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in $clock_sources
+            || [[$block findNet [get_full_name $net]] isDoNotTouch]} {
+        continue
+    }
+    set loads {}
+    set kept 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            set kept 1
+        } elseif {![regexp {__((clk)?buf_\d+|dlygate\w+|clkdlybuf\w+|dlymetal\w+)$} [get_property $cell ref_name]]} {
+            lappend loads $pin
+        }
+    }
+    if {!$kept && [llength $loads] > 0} {
+        set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _]
+        insert_buffer -buffer_cell $port_repair_buffer -load_pins $loads \
+            -buffer_name port_buffer_$name -net_name port_buffer_${name}_net
+        puts "route: [get_full_name $port] met [llength $loads] logic inputs, now behind a buffer"
+    }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt

@@ -189,6 +189,7 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_threads 8
 set cap_margin 10
+set port_repair_buffer sky130_fd_sc_hd__buf_2
 
 # Finishing
 set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
