@@ -322,3 +322,15 @@ tree-breakdown: $(foreach view,$(TREE_BREAKDOWN_VIEWS),$(TREE_BREAKDOWN_DIR)/$(v
 	    --out $(TREE_BREAKDOWN_DIR)/tree.rst
 	@cp $(TREE_BREAKDOWN_DIR)/tree.rst $(TREE_BREAKDOWN_RECORD)
 	@echo "tree breakdown: $(TREE_BREAKDOWN_RECORD) written"
+
+# SRAM input setup and hold at ss and ff, and the half-period bank reads, read from
+# sign-off's timing results like check-gating. A report only: it fails when a figure is
+# missing, not on a value.
+.PHONY: sram-timing
+
+sram-timing: $(CHECK_SCRIPTS)/sram_timing.py
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) $(CHECK_SCRIPTS)/sram_timing.py $(GATING_TIMING) --design $(DESIGN) > $(CHECK_DIR)/sram_timing.txt
+	@cat $(CHECK_DIR)/sram_timing.txt
+
+checks: sram-timing

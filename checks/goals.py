@@ -15,26 +15,31 @@ MODES = ("wide", "cruise", "shift")
 SLOW = "ss_100C_1v60"
 FAST = "ff_n40C_1v95"
 
-# loddon_tbb keeps release 1.3's goals, set against release 1.2 at 280a9ce: the clock tree row
-# of the power breakdown, the cells' power by activity, and the clk_core tree cells of its
-# hand-off netlist. loddon_tbb_dual has release 2.0's, set against release 1.3 at e0598cf:
-# 0.15 ns of insertion margin, and the cells' power in tracking within 5% of 1.3's.
+# Release 2.1's goals for both designs, set against release 2.0 (a9ce76d): insertion at ss no
+# later than 2.0's worst (3.407 ns), skew at most 0.45 ns, setup in wide at ss +1.0 ns, hold
+# at ff +0.05 ns, the cells' power in tracking at most 2% over 2.0's, and the saving in
+# tracking in wide by the transistor-level estimate (runs/sram_energy_2.1.rst) at least
+# 3.91 mW less 10%.
+SRAM_IDLE_MW = 3.794
+SAVING_GOAL_MW = 3.91 * 0.9
 GOALS = {
     "loddon_tbb": {
-        "insertion_ns": 3.25,
+        "insertion_ns": 3.407,
         "setup_ns": 1.0,
-        "tree_power_mw": 6.80,
-        "cells_power_mw": {"acquisition_wide": 21.10, "tracking_wide": 14.05, "tracking_cruise": 10.07},
+        "tree_power_mw": None,
+        "cells_power_mw": {"tracking_wide": 12.67 * 1.02, "tracking_cruise": 9.33 * 1.02},
+        "release_cells_mw": {"tracking_wide": 12.67, "tracking_cruise": 9.33},
         "tree_cells": {"clkbuf_16": 782, "clkbuf_8": 0, "clkbuf_4": 383, "clkbuf_2": 0, "clkbuf_1": 0},
-        "reference": "1.2",
+        "reference": "2.0",
     },
     "loddon_tbb_dual": {
-        "insertion_ns": 3.35,
-        "setup_ns": 0.5,
+        "insertion_ns": 3.407,
+        "setup_ns": 1.0,
         "tree_power_mw": None,
-        "cells_power_mw": {"tracking_wide": 12.67 * 1.05, "tracking_cruise": 9.33 * 1.05},
+        "cells_power_mw": {"tracking_wide": 12.54 * 1.02, "tracking_cruise": 9.28 * 1.02},
+        "release_cells_mw": {"tracking_wide": 12.54, "tracking_cruise": 9.28},
         "tree_cells": {"clkbuf_16": 403, "clkbuf_8": 113, "clkbuf_4": 248, "clkbuf_2": 0, "clkbuf_1": 0},
-        "reference": "1.3",
+        "reference": "2.0",
     },
 }
 
@@ -74,6 +79,19 @@ def power_figures(path, activities):
     return cells, tree
 
 
+def sram_edges(path):
+    """Edges that the SRAM port gates pass in tracking in wide, and the cycles counted."""
+    text = read(path)
+    found = re.search(r"^\w+: tracking in wide, (\d+) core cycles: (.+)$", text, re.M)
+    if not found:
+        raise Unreadable(f"{path} has no edge count of tracking in wide")
+    counts = {name: int(value) for name, value in re.findall(r"(\w+) (\d+)", found[2])}
+    ports = {name: value for name, value in counts.items() if re.fullmatch(r"\w+_port[01]", name)}
+    if len(ports) != 14:
+        raise Unreadable(f"{path} counts {len(ports)} SRAM ports, not 14")
+    return sum(ports.values()), int(found[1]) * len(ports)
+
+
 def tree_cells(path):
     text = read(path)
     counts = Counter()
@@ -91,6 +109,7 @@ def main():
     parser.add_argument("--power", type=Path, required=True, help="make check-power's report")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json")
     parser.add_argument("--netlist", type=Path, required=True, help="hand-off netlist")
+    parser.add_argument("--edges", type=Path, required=True, help="make check-gate-edges' log")
     arguments = parser.parse_args()
     goals = GOALS[arguments.design]
 
@@ -125,6 +144,11 @@ def main():
         for activity, release in goals["cells_power_mw"].items():
             goal(f"cells' power, {activity.replace('_', ' in ')}", f"{cells[activity]:.2f} mW",
                  f"at most {release:.2f} mW", cells[activity] <= release, arguments.power)
+        passed, possible = sram_edges(arguments.edges)
+        saving = SRAM_IDLE_MW * (1 - passed / possible) \
+            + goals["release_cells_mw"]["tracking_wide"] - cells["tracking_wide"]
+        goal("saving in tracking in wide, by the estimate", f"{saving:.2f} mW", f"at least {SAVING_GOAL_MW:.2f} mW",
+             saving >= SAVING_GOAL_MW, f"{arguments.power}, {arguments.edges}")
     except Unreadable as error:
         unread.append(str(error))
 
