@@ -15,9 +15,11 @@ the change of release 1.1, which went through the same review, and rows
 39 to 51 from the review of release 1.1 and of the clock-gating change of
 release 1.2. Rows 52 to 54 are faults and gaps found by new runs on the
 1.2 RTL, rows 55 to 65 come from the review of release 1.2 and of the
-plan for release 1.3, and rows 66 to 74 from the review of release 1.3 and
+plan for release 1.3, rows 66 to 74 from the review of release 1.3 and
 of the plan for release 2.0, which adds the derivative ``loddon_tbb_dual``
-(the same RTL at two butterflies). Bench runs are named as in the testbench. Whether a
+(the same RTL at two butterflies), and rows 75 to 87 from the review of
+release 2.0 and of the plan for release 2.1, which gates the SRAM clocks,
+and from the runs of that release. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -736,3 +738,129 @@ run has passed is recorded in runs/, not here.
        hold ``bench_butterflies`` to at least 2.
      - CI's steps for the derivative, sign-off's goal on
        ``bench_butterflies``
+   * - 75
+     - One clock gate per macro cannot sit near both clock pins: they are
+       at opposite corners and the obstructions cover met1 to met4, so a
+       gate beside clk1 of bank 3 lengthens the route to clk0 by about
+       0.9 mm, about 0.33 ns at ss, taking it to about 3.6 ns.
+     - high
+     - One gate per port (``u_port0_gate``, ``u_port1_gate``), 14 in all.
+       Each takes the place of its pin's leaf, beside the pin in the band
+       it faces (``tree_leaf_gate_cells``), so no other sink's path
+       changes.
+     - ``make cts-trial``, ``make tree-breakdown`` and ``make check-tree``
+       on both routed designs
+   * - 76
+     - The power goal by the SRAM views is met by any gate that stays
+       shut, since the views charge a clock edge the same energy whatever
+       the chip select (23.58 mW for the 14 pins in tracking in wide).
+     - medium
+     - The idle clock energy was estimated first from the kit's transistor
+       netlists (``make sram-energy``): 6.86 and 7.19 pJ a cycle, 3.91 mW
+       saved in tracking in wide with the leaves, over the 1.5 mW bar. The
+       power record gives the SRAM part by the views and by the estimate.
+     - ``make sram-energy`` (runs/sram_energy_2.1.rst), ``make check-power``
+       and ``make goals`` on both designs
+   * - 77
+     - The SRAM checks were not derated: setup and hold requirements were
+       the typical view's, and a hold requirement of -0.056 ns multiplied
+       by 1.1 would relax it.
+     - medium
+     - The setup requirement gets a late check derate of 1.10. The hold
+       requirement moves 10% toward positive (0.0056 ns), written as that
+       much more hold uncertainty at the SRAM clock pins, because
+       sign-off's constraint check reads an early check derate of 0.90 as
+       a relaxation (it failed the SDCs so written), which is true only
+       for positive requirements. Specification, section Clocks.
+     - ``make sram-timing`` on both designs (SRAM input setup and hold and
+       the bank reads at ss and ff, from sign-off's timing results),
+       sign-off's sdc and slack checks
+   * - 78
+     - Opening the SRAM gates on the test enable needs a test input on
+       each wrapper, while gates that follow the port enables clock random
+       accesses in shift, so what the SRAMs hold after test must be said.
+     - low
+     - The wrappers take ``scan_en`` as every other gate does. Either way
+       the shifted chip selects access the macros at random, so all
+       contents are unknown after test, and a core reset refills the
+       twiddle table (specification, section Scan).
+     - ``make check-scan`` (the shift simulation through every chain),
+       sign-off's bench check
+   * - 79
+     - A mutant that ties an SRAM gate's enable high changes no data and
+       survives every testbench run.
+     - medium
+     - ``make check-gate-edges`` counts each SRAM port's edges and fails
+       any that passes one in tracking; the gating unit bench holds every
+       SRAM port shut while idle. Listed in the known limitations.
+     - fault ``capture_write_gate_open``; ``make check-gate-edges`` and
+       ``make check-gate-edges-final`` on both designs
+   * - 80
+     - An access whose gate stays shut is lost without a trace, since the
+       macro never sees its chip select.
+     - high
+     - Each wrapper checks in simulation that every port enabled at a
+       rising edge sees that edge at its clock pin.
+     - fault ``capture_read_gate_shut`` (``make unit``), sign-off's bench
+       check on both designs
+   * - 81
+     - The derivative's configuration planted 3 faults against
+       ``loddon_tbb``'s 21, so floorplan-check, check-scan, check-tree and
+       check-power-sources had never been seen to fail on its own
+       outline, chains, tree and feed points.
+     - medium
+     - Four faults in the derivative's configuration
+       (``macro_in_keepout``, ``scan_plan_reordered``, ``slow_leaf`` at a
+       release, ``feed_point_moved``); the last is new and planted in
+       both designs.
+     - sign-off's faults check on each design
+   * - 82
+     - The README called ``make finish`` the routed, filled layout, but
+       metal fill was never run.
+     - low
+     - The README says that it holds filler and decap cells only; metal
+       fill and density remain with the chip (integration notes, section
+       Not provided).
+     - none; a statement in the documents
+   * - 83
+     - Both designs missed their insertion goals with the root-net groups
+       latest, and SRAM gates, slower than the leaves they replace, could
+       become the latest groups.
+     - medium
+     - Routed, the SRAM pins are not the latest sinks on either design
+       (at most 3.319 ns in ``loddon_tbb`` against 3.337 ns, and 3.387 ns
+       in the derivative against a transform leaf at 3.467 ns). Sixteen
+       branch drivers beside each gate in place of eight were tried on the
+       derivative and dropped (3.557 ns at the trial before pads).
+     - ``make check-tree`` and ``make tree-breakdown`` on both designs
+       (runs/clock_tree_2.1.rst)
+   * - 84
+     - The dechirp unit bench compared products with ``!=``, which passes
+       when a product is unknown.
+     - medium
+     - It compares with ``!==``.
+     - ``make unit``, fault ``capture_read_gate_shut``
+   * - 85
+     - The routed estimate reads setup about 0.45 ns low and hold up to
+       0.12 ns high against the extracted layout, so the 2.1 layouts came
+       out at +0.73 and +0.89 ns of setup (goal +1.0) and ``loddon_tbb``
+       missed hold on a ring input in shift at ff by 0.018 ns.
+     - high
+     - Repair aims at 0.30 ns of setup on both designs and at 0.15 ns of
+       hold on ``loddon_tbb`` (``designs/``); 0.60 ns was tried and took
+       the tree's skew over its goal.
+     - sign-off's slack check and ``make goals`` on both designs
+   * - 86
+     - ``make lint-fft`` failed because the FFT unit's file list left out
+       the clock-gate wrapper.
+     - low
+     - The list reads the clock-gate files.
+     - ``make lint-fft``
+   * - 87
+     - Timing repair can rebuild a port's cone and hang logic straight on
+       the pin: at a setup margin of 0.30 ns the derivative's ``rst_dac_n``
+       met an AND gate, which sign-off's port-buffer rule failed.
+     - medium
+     - After repair the route stage gives a buffer to every input port that
+       meets logic (clock pins and kept nets apart, as at placement).
+     - sign-off's electrical check on both designs

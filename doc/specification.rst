@@ -625,6 +625,20 @@ Uncertainty is 0.4 ns for setup and 0.05 ns for hold on all clocks.
 Setup is timed at ss_100C_1v60 and hold at ss and ff_n40C_1v95, with 5%
 OCV. The timing exceptions are listed in section Timing exceptions.
 
+The SRAMs have typical views only, so their cell delays get 10% either
+way in place of 5% (``-cell_delay`` 0.90 early, 1.10 late), and from
+release 2.1 their setup and hold requirements move 10% in the
+pessimistic direction too. The setup requirement at an SRAM input is
+raised by a late check derate (``-cell_check`` 1.10: 0.103 to
+0.113 ns). The hold requirement moves toward positive, which for the
+views' values, all -0.056 ns, is 0.0056 ns later (-0.050 ns); a factor
+above one would relax it. It is written as hold uncertainty of
+0.0556 ns, in place of 0.05 ns, at the 14 SRAM clock pins (with the
+setup uncertainty of 0.4 ns repeated there, since a pin's uncertainty
+replaces its clock's), because sign-off's constraint check reads any
+early check derate below one as a relaxation. A view with other hold
+values would need a new figure (``constraints/environment.tcl``).
+
 Glitch-free mux
 ---------------
 
@@ -1499,11 +1513,19 @@ clock-pin slew at tt. The latest sink is a settings register behind a
 gate in place of a tap. The same tree on the 1.2 RTL gave 3.320 ns, so
 the figure moves by about 0.07 ns with the placement.
 
-All figures of this section are from layouts before release 2.1, in which
-the SRAM clock pins were ungated sinks with leaves of their own. In 2.1
-each of those pins sits behind its port's gate. No layout has placed the
-SRAM gates yet, so their place in the tree and the insertion and skew
-with them are still to be measured (``make check-tree``).
+Release 2.1 puts each SRAM clock pin behind its port's gate
+(runs/clock_tree_2.1.rst). The gate takes the place of the pin's leaf,
+beside the pin in the band it faces, on the branch net that fed the leaf,
+so no other sink's path changes; the balancing step treats it as a leaf
+and can put a pad in front of its clock pin. An sdlclkp_4 with one macro
+pin and about 20 um of wire takes about 0.33 to 0.52 ns at ss, about
+0.25 ns more than the leaf it replaces, so the SRAM pins, which were
+early and padded in 1.3, now lie among the later sinks but are not the
+latest. Routed and extracted, insertion at ss in wide is 3.337 ns in
+``loddon_tbb`` (SRAM pins 3.01 to 3.32 ns) with 0.375 ns of skew, and
+3.467 ns in the derivative (SRAM pins 3.14 to 3.39 ns, the latest sink a
+transform leaf) with 0.451 ns of skew; clock-pin slew at tt is 134 and
+130 ps. The derivative's insertion has 33 ps of margin to the limit.
 
 Timing budgets
 ==============
@@ -1849,11 +1871,24 @@ short test can reach.
   derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
   latest sink within 120 um. The west and east edges and the row above the
   SRAMs have none.
-* The clock-tree insertion margin at ss is 0.11 ns, at the configuration
-  settings registers, and about 0.07 ns of it moves with the placement. A
-  change that moves flops under a gate in place of a tap, or the gate,
-  needs ``make check-tree`` before anything else. The derivative keeps
-  0.093 ns, against its goal of 0.15 ns, at the groups on the root net.
+* The clock-tree insertion margin at ss is 0.16 ns in ``loddon_tbb``, at
+  the configuration settings registers, and about 0.07 ns of it moves with
+  the placement. A change that moves flops under a gate in place of a tap,
+  or the gate, needs ``make check-tree`` before anything else. The
+  derivative keeps 33 ps (3.467 ns, at a transform leaf fed by a long
+  branch net beside the gate at the trunk place) and 0.451 ns of skew,
+  missing release 2.1's goals of 3.407 and 0.45 ns
+  (runs/clock_tree_2.1.rst).
+* The SRAM clock energy that decides the SRAM gates is an estimate from
+  the kit's transistor netlists without parasitics, for the control logic
+  and input flops only (runs/sram_energy_2.1.rst). A read and a write were
+  not simulated, since a whole macro takes hours a case, so the SRAM part
+  of the power in acquisition is given by the views only.
+* Sign-off's constraint check reads an early check derate below one as a
+  relaxation, which holds only for positive requirements, so the SRAM hold
+  requirement's 10% is written as hold uncertainty at the SRAM clock pins
+  (section Clocks), correct only while every hold value of the views is
+  negative.
 * ``make check-abort`` ends acquisition in the middle of a transform with
   the real FFT engine, by each kind of APPLY, and in a dechirp pass by an
   abort, at either butterfly count, but not in a dechirp pass by a load, a
