@@ -29,7 +29,7 @@ GOALS = {
         "tree_power_mw": None,
         "cells_power_mw": {"tracking_wide": 12.67 * 1.02, "tracking_cruise": 9.33 * 1.02},
         "release_cells_mw": {"tracking_wide": 12.67, "tracking_cruise": 9.33},
-        "tree_cells": {"clkbuf_16": 782, "clkbuf_8": 0, "clkbuf_4": 383, "clkbuf_2": 0, "clkbuf_1": 0},
+        "tree_cells": {"clkbuf_16": 403, "clkbuf_8": 113, "clkbuf_4": 248, "clkbuf_2": 0, "clkbuf_1": 0},
         "reference": "2.0",
     },
     "loddon_tbb_dual": {
@@ -38,7 +38,7 @@ GOALS = {
         "tree_power_mw": None,
         "cells_power_mw": {"tracking_wide": 12.54 * 1.02, "tracking_cruise": 9.28 * 1.02},
         "release_cells_mw": {"tracking_wide": 12.54, "tracking_cruise": 9.28},
-        "tree_cells": {"clkbuf_16": 403, "clkbuf_8": 113, "clkbuf_4": 248, "clkbuf_2": 0, "clkbuf_1": 0},
+        "tree_cells": {"clkbuf_16": 425, "clkbuf_8": 168, "clkbuf_4": 281, "clkbuf_2": 0, "clkbuf_1": 0},
         "reference": "2.0",
     },
 }
@@ -122,7 +122,7 @@ def main():
     for mode in MODES:
         try:
             insertion, _, source = tree_figures(arguments.tree, mode, "ss")
-            goal(f"clk_core insertion, {mode}, ss", f"{insertion:.3f} ns", f"at most {goals['insertion_ns']:.2f} ns",
+            goal(f"clk_core insertion, {mode}, ss", f"{insertion:.3f} ns", f"at most {goals['insertion_ns']:.3f} ns",
                  insertion <= goals["insertion_ns"], source)
         except Unreadable as error:
             unread.append(str(error))

@@ -279,3 +279,68 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.541
      - release_2.0.rst
+   * - SRAM clock energy, kit netlists in ngspice (control logic and input flops)
+     - 4a87811
+     - transistor-level estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sram_energy_2.1.rst (6.86 and 7.19 pJ a cycle; 3.91 mW saving in tracking in wide)
+
+   * - loddon_tbb, SRAM port gates, repair margins 0.05 / 0.10
+     - 7aaf7e9
+     - routed, sign-off timing
+     - +0.730 (flow, extracted)
+     - 0
+     - -0.018 (shift, ff, a ring input)
+     - not read
+     - 0 (router)
+     - not read
+     - clock_tree_2.1.rst (3.323 ns, 0.378 ns)
+
+   * - loddon_tbb_dual, SRAM port gates, repair margin 0.05
+     - 7aaf7e9
+     - routed, sign-off timing
+     - +0.898
+     - 0
+     - +0.010 (shift, ff); sdc failed on the early check derate
+     - not read
+     - 0 (router)
+     - not read
+     - clock_tree_2.1.rst (3.483 ns, 0.443 ns)
+
+   * - both designs, repair margin 0.60 (0.15 hold on loddon_tbb)
+     - a6bfa85 + settings
+     - routed, flow timing
+     - +1.417 / +1.772
+     - 0
+     - +0.077 / +0.032 (ff)
+     - not read
+     - 0 (router)
+     - not read
+     - clock_tree_2.1.rst (skew 0.459 / 0.478 ns, dropped)
+
+   * - both designs, repair margin 0.30, ports buffered after repair
+     - aecc6f2
+     - routed, sign-off slack and electrical
+     - +1.451 / +1.184
+     - 0
+     - +0.131 / +0.011 (shift, ff)
+     - not read
+     - 0 (router)
+     - not read
+     - clock_tree_2.1.rst (3.337 / 3.467 ns, 0.375 / 0.451 ns)
+
+   * - clean make signoff, both designs
+     - b0bf549
+     - loddon_tbb SIGNOFF FAIL (faults: stale gating excerpt), derivative SIGNOFF PASS 31, faults 8 of 8
+     - +1.451 / +1.184
+     - 0
+     - +0.131 / +0.011 (shift, ff)
+     - see the release record
+     - 0
+     - 0.549 / 0.603 (cells)
+     - release_2.1.rst
