@@ -171,15 +171,18 @@ west and on the east edge, because those points are the sources for
 which the block's IR drop is signed off.
 
 Within the block the static drop is at most 2.5% on each rail, with
-8 mW taken for each SRAM. Sign-off measures at most 0.37% (6.7 mV, at
-``u_capture1``) on VGND and 0.36% on VPWR with ideal supplies at the
-strap ends, in acquisition, the activity that draws the most. The chip
-grid's drop up to those points adds to the block's own, so the chip may
-use at most the remaining 2.1% (about 38 mV at 1.80 V) on each rail from
-its supply to the ends of the block's straps.
+8 mW taken for each SRAM. In release 2.1 sign-off measures at most 0.26%
+on each rail (0.27% on the derivative) with ideal supplies at the strap
+ends, in acquisition, the activity that draws the most; release 2.0
+measured 0.37%, when the views' clock energy of the ungated SRAMs counted
+in every activity. The chip grid's drop up to those points adds to the
+block's own. The chip's share stays at the remaining 2.1% (about 38 mV
+at 1.80 V) on each rail from its supply to the ends of the block's straps,
+as in 2.0, so that a later release may take back the difference.
 
 Sign-off's power analysis at tt_025C_1v80 gives these figures by
-activity (runs/power_1.2.rst). Acquisition is the workload run in wide,
+activity for release 2.1 (``make check-power`` in the clean sign-off run,
+runs/release_2.1.rst and runs/power_2.1.rst). Acquisition is the workload run in wide,
 and tracking the mode-switch run's windows with the loop locked and
 acquisition idle. The SRAM part holds the fixed 8 mW per SRAM that the
 IR budget assumes and the views' clock-pin energy, which they charge on
@@ -196,23 +199,29 @@ power is the rest.
      - Current at 1.80 V (mA)
      - IR drop, VPWR / VGND
    * - acquisition, wide
-     - 100.8
-     - 21.1
-     - 79.7
-     - 56
-     - 0.36% / 0.37%
-   * - tracking, wide
-     - 93.7
-     - 14.1
-     - 79.7
-     - 52
-     - 0.35% / 0.36%
-   * - tracking, cruise
-     - 77.9
-     - 10.1
-     - 67.9
+     - 77.5
+     - 19.0
+     - 58.5
      - 43
-     - 0.29% / 0.30%
+     - 0.26% / 0.26%
+   * - tracking, wide
+     - 68.6
+     - 12.5
+     - 56.1
+     - 38
+     - 0.24% / 0.25%
+   * - tracking, cruise
+     - 65.4
+     - 9.3
+     - 56.1
+     - 36
+     - 0.24% / 0.24%
+
+From release 2.1 each SRAM port's clock is gated, so in tracking the views
+charge no clock energy and the SRAM part is the fixed 56 mW and the views'
+leakage. The fixed 8 mW per SRAM is the IR budget's assumption, not a
+figure of the macros; the transistor-level estimate of what an idle clock
+edge costs a macro is in runs/sram_energy_2.1.rst.
 
 Resets
 ======
@@ -389,32 +398,68 @@ sections above holds for it, except what this section gives.
        - Current at 1.80 V (mA)
        - IR drop, VPWR / VGND
      * - acquisition, wide
-       - 101.8
-       - 22.1
-       - 79.7
-       - 57
-       - 0.36% / 0.37%
+       - 82.7
+       - 22.3
+       - 60.4
+       - 46
+       - 0.27% / 0.27%
      * - tracking, wide
-       - 92.2
-       - 12.5
-       - 79.7
-       - 51
-       - 0.35% / 0.36%
+       - 68.9
+       - 12.8
+       - 56.1
+       - 38
+       - 0.24% / 0.24%
      * - tracking, cruise
-       - 77.2
-       - 9.3
-       - 67.9
-       - 43
-       - 0.29% / 0.30%
+       - 65.5
+       - 9.4
+       - 56.1
+       - 36
+       - 0.24% / 0.24%
 
-  In tracking the second butterfly's gates are shut with the rest of the
-  acquisition engine, so the cells' power stays at ``loddon_tbb``'s (12.7 and
-  9.3 mW in release 1.3). In acquisition it is 22.1 mW against
-  ``loddon_tbb``'s 19.2 mW, and the SRAM part is the same estimate.
+  These are release 2.1's figures (runs/power_2.1.rst). In tracking the
+  second butterfly's gates are shut with the rest of the acquisition
+  engine, so the cells' power is close to ``loddon_tbb``'s (12.5 and
+  9.3 mW). In acquisition it is 22.3 mW against ``loddon_tbb``'s 19.0 mW,
+  and the SRAM part by the views is larger (4.4 against 2.5 mW); the same
+  accesses fall in fewer cycles with two butterflies, which is the likely
+  cause, not checked against the power check's window.
 
 * The spare groups are those of section Spare cells, 170 of them on the
   derivative's grid, and 61 hold a spare flip-flop on a gated leaf by the
   same rules (runs/clock_tree_2.0.rst).
+
+Release 2.1
+===========
+
+Release 2.1 gates the clock of each SRAM port in both designs. It is a
+drop-in replacement for release 2.0: ports, pin shapes, pin order, the
+outlines and the power feed points are unchanged.
+
+* Each SRAM wrapper holds a clock gate per port (``u_port0_gate``,
+  ``u_port1_gate``), opened by that port's enable, so an SRAM takes a
+  clock edge only at a cycle with an access. ``loddon_tbb`` has 26 clock
+  gates and the derivative 28. The SRAM gates open while ``scan_en`` is
+  high, as every other gate does, and the SRAMs' contents are unknown
+  after test (specification, section Scan).
+* ``loddon_tbb`` is a new layout on release 1.3's outline, pins and bands;
+  the derivative keeps release 2.0's. Both GDS files, netlists, SPEF files,
+  LEF abstracts (obstructions and antenna figures) and Liberty models are
+  new.
+* The Liberty models carry timing only, no power, as before. The block's
+  power by activity is in section Power and falls in every activity: in
+  tracking in wide from 92.3 to 68.6 mW (``loddon_tbb``) by sign-off's
+  power check, most of it the views' clock energy of the SRAMs, which the
+  transistor-level estimate puts at 3.8 mW. The chip's power budget
+  should take the estimate, not the views' figure.
+* The SDCs hold no list of clock gates. They add a 10% late cell-check derate on the SRAM macros (setup
+  requirements up) and a hold uncertainty of 0.0556 ns with a setup
+  uncertainty of 0.400 ns at the 14 SRAM clock pins (specification, section
+  Clocks). These lines affect only paths inside the block, and the chip
+  sees no change at the ports.
+* ``clk_core`` insertion at ss is 3.337 ns in ``loddon_tbb`` (release 2.0:
+  3.392) and 3.467 ns in the derivative (3.407), within the 3.5 ns bar.
+  Port timing meets the budgets of section Port budgets (``make
+  check-model``, 280 of 280 port timings on each design).
 
 Release 1.3
 ===========

@@ -1879,6 +1879,9 @@ short test can reach.
   branch net beside the gate at the trunk place) and 0.451 ns of skew,
   missing release 2.1's goals of 3.407 and 0.45 ns
   (runs/clock_tree_2.1.rst).
+* The derivative's hold at ff in shift is +0.011 ns at a ring input,
+  against release 2.1's goal of +0.05 ns; its flow repairs hold with a
+  0.10 ns margin where ``loddon_tbb``'s uses 0.15 ns (runs/release_2.1.rst).
 * The SRAM clock energy that decides the SRAM gates is an estimate from
   the kit's transistor netlists without parasitics, for the control logic
   and input flops only (runs/sram_energy_2.1.rst). A read and a write were

@@ -21,7 +21,61 @@ derivative in `build/dual`.
 
 ![Routed layout of loddon_tbb](runs/pictures/routed.png)
 
-**Release 2.0 holds both designs.** `loddon_tbb` is release 1.3 as
+**Release 2.1 gates the SRAM clocks of both designs.** Each SRAM port has
+its own clock gate (26 gates in `loddon_tbb`, 28 in the derivative), after a
+transistor-level estimate of the macros' idle clock energy put the saving in
+tracking in wide at 3.91 mW (runs/sram_energy_2.1.rst). `loddon_tbb` has a
+new layout on release 1.3's outline, pins and bands; the derivative keeps
+release 2.0's. One `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout at 35019dd, with an empty build folder, gave SIGNOFF PASS for each
+design, and every own check passed on both. In the same checkout `signoff
+run signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
+(runs/release_2.1.rst). `signoff/pending` is empty. The RTL of record is
+`rtl/`, with `rtl/config/` setting the butterfly count of each design.
+
+### Release 2.1 figures
+
+From the clean sign-off run at 35019dd and `make goals` in its checkout.
+Timing and power through the SRAMs are estimates (typical-only views; the
+SRAM energy from the kit's netlists without parasitics).
+
+| target | specification | `loddon_tbb` | `loddon_tbb_dual` |
+|---|---|---|---|
+| setup at ss, wide / cruise / shift | met | +1.451 / +2.855 / +11.344 ns | +1.184 / +2.968 / +11.343 ns |
+| hold, worst at ss / at ff | met | +0.501 / +0.131 ns (shift) | +0.252 / +0.011 ns (shift, a ring input) |
+| clk_core insertion at ss (wide, cruise, shift) and ff | at most 3.5 ns | 3.337, 3.296, 3.250; 1.210 ns | 3.467, 3.426, 3.376; 1.244 ns |
+| clk_core skew at ss / ff, every sink and mode | at most 0.6 ns | 0.375 / 0.142 ns | 0.451 / 0.159 ns |
+| clock-pin slew at tt | at most 150 ps | 134 ps | 130 ps |
+| clock gates, setup / hold at ss and ff (make check-gating) | met | 26 gates, at least +4.337 / +0.337 ns | 28 gates, at least +4.248 / +0.347 ns |
+| SRAM input setup / hold (derated 10%), bank reads at ss (make sram-timing) | met | 8.910 / 0.182 ns; 4.114 ns | 8.908 / 0.167 ns; 4.497 ns |
+| SRAM input slew at ss | at most 0.5 ns | 0.319 ns | 0.341 ns |
+| static IR drop | at most 2.5% per rail | 0.26% at most | 0.27% at most |
+| timing model | within 10 ps | 280 of 280 | 280 of 280 |
+| scan | balanced within 2% | 934 to 935 flops | 1,017 to 1,018 flops |
+| goals (make goals) | reported | 16 of 16 met | 10 of 16 met |
+
+Power by activity at tt (make check-power; 2.0 beside; runs/power_2.1.rst):
+
+| activity | `loddon_tbb` cells 2.0 / 2.1 | total 2.0 / 2.1 | `loddon_tbb_dual` cells 2.0 / 2.1 | total 2.0 / 2.1 | SRAM idle clock by the estimate 2.0 / 2.1 |
+|---|---|---|---|---|---|
+| acquisition, wide | 19.20 / 19.00 mW | 98.89 / 77.53 mW | 22.06 / 22.30 mW | 101.77 / 82.69 mW | 3.32 (3.24) / 0 mW |
+| tracking, wide | 12.67 / 12.54 mW | 92.33 / 68.62 mW | 12.54 / 12.77 mW | 92.20 / 68.85 mW | 3.79 / 0 mW |
+| tracking, cruise | 9.33 / 9.29 mW | 77.20 / 65.37 mW | 9.28 / 9.42 mW | 77.15 / 65.50 mW | 1.90 / 0 mW |
+
+The totals hold the fixed 8 mW per SRAM of the IR budget and the views'
+clock energy, which the views charge on every edge; their fall is an upper
+bound on the saving. By the estimate the saving in tracking in wide is
+3.92 mW on `loddon_tbb` and 3.56 mW on the derivative (goal 3.52 mW).
+
+The derivative misses four of its 2.1 goals: insertion at ss in wide and
+cruise (3.467 and 3.426 ns against 3.407), skew at ss (0.451 against 0.45 ns)
+and hold at ff in shift (+0.011 against +0.05 ns). New targets:
+`make sram-energy` (the SRAM clock energy in the circuit simulator, outside
+CI) and `make sram-timing` (part of `make checks`).
+
+The table below is release 2.0's record, kept for comparison.
+
+**Release 2.0 held both designs.** `loddon_tbb` is release 1.3 as
 released: every change of this release leaves its final DEF byte-equal to
 1.3's (`runs/release_1.3.def.sha256`). `loddon_tbb_dual` is laid out on its
 own outline and signed off against its own limits
@@ -237,6 +291,12 @@ with the checksum in `runs/release_1.3.def.sha256`;
 `DESIGN=loddon_tbb_dual` the derivative, which has no default start.
 
 ## Known limitations
+
+Release 2.1: the derivative's goal misses above; SRAM reads and writes were
+not simulated at transistor level, so the SRAM part in acquisition rests on
+the views; the SRAM hold requirement's 10% derate is written as hold
+uncertainty at the SRAM clock pins, because sign-off's constraint check reads
+an early check derate below one as a relaxation.
 
 They are listed in the specification (section Known limitations). The main
 ones are that SRAM timing and power rest on typical-only views and are
