@@ -2,11 +2,11 @@
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
 # where NAME is ECO_START_NAME (runs/release_NAME_loddon_tbb_dual.def.sha256 for the
-# derivative). make start rebuilds it and compares. By default the start is loddon_tbb's
-# release 1.3 (tag v1.3); the derivative's start is named on the command line.
+# derivative). make start rebuilds it and compares. By default the start is release 2.1
+# (tag v2.1) for either design.
 
-ECO_START ?= e0598cf01763269c9b5a8ed14800fb4a74b22742
-ECO_START_NAME ?= 1.3
+ECO_START ?= 8c309d987ee41e967005b8b593147fcebf86a1d9
+ECO_START_NAME ?= 2.1
 RELEASE_COMMIT := $(ECO_START)
 RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src

@@ -285,10 +285,13 @@ release 1.0's layout with the ramp ECO, signed off at 845c8cf
 (runs/release_1.1.rst). Its `make signoff` rebuilds 1.0 from that commit's
 history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
 `v1.0`), signed off at a36ba54 (runs/release_1.0.rst). In this tree
-`make start` rebuilds release 1.3 from its commit and compares its DEF
-with the checksum in `runs/release_1.3.def.sha256`;
-`ECO_START=COMMIT ECO_START_NAME=NAME` names another release, and
-`DESIGN=loddon_tbb_dual` the derivative, which has no default start.
+`make start` rebuilds release 2.1 (commit 8c309d9, tag `v2.1`) from its
+commit and compares its DEF with the checksum in
+`runs/release_2.1.def.sha256` (`runs/release_2.1_loddon_tbb_dual.def.sha256`
+with `DESIGN=loddon_tbb_dual`); `ECO_START=COMMIT ECO_START_NAME=NAME` names
+another release. The 2.1 default has not yet been run through `make start`;
+releases 1.3 and 2.0 were rebuilt with their checksums at 35019dd
+(runs/release_2.1.rst).
 
 ## Known limitations
 
