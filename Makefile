@@ -28,7 +28,10 @@ endif
 $(shell mkdir -p $(BUILD))
 
 # Kit views
+# PDK_ROOT is exported, since the unit benches' file lists and the SRAM energy deck read it
+# from the environment, which CI may start without it.
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
