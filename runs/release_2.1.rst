@@ -143,3 +143,26 @@ ECO_START_NAME=2.0 start`` and the same with ``DESIGN=loddon_tbb_dual``.
 Each gave ``loddon_tbb/final.def: OK`` against its committed checksum and
 ``compare: 23 of 23 figures within tolerance``; each build took about six
 minutes and its sign-off figures about 14.
+
+Release 2.1 as the ECO start
+----------------------------
+
+At c8e2ad2, where the ECO flow's default start became release 2.1, in a
+checkout with an empty build folder, ``make start`` and ``make
+DESIGN=loddon_tbb_dual start`` side by side. Each rebuilt commit 8c309d9
+(tag ``v2.1``) and gave ``loddon_tbb/final.def: OK`` against
+``runs/release_2.1.def.sha256`` and
+``runs/release_2.1_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
+figures within tolerance, 23 equal at the record's precision``. The builds
+took 155 and 172 s, the sign-off figures 296 and 311 s.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at 4c76b6d, started by ``env -i`` with only
+``PATH`` and an empty ``HOME``, passed every step (``loddon_tbb: 7 passed,
+0 failed``, ``loddon_tbb_dual: 3 passed, 0 failed``) in 699 s on 15 cores
+with nothing else heavy running. The same run at c8e2ad2 had failed
+``ci-unit``: without ``PDK_ROOT`` in the environment, the unit benches'
+file lists named the SRAM models under ``/sky130A``. 4c76b6d exports the
+Makefile's ``PDK_ROOT``.

@@ -67,9 +67,11 @@ clock energy, which the views charge on every edge; their fall is an upper
 bound on the saving. By the estimate the saving in tracking in wide is
 3.92 mW on `loddon_tbb` and 3.56 mW on the derivative (goal 3.52 mW).
 
-The derivative misses four of its 2.1 goals: insertion at ss in wide and
-cruise (3.467 and 3.426 ns against 3.407), skew at ss (0.451 against 0.45 ns)
-and hold at ff in shift (+0.011 against +0.05 ns). New targets:
+The derivative misses six of its 16 goals in 2.1: insertion at ss in wide
+and cruise (3.467 and 3.426 ns against 3.407), skew at ss in every mode
+(0.451 against 0.45 ns) and hold at ff in shift (+0.011 against +0.05 ns).
+CI passed at 4c76b6d in 699 s, started with a bare environment and an empty
+home folder (runs/release_2.1.rst). New targets:
 `make sram-energy` (the SRAM clock energy in the circuit simulator, outside
 CI) and `make sram-timing` (part of `make checks`).
 
@@ -289,8 +291,8 @@ history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
 commit and compares its DEF with the checksum in
 `runs/release_2.1.def.sha256` (`runs/release_2.1_loddon_tbb_dual.def.sha256`
 with `DESIGN=loddon_tbb_dual`); `ECO_START=COMMIT ECO_START_NAME=NAME` names
-another release. The 2.1 default has not yet been run through `make start`;
-releases 1.3 and 2.0 were rebuilt with their checksums at 35019dd
+another release. The 2.1 default was rebuilt for both designs with its
+checksums at c8e2ad2, and releases 1.3 and 2.0 at 35019dd
 (runs/release_2.1.rst).
 
 ## Known limitations
