@@ -89,5 +89,10 @@ set spare_flop_pin_load 1.7
 # Repair margins (flow/settings.tcl, Clock tree and repair). Against the extracted layout the
 # routed estimate reads setup about 0.45 ns low: at 0.05 the 2.1 layout came out at +0.885 ns
 # setup in wide at ss, short of the +1.0 ns goal. At 0.30 it is +1.06 ns; at 0.60 it was
-# +1.77 ns, with 3.494 ns of insertion, 6 ps inside the limit.
+# +1.77 ns, with 3.494 ns of insertion, 6 ps inside the limit. The estimate also reads hold
+# about 0.09 ns high: at a hold margin of 0.10 (release 2.1) a ring input held +0.011 ns in
+# shift at ff at sign-off, under the +0.05 ns goal. At 0.15, as on loddon_tbb, sign-off's
+# slack check read +0.139 ns and setup +1.357 ns, with the tree's skew at ss 0.461 ns against
+# 0.451 and the cells' power in tracking unchanged (runs/clock_tree_2.1.rst).
 set setup_margin 0.30
+set hold_margin 0.15

@@ -110,3 +110,62 @@ the trunk place, whose net carries 374 fF over 1.7 mm of wire
 transform group was also the latest, at 3.407 ns, through another leaf;
 the placement of the new netlist moved it 0.06 ns later. Its margin to the
 3.5 ns limit is 33 ps.
+
+Derivative trials after release 2.1
+-----------------------------------
+
+Each trial rebuilt the derivative from synthesis at c8e2ad2 with one
+change, in a build folder of its own, and was read with ``make check-tree``
+on the flow's extracted layout. The rebuilt 2.1 settings gave the released
+DEF checksum and the figures above. Slacks are sign-off's slack check run
+alone on the trial's layout (``signoff run ... --only slack``); cells'
+power is ``make check-power``. The 2.1 layout: 3.467 / 0.451 ns, setup
++1.184, hold +0.011 ns, cells' power in tracking 12.77 / 9.42 mW, 62 spare
+flip-flops clocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Insertion / skew at ss, wide (ns)
+     - Setup wide ss / hold ff (ns)
+     - Cells' power, tracking wide / cruise (mW)
+     - Result
+   * - the transform gate's branch shares weighed by the wire from the gate
+       to each share (feeder-weighted split, cut in the middle half)
+     - 3.472 / 0.462
+     - not run
+     - not run
+     - dropped: the branch loads went from 125 to 379 fF to 163 to 373 fF;
+       the latest sink stayed on the heaviest branch (1,753 um)
+   * - the same, cut anywhere
+     - 3.470 / 0.471
+     - not run
+     - not run
+     - dropped: 172 to 382 fF, the far share kept its eight leaves
+   * - hold margin 0.15 ns
+     - 3.462 / 0.461
+     - +1.357 / +0.139
+     - 12.77 / 9.42
+     - kept for the next derivative layout: hold and setup goals met, power
+       unchanged, skew 10 ps worse
+   * - hold margin 0.15 ns, pad threshold 0.27 ns
+     - 3.475 / 0.431
+     - +1.864 / +0.118
+     - 12.83 / 9.47
+     - dropped: skew goal met, but both tracking power goals missed
+       (12.833 and 9.473 mW against 12.79 and 9.466, release 2.0's plus
+       2%); 58 spare flip-flops clocked
+   * - hold margin 0.15 ns, pad threshold 0.25 ns
+     - 3.474 / 0.419
+     - flow's estimate +1.948 / +0.076
+     - not run
+     - dropped: 49 spare flip-flops clocked in place of 62
+
+The latest sink stays a transform leaf in every trial, at the end of a
+1.7 mm branch net from the eight drivers beside the transform gate at the
+trunk place. The gate takes its clock at 1.28 ns through the root net
+(434 fF over 2.4 mm from the clock pins in the south-west corner, 0.72 ns
+of slew at the gate), and moving either the gate or its drivers toward its
+sinks puts that wire on the gate's own output. None of the trials meets
+the insertion goal of 3.407 ns.
