@@ -13,7 +13,7 @@ daisy-chained register ring. The core clock comes from a glitch-free mux, on
 the test clock.
 
 The repository builds two designs from the same RTL. `loddon_tbb` has one
-radix-2 butterfly and is release 1.3's layout. `loddon_tbb_dual` has two,
+radix-2 butterfly, on release 1.3's outline. `loddon_tbb_dual` has two,
 which halve the transform and double the rate hypotheses per capture block, on
 an outline 2% larger. A chip holds one of the two, so both are the block
 `loddon_tbb` at their pins; `make DESIGN=loddon_tbb_dual` builds the
@@ -32,6 +32,14 @@ design, and every own check passed on both. In the same checkout `signoff
 run signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
 (runs/release_2.1.rst). `signoff/pending` is empty. The RTL of record is
 `rtl/`, with `rtl/config/` setting the butterfly count of each design.
+
+After release 2.1 the derivative's flow repairs hold with a 0.15 ns margin,
+as `loddon_tbb`'s does, since release 2.1's derivative holds only +0.011 ns
+at ff in shift. A trial of that change read +0.139 ns of hold and +1.357 ns
+of setup at sign-off's slack check, with the cells' power unchanged
+(runs/clock_tree_2.1.rst). So `make DESIGN=loddon_tbb_dual` at the head
+builds a derivative layout that differs from release 2.1's, and the tables
+below stay release 2.1's until that layout's sign-off is recorded.
 
 ### Release 2.1 figures
 
