@@ -276,8 +276,9 @@ def main():
         path = routed["paths"][group]
         kinds = [row["kind"] for row in path]
         above = next(row for row in reversed(path) if row["kind"] in ("root", "trunk", "tap"))
-        branch = next(row for row in path if row["kind"] == "branch")
-        leaf = next(row for row in path if row["kind"] == "leaf")
+        # An SRAM port gate takes the place of its pin's leaf, so its group's path has no leaf
+        branch = next((row for row in path if row["kind"] == "branch"), None)
+        leaf = next((row for row in path if row["kind"] == "leaf"), None)
         gated = "gate" in kinds
         rows.append([label(group), item["sinks"],
                      f"{item['sink_x1'] - item['sink_x0']:.0f} x {item['sink_y1'] - item['sink_y0']:.0f}",
@@ -285,7 +286,9 @@ def main():
                      place(item["gate_x"], item["gate_y"]) if gated else "-",
                      f"{item['gate_to_centroid_um']:.0f}" if gated else "-",
                      f"{above['kind']} ({place(above['x'], above['y'])})",
-                     place(branch["x"], branch["y"]), place(leaf["x"], leaf["y"]), place(path[-1]["x"], path[-1]["y"])])
+                     place(branch["x"], branch["y"]) if branch else "-",
+                     place(leaf["x"], leaf["y"]) if leaf else "- (gate in its place)",
+                     place(path[-1]["x"], path[-1]["y"])])
     write(table("Sink box and centroid against the gate and its drivers, routed",
                 ["group", "sinks", "box", "centroid", "gate", "gate to centroid", "fed from", "branch", "latest leaf",
                  "latest sink"], rows))
