@@ -1891,7 +1891,10 @@ short test can reach.
   relaxation, which holds only for positive requirements, so the SRAM hold
   requirement's 10% is written as hold uncertainty at the SRAM clock pins
   (section Clocks), correct only while every hold value of the views is
-  negative.
+  negative. Tried again with sign-off 1.6d on the derivative's release 2.1
+  layout, ``-early -cell_check 0.90`` on the SRAM cells in place of the
+  uncertainty still fails the constraint check in every mode ("the derate
+  helps, by 10%").
 * ``make check-abort`` ends acquisition in the middle of a transform with
   the real FFT engine, by each kind of APPLY, and in a dechirp pass by an
   abort, at either butterfly count, but not in a dechirp pass by a load, a

@@ -344,3 +344,25 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.549 / 0.603 (cells)
      - release_2.1.rst
+
+   * - clean make signoff from a fresh clone, both designs (release 2.1)
+     - 35019dd
+     - SIGNOFF PASS, 31 passed each, faults 21 of 21 and 8 of 8; release runs 32 passed
+     - +1.451 / +1.184
+     - 0
+     - +0.131 / +0.011 (shift, ff)
+     - see the release record
+     - 0
+     - 0.549 / 0.603 (cells)
+     - release_2.1.rst
+
+   * - derivative trials after 2.1: feeder-weighted branch split (two), hold margin 0.15, hold margin with pad thresholds 0.27 and 0.25
+     - c8e2ad2 + settings
+     - routed, make check-tree; sign-off slack and check-power on two
+     - +1.357 (hold margin 0.15) / +1.864 (with pads at 0.27)
+     - 0
+     - +0.139 / +0.118 (ff)
+     - not read
+     - 0 (router)
+     - not read
+     - clock_tree_2.1.rst (insertion 3.462 to 3.475 ns in every trial)
