@@ -380,8 +380,9 @@ sections above holds for it, except what this section gives.
 * The met5 straps run across the new width, and the chip grid must feed both
   ends of every one, at the points in
   ``signoff/loddon_tbb_dual.power_sources.toml``.
-* The block has fourteen clock gates on ``clk_core``, two of them for the
-  second butterfly on the same enables as the first unit's. Scan has eight
+* The block has 28 clock gates on ``clk_core``: 14 on register groups, two
+  of them for the second butterfly on the same enables as the first unit's,
+  and 14 on the SRAM ports as in ``loddon_tbb``. Scan has eight
   chains as in ``loddon_tbb``, with more flops each.
 * Port timing meets the budgets of section Port budgets, which sign-off's
   port checks and ``make check-model`` on the derivative's views (280 of 280
@@ -398,7 +399,7 @@ sections above holds for it, except what this section gives.
        - Current at 1.80 V (mA)
        - IR drop, VPWR / VGND
      * - acquisition, wide
-       - 82.7
+       - 82.6
        - 22.3
        - 60.4
        - 46
@@ -416,7 +417,8 @@ sections above holds for it, except what this section gives.
        - 36
        - 0.24% / 0.24%
 
-  These are release 2.1's figures (runs/power_2.1.rst). In tracking the
+  These are release 2.2's figures (runs/release_2.2.rst); release 2.1's
+  differ by at most 0.04 mW (runs/power_2.1.rst). In tracking the
   second butterfly's gates are shut with the rest of the acquisition
   engine, so the cells' power is close to ``loddon_tbb``'s (12.5 and
   9.3 mW). In acquisition it is 22.3 mW against ``loddon_tbb``'s 19.0 mW,
@@ -425,8 +427,29 @@ sections above holds for it, except what this section gives.
   cause, not checked against the power check's window.
 
 * The spare groups are those of section Spare cells, 170 of them on the
-  derivative's grid, and 61 hold a spare flip-flop on a gated leaf by the
-  same rules (runs/clock_tree_2.0.rst).
+  derivative's grid, and 62 hold a spare flip-flop on a gated leaf by the
+  same rules in releases 2.1 and 2.2 (61 in 2.0, runs/clock_tree_2.0.rst).
+
+Release 2.2
+===========
+
+Release 2.2 is a new layout of the derivative only. ``loddon_tbb`` is
+release 2.1's layout, and its files are unchanged. The derivative is a
+drop-in replacement for its release 2.1: ports, pin shapes, pin order, the
+outline and the power feed points are unchanged, and so are the RTL and the
+synthesized netlist.
+
+* The derivative's flow repairs hold with a 0.15 ns margin in place of
+  0.10 ns. Its worst hold at ff is +0.139 ns (2.1: +0.011 ns, at a ring
+  input in shift) and setup in wide at ss +1.357 ns (2.1: +1.184 ns).
+* Its GDS, netlist, SPEF files, LEF abstract (antenna figures only) and
+  Liberty models are new, and its hand-off SDCs name other registers as
+  reference pins for the ring and downlink port budgets, since those are
+  chosen from the routed layout. The budgets themselves are unchanged, and
+  ``make check-model`` gives 280 of 280 port timings.
+* ``clk_core`` insertion at ss is 3.462 ns (2.1: 3.467 ns) with 0.461 ns
+  of skew (0.451 ns), within the 3.5 and 0.6 ns bars.
+* Power by activity differs from 2.1's by at most 0.04 mW.
 
 Release 2.1
 ===========

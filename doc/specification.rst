@@ -1867,21 +1867,26 @@ short test can reach.
   That run lets the new rate start at a step up to 16 cycles before the
   first edge of the new clock, so a step gained that close before a
   switch would pass as an early rate change. It tries one switch timing.
-* Only 50 of the 169 spare groups keep their flip-flop (61 of 170 on the
-  derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
+* Only 53 of the 169 spare groups keep their flip-flop in releases 2.1 and
+  2.2 (62 of 170 on the derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
   latest sink within 120 um. The west and east edges and the row above the
   SRAMs have none.
 * The clock-tree insertion margin at ss is 0.16 ns in ``loddon_tbb``, at
   the configuration settings registers, and about 0.07 ns of it moves with
   the placement. A change that moves flops under a gate in place of a tap,
   or the gate, needs ``make check-tree`` before anything else. The
-  derivative keeps 33 ps (3.467 ns, at a transform leaf fed by a long
-  branch net beside the gate at the trunk place) and 0.451 ns of skew,
-  missing release 2.1's goals of 3.407 and 0.45 ns
-  (runs/clock_tree_2.1.rst).
-* The derivative's hold at ff in shift is +0.011 ns at a ring input,
-  against release 2.1's goal of +0.05 ns; its flow repairs hold with a
-  0.10 ns margin where ``loddon_tbb``'s uses 0.15 ns (runs/release_2.1.rst).
+  derivative keeps 38 ps in release 2.2 (3.462 ns, at a transform leaf fed
+  by a long branch net beside the gate at the trunk place) and 0.461 ns of
+  skew, missing the goals of 3.407 and 0.45 ns; five trials against that
+  leaf are in runs/clock_tree_2.1.rst.
+* Release 2.1's derivative held +0.011 ns at ff in shift, at a ring input,
+  against the goal of +0.05 ns, since its flow repaired hold with a 0.10 ns
+  margin. Release 2.2 repairs it with 0.15 ns, as ``loddon_tbb`` does, and
+  holds +0.139 ns (runs/release_2.2.rst).
+* The derivative's cells' power in tracking in wide is 0.23 mW over
+  release 2.0's. It lies in the clock part, 0.15 mW of it in the
+  ``clk_core`` tree (gates, pads and leaves); the other 0.12 mW was not
+  split, since the power run gives no power by pin (runs/release_2.2.rst).
 * The SRAM clock energy that decides the SRAM gates is an estimate from
   the kit's transistor netlists without parasitics, for the control logic
   and input flops only (runs/sram_energy_2.1.rst). A read and a write were

@@ -366,3 +366,14 @@ estimate (typical-only Liberty with a 10% derate).
      - 0 (router)
      - not read
      - clock_tree_2.1.rst (insertion 3.462 to 3.475 ns in every trial)
+
+   * - clean make signoff from a fresh clone, both designs (release 2.2: the derivative with hold margin 0.15)
+     - 35c5be0
+     - SIGNOFF PASS, 31 passed each, faults 21 of 21 and 8 of 8, every own check
+     - +1.451 / +1.357
+     - 0
+     - +0.131 / +0.139 (ff)
+     - see the release record
+     - 0
+     - 0.549 / 0.601 (cells)
+     - release_2.2.rst

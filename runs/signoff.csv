@@ -29,19 +29,19 @@ loddon_tbb_dual,bench_max_phase_error_deg,0.176
 loddon_tbb_dual,bench_min_core_pulse_ns,6.41
 loddon_tbb_dual,bench_sweep_cycles,50465
 loddon_tbb_dual,bench_transport_cycles,13
-loddon_tbb_dual,cell_area_um2,602509
-loddon_tbb_dual,cells_power_mw,22.296
+loddon_tbb_dual,cell_area_um2,600780
+loddon_tbb_dual,cells_power_mw,22.256
 loddon_tbb_dual,core_area_um2,4.74932e+06
 loddon_tbb_dual,die_area_um2,4.84387e+06
 loddon_tbb_dual,excepted_endpoints,43448
 loddon_tbb_dual,exceptions,35
 loddon_tbb_dual,fft_cycles_per_butterfly_pair,2630
-loddon_tbb_dual,hold_slack_ns,0.010705
+loddon_tbb_dual,hold_slack_ns,0.139394
 loddon_tbb_dual,hypotheses_per_butterfly,8
 loddon_tbb_dual,max_delays_ns,207.69
 loddon_tbb_dual,period_ns,12.82
-loddon_tbb_dual,power_mw,82.6857
-loddon_tbb_dual,setup_slack_ns,1.18375
+loddon_tbb_dual,power_mw,82.6454
+loddon_tbb_dual,setup_slack_ns,1.3567
 loddon_tbb_dual,synth_cells,48607
 loddon_tbb_dual,timed_endpoints,73902
-loddon_tbb_dual,wire_length_um,3.00977e+06
+loddon_tbb_dual,wire_length_um,3.01746e+06
