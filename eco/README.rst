@@ -19,13 +19,13 @@ Variable            Meaning
 ``ECO_SCOPE``       The instance that the patch changes
 ==================  =======================================================
 
-The start is release 1.3 unless the command names another, so that
-``make start`` alone rebuilds release 1.3 from its commit (e0598cf, tag
-``v1.3``) and checks it. From release 1.3 some spare groups hold a clocked
-flip-flop, and the integration notes (section Spare cells) say how an ECO
-uses one. The derivative has no default start: ``make DESIGN=loddon_tbb_dual
-start`` needs ``ECO_START`` and ``ECO_START_NAME``, and compares its DEF
-with ``runs/release_NAME_loddon_tbb_dual.def.sha256``. The one ECO so far is release 1.1's ramp change on
+The start is release 2.2 for either design unless the command names
+another, so that ``make start`` alone rebuilds release 2.2 from its commit
+(f0b3cc5, tag ``v2.2``) and checks its DEF against
+``runs/release_2.2.def.sha256``; with ``DESIGN=loddon_tbb_dual`` it checks
+against ``runs/release_2.2_loddon_tbb_dual.def.sha256``. From release 1.3
+some spare groups hold a clocked flip-flop, and the integration notes
+(section Spare cells) say how an ECO uses one. The one ECO so far is release 1.1's ramp change on
 release 1.0. It is kept as the flow's
 worked example, and CI runs it through global route:
 

@@ -2,11 +2,11 @@
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
 # where NAME is ECO_START_NAME (runs/release_NAME_loddon_tbb_dual.def.sha256 for the
-# derivative). make start rebuilds it and compares. By default the start is release 2.1
-# (tag v2.1) for either design.
+# derivative). make start rebuilds it and compares. By default the start is release 2.2
+# (tag v2.2) for either design.
 
-ECO_START ?= 8c309d987ee41e967005b8b593147fcebf86a1d9
-ECO_START_NAME ?= 2.1
+ECO_START ?= f0b3cc53dd53952bcd8c38a27d8e2d4aa1c85d43
+ECO_START_NAME ?= 2.2
 RELEASE_COMMIT := $(ECO_START)
 RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src

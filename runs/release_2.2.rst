@@ -141,3 +141,14 @@ The final DEFs of that run have the checksums in
 ``runs/release_2.2_loddon_tbb_dual.def.sha256``. The routed picture of the
 derivative is runs/pictures/routed_dual.png, from that run's
 ``layout_routed.png``; ``loddon_tbb``'s picture is byte for byte 2.1's.
+
+Release 2.2 as the ECO start
+----------------------------
+
+With the ECO flow's default start set to release 2.2 (commit f0b3cc5, tag
+``v2.2``), ``make start`` and ``make DESIGN=loddon_tbb_dual start`` side by
+side in the working checkout each rebuilt that commit and gave
+``loddon_tbb/final.def: OK`` against ``runs/release_2.2.def.sha256`` and
+``runs/release_2.2_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
+figures within tolerance, 23 equal at the record's precision``. The builds
+took 158 and 174 s, the sign-off figures 263 and 282 s.

@@ -29,7 +29,7 @@ checksum). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
 at 35c5be0 gave SIGNOFF PASS for each design (31 checks each) and every own
 check passed on both; in the same checkout `signoff run signoff/NAME.toml
 --release` gave SIGNOFF PASS for each, with 32 checks (runs/release_2.2.rst).
-`signoff/pending` is empty.
+Release 2.2 is commit f0b3cc5 (tag `v2.2`). `signoff/pending` is empty.
 
 **Release 2.1 gates the SRAM clocks of both designs.** Each SRAM port has
 its own clock gate (26 gates in `loddon_tbb`, 28 in the derivative), after a
@@ -40,7 +40,7 @@ release 2.0's. One `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout at 35019dd, with an empty build folder, gave SIGNOFF PASS for each
 design, and every own check passed on both. In the same checkout `signoff
 run signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
-(runs/release_2.1.rst). `signoff/pending` is empty. The RTL of record is
+(runs/release_2.1.rst). Release 2.1 is commit 8c309d9 (tag `v2.1`). The RTL of record is
 `rtl/`, with `rtl/config/` setting the butterfly count of each design.
 
 ### Release 2.2 figures
@@ -302,13 +302,13 @@ release 1.0's layout with the ramp ECO, signed off at 845c8cf
 (runs/release_1.1.rst). Its `make signoff` rebuilds 1.0 from that commit's
 history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
 `v1.0`), signed off at a36ba54 (runs/release_1.0.rst). In this tree
-`make start` rebuilds release 2.1 (commit 8c309d9, tag `v2.1`) from its
+`make start` rebuilds release 2.2 (commit f0b3cc5, tag `v2.2`) from its
 commit and compares its DEF with the checksum in
-`runs/release_2.1.def.sha256` (`runs/release_2.1_loddon_tbb_dual.def.sha256`
+`runs/release_2.2.def.sha256` (`runs/release_2.2_loddon_tbb_dual.def.sha256`
 with `DESIGN=loddon_tbb_dual`); `ECO_START=COMMIT ECO_START_NAME=NAME` names
-another release. The 2.1 default was rebuilt for both designs with its
-checksums at c8e2ad2, and releases 1.3 and 2.0 at 35019dd
-(runs/release_2.1.rst).
+another release. Release 2.1 (commit 8c309d9, tag `v2.1`) was rebuilt for
+both designs with its checksums at c8e2ad2, and releases 1.3 and 2.0 at
+35019dd (runs/release_2.1.rst).
 
 ## Known limitations
 
