@@ -832,8 +832,8 @@ run has passed is recorded in runs/, not here.
        in the derivative against a transform leaf at 3.467 ns). Sixteen
        branch drivers beside each gate in place of eight were tried on the
        derivative and dropped (3.557 ns at the trial before pads).
-     - ``make check-tree`` and ``make tree-breakdown`` on both designs
-       (runs/clock_tree_2.1.rst)
+     - ``make check-tree`` and the tree breakdown's tables on both designs
+       (runs/clock_tree_2.1.rst; the record script failed on them, row 88)
    * - 84
      - The dechirp unit bench compared products with ``!=``, which passes
        when a product is unknown.
@@ -864,3 +864,29 @@ run has passed is recorded in runs/, not here.
      - After repair the route stage gives a buffer to every input port that
        meets logic (clock pins and kept nets apart, as at placement).
      - sign-off's electrical check on both designs
+   * - 88
+     - ``make tree-breakdown`` stopped on every 2.1 layout: an SRAM port
+       gate takes its pin's leaf place, so that group's latest path has no
+       leaf, and the record script expected one. Only the Tcl tables were
+       read for release 2.1, and no 2.1 tree record was written.
+     - low
+     - The script shows no leaf for such a group, and each design's
+       ``designs/DESIGN.mk`` names its next record.
+     - runs/tree_2.1.rst and runs/tree_2.2_dual.rst, written from the
+       clean sign-off at 35c5be0
+   * - 89
+     - Release 2.1's derivative repaired hold with a 0.10 ns margin and held
+       +0.011 ns at ff in shift, at a ring input, under the +0.05 ns goal;
+       row 85 had raised only ``loddon_tbb``'s margin.
+     - medium
+     - Release 2.2 repairs the derivative's hold with 0.15 ns too.
+     - sign-off's slack check (+0.139 ns) and ``make goals``
+       (runs/release_2.2.rst)
+   * - 90
+     - CI started with a bare environment failed ``ci-unit``: the unit
+       benches' file lists read ``PDK_ROOT`` from the environment, which the
+       Makefile set but did not export.
+     - low
+     - The Makefile exports ``PDK_ROOT``.
+     - ``.ci/run`` under ``env -i`` with an empty home folder
+       (runs/release_2.1.rst, section CI)

@@ -106,7 +106,7 @@ mode at ss and ff. ``loddon_tbb`` meets its insertion and skew goals. The
 derivative misses both, skew by 1 ps: its latest sink is a transform leaf at (2545,
 1263) um, fed by one of the eight clkbuf_16 beside the transform gate at
 the trunk place, whose net carries 374 fF over 1.7 mm of wire
-(``make tree-breakdown`` on the first routed layout). In 2.0 the
+(the tree breakdown's tables on the first routed layout). In 2.0 the
 transform group was also the latest, at 3.407 ns, through another leaf;
 the placement of the new netlist moved it 0.06 ns later. Its margin to the
 3.5 ns limit is 33 ps.
