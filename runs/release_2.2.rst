@@ -152,3 +152,10 @@ side in the working checkout each rebuilt that commit and gave
 ``runs/release_2.2_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
 figures within tolerance, 23 equal at the record's precision``. The builds
 took 158 and 174 s, the sign-off figures 263 and 282 s.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at e100824, started by ``env -i`` with only
+``PATH`` and an empty ``HOME``, passed every step (``loddon_tbb: 7 passed,
+0 failed``, ``loddon_tbb_dual: 3 passed, 0 failed``) in 611 s on 15 cores.

@@ -85,8 +85,8 @@ in every mode (0.461 against 0.45 ns; 0.451 in 2.1). Its latest sink is a
 transform leaf at the end of a 1.7 mm branch net; runs/clock_tree_2.1.rst
 has five trials against it, none of which met the insertion goal. Release
 2.1's derivative missed hold at ff in shift too (+0.011 against +0.05 ns).
-CI passed at 4c76b6d in 699 s, started with a bare environment and an empty
-home folder (runs/release_2.1.rst). New targets:
+CI passed at e100824 in 611 s, started with a bare environment and an empty
+home folder (runs/release_2.2.rst). New targets:
 `make sram-energy` (the SRAM clock energy in the circuit simulator, outside
 CI) and `make sram-timing` (part of `make checks`).
 
