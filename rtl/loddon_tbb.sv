@@ -74,9 +74,14 @@ module loddon_tbb #(
   assign scan_out = 8'd0;
 
   // Resets
-  // Each side of a crossing is held in reset by either raw reset, so both sides
-  // restart together. The ring crossing's core side is the exception: it takes a
-  // ring reset only through its request synchronizer, to apply settings whole.
+  // Each side of a crossing is also held in reset by the other side's reset, so both sides
+  // restart together. That reset enters the side's synchronizer as data and asserts on the
+  // side's own clock, because each side holds registers that it does not clear (the ADC drop
+  // count, the front end's gap count, the ring node's frame state, the turnaround's pending
+  // word). An ADC reset clears the FIFO's write pointer at once and reaches the read side
+  // through a first stage on the falling edge, so the read side is in reset by the edge at
+  // which the write pointer's synchronizer can show the jump to zero. The ring crossing's core
+  // side takes a ring reset only through its request synchronizer, to apply settings whole.
   logic core_rst_n;
   logic adc_rst_n;
   logic fifo_write_rst_n;
@@ -87,59 +92,69 @@ module loddon_tbb #(
   logic dac_rst_n;
 
   reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n)
   );
 
   reset_sync u_rst_adc (
-    .clk       (clk_adc_int),
-    .rst_in_n  (rst_adc_n),
-    .test_mode (test_mode),
-    .rst_out_n (adc_rst_n)
+    .clk        (clk_adc_int),
+    .rst_in_n   (rst_adc_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (adc_rst_n)
   );
 
   reset_sync u_rst_fifo_wr (
-    .clk       (clk_adc_int),
-    .rst_in_n  (rst_adc_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_write_rst_n)
+    .clk        (clk_adc_int),
+    .rst_in_n   (rst_adc_n),
+    .rst_sync_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (fifo_write_rst_n)
   );
 
-  reset_sync u_rst_fifo_rd (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_adc_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_read_rst_n)
+  reset_sync #(
+    .FALLING_FIRST (1'b1)
+  ) u_rst_fifo_rd (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (rst_adc_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (fifo_read_rst_n)
   );
 
   reset_sync u_rst_ring (
-    .clk       (clk_ring_int),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_n)
+    .clk        (clk_ring_int),
+    .rst_in_n   (rst_ring_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_rst_n)
   );
 
   reset_sync u_rst_ring_crossing (
-    .clk       (clk_ring_int),
-    .rst_in_n  (rst_ring_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_crossing_rst_n)
+    .clk        (clk_ring_int),
+    .rst_in_n   (rst_ring_n),
+    .rst_sync_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_crossing_rst_n)
   );
 
   reset_sync u_rst_dac_crossing (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_dac_n),
-    .test_mode (test_mode),
-    .rst_out_n (dac_crossing_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (rst_dac_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (dac_crossing_rst_n)
   );
 
   reset_sync u_rst_dac (
-    .clk       (clk_dac_int),
-    .rst_in_n  (rst_dac_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (dac_rst_n)
+    .clk        (clk_dac_int),
+    .rst_in_n   (rst_dac_n & rst_core_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (dac_rst_n)
   );
 
   // ADC port and FIFO

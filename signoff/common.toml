@@ -122,7 +122,48 @@ from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "in test mode every reset synchronizer is bypassed by its pin, which the tester holds inactive while shifting"
 
+# Reset assertion
+# A pin may clear a reset synchronizer at once only where every register that the
+# synchronizer's output reaches is cleared by that pin too. Elsewhere the pin enters the
+# synchronizer's first stage as data, so that its assertion is synchronous to that side.
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_adc_n", "rst_dac_n", "rst_ring_n"]
-reason = "each reset pin reaches only reset synchronizers, which release on the clock of the domain they reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage*", "u_rst_fifo_rd.stage*", "u_rst_dac_crossing.stage*", "u_rst_dac.stage*"]
+reason = "the core reset clears at once the core, the FIFO's read side and the core side of the downlink crossing, all on clk_core, and the whole downlink domain; each synchronizer releases on the clock of the logic it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_rst_adc.stage*", "u_rst_fifo_wr.stage*"]
+reason = "the ADC reset clears at once the ADC port, its drop count and the FIFO's write side, the whole clk_adc domain; each synchronizer releases on clk_adc"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dac_n"]
+to = ["u_rst_dac.stage*"]
+reason = "the downlink reset clears at once the whole clk_dac domain and releases on clk_dac"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stage*", "u_rst_ring_crossing.stage*"]
+reason = "the ring reset clears at once the whole clk_ring domain, the ring side of the core crossing included; each synchronizer releases on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_rst_fifo_wr.stage1", "u_rst_ring_crossing.stage1"]
+reason = "a core reset enters the reset synchronizers of the FIFO's write side and of the ring crossing's ring side as data, so it asserts there on clk_adc and clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_adc_n"]
+to = ["u_rst_fifo_rd.stage1"]
+reason = "an ADC reset enters the reset synchronizer of the FIFO's read side as data, so it asserts there on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_dac_n"]
+to = ["u_rst_dac_crossing.stage1"]
+reason = "a downlink reset enters the reset synchronizer of the downlink crossing's core side as data, so it asserts there on clk_core"
