@@ -110,6 +110,7 @@ module acq_sequencer #(
   multiply_t   multiply_step;
   logic        acquiring;
   logic        restart;
+  logic        start_load;
   logic        mode_capture;
   logic [4:0]  limit;
   logic [4:0]  issued;
@@ -213,6 +214,7 @@ module acq_sequencer #(
       have_best <= 1'b0;
       sweep_count <= '0;
       wait_count <= '0;
+      start_load <= 1'b0;
       capture_start <= 1'b0;
       dechirp_start <= 1'b0;
       dechirp_fill <= 1'b0;
@@ -248,17 +250,26 @@ module acq_sequencer #(
         state <= IDLE;
       end else if (acq_abort) begin
         loop_enable <= 1'b0;
+        start_load <= 1'b0;
         state <= IDLE;
       end else if (loop_state_load) begin
         loop_enable <= 1'b1;
+        start_load <= 1'b0;
         state <= TRACK;
       end else if (restart) begin
         loop_enable <= 1'b0;
+        start_load <= 1'b1;
         state <= START;
       end else begin
         case (state)
+          // The integrators take CENTER_FREQ and rate 0 in the first cycle, while the capture
+          // waits for a dechirp pass that still reads the capture buffers.
           START: begin
             mode_capture <= mode_cruise;
+            start_load <= 1'b0;
+            if (start_load) begin
+              loop_load <= 1'b1;
+            end
             if (!dechirp_busy) begin
               loop_load <= 1'b1;
               flush <= 1'b1;
@@ -322,6 +333,7 @@ module acq_sequencer #(
               wait_count <= '0;
               state <= PHASE;
             end else begin
+              start_load <= 1'b1;
               state <= START;
             end
           end

@@ -166,7 +166,7 @@ module config_regs #(
       load_freq <= '0;
       load_rate <= '0;
       load_phase <= '0;
-    end else if (apply_now && apply_command[1]) begin
+    end else if (apply_now && apply_command[1] && !apply_command[3]) begin
       load_freq <= held_load_freq;
       load_rate <= held_load_rate;
       load_phase <= held_load_phase;
@@ -184,7 +184,7 @@ module config_regs #(
     end else begin
       settings_applied <= apply_now & apply_command[0];
       mode_change <= apply_now & apply_command[0] & (held_mode_cruise != mode_cruise);
-      state_load <= apply_now & apply_command[1];
+      state_load <= apply_now & apply_command[1] & !apply_command[3];
       acquisition_start <= apply_now & apply_command[2];
       acquisition_abort <= apply_now & apply_command[3];
     end

@@ -336,6 +336,7 @@ module loddon_tbb #(
     .err_valid       (pd_valid & ~pd_from_sequencer),
     .err             (pd_phase),
     .transport_start (loop_valid),
+    .squash          (front_end_flush),
     .load            (loop_load),
     .load_freq       (loop_load_freq),
     .load_rate       (loop_load_rate),

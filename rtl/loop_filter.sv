@@ -19,6 +19,7 @@ module loop_filter (
   input  logic               err_valid,
   input  logic signed [15:0] err,
   input  logic               transport_start,
+  input  logic               squash,
   input  logic               load,
   input  logic        [47:0] load_freq,
   input  logic        [47:0] load_rate,
@@ -164,6 +165,7 @@ module loop_filter (
   end
 
   // transport delay from the phase detector input to the frequency update
+  // A squash of the phase detector drops the sample being timed, so it ends the count.
   logic [7:0] transport_count;
   logic [7:0] transport_total;
 
@@ -172,7 +174,7 @@ module loop_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_busy <= 1'b0;
-    end else if (load | ~enable) begin
+    end else if (load | squash | ~enable) begin
       transport_busy <= 1'b0;
     end else if (transport_busy & update) begin
       transport_busy <= 1'b0;

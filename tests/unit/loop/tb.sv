@@ -154,6 +154,7 @@ module tb;
     .err_valid       (pd_valid & ~pd_seq),
     .err             (pd_phase),
     .transport_start (loop_valid),
+    .squash          (stimulus.squash),
     .load            (stimulus.load),
     .load_freq       (stimulus.load_freq),
     .load_rate       (stimulus.load_rate),
