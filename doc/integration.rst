@@ -152,8 +152,9 @@ pin.
      - ``test_clk``
      - Shift at 20 MHz only, 10 ns input and output delay. In wide and
        cruise the chip holds ``scan_en`` at 0, and the block's
-       constraints bound ``scan_in`` and ``scan_out`` by one core
-       period with no hold check.
+       constraints bound ``scan_in`` and the scan data inputs by one
+       core period with no hold check. ``scan_out`` has no constraint
+       there, since the gate at each chain's end holds it at 0.
 
 The chip must drive each input with a sky130_fd_sc_hd__buf_2 or
 stronger and load each output with at most 10 fF. The budgets assume
@@ -248,7 +249,7 @@ at least two cycles of the slowest clock it reaches.
      - downlink domain, core side of its crossing
      - 52 ns
    * - ``rst_ring_n``
-     - ring domain, core side of its crossing
+     - ring domain and the ring side of its crossing
      - 200 ns
 
 At power-up the chip holds all four low until all clocks are running and

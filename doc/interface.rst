@@ -210,8 +210,9 @@ ADC input
 A sample is offered on ``adc_i`` and ``adc_q`` with ``adc_valid`` high
 at a rising edge of ``clk_adc``. The block registers it at the pin and
 writes it into a 16-entry FIFO on the next edge. If the FIFO is full
-the sample is dropped and counted in DROPS[15:0], and the next sample
-that is stored carries a gap flag. The core takes at most one sample
+the sample is dropped and counted in DROPS[15:0]. A sample dropped for
+any reason, on a full FIFO or in a core reset, makes the next stored
+sample carry a gap flag. The core takes at most one sample
 each core cycle, which is at least twice the nominal ADC rate in both
 modes, so drops only occur while the core is stopped or in reset. Each
 stored sample with the gap flag set is counted in DROPS[31:16] when the
@@ -227,7 +228,10 @@ arrives from the core once for each loop-sample boundary. The word is
     dl_word = ((freq * TURN_RATIO) >>> 31) + ramp
 
 where ``freq`` is the loop's frequency integrator and ``ramp`` is a
-48-bit accumulator in the core, both as they stand at the boundary. A
+48-bit accumulator in the core, both as they stand at the boundary. The
+word of the boundary at which an apply acts is made from FREQ and
+TURN_RATIO as they were before it, and the next boundary's word carries
+the new values. A
 core reset clears the ramp. From then on the ramp adds the applied
 RAMP_RATE once every 64 core cycles, counted from the release of the
 core reset, whether boundaries come from the uplink or are substitutes.
@@ -300,7 +304,8 @@ ignored.
 Serving a frame
 ---------------
 
-The status is decided when byte 1 has arrived, in this order:
+The status is decided at the ``clk_ring`` edge after the one that
+samples byte 1, in this order:
 
 #. Not-ready (0x02) while the ring side of the core crossing is in
    reset (section Resets of one domain), or while an apply or snapshot
@@ -309,9 +314,10 @@ The status is decided when byte 1 has arrived, in this order:
    or for a write to a read-only register.
 #. Ack (0x01) otherwise.
 
-A read with ack replaces bytes 3 to 6 with the register's value at the
-time byte 1 arrived. A write with ack takes effect when byte 6 arrives,
-so a write frame cut short by a new ``ring_in_sof`` changes nothing.
+A read with ack replaces bytes 3 to 6 with the register's value at that
+edge. A write with ack forwards its data bytes unchanged and takes
+effect when byte 6 arrives, so a write frame cut short by a new
+``ring_in_sof`` changes nothing.
 Frames answered not-ready or error leave all registers as they were and
 forward their data bytes unchanged.
 
@@ -424,7 +430,10 @@ restored by ``rst_ring_n`` and the telemetry values by ``rst_core_n``.
      - STATUS
      - R
      - 0
-     - [1:0] state (0 idle, 1 capture, 2 sweep, 3 track), [2]
+     - [1:0] state (0 idle, 1 capture, 2 sweep, 3 track; 2 from the
+       end of the capture until the handover is made, through the
+       decision and the wait for the decimator output that the
+       handover is aimed at), [2]
        ``clk_core`` runs on ``clk_lo``, [3] applied mode is cruise,
        [8:4] hypotheses done in the last sweep, [9] the last sweep
        found a peak at or above THRESHOLD
@@ -490,8 +499,10 @@ Any other address, 0x01, 0x07, 0x13, 0x1A to 0x1F and 0x2F to 0x7F
 among them, answers with error. All counters wrap except SWEEP_CYCLES.
 DROPS[15:0] is cleared by ``rst_adc_n`` and DROPS[31:16] by
 ``rst_core_n``. LOOP_SAMPLES counts the decimated samples passed to the
-loop. The three withheld after a flush and the substitute boundaries are
-not counted, so a host can see from it whether uplink samples arrive.
+loop, in every state of the sequencer, with the loop open or closed.
+The three withheld after a flush or a core reset and the substitute
+boundaries are not counted, so a host can see from it whether uplink
+samples arrive.
 
 HYPOTHESES takes 1 to 8 x ``BUTTERFLIES`` (1 to 8 as built). When
 applied, 0 is used as 1 and a larger value as 8 x ``BUTTERFLIES``, while
@@ -580,11 +591,15 @@ follows. If the best peak of the sweep is at or above THRESHOLD, the
 sequencer hands over (specification, section Acquisition arithmetic)
 and the loop tracks. Otherwise a new capture begins.
 
-A handover, a loop-state load and a mode switch each flush the front
-end. The mixer pipeline and the CIC are cleared and the next three
-decimated outputs are withheld from the loop and from capture. They
-still count as boundaries. The phase detector and loop filter drop the
-samples they hold.
+The front end is flushed by a handover, a loop-state load, a mode
+switch and the start of every capture (an acquisition start, a restart
+by settings or by a mode switch, and the new capture after a sweep
+without a peak). A flush drops the samples still in the mixer, clears
+the CIC and restarts its decimation count, and the next three decimated
+outputs are withheld from the loop and from capture. They still count
+as boundaries. The phase detector and loop filter drop the samples they
+hold. The first three decimated outputs after a core reset are withheld
+in the same way.
 
 Telemetry
 =========
@@ -617,8 +632,12 @@ time, so requests can only meet in the following cases.
        request is not affected.
    * - An apply reaches the core during capture or sweep
      - Settings (bit 0), whatever they change, and an acquisition start
-       restart acquisition with a new capture, so that one capture and
-       its sweep always use one set of settings. A load ends
+       restart acquisition as an acquisition start does, with FREQ =
+       CENTER_FREQ, RATE = 0 and the loop open from that boundary, so
+       that one capture and its sweep always use one set of settings.
+       The new capture begins once a dechirp pass in progress has
+       ended, at most about 530 core cycles after the boundary, and
+       its first three decimated outputs are withheld. A load ends
        acquisition and tracks. An abort goes to idle. When an apply
        with settings also sets bit 1 or bit 3, the settings still take
        effect, but the load or the abort decides the sequencer's next
@@ -659,7 +678,10 @@ through a two-flop synchronizer. A domain is released at the second
 rising edge of its clock that samples its reset high. Below, *e1* is the
 first such edge and *e2* the second. Each side of a crossing is also
 held in reset by the reset of the other side, so a crossing always
-restarts from empty on both sides.
+restarts from empty on both sides. That reset reaches the side through
+the side's synchronizer, so the side enters reset at the second or
+third rising edge of its own clock after the pin falls (the FIFO's read
+side within two core cycles of ``rst_adc_n`` falling).
 
 .. list-table::
    :header-rows: 1
@@ -670,17 +692,22 @@ restarts from empty on both sides.
    * - ``rst_core_n``
      - The core state, the applied settings (to the reset values of the
        register table), the loop, the ramp, the telemetry and the
-       sequencer are cleared. ``clk_core`` goes back to ``clk_hi``
+       sequencer are cleared, and after the reset the sequencer is idle
+       with the loop open. ``clk_core`` goes back to ``clk_hi``
        through the mux's normal break-before-make sequence, and the
        core is released in wide mode. The ADC FIFO is emptied and
-       samples offered meanwhile are counted as drops. Frames served by
-       the ring node are answered not-ready. A pending apply or
-       snapshot is dropped. The staged settings keep their values, so
+       samples offered meanwhile are counted as drops, those stored in
+       the two ``clk_adc`` cycles before the write side enters reset
+       included. Frames whose status is decided once the ring side of
+       the crossing is in reset are answered not-ready. A pending apply
+       or snapshot is dropped. The staged settings keep their values, so
        a host that wants them back in the core writes APPLY again. The
        downlink outputs zero with ``dl_valid`` low.
    * - ``rst_adc_n``
      - The ADC port, the FIFO and DROPS[15:0] are cleared. Samples
-       offered meanwhile are neither stored nor counted. The core keeps
+       offered meanwhile are neither stored nor counted. A sample stored
+       before the reset can still be taken by the core until the read
+       side enters reset. The core keeps
        running on substitute boundaries, so settings and telemetry keep
        working, and the loop holds its frequency without updates. The
        CIC is not flushed when samples return.
@@ -693,7 +720,8 @@ restarts from empty on both sides.
        and ``ring_out_valid`` is low. Frames that arrive meanwhile are
        lost. The live settings in the core are never changed by it.
        An apply that was pending is either applied whole at the next
-       boundary or not at all. After release the staged registers hold
+       boundary or not at all, and a pending snapshot is likewise taken
+       whole or not at all. After release the staged registers hold
        their reset values, not the live settings, so a host rewrites
        all settings before the next APPLY.
 
@@ -724,8 +752,9 @@ The first cycle after a reset
        handled normally, so a frame starting there is served.
    * - Downlink after ``rst_dac_n`` or ``rst_core_n`` rises
      - Zero outputs with ``dl_valid`` low until the first new word.
-       That word arrives within 256 core cycles of the later of the two
-       releases, with or without uplink samples.
+       ``dl_valid`` rises at the pin within 256 core cycles of the later
+       rising edge of ``rst_dac_n`` and ``rst_core_n``, with or without
+       uplink samples.
    * - Telemetry read after ``rst_core_n`` rises
      - 0 until the first snapshot.
 

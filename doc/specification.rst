@@ -298,10 +298,10 @@ serves k below 256, and k of 256 or more uses entry k - 256 times -j.
 
 The peak search forms max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >>> 1) as a
 17-bit magnitude for each bin of the last stage's write-back, and keeps
-the strongest bin of the transform. Only a strictly greater magnitude
-replaces the best, so a tie keeps the bin that came first. The
-sequencer keeps the best over the sweep by the same rule, so a tie
-keeps the earlier hypothesis.
+the strongest bin of the transform. Which of equal bins in one
+transform is kept is not specified. The sequencer keeps the best over
+the sweep, and only a strictly greater magnitude replaces it, so a tie
+between hypotheses keeps the earlier one.
 
 Sequencer, turnaround and downlink
 ----------------------------------
@@ -1085,13 +1085,26 @@ Resets
 ======
 
 Each domain has its own asynchronous active-low reset pin and a
-``reset_sync`` (two flops cleared by the pin, D tied high, output
-bypassed to the pin in ``test_mode``). Where one side of a crossing
-must also restart when the other side is reset, the two pins are ANDed
-before that side's synchronizer. The core side of the ring crossing is
-the exception. A ring reset reaches it only as a request that falls
-through the request synchronizer, so that an apply is made whole or not
-at all.
+``reset_sync`` (two flops cleared by the pin, output bypassed to the
+pins in ``test_mode``). Where one side of a crossing must also restart
+when the other side is reset, the other pin enters that side's
+synchronizer as the first stage's data, so it asserts there on the
+side's own clock. Cleared at once, it would reach registers of that
+side that it does not clear (the drop count, the front end's gap count,
+the ring node's frame state, the turnaround's pending word) at any
+point of their clock cycle. The core side of the ring crossing is the
+exception. A ring reset reaches it only as a request that falls through
+the request synchronizer, so that an apply is made whole or not at all.
+
+An ADC reset clears the FIFO's write pointer at once. The read side's
+synchronizer has its first stage on the falling edge of ``clk_core``,
+so the read side is in reset by the rising edge at which the pointer's
+synchronizer can first show the jump to zero, and never reads a word
+at a wrong address. On the write side a core reset arrives two
+``clk_adc`` edges late, and the samples stored at those edges go with
+the FIFO. The ADC port counts them as drops when the write side
+closes, one a cycle in cycles without another drop, so the Gray copy
+still steps by one.
 
 .. list-table::
    :header-rows: 1
@@ -1104,25 +1117,25 @@ at all.
      - ``rst_core_n``
      - ``clk_core``
    * - FIFO read side
-     - ``rst_core_n``, ``rst_adc_n``
+     - ``rst_core_n``, ``rst_adc_n`` (synchronized)
      - ``clk_core``
    * - ring crossing, core side
      - ``rst_core_n``
      - ``clk_core``
    * - downlink crossing, core side
-     - ``rst_core_n``, ``rst_dac_n``
+     - ``rst_core_n``, ``rst_dac_n`` (synchronized)
      - ``clk_core``
    * - ADC port, drop counter
      - ``rst_adc_n``
      - ``clk_adc``
    * - FIFO write side
-     - ``rst_adc_n``, ``rst_core_n``
+     - ``rst_adc_n``, ``rst_core_n`` (synchronized)
      - ``clk_adc``
    * - ring node, staging registers
      - ``rst_ring_n``
      - ``clk_ring``
    * - ring crossing, ring side
-     - ``rst_ring_n``, ``rst_core_n``
+     - ``rst_ring_n``, ``rst_core_n`` (synchronized)
      - ``clk_ring``
    * - downlink NCO and its crossing side
      - ``rst_dac_n``, ``rst_core_n``
@@ -1224,10 +1237,11 @@ Every exception is one of the following.
        ``test_clk`` in shift) with no hold check, because the pins are
        asynchronous and reach only the reset synchronizers outside
        shift.
-   * - ``scan_in``, ``scan_out`` and every scan data input (SCD)
+   * - ``scan_in`` and every scan data input (SCD)
      - wide, cruise
      - One core period with no hold check, because ``scan_en`` is held
-       at 0 and no shift happens.
+       at 0 and no shift happens. ``scan_out`` has no constraint there,
+       since the gate at each chain's end holds it at 0.
 
 The scan exception needs a word. Sign-off times the scan data inputs
 even with ``scan_en`` held low, and chain links through lockup latches
@@ -1702,11 +1716,8 @@ tracks from there.
 The state is extrapolated two loop samples past N because the NCO
 phase that the handover adds to already runs about that far ahead of
 the decimated sample N, through the CIC's group delay and the
-pipeline. Extrapolated to N, the handover left a phase step that grows
-with the bin, 69 degrees at bin 100 in the workload case. At N + 2 the
-reference model's step in that case is 5.2 degrees, and the worst
-tracking error after the handover falls from 2.3 to 1.0 degrees
-(commit "Extrapolate the handover state two loop samples ahead").
+pipeline. Extrapolated only to N, the handover leaves a phase step that
+grows with the bin.
 
 For example, in wide with the best bin at 1,000 (k = -24), rho = 4,096
 and N = 1,100, so N + 2 = 1,102, the frequency moves by
@@ -1838,10 +1849,16 @@ short test can reach.
   it loads is its reset value. Release 1.1's other survivors,
   ``u_peak_search.winner`` without a reset and the ring node's
   ``load_freq`` loaded outside an apply, are not in the 1.2 draw.
-* A core reset that starts between byte 1 and byte 6 of an APPLY or
-  SNAPSHOT frame drops that command although the frame already showed ack.
+* An acknowledged APPLY or SNAPSHOT is dropped if byte 6 arrives while
+  ``rst_core_n`` is low or before *e2* of ``clk_ring`` after it rises,
+  and is carried out, once the core is released, if byte 6 arrives at
+  *e2* or later.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
   snapshot within a few core cycles of it can read a wrong DROPS[15:0].
+* A frame whose status is decided in the two or three ``clk_ring`` cycles
+  after ``rst_core_n`` falls, before the ring side of the crossing is in
+  reset, is acknowledged. A read in it returns telemetry that the core
+  reset is clearing at that moment, so it can read any value.
 * A ring reset can never tear an apply because an APPLY frame lasts at
   least nine ring cycles, while the core's request synchronizer falls
   within three core cycles. This rests on the clock ratio, with a wide
