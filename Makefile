@@ -163,10 +163,10 @@ bench:
 
 # Continuous integration: the testbench through sign-off, unit benches and the abort run, synthesis
 # and the flow through placement with its setup check, equivalence of the
-# synthesized and placed netlists, early sign-off on the placed DEF, the
-# floorplan check, and the ECO flow's worked example (release 1.1's ramp change on the
-# rebuilt 1.0 layout) through global route. designs/DESIGN.mk lists each design's steps, and
-# .ci/run takes the two designs side by side.
+# synthesized and placed netlists, early sign-off on the placed DEF and the
+# floorplan check. designs/DESIGN.mk lists each design's steps, and .ci/run takes the two
+# designs side by side. The ECO flow's worked example (release 1.1's ramp change on the
+# rebuilt 1.0 layout, through global route) is outside CI and runs as make ci-eco.
 CI_STEPS := $(DESIGN_CI_STEPS)
 
 ci: $(CI_STEPS)

@@ -26,8 +26,9 @@ another, so that ``make start`` alone rebuilds release 2.2 from its commit
 against ``runs/release_2.2_loddon_tbb_dual.def.sha256``. From release 1.3
 some spare groups hold a clocked flip-flop, and the integration notes
 (section Spare cells) say how an ECO uses one. The one ECO so far is release 1.1's ramp change on
-release 1.0. It is kept as the flow's
-worked example, and CI runs it through global route:
+release 1.0 (commit dd98091, tag ``v1.0``). It is kept as the flow's worked example,
+outside CI and the build, since no later layout needs it, and ``make ci-eco`` runs it
+through global route:
 
 .. code-block:: sh
 
