@@ -1,7 +1,8 @@
 # Acquisition left in the middle of a transform by an abort, a loop-state load, a mode switch
 # each way, settings and settings with a load, in a dechirp pass by an abort, and settings
-# applied in a capture, on the RTL of either design, with every apply, transform and handover
-# held to the reference model
+# applied in a capture, then the loop state after a switch while tracking, an abort with a load,
+# and starts, settings and an abort in a dechirp pass, on the RTL of either design, with every
+# apply, transform, handover and loop-state snapshot held to the reference model
 
 ABORT_DIR := $(CHECK_DIR)/abort
 ABORT_BENCH := tb/acq_abort_tb.sv

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the abort run's applies, transforms and handovers with the reference model."""
+"""Compare the abort run's applies, transforms, handovers and loop states with the reference model."""
 
 import argparse
 import sys
@@ -8,13 +8,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from loddon import acquisition, fft  # noqa: E402
+from loddon import acquisition, fft, loop  # noqa: E402
 from loddon.phase_detector import cordic  # noqa: E402
 
-# Telemetry state at an apply, and the sequencer state after it as the model names it
+# Telemetry state at an apply, and the sequencer state after it as the model names it. A
+# sequencer already in CAPTURE one edge after an apply has begun the new capture at once.
 STATES = ("idle", "capture", "sweep", "track")
-AFTER = {"IDLE": "idle", "START": "restart", "CAPTURE": "capture", "SWEEP": "sweep", "DECIDE": "sweep",
+AFTER = {"IDLE": "idle", "START": "restart", "CAPTURE": "restart", "SWEEP": "sweep", "DECIDE": "sweep",
          "PHASE": "sweep", "COMPUTE": "sweep", "WAIT": "sweep", "TRACK": "track"}
+SWITCHES = (None, "cruise", "wide")
 
 
 def parse(path):
@@ -23,6 +25,8 @@ def parse(path):
     applies = []
     transforms = []
     handovers = []
+    loop_events = []
+    transports = []
     end = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -52,7 +56,21 @@ def parse(path):
                 keys = ("block", "cruise", "center", "rate_base", "rate_step", "hypotheses", "threshold", "sample",
                         "hypothesis", "bin", "magnitude", "freq", "rate", "phase")
                 handovers.append(dict(zip(keys, values)))
-            elif fields[0] == "end" and len(fields) == 4:
+            elif fields[0] == "loop" and len(fields) == 8:
+                loop_events.append({
+                    "kind": "apply", "index": int(fields[1]), "state": STATES[int(fields[2])],
+                    "command": int(fields[3], 16), "switch": SWITCHES[int(fields[4])], "center": int(fields[5], 16),
+                    "freq": int(fields[6], 16), "rate": int(fields[7], 16),
+                })
+            elif fields[0] == "telemetry" and len(fields) == 5:
+                status = int(fields[2], 16)
+                loop_events.append({
+                    "kind": "snapshot", "index": int(fields[1]), "status": status, "state": STATES[status & 3],
+                    "freq": int(fields[3], 16), "rate": int(fields[4], 16),
+                })
+            elif fields[0] == "transport" and len(fields) == 3:
+                transports.append({"cruise": fields[1] == "1", "cycles": int(fields[2])})
+            elif fields[0] == "end" and len(fields) == 6:
                 end = tuple(int(field) for field in fields[1:])
             else:
                 raise ValueError("unknown record")
@@ -62,7 +80,7 @@ def parse(path):
         raise SystemExit(f"{path}: no end record, the run did not finish")
     if butterflies is None:
         raise SystemExit(f"{path}: no butterflies record, the bench did not read the ID register")
-    return butterflies, captures, applies, transforms, handovers, end
+    return butterflies, captures, applies, transforms, handovers, loop_events, transports, end
 
 
 def main():
@@ -72,8 +90,8 @@ def main():
     if not args.dump.is_file():
         raise SystemExit(f"{args.dump}: no such file")
 
-    butterflies, captures, applies, transforms, handovers, end = parse(args.dump)
-    cases, transform_count, handover_count = end
+    butterflies, captures, applies, transforms, handovers, loop_events, transports, end = parse(args.dump)
+    cases, transform_count, handover_count, apply_count, loop_cases = end
     table = fft.twiddle_table()
     peaks = {}
     failures = []
@@ -89,9 +107,11 @@ def main():
                         f"the run counted {transform_count} and {handover_count}")
     in_flight = [record for record in transforms if record["in_flight"]]
     busy = sum(record["busy"] for record in applies)
-    if len(applies) != cases or len(in_flight) != busy or len(handovers) < cases:
-        failures.append(f"{len(applies)} applies, {len(in_flight)} transforms in flight at an apply of {busy} "
-                        f"with the engine busy, and {len(handovers)} handovers for {cases} cases")
+    if len(applies) != apply_count or len(applies) < cases + loop_cases or len(in_flight) != busy \
+            or len(handovers) < cases:
+        failures.append(f"{len(applies)} applies of {apply_count}, {len(in_flight)} transforms in flight at an "
+                        f"apply of {busy} with the engine busy, and {len(handovers)} handovers for {cases} "
+                        f"acquisition cases and {loop_cases} loop-state cases")
 
     # What the sequencer did with each apply
     for record in applies:
@@ -166,12 +186,57 @@ def main():
               f"handover at loop sample {record['sample']} with frequency {freq:012x}, rate {new_rate:012x}, "
               f"phase step {phase_add:012x}, as the model")
 
+    # The loop from apply to apply. While the loop is open the model carries the integrators
+    # on, so that an apply must find them where the one before left them. Once the loop
+    # tracks they move, and the next apply starts again from what its boundary found.
+    held = None
+    after = None
+    for event in loop_events:
+        if event["kind"] == "apply":
+            name = f"apply {event['index']} (command {event['command']:x} in the {event['state']})"
+            found = (event["freq"], event["rate"])
+            if held is not None and found != held:
+                failures.append(f"{name}: FREQ {found[0]:012x} and RATE {found[1]:012x} at its boundary; the model "
+                                f"holds {held[0]:012x} and {held[1]:012x} from the apply before")
+            start = found if held is None else held
+            state, freq, rate = acquisition.loop_after_apply(event["state"], event["command"], *start,
+                                                             event["center"], event["switch"])
+            held = None if freq is None else (freq, rate)
+            after = (event["index"], state, held)
+            continue
+        if after is None or event["index"] != after[0]:
+            failures.append(f"snapshot after apply {event['index']}: the apply was not recorded")
+            continue
+        index, state, expected = after
+        name = f"snapshot after apply {index}"
+        if event["state"] != state:
+            failures.append(f"{name}: STATUS {event['status']:x} ({event['state']}), the model {state}")
+        elif expected is not None and (event["freq"], event["rate"]) != expected:
+            failures.append(f"{name}: FREQ {event['freq']:012x} and RATE {event['rate']:012x} in the {state}; "
+                            f"model {expected[0]:012x} and {expected[1]:012x}")
+        elif expected is not None:
+            print(f"model: {name}: {state} with FREQ {expected[0]:012x} and RATE {expected[1]:012x}, as the model")
+        else:
+            print(f"model: {name}: {state}, as the model")
+
+    # TRANSPORT across mode switches while tracking
+    if transports:
+        expected = loop.switch_transport()
+        for record in transports:
+            name = f"TRANSPORT tracking in {'cruise' if record['cruise'] else 'wide'}"
+            if record["cycles"] != expected or record["cycles"] > loop.TRANSPORT_LIMIT:
+                failures.append(f"{name}: {record['cycles']} cycles; the model's loop gives {expected} across a "
+                                f"switch each way, and the limit is {loop.TRANSPORT_LIMIT}")
+            else:
+                print(f"model: {name}: {record['cycles']} cycles, as the model")
+
     for failure in failures:
         print(f"model: ERROR {failure}")
     if failures:
         return 1
-    print(f"model: {len(applies)} applies, {len(transforms)} transforms and {len(handovers)} handovers agree with "
-          f"the reference model with BUTTERFLIES {butterflies}")
+    print(f"model: {len(applies)} applies, {len(transforms)} transforms, {len(handovers)} handovers and "
+          f"{sum(event['kind'] == 'snapshot' for event in loop_events)} loop-state snapshots agree with the reference "
+          f"model with BUTTERFLIES {butterflies}")
     return 0
 
 

@@ -1,7 +1,8 @@
 `timescale 1ps / 1ps
 
 // Acquisition left in the middle of a transform by each kind of APPLY, settings applied in a
-// capture and an abort in a dechirp pass, on the RTL of the top at either butterfly count
+// capture, an abort in a dechirp pass, and the loop state after applies while tracking and in a
+// dechirp pass, on the RTL of the top at either butterfly count
 module tb;
 
   localparam realtime HI_HALF = 6410.0;
@@ -51,6 +52,33 @@ module tb;
   localparam int          LATE_PASS_OFFSET = 200;
   localparam int          EARLY_PASS_OFFSET = 20;
 
+  // Loop-state cases after the acquisitions. The abort cases load FIRST_LOAD_* and then write
+  // ABORT_LOAD_* with the abort, which must not take them.
+  localparam logic [47:0] FIRST_LOAD_FREQ = 48'h1234_5678_9ABC;
+  localparam logic [47:0] FIRST_LOAD_RATE = 48'h0000_0001_2345;
+  localparam logic [47:0] FIRST_LOAD_PHASE = 48'h2468_ACE0_1357;
+  localparam logic [47:0] ABORT_LOAD_FREQ = 48'h0F0F_0F0F_0F0F;
+  localparam logic [47:0] ABORT_LOAD_RATE = 48'h0000_00F0_F0F0;
+  localparam logic [47:0] ABORT_LOAD_PHASE = 48'h5555_5555_5555;
+  localparam int          TRANSPORT_LIMIT = 24;
+  localparam longint      TRACK_CYCLES = 3000;
+  localparam longint      SWITCH_TRACK_CYCLES = 1000;
+  localparam longint      HOLD_CYCLES = 3000;
+  localparam longint      DRAIN_WAIT_CYCLES = 400;
+  localparam longint      LOAD_WAIT_CYCLES = 600;
+  localparam longint      LOOP_SAMPLE_CYCLES = 64;
+
+  // Starts in a dechirp pass. No sweep reaches SWEEP_THRESHOLD, so sweeps repeat, and each
+  // round lands its apply in the first pass after a capture. The load that goes ahead of a
+  // start in one round carries a rate, so that the start has a rate to clear.
+  localparam logic [16:0] SWEEP_THRESHOLD = 17'h1FFFF;
+  localparam logic [47:0] PASS_CENTER_START = CENTER_FREQ + 48'd16 * BIN_UNITS;
+  localparam logic [47:0] PASS_CENTER_SETTINGS = CENTER_FREQ + 48'd4 * BIN_UNITS;
+  localparam logic [47:0] PASS_CENTER_ABORT = CENTER_FREQ + 48'd12 * BIN_UNITS;
+  localparam logic [47:0] PASS_LOAD_RATE = 48'h0000_0010_0000;
+  localparam int          LOAD_PASS_OFFSET = 0;
+  localparam longint      PASS_CAPTURE_WAIT_CYCLES = 2000;
+
   // Limits
   localparam longint APPLY_WAIT_CYCLES = 2000;
   localparam longint FINISH_WAIT_CYCLES = 6000;
@@ -72,9 +100,14 @@ module tb;
   localparam logic [6:0] R_LOAD_RATE_LO = 7'h16;
   localparam logic [6:0] R_LOAD_PHASE_LO = 7'h18;
   localparam logic [6:0] R_STATUS = 7'h20;
+  localparam logic [6:0] R_FREQ_LO = 7'h21;
+  localparam logic [6:0] R_RATE_LO = 7'h23;
+  localparam logic [6:0] R_PHASE_LO = 7'h25;
   localparam logic [6:0] R_PEAK = 7'h28;
   localparam logic [6:0] R_PEAK_MAG = 7'h29;
   localparam logic [6:0] R_FFT_CYCLES = 7'h2A;
+  localparam logic [6:0] R_TRANSPORT = 7'h2C;
+  localparam logic [6:0] R_LOOP_SAMPLES = 7'h2E;
   localparam logic [7:0] ACK = 8'h01;
   localparam logic [7:0] NOT_READY = 8'h02;
   localparam logic [31:0] APPLY_SETTINGS = 32'h1;
@@ -197,6 +230,7 @@ module tb;
 
   // Uplink tone, one sample per ADC cycle, with its phase kept exact in 48 bits
   longint sample_index = 0;
+  bit     uplink_on = 1'b1;
 
   function automatic int clamp12(input real value);
     int rounded;
@@ -217,7 +251,7 @@ module tb;
     angle = 2.0 * 3.14159265358979323846 * real'(phase) / 281474976710656.0;
     adc_i <= 12'(clamp12(AMPLITUDE * $cos(angle)));
     adc_q <= 12'(clamp12(AMPLITUDE * $sin(angle)));
-    adc_valid <= 1'b1;
+    adc_valid <= uplink_on;
     sample_index++;
   end
 
@@ -336,12 +370,16 @@ module tb;
   bit          reaction_pending = 1'b0;
   int          applies = 0;
   logic [31:0] apply_command;
+  logic [31:0] reaction_command;
   longint      apply_cycle;
   longint      apply_capture_cycles;
   bit          apply_busy;
   int          apply_stage;
   int          apply_count;
   int          apply_state;
+  int          apply_index;
+  logic [47:0] apply_freq;
+  logic [47:0] apply_rate;
 
   bit          in_flight = 1'b0;
   bit          finished = 1'b0;
@@ -398,6 +436,14 @@ module tb;
   longint      next_start_cycle;
   bit          next_start_busy;
   bit          next_start_after_end;
+
+  // Loop-state cases: snapshots, and the mode and CENTER_FREQ staged and applied
+  longint      snapshot_cycle = -1;
+  int          loop_cases = 0;
+  bit          mode_staged = 1'b0;
+  bit          mode_applied = 1'b0;
+  logic [47:0] center_staged;
+  logic [47:0] center_applied;
 
   // Handovers
   int          handovers = 0;
@@ -529,17 +575,27 @@ module tb;
       // The sequencer's state one edge after the apply's command pulses
       if (reaction_pending) begin
         reaction_pending = 1'b0;
-        $fwrite(dump, "apply %0d %0d %h %0d %s\n", applies, apply_state, apply_command[3:0], apply_busy,
+        $fwrite(dump, "apply %0d %0d %h %0d %s\n", applies, apply_state, reaction_command[3:0], apply_busy,
                 dut.u_acq_sequencer.state.name());
         applies++;
       end
 
+      if (dut.snapshot_take) begin
+        snapshot_cycle = core_cycles;
+      end
+
       // An apply that ends the capture or sweep. settings_applied is taken at the register
-      // block's port, which the bench can read whether or not the top uses it.
-      if (apply_armed && (dut.acquisition_abort || dut.state_load || dut.u_config_regs.settings_applied)) begin
+      // block's port, which the bench can read whether or not the top uses it. The integrators
+      // are taken as the apply's boundary finds them.
+      if (apply_armed && (dut.acquisition_abort || dut.state_load || dut.u_config_regs.settings_applied
+                          || dut.acquisition_start)) begin
         apply_armed = 1'b0;
         apply_seen = 1'b1;
         reaction_pending = 1'b1;
+        reaction_command = apply_command;
+        apply_index = applies;
+        apply_freq = dut.loop_freq;
+        apply_rate = dut.loop_rate;
         apply_cycle = core_cycles;
         apply_capture_cycles = core_cycles - capture_start_cycle;
         apply_busy = dut.fft_busy;
@@ -1052,6 +1108,377 @@ module tb;
     end
   endtask
 
+  // Loop-state cases
+
+  typedef struct {
+    longint      cycle;
+    logic [31:0] status;
+    logic [47:0] freq;
+    logic [47:0] rate;
+    logic [47:0] phase;
+    logic [31:0] samples;
+    logic [7:0]  transport;
+  } telemetry_t;
+
+  task automatic read_wide(input logic [6:0] address, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(address, low);
+    read_reg(address + 7'd1, high);
+    value = {high[15:0], low};
+  endtask
+
+  // The first read is answered only once the snapshot has been taken, so snapshot_cycle is
+  // this snapshot's by then
+  task automatic take_snapshot(output telemetry_t values);
+    logic [31:0] word;
+    write_reg(R_SNAPSHOT, 32'd1);
+    read_reg(R_STATUS, values.status);
+    read_wide(R_FREQ_LO, values.freq);
+    read_wide(R_RATE_LO, values.rate);
+    read_wide(R_PHASE_LO, values.phase);
+    read_reg(R_LOOP_SAMPLES, values.samples);
+    read_reg(R_TRANSPORT, word);
+    values.transport = word[7:0];
+    values.cycle = snapshot_cycle;
+  endtask
+
+  task automatic show_snapshot(input string name, input string moment, input telemetry_t values);
+    $display("%s: %s: %s: STATUS %h (%s), FREQ %012h, RATE %012h, PHASE %012h, LOOP_SAMPLES %0d, TRANSPORT %0d",
+             label, name, moment, values.status, STATE_NAMES[values.status[1:0]], values.freq, values.rate,
+             values.phase, values.samples, values.transport);
+    $fwrite(dump, "telemetry %0d %h %012h %012h\n", apply_index, values.status, values.freq, values.rate);
+  endtask
+
+  task automatic rule_failed(input string name, input string rule, input string detail);
+    failures++;
+    $error("%s: rule '%s' fails: %s", name, rule, detail);
+  endtask
+
+  task automatic stage_mode(input bit cruise);
+    write_reg(R_MODE, {31'd0, cruise});
+    mode_staged = cruise;
+  endtask
+
+  task automatic stage_center(input logic [47:0] value);
+    write_wide(R_CENTER_FREQ_LO, value);
+    center_staged = value;
+  endtask
+
+  // An apply of the loop-state cases. The dump gets the integrators at the boundary where it
+  // acts and the CENTER_FREQ and mode switch that it applies, so that the model can follow
+  // the loop from apply to apply.
+  task automatic apply_now(input string name, input logic [31:0] command);
+    longint start;
+    int     switch_code;
+
+    switch_code = 0;
+    if (command[0]) begin
+      if (mode_staged != mode_applied) begin
+        switch_code = mode_staged ? 1 : 2;
+      end
+      mode_applied = mode_staged;
+      center_applied = center_staged;
+    end
+    apply_seen = 1'b0;
+    next_capture_cycle = -1;
+    apply_command = command;
+    apply_armed = 1'b1;
+    start = core_cycles;
+    write_reg(R_APPLY, command);
+    wait (apply_seen || core_cycles - start > APPLY_WAIT_CYCLES);
+    if (!apply_seen) begin
+      $fatal(1, "%s: APPLY %h did not reach the sequencer within %0d cycles", name, command, APPLY_WAIT_CYCLES);
+    end
+    $fwrite(dump, "loop %0d %0d %h %0d %012h %012h %012h\n", apply_index, apply_state, command[3:0], switch_code,
+            center_applied, apply_freq, apply_rate);
+    $display("%s: %s: APPLY %h reached the sequencer in %s with the dechirp %s, FREQ %012h, RATE %012h at its boundary",
+             label, name, command[3:0], STATE_NAMES[apply_state], apply_dechirp_busy ? "busy" : "idle", apply_freq,
+             apply_rate);
+  endtask
+
+  // Tracking across a mode switch each way. TRANSPORT is the worst transport delay since
+  // core reset, so every reading must stay within the loop's limit.
+  task automatic run_transport_case(input string name);
+    telemetry_t values;
+
+    loop_cases++;
+    write_wide(R_LOAD_FREQ_LO, TONE_FREQ);
+    write_wide(R_LOAD_RATE_LO, 48'd0);
+    write_wide(R_LOAD_PHASE_LO, 48'd0);
+    apply_now(name, APPLY_LOAD);
+    wait_cycles(TRACK_CYCLES);
+    take_snapshot(values);
+    check_transport(name, 1'b0, values);
+
+    stage_mode(1'b1);
+    apply_now(name, APPLY_SETTINGS);
+    wait_cycles(SWITCH_TRACK_CYCLES);
+    take_snapshot(values);
+    check_transport(name, 1'b1, values);
+
+    stage_mode(1'b0);
+    apply_now(name, APPLY_SETTINGS);
+    wait_cycles(SWITCH_TRACK_CYCLES);
+    take_snapshot(values);
+    check_transport(name, 1'b0, values);
+  endtask
+
+  task automatic check_transport(input string name, input bit cruise, input telemetry_t values);
+    string mode;
+    mode = cruise ? "cruise" : "wide";
+    show_snapshot(name, {"tracking in ", mode}, values);
+    $fwrite(dump, "transport %0d %0d\n", cruise, values.transport);
+    if (int'(values.status[1:0]) != TRACK || values.status[3] !== cruise) begin
+      failures++;
+      $error("%s: STATUS %h, expected tracking in %s", name, values.status, mode);
+    end
+    if (int'(values.transport) > TRANSPORT_LIMIT) begin
+      rule_failed(name, "TRANSPORT stays within the loop's limit",
+                  $sformatf("TRANSPORT reads %0d core cycles tracking in %s, above the limit of %0d",
+                            values.transport, mode, TRANSPORT_LIMIT));
+    end
+  endtask
+
+  // A loaded phase reads as LOAD_PHASE plus a whole number of NCO steps since the boundary, at
+  // the old or the loaded frequency. Returns the step count, or -1.
+  function automatic longint loaded_steps(input telemetry_t values, input longint since);
+    longint limit;
+    limit = (values.cycle - since) / 2 + 8;
+    for (longint steps = 0; steps <= limit; steps++) begin
+      if (values.phase == 48'(ABORT_LOAD_PHASE + 48'(steps) * values.freq)
+          || values.phase == 48'(ABORT_LOAD_PHASE + 48'(steps) * ABORT_LOAD_FREQ)) begin
+        return steps;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_abort(input string name, input bit uplink, input telemetry_t prior, input telemetry_t after,
+                             input logic [47:0] freq, input logic [47:0] rate, input longint abort_cycle);
+    longint steps;
+
+    if (after.status[1:0] != 2'd0) begin
+      rule_failed(name, "an abort goes to idle with the loop open",
+                  $sformatf("STATUS %h %0d cycles after the abort", after.status, after.cycle - abort_cycle));
+    end
+    if (after.freq != freq || after.rate != rate) begin
+      rule_failed(name, "an abort keeps the integrators",
+                  $sformatf("FREQ %012h and RATE %012h %0d cycles after the abort, expected %012h and %012h as at its boundary (LOAD_FREQ %012h, LOAD_RATE %012h)",
+                            after.freq, after.rate, after.cycle - abort_cycle, freq, rate, ABORT_LOAD_FREQ,
+                            ABORT_LOAD_RATE));
+    end
+    if (!uplink && after.phase != prior.phase) begin
+      rule_failed(name, "an abort loads no phase",
+                  $sformatf("PHASE %012h after the abort with no uplink samples, expected %012h as before it (LOAD_PHASE %012h)",
+                            after.phase, prior.phase, ABORT_LOAD_PHASE));
+    end
+    if (uplink) begin
+      steps = loaded_steps(after, abort_cycle);
+      if (steps >= 0) begin
+        rule_failed(name, "an abort loads no phase",
+                    $sformatf("PHASE %012h is LOAD_PHASE %012h stepped %0d times since the abort", after.phase,
+                              ABORT_LOAD_PHASE, steps));
+      end
+    end
+  endtask
+
+  // An abort together with a load, from tracking. With the uplink off the loop has no samples,
+  // so its integrators and NCO phase hold still and must read exactly as before the apply.
+  task automatic run_abort_load_case(input string name, input bit uplink);
+    telemetry_t  prior;
+    telemetry_t  first;
+    telemetry_t  second;
+    longint      abort_cycle;
+    logic [47:0] freq;
+    logic [47:0] rate;
+    longint      samples;
+    real         expected_samples;
+
+    loop_cases++;
+    if (!uplink) begin
+      uplink_on = 1'b0;
+      wait_cycles(DRAIN_WAIT_CYCLES);
+      write_wide(R_LOAD_FREQ_LO, FIRST_LOAD_FREQ);
+      write_wide(R_LOAD_RATE_LO, FIRST_LOAD_RATE);
+      write_wide(R_LOAD_PHASE_LO, FIRST_LOAD_PHASE);
+      apply_now(name, APPLY_LOAD);
+      wait_cycles(LOAD_WAIT_CYCLES);
+    end
+
+    // Tracking, with other load values staged
+    write_wide(R_LOAD_FREQ_LO, ABORT_LOAD_FREQ);
+    write_wide(R_LOAD_RATE_LO, ABORT_LOAD_RATE);
+    write_wide(R_LOAD_PHASE_LO, ABORT_LOAD_PHASE);
+    take_snapshot(prior);
+    show_snapshot(name, "tracking before the abort", prior);
+    if (int'(prior.status[1:0]) != TRACK) begin
+      failures++;
+      $error("%s: STATUS %h before the abort, expected tracking", name, prior.status);
+    end
+    if (!uplink && (prior.freq != FIRST_LOAD_FREQ || prior.rate != FIRST_LOAD_RATE
+                    || prior.phase != FIRST_LOAD_PHASE)) begin
+      failures++;
+      $error("%s: FREQ %012h, RATE %012h and PHASE %012h after the load with no uplink samples, expected the loaded %012h, %012h and %012h",
+             name, prior.freq, prior.rate, prior.phase, FIRST_LOAD_FREQ, FIRST_LOAD_RATE, FIRST_LOAD_PHASE);
+    end
+
+    // Load and abort
+    apply_now(name, APPLY_LOAD | APPLY_ABORT);
+    abort_cycle = apply_cycle;
+    freq = apply_freq;
+    rate = apply_rate;
+    take_snapshot(first);
+    show_snapshot(name, $sformatf("%0d cycles after the abort", first.cycle - abort_cycle), first);
+    wait_cycles(HOLD_CYCLES);
+    take_snapshot(second);
+    show_snapshot(name, $sformatf("%0d cycles after the abort", second.cycle - abort_cycle), second);
+    check_abort(name, uplink, prior, first, freq, rate, abort_cycle);
+    check_abort(name, uplink, prior, second, freq, rate, abort_cycle);
+
+    // A flush would withhold three decimator outputs from the loop and from LOOP_SAMPLES
+    if (uplink) begin
+      samples = longint'(second.samples - prior.samples);
+      expected_samples = real'(second.cycle - prior.cycle) / real'(LOOP_SAMPLE_CYCLES);
+      $display("%s: %s: LOOP_SAMPLES rose by %0d over %0d cycles, %.1f loop samples", label, name, samples,
+               second.cycle - prior.cycle, expected_samples);
+      if (real'(samples) < expected_samples - 1.5 || real'(samples) > expected_samples + 1.5) begin
+        rule_failed(name, "an abort makes no flush",
+                    $sformatf("LOOP_SAMPLES rose by %0d over the %0d cycles around the abort, against %.1f loop samples",
+                              samples, second.cycle - prior.cycle, expected_samples));
+      end
+    end
+    uplink_on = 1'b1;
+  endtask
+
+  // One round of the dechirp pass cases. The sweeps never hand over, and each round lands its
+  // apply in the first dechirp pass after a capture. With load_first a load lands there ahead
+  // of the start, and with abort_after an abort follows the start as soon as the node serves.
+  task automatic run_start_round(input string name, input logic [31:0] command, input bit load_first,
+                                 input bit abort_after, input int offset);
+    int          first_capture;
+    longint      start;
+    longint      start_at;
+    bit          start_in_pass;
+    int          start_words;
+    int          start_state;
+    bit          load_in_pass;
+    bit          abort_in_pass;
+    telemetry_t  first;
+    telemetry_t  second;
+    string       rule;
+
+    loop_cases++;
+    pass_finished = 1'b0;
+    pass_cut_short = 1'b0;
+    load_in_pass = 1'b1;
+    abort_in_pass = 1'b1;
+    if (load_first) begin
+      write_wide(R_LOAD_FREQ_LO, TONE_FREQ);
+      write_wide(R_LOAD_RATE_LO, PASS_LOAD_RATE);
+      write_wide(R_LOAD_PHASE_LO, 48'd0);
+    end
+
+    // The first dechirp pass after the capture in progress
+    first_capture = captures;
+    start = core_cycles;
+    wait (captures > first_capture && dechirp_starts > 0 && dut.dechirp_busy
+          || core_cycles - start > MAX_ACQUISITION_CYCLES);
+    if (captures == first_capture || dechirp_starts == 0) begin
+      $fatal(1, "%s: no dechirp pass within %0d cycles", name, MAX_ACQUISITION_CYCLES);
+    end
+    wait_cycles(offset);
+
+    // The applies
+    if (load_first) begin
+      apply_now(name, APPLY_LOAD);
+      load_in_pass = apply_dechirp_busy && apply_state == SWEEP;
+    end
+    apply_now(name, command);
+    start_at = apply_cycle;
+    start_in_pass = apply_dechirp_busy;
+    start_words = apply_pass_words;
+    start_state = apply_state;
+    if (abort_after) begin
+      apply_now(name, APPLY_ABORT);
+      abort_in_pass = apply_dechirp_busy;
+    end
+    take_snapshot(first);
+    show_snapshot(name, $sformatf("%0d cycles after the start", first.cycle - start_at), first);
+    if (abort_after) begin
+      wait_cycles(HOLD_CYCLES);
+      take_snapshot(second);
+      show_snapshot(name, $sformatf("%0d cycles after the start", second.cycle - start_at), second);
+    end
+
+    // The pass ends, and without an abort the capture begins
+    if (start_in_pass) begin
+      wait (pass_finished || pass_cut_short || core_cycles - start_at > FINISH_WAIT_CYCLES);
+      if (!pass_finished && !pass_cut_short) begin
+        $fatal(1, "%s: the dechirp pass did not end within %0d cycles of the start", name, FINISH_WAIT_CYCLES);
+      end
+      $display("%s: %s: the start reached the sequencer in %s with the dechirp busy after %0d of %0d words, the pass ended %0d cycles after the start, the first snapshot %0d",
+               label, name, STATE_NAMES[start_state], start_words, PASS_WORDS, pass_end - start_at,
+               first.cycle - start_at);
+      if (!abort_after) begin
+        wait (next_capture_cycle >= 0 || core_cycles - pass_end > PASS_CAPTURE_WAIT_CYCLES);
+      end
+    end
+
+    // The round's aim
+    if (!load_in_pass) begin
+      failures++;
+      $error("%s: the load did not fall in a dechirp pass of the sweep, so the round missed its aim", name);
+    end
+    if (!start_in_pass || start_state != (load_first ? TRACK : SWEEP)) begin
+      failures++;
+      $error("%s: the start did not fall in a dechirp pass (sequencer in %s, dechirp busy %0b), so the round missed its aim",
+             name, STATE_NAMES[start_state], start_in_pass);
+    end
+    if (!abort_in_pass) begin
+      failures++;
+      $error("%s: the abort reached the sequencer after the pass had ended, so the round missed its aim", name);
+    end
+    if (start_in_pass && !abort_after && first.cycle >= pass_end) begin
+      failures++;
+      $error("%s: the snapshot came %0d cycles after the pass had ended, so the round missed its aim", name,
+             first.cycle - pass_end);
+    end
+
+    // The start's loop state, from its own boundary
+    rule = command[2] ? "a start loads CENTER_FREQ and clears the rate at its boundary"
+                      : "settings in a sweep restart acquisition as a start does";
+    if (!abort_after) begin
+      if (int'(first.status[1:0]) != CAPTURE || first.freq != center_applied || first.rate != '0) begin
+        rule_failed(name, rule,
+                    $sformatf("STATUS %h, FREQ %012h and RATE %012h %0d cycles after the start with the pass still running, expected capture, CENTER_FREQ %012h and 0",
+                              first.status, first.freq, first.rate, first.cycle - start_at, center_applied));
+      end
+      if (start_in_pass && next_capture_cycle < 0) begin
+        failures++;
+        $error("%s: no capture began within %0d cycles of the end of the pass", name, PASS_CAPTURE_WAIT_CYCLES);
+      end else if (start_in_pass && (next_capture_dechirp_busy || next_capture_cycle < pass_end)) begin
+        rule_failed(name, "the new capture waits for the dechirp pass",
+                    $sformatf("the capture began %0d cycles before the pass ended", pass_end - next_capture_cycle));
+      end
+    end else begin
+      check_start_abort(name, start_at, first);
+      check_start_abort(name, start_at, second);
+      if (next_capture_cycle >= 0) begin
+        rule_failed(name, "an abort goes to idle with the loop open",
+                    $sformatf("a capture began %0d cycles after the start", next_capture_cycle - start_at));
+      end
+    end
+  endtask
+
+  task automatic check_start_abort(input string name, input longint start_at, input telemetry_t values);
+    if (values.status[1:0] != 2'd0 || values.freq != center_applied || values.rate != '0) begin
+      rule_failed(name, "an abort keeps the integrators that the start loaded",
+                  $sformatf("STATUS %h, FREQ %012h and RATE %012h %0d cycles after the start, expected idle, CENTER_FREQ %012h and 0",
+                            values.status, values.freq, values.rate, values.cycle - start_at, center_applied));
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [31:0] status_word;
@@ -1105,7 +1532,26 @@ module tb;
     run_pass_case("abort in a dechirp pass", 1'b0, LATE_PASS_OFFSET);
     run_pass_case("abort and start in a dechirp pass", 1'b1, EARLY_PASS_OFFSET);
 
-    $fwrite(dump, "end %0d %0d %0d\n", cases, transforms, handovers);
+    // Loop-state cases, from tracking after the last handover
+    center_staged = LATE_CENTER_FREQ;
+    center_applied = LATE_CENTER_FREQ;
+    run_transport_case("switch while tracking");
+    run_abort_load_case("abort with a load while tracking", 1'b1);
+    run_abort_load_case("abort with a load without uplink", 1'b0);
+
+    // Starts, settings and an abort in a dechirp pass
+    write_reg(R_THRESHOLD, SWEEP_THRESHOLD);
+    apply_now("sweeps without a handover", APPLY_SETTINGS | APPLY_ACQUIRE);
+    stage_center(PASS_CENTER_START);
+    run_start_round("start in a dechirp pass", APPLY_SETTINGS | APPLY_ACQUIRE, 1'b0, 1'b0, EARLY_PASS_OFFSET);
+    stage_center(PASS_CENTER_SETTINGS);
+    run_start_round("settings in a dechirp pass", APPLY_SETTINGS, 1'b0, 1'b0, EARLY_PASS_OFFSET);
+    run_start_round("start after a load in a dechirp pass", APPLY_ACQUIRE, 1'b1, 1'b0, LOAD_PASS_OFFSET);
+    stage_center(PASS_CENTER_ABORT);
+    run_start_round("abort after a start in a dechirp pass", APPLY_SETTINGS | APPLY_ACQUIRE, 1'b0, 1'b1,
+                    EARLY_PASS_OFFSET);
+
+    $fwrite(dump, "end %0d %0d %0d %0d %0d\n", cases, transforms, handovers, applies, loop_cases);
     $fclose(dump);
     $display("%s: %0d transforms, %0d handovers, %0d core cycles in all", label, transforms, handovers, core_cycles);
     if (failures == 0) begin

@@ -29,6 +29,29 @@ def after_apply(state, command):
     return state
 
 
+def loop_after_apply(state, command, freq, rate, center, switch=None):
+    """Sequencer state and the two integrators after an APPLY, while the loop stays open.
+
+    freq and rate are the integrators as the apply's boundary finds them, center is the
+    CENTER_FREQ in force after the apply, and switch is "cruise" or "wide" when the apply also
+    switches the mode. Returns (state, freq, rate) with state "idle", "capture" or "track",
+    and freq and rate None once the loop tracks, since they then move with every update.
+    An abort keeps both integrators whatever else the apply holds. A start, or settings in a
+    capture or sweep, clears the rate and loads CENTER_FREQ at that same boundary, even where
+    the new capture has to wait for a dechirp pass to end.
+    """
+    if switch == "cruise":
+        rate = (rate << 1) & MASK48
+    elif switch == "wide":
+        rate = (to_signed(rate, 48) >> 1) & MASK48
+    after = after_apply(state, command)
+    if after == "track":
+        return "track", None, None
+    if after == "restart":
+        return "capture", center & MASK48, 0
+    return after, freq, rate
+
+
 def capture(samples):
     """Capture-buffer contents: the first 1,024 valid loop samples as words."""
     block = list(samples[:BLOCK])

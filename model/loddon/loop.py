@@ -16,6 +16,7 @@ HI_RATE = 78e6
 LOOP_CYCLES = 64
 DEFAULT_GAINS_WIDE = (2, 13, 22)
 DEFAULT_GAINS_CRUISE = (3, 14, 22)
+TRANSPORT_LIMIT = 24
 
 IDLE_INPUTS = {
     "fifo_valid": 0, "fifo_data": 0, "cruise": 0, "flush": 0, "squash": 0, "enable": 0,
@@ -250,6 +251,11 @@ def lock_figures(cruise, gains_wide=DEFAULT_GAINS_WIDE, gains_cruise=DEFAULT_GAI
     figures["switch_worst_error_deg"] = worst_deg(run.errors, switch_at, run.cycles)
     figures["transport_cycles"] = run.loop.filter.transport_worst
     return figures
+
+
+def switch_transport(segment=4000):
+    """Worst transport delay of a loop that tracks in wide and switches to cruise and back."""
+    return lock_figures(0, segment=segment)["transport_cycles"]
 
 
 def main():
