@@ -61,7 +61,8 @@ class Loop:
                        inputs["seq_valid"], inputs["seq_i"], inputs["seq_q"], inputs["squash"])
         loop_filter.clock(inputs["enable"], inputs["cruise"], inputs["gains_wide"], inputs["gains_cruise"],
                           error_valid, detector.phase if error_valid else 0, front_end.loop_valid,
-                          inputs["load"], inputs["load_freq"], inputs["load_rate"], inputs["snapshot"])
+                          inputs["load"], inputs["load_freq"], inputs["load_rate"], inputs["snapshot"],
+                          inputs["squash"])
         front_end.clock(inputs["fifo_valid"], inputs["fifo_data"], cosine, sine,
                         inputs["cruise"], inputs["flush"])
         return seen

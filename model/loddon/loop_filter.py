@@ -28,20 +28,25 @@ class LoopFilter:
         return 1, self.stage2[0]
 
     def clock(self, enable, cruise, gains_wide, gains_cruise, err_valid, err, transport_start,
-              load, load_freq, load_rate, snapshot):
+              load, load_freq, load_rate, snapshot, squash=0):
         update = self.stage2 is not None and not load
 
         # transport delay
+        # A squash of the phase detector drops the sample being timed, so it ends the count.
         if load or not enable:
             self.transport_busy = 0
-        elif self.transport_busy and update:
-            self.transport_busy = 0
-            self.transport_worst = max(self.transport_worst, min(self.transport_count + 1, 255))
-        elif self.transport_busy:
-            self.transport_count = min(self.transport_count + 1, 255)
-        elif transport_start:
-            self.transport_busy = 1
-            self.transport_count = 1
+        else:
+            busy = self.transport_busy
+            if busy and update:
+                self.transport_worst = max(self.transport_worst, min(self.transport_count + 1, 255))
+            elif busy:
+                self.transport_count = min(self.transport_count + 1, 255)
+            elif transport_start:
+                self.transport_count = 1
+            if squash or (busy and update):
+                self.transport_busy = 0
+            elif transport_start:
+                self.transport_busy = 1
 
         # integrators
         if load:

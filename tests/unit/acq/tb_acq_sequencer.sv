@@ -306,7 +306,7 @@ module tb;
     end
   end
 
-  // Handover against the model, and the load at the start of each capture
+  // Handover against the model, the load of each start and each capture's load and flush
   always @(posedge clk) begin
     if (loop_load && nco_add_valid) begin
       handovers <= handovers + 1;
@@ -317,7 +317,10 @@ module tb;
                       loop_load_freq, loop_load_rate, nco_add_phase, handover[sample_index - HANDOVER_FIRST]));
       $display("handover at N = %0d", sample_index);
     end else if (loop_load) begin
-      check(loop_load_freq == center_freq && loop_load_rate == 48'd0 && flush && capture_start, "load at capture start");
+      check(loop_load_freq == center_freq && loop_load_rate == 48'd0, "load of a start without CENTER_FREQ and rate 0");
+    end
+    if (capture_start) begin
+      check(loop_load && flush && !nco_add_valid, "capture start without its load and flush");
     end
   end
 

@@ -27,24 +27,29 @@ module tb;
   always #(6410) clk_core = !clk_core;
 
   reset_sync u_rst_adc (
-    .clk       (clk_adc),
-    .rst_in_n  (rst_adc_n),
-    .test_mode (1'b0),
-    .rst_out_n (adc_rst_n)
+    .clk        (clk_adc),
+    .rst_in_n   (rst_adc_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (1'b0),
+    .rst_out_n  (adc_rst_n)
   );
 
   reset_sync u_rst_fifo_wr (
-    .clk       (clk_adc),
-    .rst_in_n  (rst_adc_n & rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (wr_rst_n)
+    .clk        (clk_adc),
+    .rst_in_n   (rst_adc_n),
+    .rst_sync_n (rst_core_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (wr_rst_n)
   );
 
-  reset_sync u_rst_fifo_rd (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_adc_n),
-    .test_mode (1'b0),
-    .rst_out_n (rd_rst_n)
+  reset_sync #(
+    .FALLING_FIRST (1'b1)
+  ) u_rst_fifo_rd (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (rst_adc_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (rd_rst_n)
   );
 
   adc_port u_adc_port (
@@ -110,6 +115,25 @@ module tb;
     return binary;
   endfunction
 
+  // Samples stored after a core reset falls and before the write side is in reset go with
+  // the FIFO and count as drops.
+  bit late_window = 1'b0;
+  int late_stored = 0;
+
+  always @(negedge rst_core_n) begin
+    if (rst_adc_n) begin
+      late_window = 1'b1;
+      late_stored = 0;
+    end
+  end
+
+  always @(negedge wr_rst_n or negedge rst_adc_n) begin
+    if (late_window && rst_adc_n) begin
+      dropped += late_stored;
+    end
+    late_window = 1'b0;
+  end
+
   // Write-side scoreboard
   always @(posedge clk_adc) begin
     if (!adc_rst_n) begin
@@ -124,14 +148,24 @@ module tb;
       last_stored <= fifo_data[23:0];
       adc_reset_seen <= 1'b0;
       stored++;
+      if (late_window) begin
+        late_stored++;
+      end
     end else if (u_adc_port.sample_valid) begin
       dropped++;
     end
   end
 
-  // Either reset empties the FIFO
-  always @(negedge wr_rst_n or negedge rd_rst_n) begin
+  // Either reset empties the FIFO. An ADC reset reaches the read side last, which may take
+  // the words stored before it until then.
+  always @(negedge rd_rst_n) begin
     expected.delete();
+  end
+
+  always @(negedge wr_rst_n) begin
+    if (!rd_rst_n) begin
+      expected.delete();
+    end
   end
 
   // Read-side scoreboard. Nothing may be readable that was not stored since the last reset,

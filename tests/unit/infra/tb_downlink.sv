@@ -28,24 +28,27 @@ module tb;
   always #(9615) clk_dac = !clk_dac;
 
   reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (1'b0),
+    .rst_out_n  (core_rst_n)
   );
 
   reset_sync u_rst_dac_crossing (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_dac_n),
-    .test_mode (1'b0),
-    .rst_out_n (dac_crossing_core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (rst_dac_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (dac_crossing_core_rst_n)
   );
 
   reset_sync u_rst_dac (
-    .clk       (clk_dac),
-    .rst_in_n  (rst_dac_n & rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (downlink_rst_n)
+    .clk        (clk_dac),
+    .rst_in_n   (rst_dac_n & rst_core_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (1'b0),
+    .rst_out_n  (downlink_rst_n)
   );
 
   // Loop-sample strobes

@@ -33,24 +33,27 @@ module tb;
   always #(6410) clk_core = !clk_core;
 
   reset_sync u_rst_ring (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (1'b0),
-    .rst_out_n (ring_rst_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (1'b0),
+    .rst_out_n  (ring_rst_n)
   );
 
   reset_sync u_rst_ring_crossing (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n & rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (ring_crossing_rst_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .rst_sync_n (rst_core_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (ring_crossing_rst_n)
   );
 
   reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (1'b1),
+    .test_mode  (1'b0),
+    .rst_out_n  (core_rst_n)
   );
 
   // Boundaries every 64 core cycles while enabled
