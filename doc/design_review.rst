@@ -19,7 +19,9 @@ plan for release 1.3, rows 66 to 74 from the review of release 1.3 and
 of the plan for release 2.0, which adds the derivative ``loddon_tbb_dual``
 (the same RTL at two butterflies), and rows 75 to 87 from the review of
 release 2.0 and of the plan for release 2.1, which gates the SRAM clocks,
-and from the runs of that release. Bench runs are named as in the testbench. Whether a
+and from the runs of that release. Rows 88 to 90 come from the runs of release 2.2, and
+rows 91 to 95 are faults of the 2.2 RTL at the pins and registers, each against a
+rule of the interface specification. Bench runs are named as in the testbench. Whether a
 run has passed is recorded in runs/, not here.
 
 .. list-table::
@@ -890,3 +892,53 @@ run has passed is recorded in runs/, not here.
      - The Makefile exports ``PDK_ROOT``.
      - ``.ci/run`` under ``env -i`` with an empty home folder
        (runs/release_2.1.rst, section CI)
+   * - 91
+     - APPLY 0xA (load and abort) left the sequencer idle with FREQ, RATE
+       and PHASE on the new load values, since the register block pulsed
+       the load for bit 1 whatever bit 3 said, and the load acts on the
+       loop filter, the carrier NCO and the front end directly.
+     - high
+     - Bit 1 and the load registers are masked by bit 3.
+     - ``make check-abort``, cases abort with a load while tracking and
+       without uplink
+   * - 92
+     - TRANSPORT read 255 after a mode switch while tracking: the switch
+       squashes the phase detector without a load, so the sample that
+       entered at that boundary never ended its count.
+     - medium
+     - A squash ends the loop filter's transport count.
+     - ``make check-abort``, case switch while tracking; the loop unit
+       testbench
+   * - 93
+     - A start or a restart by settings in a dechirp pass left FREQ and
+       RATE on their old values for 190 to 400 core cycles, until the
+       capture began, and an abort in that time kept them for good.
+     - high
+     - START loads CENTER_FREQ and rate 0 in its first cycle; the capture
+       still waits for the pass.
+     - ``make check-abort``, cases start, settings, and start after a
+       load in a dechirp pass, and abort after a start in a dechirp pass
+   * - 94
+     - A reset that is not the domain's own was cleared into the other
+       side's reset synchronizer at once, and its assertion reached that
+       side's registers that it does not clear (the drop count and gap
+       flag, the front end's gap count and the carrier NCO, the ring
+       node's frame state, the turnaround's pending word) at any point of
+       their clock cycle.
+     - medium
+     - The other side's reset enters the synchronizer as data. The FIFO's
+       read side takes the ADC reset on a falling first stage, so it is in
+       reset before the write pointer's jump can show. The ADC port counts
+       the samples stored while a core reset passes its synchronizer as
+       drops.
+     - sign-off's crossings check with the narrowed waiver (row 95); bench
+       runs ``reset_core``, ``reset_adc``, ``reset_dac``, ``reset_ring``
+   * - 95
+     - The crossing waiver's reset entry accepted every reset crossing of
+       the four pins, so sign-off could not list a path like those of row
+       94.
+     - medium
+     - One entry per pin names the synchronizers whose logic the pin
+       clears entirely, and synchroniser entries take the other sides'.
+     - sign-off's crossings check, seen to fail on release 2.2's layout
+       (runs/release_2.3.rst)
