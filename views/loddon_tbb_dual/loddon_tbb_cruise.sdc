@@ -109,97 +109,97 @@ set_input_delay 2.0000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports 
 set_input_delay 23.0000 -clock [get_clocks {clk_adc}] -max -add_delay [get_ports {adc_q[9]}]
 set_input_delay 2.0000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports {adc_valid}]
 set_input_delay 23.0000 -clock [get_clocks {clk_adc}] -max -add_delay [get_ports {adc_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_sof}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_sof}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_sof}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_sof}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
 set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay [get_ports {clk_core_mon}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[0]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[10]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[11]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[1]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[2]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[3]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[4]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[5]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[6]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[7]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[8]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[9]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_cos[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[0]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[10]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[11]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[1]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[2]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[3]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[4]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[5]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[6]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[7]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[8]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[9]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_sin[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_valid}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.freq[18]$_DFFE_PP0P_/CLK}] [get_ports {dl_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_sof}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_sof}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.load_freq[44]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.phase[36]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_sof}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_sof}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.held_turn_ratio[8]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_adc}]\
     -to [get_clocks {clk_core}] 25.6400
@@ -758,6 +758,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_acq_sequencer.seq_q[8]$_DFFE_PP_/SCD}]\
            [get_pins {u_acq_sequencer.seq_q[9]$_DFFE_PP_/SCD}]\
            [get_pins {u_acq_sequencer.seq_valid$_DFF_PP0_/SCD}]\
+           [get_pins {u_acq_sequencer.start_load$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[0]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[1]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[2]$_DFFE_PP0P_/SCD}]\
@@ -1460,6 +1461,8 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_adc_port.drops_gray[8]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.drops_gray[9]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.gap$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_adc_port.late_drops[0]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_adc_port.late_drops[1]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.sample_i[0]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_i[10]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_i[11]$_DFF_P_/SCD}]\
@@ -1485,6 +1488,9 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_adc_port.sample_q[8]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_q[9]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_valid$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.stored_recent[0]$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.stored_recent[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.write_open$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[0]$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[10]$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[11]$_DFF_PP0_/SCD}]\
@@ -8930,6 +8936,7 @@ set_false_path -hold\
            [get_pins {u_acq_sequencer.seq_q[8]$_DFFE_PP_/SCD}]\
            [get_pins {u_acq_sequencer.seq_q[9]$_DFFE_PP_/SCD}]\
            [get_pins {u_acq_sequencer.seq_valid$_DFF_PP0_/SCD}]\
+           [get_pins {u_acq_sequencer.start_load$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[0]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[1]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_acq_sequencer.state[2]$_DFFE_PP0P_/SCD}]\
@@ -9632,6 +9639,8 @@ set_false_path -hold\
            [get_pins {u_adc_port.drops_gray[8]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.drops_gray[9]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.gap$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_adc_port.late_drops[0]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_adc_port.late_drops[1]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_adc_port.sample_i[0]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_i[10]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_i[11]$_DFF_P_/SCD}]\
@@ -9657,6 +9666,9 @@ set_false_path -hold\
            [get_pins {u_adc_port.sample_q[8]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_q[9]$_DFF_P_/SCD}]\
            [get_pins {u_adc_port.sample_valid$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.stored_recent[0]$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.stored_recent[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_adc_port.write_open$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[0]$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[10]$_DFF_PP0_/SCD}]\
            [get_pins {u_carrier_nco.phase[11]$_DFF_PP0_/SCD}]\
