@@ -64,9 +64,12 @@ set tree_gate_early_cells {*/g_second/u_second_*_gate/u_gate u_config_regs/u_set
 # tree_pad_skew steps down one of tree_leaf_sizes while its load is within that size's
 # tree_leaf_size_loads (fF, for 150 ps at tt), and otherwise gets one tree_pad_buffer in
 # front, up to tree_pad_rounds times. A clkbuf_4 driving one leaf input adds about 0.29 ns
-# at ss. The threshold is the skew goal of 0.45 ns less the 0.10 to 0.15 ns that skew widens
-# from the trial to the routed layout.
-set tree_pad_skew 0.30
+# at ss. The trial's placement estimate undercounts the long branch nets below the gates at
+# the trunk places: at a threshold of 0.30 ns the layout of release 2.3's RTL padded 547
+# leaves, and a transform leaf behind a pad on a 1.6 mm branch net came out at 3.592 ns of
+# insertion, over the 3.5 ns limit. At 0.35 ns there are 434 pads, with 3.453 ns of insertion
+# and 0.376 ns of skew at ss (runs/clock_tree_2.3.rst).
+set tree_pad_skew 0.35
 set tree_pad_rounds 5
 set tree_leaf_size_loads {1e9 60 30}
 set tree_pad_buffer sky130_fd_sc_hd__clkbuf_4
