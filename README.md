@@ -344,9 +344,11 @@ time, the two designs side by side, and closes with a count of passed and
 failed steps for each. For `loddon_tbb` these are the testbench with
 coverage and mutants, the unit benches and the abort run, synthesis and
 equivalence, the flow through placement with its checks, equivalence of the
-placed netlist, early sign-off and the ECO flow's worked example (release
-1.1's ramp change on release 1.0 rebuilt from the history, through global
-route, so the checkout needs the full history). For `loddon_tbb_dual` they
+placed netlist and early sign-off. The ECO flow's worked example, release
+1.1's ramp change (`eco/turnaround_ramp.patch`) on release 1.0 (commit
+dd98091) rebuilt from the history, is outside CI and the build since no
+later layout needs it, and `make ci-eco` runs it through global route in a
+checkout with the full history. For `loddon_tbb_dual` they
 are the testbench with coverage and mutants, synthesis and equivalence, and
 the flow through placement with early sign-off. CI leaves to
 `make signoff` the clock tree, routing, GDS, extraction, the full sign-off
