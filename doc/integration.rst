@@ -172,7 +172,7 @@ west and on the east edge, because those points are the sources for
 which the block's IR drop is signed off.
 
 Within the block the static drop is at most 2.5% on each rail, with
-8 mW taken for each SRAM. In release 2.1 sign-off measures at most 0.26%
+8 mW taken for each SRAM. In release 2.3 sign-off measures at most 0.26%
 on each rail (0.27% on the derivative) with ideal supplies at the strap
 ends, in acquisition, the activity that draws the most; release 2.0
 measured 0.37%, when the views' clock energy of the ungated SRAMs counted
@@ -182,8 +182,8 @@ at 1.80 V) on each rail from its supply to the ends of the block's straps,
 as in 2.0, so that a later release may take back the difference.
 
 Sign-off's power analysis at tt_025C_1v80 gives these figures by
-activity for release 2.1 (``make check-power`` in the clean sign-off run,
-runs/release_2.1.rst and runs/power_2.1.rst). Acquisition is the workload run in wide,
+activity for release 2.3 (``make check-power`` in the clean sign-off run,
+runs/release_2.3.rst; the method is in runs/power_2.1.rst). Acquisition is the workload run in wide,
 and tracking the mode-switch run's windows with the loop locked and
 acquisition idle. The SRAM part holds the fixed 8 mW per SRAM that the
 IR budget assumes and the views' clock-pin energy, which they charge on
@@ -200,8 +200,8 @@ power is the rest.
      - Current at 1.80 V (mA)
      - IR drop, VPWR / VGND
    * - acquisition, wide
-     - 77.5
-     - 19.0
+     - 77.6
+     - 19.1
      - 58.5
      - 43
      - 0.26% / 0.26%
@@ -212,7 +212,7 @@ power is the rest.
      - 38
      - 0.24% / 0.25%
    * - tracking, cruise
-     - 65.4
+     - 65.3
      - 9.3
      - 56.1
      - 36
@@ -400,36 +400,71 @@ sections above holds for it, except what this section gives.
        - Current at 1.80 V (mA)
        - IR drop, VPWR / VGND
      * - acquisition, wide
-       - 82.6
-       - 22.3
+       - 82.5
+       - 22.1
        - 60.4
        - 46
        - 0.27% / 0.27%
      * - tracking, wide
-       - 68.9
-       - 12.8
+       - 68.6
+       - 12.5
        - 56.1
        - 38
        - 0.24% / 0.24%
      * - tracking, cruise
-       - 65.5
-       - 9.4
+       - 65.4
+       - 9.3
        - 56.1
        - 36
        - 0.24% / 0.24%
 
-  These are release 2.2's figures (runs/release_2.2.rst); release 2.1's
-  differ by at most 0.04 mW (runs/power_2.1.rst). In tracking the
+  These are release 2.3's figures (runs/release_2.3.rst). In tracking the
   second butterfly's gates are shut with the rest of the acquisition
-  engine, so the cells' power is close to ``loddon_tbb``'s (12.5 and
-  9.3 mW). In acquisition it is 22.3 mW against ``loddon_tbb``'s 19.0 mW,
-  and the SRAM part by the views is larger (4.4 against 2.5 mW); the same
+  engine, so the cells' power equals ``loddon_tbb``'s to within 0.01 mW
+  (12.5 and 9.3 mW). In acquisition it is 22.1 mW against
+  ``loddon_tbb``'s 19.1 mW, and the SRAM part by the views is larger (4.3
+  against 2.5 mW above the fixed part); the same
   accesses fall in fewer cycles with two butterflies, which is the likely
   cause, not checked against the power check's window.
 
 * The spare groups are those of section Spare cells, 170 of them on the
-  derivative's grid, and 62 hold a spare flip-flop on a gated leaf by the
-  same rules in releases 2.1 and 2.2 (61 in 2.0, runs/clock_tree_2.0.rst).
+  derivative's grid, and 69 hold a spare flip-flop on a gated leaf by the
+  same rules in release 2.3 (62 in 2.1 and 2.2, 61 in 2.0).
+
+Release 2.3
+===========
+
+Release 2.3 mends four faults of the 2.2 RTL at the pins and registers, in
+both designs, and lays each design out again from ``rtl/``. Ports, pin
+shapes, pin order, the outlines and the power feed points are unchanged,
+so each design is a drop-in replacement for its release 2.2.
+
+* An APPLY with bits 1 and 3 no longer loads the loop state: the sequencer
+  goes to idle with FREQ and RATE as they were.
+* TRANSPORT stays at 13 core cycles across a mode switch while tracking.
+* An acquisition start, or a restart by settings in a capture or sweep,
+  sets FREQ to CENTER_FREQ and RATE to 0 at its boundary wherever the
+  sequencer is. The capture still waits for a dechirp pass in progress.
+* The reset of one side reaches the other side of a crossing through that
+  side's synchronizer. A core reset reaches the FIFO's write side and the
+  ring side of the ring crossing at the second or third edge of
+  ``clk_adc`` and ``clk_ring``, an ADC reset the FIFO's read side within
+  two core cycles, and a downlink reset the core side of the downlink
+  crossing at the second or third core edge. Frames whose status is
+  decided in the first two or three ``clk_ring`` cycles after
+  ``rst_core_n`` falls are answered as before the reset, and the samples
+  stored in the two ``clk_adc`` cycles after a core reset falls are
+  counted as drops. The shortest low times of the reset table are
+  unchanged.
+* The GDS, netlists, SPEF files, LEF abstracts (antenna figures only),
+  Liberty models and the hand-off SDCs' reference pins are new, and
+  ``make check-model`` gives 280 of 280 port timings on each design.
+* Setup in wide at ss is +1.197 ns on ``loddon_tbb`` (2.2: +1.451 ns) and
+  +1.386 ns on the derivative (+1.357 ns), and hold at ff +0.114 and
+  +0.107 ns (+0.131 and +0.139 ns). ``clk_core`` insertion at ss is 3.378
+  and 3.453 ns (3.337 and 3.462 ns) with 0.369 and 0.376 ns of skew.
+  Power by activity differs from 2.2's by at most 0.26 mW
+  (runs/release_2.3.rst).
 
 Release 2.2
 ===========
@@ -588,7 +623,7 @@ Spare cells
 The routed layout carries 169 spare-cell groups for metal-only ECOs,
 placed and fixed before global placement. Each group holds two
 nand2_2, two nor2_2, two inv_2, a mux2_2, a buf_4 and a conb_1 tie
-cell, in two rows, and 50 of them also a dfxtp_1 flip-flop.
+cell, in two rows, and 54 of them also a dfxtp_1 flip-flop (release 2.3).
 
 Groups on the 150 um grid are named by grid column and row,
 ``spare_C_R_ROLE`` (for example ``spare_7_3_nand_a``), and the 17 groups
@@ -608,18 +643,18 @@ Spare flip-flops
 
 A spare flop's D is on the tie net and its Q is open. Its clock pin is on
 a ``clk_core`` leaf under a clock gate, chosen by the tree trial: the
-nearest leaf within 120 um under a gate that is shut in tracking (33
-flops, below the dechirp, FFT engine, sequencer, peak search and capture
-gates), or else under a loop gate (17 flops, below the turnaround's and the
-phase detector's). Each such leaf leads the latest sink by 0.2 ns or more
-at the trial, so the flop's load moves no insertion figure. A flop under a
-shut gate sees no edge in tracking, and all 50 together take about
-13 uW in tracking in wide (runs/spare_flops.rst). The spare flops are off
-the scan chains.
+nearest leaf within 120 um under a gate that is shut in tracking (36
+flops in release 2.3, below the acquisition engine's gates), or else under
+a loop gate (18 flops, below the loop's gates). Each such leaf leads the
+latest sink by 0.2 ns or more at the trial, so the flop's load moves no
+insertion figure. A flop under a shut gate sees no edge in tracking;
+release 1.3's 50 flops took about 13 uW together in tracking in wide
+(runs/spare_flops.rst). The spare flops are off the scan chains.
 
-The 119 groups where no such leaf was in reach have no flop, which is
-most of the west and east edges and the row above the SRAMs. The map is in
-runs/spare_flops.rst.
+The 115 groups where no such leaf was in reach have no flop, which is
+most of the west and east edges and the row above the SRAMs. The flow's
+``reports/clock_trunk.txt`` gives the map of each layout, and
+runs/spare_flops.rst that of release 1.3.
 
 An ECO that uses a spare flop on the clock it has connects D and Q only.
 For another clock, or an ungated register, it moves the clock pin to a

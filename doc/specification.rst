@@ -1796,9 +1796,9 @@ derivative has 28 gates (section Gates).
    * - Figure
      - ``loddon_tbb``
      - ``loddon_tbb_dual``
-   * - synthesized cells, registers
-     - 42,480, 7,531
-     - 47,839, 8,192
+   * - synthesized cells, registers (release 2.3)
+     - 42,485, 7,537
+     - 47,747, 8,198
    * - cells, taps and SRAMs at placement (mm2)
      - 2.084
      - 2.139
@@ -1808,9 +1808,9 @@ derivative has 28 gates (section Gates).
    * - die (mm2)
      - 4.754
      - 4.844
-   * - ``clk_core`` sinks
-     - 5,997
-     - 6,676
+   * - ``clk_core`` sinks (release 2.3)
+     - 6,002
+     - 6,678
 
 The outline was derived from the first placement's measured area at 45%
 and 3:2 and then fixed (runs/placement_2.0_dual.rst). The macro rows and
@@ -1822,8 +1822,11 @@ each design's power feed points come from its own grid.
 The derivative's clock tree hangs the second butterfly's gates and the
 settings, comb and telemetry gates at a trunk place wherever their sinks
 lie, and halves a leaf whose sinks lie on both sides of a macro
-(runs/clock_tree_2.0.rst). Both rules are off in ``loddon_tbb``, whose
-layout stays release 1.3's.
+(runs/clock_tree_2.0.rst). Both rules are off in ``loddon_tbb``. The
+derivative pads a leaf only when it leads the tree's latest by more than
+0.35 ns, against 0.30 ns in ``loddon_tbb``, since the trial undercounts its
+long branch nets below the gates at the trunk places
+(runs/clock_tree_2.3.rst).
 
 Known limitations
 =================
@@ -1884,26 +1887,26 @@ short test can reach.
   That run lets the new rate start at a step up to 16 cycles before the
   first edge of the new clock, so a step gained that close before a
   switch would pass as an early rate change. It tries one switch timing.
-* Only 53 of the 169 spare groups keep their flip-flop in releases 2.1 and
-  2.2 (62 of 170 on the derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
+* Only 54 of the 169 spare groups keep their flip-flop in release 2.3 (69
+  of 170 on the derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
   latest sink within 120 um. The west and east edges and the row above the
   SRAMs have none.
-* The clock-tree insertion margin at ss is 0.16 ns in ``loddon_tbb``, at
-  the configuration settings registers, and about 0.07 ns of it moves with
-  the placement. A change that moves flops under a gate in place of a tap,
-  or the gate, needs ``make check-tree`` before anything else. The
-  derivative keeps 38 ps in release 2.2 (3.462 ns, at a transform leaf fed
-  by a long branch net beside the gate at the trunk place) and 0.461 ns of
-  skew, missing the goals of 3.407 and 0.45 ns; five trials against that
-  leaf are in runs/clock_tree_2.1.rst.
-* Release 2.1's derivative held +0.011 ns at ff in shift, at a ring input,
-  against the goal of +0.05 ns, since its flow repaired hold with a 0.10 ns
-  margin. Release 2.2 repairs it with 0.15 ns, as ``loddon_tbb`` does, and
-  holds +0.139 ns (runs/release_2.2.rst).
-* The derivative's cells' power in tracking in wide is 0.23 mW over
-  release 2.0's. It lies in the clock part, 0.15 mW of it in the
-  ``clk_core`` tree (gates, pads and leaves); the other 0.12 mW was not
-  split, since the power run gives no power by pin (runs/release_2.2.rst).
+* The clock-tree insertion margin at ss is 0.12 ns in ``loddon_tbb`` in
+  release 2.3 (3.378 ns, at the configuration settings registers), and
+  about 0.07 ns of it moves with the placement. A change that moves flops
+  under a gate in place of a tap, or the gate, needs ``make check-tree``
+  before anything else. The derivative keeps 47 ps (3.453 ns, at a leaf of
+  the transform gate on a long branch net from the gate at the trunk
+  place), missing its goal of 3.407 ns. Its first layout of release 2.3's
+  RTL, with the pad threshold of 0.30 ns, reached 3.592 ns, so the margin
+  depends on the trial's pads as much as on the placement
+  (runs/clock_tree_2.3.rst, runs/clock_tree_2.1.rst).
+* An ADC reset reaches the FIFO's read side through a first stage on the
+  falling edge of ``clk_core``, so that the read side is in reset by the
+  rising edge at which the write pointer's synchronizer can show the jump
+  to zero. That ordering rests on reasoning: a zero-delay simulation
+  resolves both synchronizers at the same edge and cannot show the race
+  that a rising first stage would have.
 * The SRAM clock energy that decides the SRAM gates is an estimate from
   the kit's transistor netlists without parasitics, for the control logic
   and input flops only (runs/sram_energy_2.1.rst). A read and a write were
@@ -1919,9 +1922,16 @@ short test can reach.
   helps, by 10%").
 * ``make check-abort`` ends acquisition in the middle of a transform with
   the real FFT engine, by each kind of APPLY, and in a dechirp pass by an
-  abort, at either butterfly count, but not in a dechirp pass by a load, a
-  switch or settings, in DECIDE, PHASE, COMPUTE or WAIT, nor with settings
-  and an abort in one APPLY. At two butterflies the transform in flight ends
+  abort, a start or settings, at either butterfly count, but not in a
+  dechirp pass by a load or a switch, in DECIDE, PHASE, COMPUTE or WAIT,
+  nor with settings and an abort in one APPLY. Its loop-state cases read
+  FREQ, RATE and PHASE through snapshots, so a wrong value that lasts
+  less than the frame and snapshot time (about 90 core cycles after the
+  handshake) is not seen. TRANSPORT keeps its worst value since reset, so
+  of its two readings across switches only the first can fail on its own.
+  The model's mode switch flushes the front end but does not squash the
+  phase detector, which the RTL does, and its transport figure meets the
+  rule either way. At two butterflies the transform in flight ends
   before the next capture starts, so a capture beside a running transform is
   reached at one butterfly only. It runs on the RTL only, because it reads internal
   signals. The sequencer's next START never waits for the engine's busy;

@@ -377,3 +377,58 @@ estimate (typical-only Liberty with a 10% derate).
      - 0
      - 0.549 / 0.601 (cells)
      - release_2.2.rst
+
+   * - crossings with the narrowed reset waiver, release 2.2's layout rebuilt by make start
+     - 22c7adf + waiver
+     - sign-off crossings check: FAIL, 16 of 18 (core reset into the FIFO write side and the ring crossing, downlink reset into the core side)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2.3.rst
+
+   * - clean make signoff from a fresh clone, both designs, mended RTL
+     - a8b678c
+     - SIGNOFF PASS, 31 passed each; make check-tree failed on the derivative (insertion 3.592 ns at ss)
+     - +1.197 / not read
+     - 0
+     - +0.114 / not read (ff)
+     - not read
+     - 0
+     - 0.545 / not read (cells)
+     - clock_tree_2.3.rst
+
+   * - derivative tree trials: pad threshold 0.35 and 0.40 ns, 12 branch drivers a place
+     - a8b678c + settings
+     - routed, make check-tree; the flow's final timing on two
+     - +1.265 / +1.091 (flow)
+     - 0
+     - +0.087 / +0.026 (flow, shift ff)
+     - not read
+     - not read
+     - not read
+     - clock_tree_2.3.rst (insertion 3.453 and 3.433 ns; the third missed 3.5 ns)
+
+   * - clean make signoff from a fresh clone, both designs (release 2.3)
+     - c4f93f8
+     - SIGNOFF PASS, 31 passed each, faults 21 of 21 and 8 of 8, every own check
+     - +1.197 / +1.386
+     - 0
+     - +0.114 / +0.107 (ff)
+     - see the release record
+     - 0
+     - 0.545 / 0.606 (cells)
+     - release_2.3.rst
+
+   * - release runs, both designs (release 2.3)
+     - c4f93f8
+     - SIGNOFF PASS with --release, 32 passed each, faults 24 of 24 and 9 of 9, record 25 of 25
+     - as above
+     - 0
+     - as above
+     - see the release record
+     - 0
+     - as above
+     - release_2.3.rst

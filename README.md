@@ -21,74 +21,67 @@ derivative in `build/dual`.
 
 ![Routed layout of loddon_tbb](runs/pictures/routed.png)
 
-**Release 2.2 re-lays out the derivative with a 0.15 ns hold margin.**
-Release 2.1's derivative held only +0.011 ns at ff in shift; its flow now
-repairs hold with the 0.15 ns margin that `loddon_tbb`'s uses, and holds
-+0.139 ns. `loddon_tbb` is release 2.1's layout unchanged (the same DEF
-checksum). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-at 35c5be0 gave SIGNOFF PASS for each design (31 checks each) and every own
-check passed on both; in the same checkout `signoff run signoff/NAME.toml
---release` gave SIGNOFF PASS for each, with 32 checks (runs/release_2.2.rst).
-Release 2.2 is commit f0b3cc5 (tag `v2.2`). `signoff/pending` is empty.
+**Release 2.3 mends four faults at the pins and registers of both
+designs** and lays each out again from `rtl/`: an APPLY with load and abort
+no longer loads, TRANSPORT stays at 13 cycles across a mode switch while
+tracking, a start in a dechirp pass sets FREQ and RATE at its boundary, and
+each side of a crossing takes the other side's reset through its
+synchronizer, so that no reset asserts into registers that it does not clear
+at an arbitrary point of their clock cycle. The crossing waiver names each
+reset pin's synchronizers, and sign-off's crossings check failed on release
+2.2's layout with it. The derivative's clock tree pads fewer leaves
+(runs/clock_tree_2.3.rst). One `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout at c4f93f8 gave SIGNOFF PASS for each design (31 checks each),
+and every own check passed on both; in the same checkout `signoff run
+signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
+(runs/release_2.3.rst). Release 2.3 is tagged `v2.3`. `signoff/pending` is
+empty.
 
-**Release 2.1 gates the SRAM clocks of both designs.** Each SRAM port has
-its own clock gate (26 gates in `loddon_tbb`, 28 in the derivative), after a
-transistor-level estimate of the macros' idle clock energy put the saving in
-tracking in wide at 3.91 mW (runs/sram_energy_2.1.rst). `loddon_tbb` has a
-new layout on release 1.3's outline, pins and bands; the derivative keeps
-release 2.0's. One `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout at 35019dd, with an empty build folder, gave SIGNOFF PASS for each
-design, and every own check passed on both. In the same checkout `signoff
-run signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
-(runs/release_2.1.rst). Release 2.1 is commit 8c309d9 (tag `v2.1`). The RTL of record is
-`rtl/`, with `rtl/config/` setting the butterfly count of each design.
+Release 2.2 (tag `v2.2`, commit f0b3cc5) re-laid out the derivative with a
+0.15 ns hold margin, and release 2.1 (tag `v2.1`, commit 8c309d9) gated the
+clock of each SRAM port in both designs (runs/release_2.2.rst,
+runs/release_2.1.rst). The RTL of record is `rtl/`, with `rtl/config/`
+setting the butterfly count of each design.
 
-### Release 2.2 figures
+### Release 2.3 figures
 
-From the clean sign-off run at 35c5be0 and `make goals` in its checkout;
-`loddon_tbb`'s figures equal release 2.1's (runs/release_2.1.rst). Timing
-and power through the SRAMs are estimates (typical-only views; the SRAM
-energy from the kit's netlists without parasitics).
+From the clean sign-off run at c4f93f8 and `make goals` in its checkout,
+with release 2.2's in runs/release_2.3.rst beside them. Timing and power
+through the SRAMs are estimates (typical-only views; the SRAM energy from
+the kit's netlists without parasitics).
 
 | target | specification | `loddon_tbb` | `loddon_tbb_dual` |
 |---|---|---|---|
-| setup at ss, wide / cruise / shift | met | +1.451 / +2.855 / +11.344 ns | +1.357 / +3.182 / +11.350 ns |
-| hold, worst at ss / at ff | met | +0.501 / +0.131 ns (shift) | +0.458 / +0.139 ns |
-| clk_core insertion at ss (wide, cruise, shift) and ff | at most 3.5 ns | 3.337, 3.296, 3.250; 1.210 ns | 3.462, 3.422, 3.372; 1.240 ns |
-| clk_core skew at ss / ff, every sink and mode | at most 0.6 ns | 0.375 / 0.142 ns | 0.461 / 0.160 ns |
-| clock-pin slew at tt | at most 150 ps | 134 ps | 127 ps |
-| clock gates, setup / hold at ss and ff (make check-gating) | met | 26 gates, at least +4.337 / +0.337 ns | 28 gates, at least +4.273 / +0.348 ns |
-| SRAM input setup / hold (derated 10%), bank reads at ss (make sram-timing) | met | 8.910 / 0.182 ns; 4.114 ns | 8.856 / 0.196 ns; 4.428 ns |
-| SRAM input slew at ss | at most 0.5 ns | 0.319 ns | 0.362 ns |
+| setup at ss, wide / cruise / shift | met | +1.197 / +2.701 / +11.349 ns | +1.386 / +2.665 / +11.323 ns |
+| hold, worst at ss / at ff | met | +0.486 / +0.114 ns (shift) | +0.498 / +0.107 ns (shift) |
+| clk_core insertion at ss (wide, cruise, shift) and ff | at most 3.5 ns | 3.378, 3.341, 3.294; 1.222 ns | 3.453, 3.411, 3.367; 1.246 ns |
+| clk_core skew at ss / ff, every sink and mode | at most 0.6 ns | 0.369 / 0.133 ns | 0.376 / 0.143 ns |
+| clock-pin slew at tt | at most 150 ps | 126 ps | 127 ps |
+| clock gates, setup / hold at ss and ff (make check-gating) | met | 26 gates, at least +4.367 / +0.321 ns | 28 gates, at least +4.372 / +0.251 ns |
+| SRAM input setup / hold (derated 10%), bank reads at ss (make sram-timing) | met | 8.507 / 0.152 ns; 3.898 ns | 8.724 / 0.191 ns; 4.441 ns |
+| SRAM input slew at ss | at most 0.5 ns | 0.340 ns | 0.326 ns |
 | static IR drop | at most 2.5% per rail | 0.26% at most | 0.27% at most |
 | timing model | within 10 ps | 280 of 280 | 280 of 280 |
-| scan | balanced within 2% | 934 to 935 flops | 1,017 to 1,018 flops |
-| goals (make goals) | reported | 16 of 16 met | 11 of 16 met |
+| scan | balanced within 2% | 935 to 936 flops | 1,018 to 1,019 flops |
+| reset crossings (sign-off's crossings check, narrowed waiver) | listed and structured | 20 of 20 | 20 of 20 |
+| goals (make goals) | reported | 16 of 16 met | 14 of 16 met |
 
-Power by activity at tt (make check-power; 2.0 beside; runs/power_2.1.rst,
-and runs/release_2.2.rst for the derivative's 2.2 figures):
+Power by activity at tt (make check-power):
 
-| activity | `loddon_tbb` cells 2.0 / 2.2 | total 2.0 / 2.2 | `loddon_tbb_dual` cells 2.0 / 2.2 | total 2.0 / 2.2 | SRAM idle clock by the estimate 2.0 / 2.2 |
-|---|---|---|---|---|---|
-| acquisition, wide | 19.20 / 19.00 mW | 98.89 / 77.53 mW | 22.06 / 22.26 mW | 101.77 / 82.65 mW | 3.32 (3.24) / 0 mW |
-| tracking, wide | 12.67 / 12.54 mW | 92.33 / 68.62 mW | 12.54 / 12.77 mW | 92.20 / 68.86 mW | 3.79 / 0 mW |
-| tracking, cruise | 9.33 / 9.29 mW | 77.20 / 65.37 mW | 9.28 / 9.42 mW | 77.15 / 65.50 mW | 1.90 / 0 mW |
+| activity | `loddon_tbb` cells / total | `loddon_tbb_dual` cells / total |
+|---|---|---|
+| acquisition, wide | 19.09 / 77.62 mW | 22.12 / 82.51 mW |
+| tracking, wide | 12.51 / 68.59 mW | 12.51 / 68.60 mW |
+| tracking, cruise | 9.25 / 65.33 mW | 9.26 / 65.35 mW |
 
 The totals hold the fixed 8 mW per SRAM of the IR budget and the views'
-clock energy, which the views charge on every edge; their fall is an upper
-bound on the saving. By the estimate the saving in tracking in wide is
-3.92 mW on `loddon_tbb` and 3.56 mW on the derivative (goal 3.52 mW).
+clock energy, which the views charge on every edge. By the SRAM energy
+estimate the saving of the SRAM clock gates in tracking in wide is 3.95 mW
+on `loddon_tbb` and 3.82 mW on the derivative (goal 3.52 mW).
 
-The derivative misses five of its 16 goals in 2.2 (six in 2.1): insertion
-at ss in wide and cruise (3.462 and 3.422 ns against 3.407) and skew at ss
-in every mode (0.461 against 0.45 ns; 0.451 in 2.1). Its latest sink is a
-transform leaf at the end of a 1.7 mm branch net; runs/clock_tree_2.1.rst
-has five trials against it, none of which met the insertion goal. Release
-2.1's derivative missed hold at ff in shift too (+0.011 against +0.05 ns).
-CI passed at e100824 in 611 s, started with a bare environment and an empty
-home folder (runs/release_2.2.rst). New targets:
-`make sram-energy` (the SRAM clock energy in the circuit simulator, outside
-CI) and `make sram-timing` (part of `make checks`).
+The derivative misses two of its 16 goals: insertion at ss in wide and
+cruise (3.453 and 3.411 ns against 3.407). Its latest sink is a transform
+leaf on a long branch net below the gate at the trunk place.
 
 The table below is release 2.0's record, kept for comparison.
 
@@ -312,25 +305,26 @@ both designs with its checksums at c8e2ad2, and releases 1.3 and 2.0 at
 
 ## Known limitations
 
-Releases 2.1 and 2.2: the derivative's goal misses above (insertion and
-skew); the 0.23 mW by which its cells' power in tracking in wide exceeds
-release 2.0's lies in the clock part, 0.15 mW of it in the `clk_core` tree
-(runs/release_2.2.rst), and the other 0.12 mW was not split by pin; SRAM reads and writes were
-not simulated at transistor level, so the SRAM part in acquisition rests on
-the views; the SRAM hold requirement's 10% derate is written as hold
-uncertainty at the SRAM clock pins, because sign-off's constraint check reads
-an early check derate below one as a relaxation.
+Release 2.3: the derivative's insertion goal is missed (above); an ADC reset
+reaches the FIFO's read side on a falling first stage, so its ordering with
+the write pointer's synchronizer rests on reasoning, since no zero-delay
+simulation can show the race; a read frame decided in the two or three ring
+cycles after a core reset falls is acknowledged with telemetry that the reset
+is clearing; SRAM reads and writes were not simulated at transistor level, so
+the SRAM part in acquisition rests on the views; the SRAM hold requirement's
+10% derate is written as hold uncertainty at the SRAM clock pins, because
+sign-off's constraint check reads an early check derate below one as a
+relaxation (tried again with sign-off 1.6d, runs/release_2.3.rst).
 
 They are listed in the specification (section Known limitations). The main
 ones are that SRAM timing and power rest on typical-only views and are
 estimates, and that the twelve testbench runs take 80 to 90 s under load (56 s
 on a quiet machine) against sign-off's aim of 40 s, at either butterfly
-count. `loddon_tbb` keeps 0.11 ns of insertion margin at ss (its goal of
-3.25 ns was not reached) and `loddon_tbb_dual` 0.04 ns (3.462 ns in
-release 2.2).
-In releases 2.1 and 2.2 only 53 of `loddon_tbb`'s 169 spare groups and 62
-of the derivative's 170 have a clocked flip-flop. Metal fill and the layout deck's density checks were not
-run and are left to the chip, and the SRAMs are black boxes in DRC and LVS.
+count. `loddon_tbb` keeps 0.12 ns of insertion margin at ss (3.378 ns) and
+`loddon_tbb_dual` 0.05 ns (3.453 ns). Only 54 of `loddon_tbb`'s 169 spare
+groups and 69 of the derivative's 170 have a clocked flip-flop. Metal fill
+and the layout deck's density checks were not run and are left to the chip,
+and the SRAMs are black boxes in DRC and LVS.
 
 ## Using the repository
 
