@@ -232,10 +232,12 @@ gain of 16^3 = 2^12 (wide) or 32^3 = 2^15 (cruise) fits above the
 16-bit input. Its output is rounded by 12 or 15 bits to 16 bits and
 saturated.
 
-A flush, at a mode switch, a handover or a loop-state load, clears the
-mixer pipeline and the CIC and withholds the first decimated outputs
-from the loop and from capture (interface specification, section What
-an apply does). We flush because any CIC of two or more stages keeps
+A flush, at a mode switch, a handover, a loop-state load or the start of
+any capture, drops the samples still in the mixer, clears the CIC,
+restarts its decimation count and withholds the next three decimated
+outputs from the loop and from capture (interface specification, section
+What an apply does). The first three outputs after a core reset are
+withheld in the same way. We flush because any CIC of two or more stages keeps
 history. Take two stages, zero Q input and a value a left in the first
 Q integrator. The second integrator grows by a on every sample, so
 after a change from decimation 16 to 32 the comb sees 16a and 32a and

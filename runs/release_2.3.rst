@@ -219,3 +219,13 @@ mode, as in release 2.2, so the uncertainty stays:
    FAIL  sdc          31 of 34 items passed, 257 s
      fail derate/wide: sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check,
      sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 10%
+
+Release 2.3 as the ECO start
+----------------------------
+
+With the ECO flow's default start set to release 2.3 (commit e4b7b94, tag
+``v2.3``), ``make start`` and ``make DESIGN=loddon_tbb_dual start`` side by
+side in the working checkout each rebuilt that commit and gave
+``loddon_tbb/final.def: OK`` against ``runs/release_2.3.def.sha256`` and
+``runs/release_2.3_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
+figures within tolerance, 23 equal at the record's precision``.
