@@ -228,4 +228,13 @@ With the ECO flow's default start set to release 2.3 (commit e4b7b94, tag
 side in the working checkout each rebuilt that commit and gave
 ``loddon_tbb/final.def: OK`` against ``runs/release_2.3.def.sha256`` and
 ``runs/release_2.3_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
-figures within tolerance, 23 equal at the record's precision``.
+figures within tolerance, 23 equal at the record's precision``. The builds
+took 163 and 201 s, the sign-off figures 293 and 329 s.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at 02f1183, started by ``env -i`` with only
+``PATH`` and an empty ``HOME``, passed every step (``loddon_tbb: 6 passed,
+0 failed``, ``loddon_tbb_dual: 3 passed, 0 failed``) in 442 s on 15 cores.
+The ECO flow's worked example is no longer one of its steps.

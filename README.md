@@ -81,7 +81,9 @@ on `loddon_tbb` and 3.82 mW on the derivative (goal 3.52 mW).
 
 The derivative misses two of its 16 goals: insertion at ss in wide and
 cruise (3.453 and 3.411 ns against 3.407). Its latest sink is a transform
-leaf on a long branch net below the gate at the trunk place.
+leaf on a long branch net below the gate at the trunk place. CI passed at
+02f1183 in 442 s, started with a bare environment and an empty home folder
+(runs/release_2.3.rst).
 
 The table below is release 2.0's record, kept for comparison.
 
