@@ -238,3 +238,5 @@ CI
 ``PATH`` and an empty ``HOME``, passed every step (``loddon_tbb: 6 passed,
 0 failed``, ``loddon_tbb_dual: 3 passed, 0 failed``) in 442 s on 15 cores.
 The ECO flow's worked example is no longer one of its steps.
+``make ci-eco``, now outside CI, ran in the working checkout at 1022d18 and
+exited 0 through global route in 246 s.
