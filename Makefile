@@ -74,7 +74,9 @@ include flow/eco_variant.mk
 endif
 
 EQUIV_DIR := $(BUILD)/equiv
-LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v
+# The cell models that synthesis writes leave out the integrated clock gates, so lint takes the
+# unit benches' model of the one the RTL instantiates.
+LINT_OURS = $(BUILD)/lint/cells.v $(BUILD)/lint/srams.v tests/unit/common/clock_gate_cell.sv
 
 include tools/tools.mk
 
