@@ -3,11 +3,14 @@
 // field taken in the same cycle, and the command pulses follow in the cycle after, together
 // with the new values. A snapshot request loads every telemetry word in one cycle. Both
 // handshakes are four-phase, so a ring reset reaches this side only as a request that falls.
+// A core reset clears the telemetry words only once this side has seen the ring side of the
+// crossing in reset, so the ring node never serves a word that the reset is clearing.
 module config_regs #(
   parameter int BUTTERFLIES = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              ring_side_rst_n,
   input  logic              test_enable,
   input  logic              boundary,
 
@@ -222,11 +225,40 @@ module config_regs #(
   // Gray to binary
   assign drops = gray_to_binary(drops_gray_synced);
 
+  // Telemetry clear. The ring node reads the snapshot words until the core reset has passed
+  // the ring side's reset synchronizer, two or three clk_ring edges after rst_core_n falls, so
+  // the core reset only marks the words stale. They are cleared once the ring side's reset is
+  // seen here through a synchronizer, while the ring side is still in reset: it enters reset at
+  // least one clk_ring cycle after the fall and stays there at least one more, while the mux's
+  // switch back to clk_hi takes about 103 ns and the synchronizer three clk_hi cycles. A ring
+  // reset alone leaves the words as they are. The synchronizer has no reset, so that it
+  // follows the ring side through a core reset.
+  logic ring_side_rst_n_synced;
+  logic telemetry_stale;
+  logic telemetry_clear;
+
+  sync_cell u_sync_ring_side (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_side_rst_n),
+    .q     (ring_side_rst_n_synced)
+  );
+
+  assign telemetry_clear = telemetry_stale & !ring_side_rst_n_synced;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      telemetry_stale <= 1'b1;
+    end else if (telemetry_clear) begin
+      telemetry_stale <= 1'b0;
+    end
+  end
+
   // Telemetry clock
   logic telemetry_enable;
   logic clk_telemetry;
 
-  assign telemetry_enable = snapshot_take | loop_sample;
+  assign telemetry_enable = snapshot_take | loop_sample | telemetry_clear;
 
   clock_gate u_telemetry_gate (
     .clk         (clk),
@@ -245,8 +277,8 @@ module config_regs #(
   end
 
   // Snapshot words, indexed by register address less 0x20
-  always_ff @(posedge clk_telemetry or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_telemetry) begin
+    if (telemetry_clear) begin
       snapshot_words <= '0;
     end else if (snapshot_take) begin
       snapshot_words[0] <= {22'd0, peak_found, hypotheses_done, mode_cruise, clock_on_lo_synced, sequencer_state};

@@ -81,7 +81,9 @@ module loddon_tbb #(
   // word). An ADC reset clears the FIFO's write pointer at once and reaches the read side
   // through a first stage on the falling edge, so the read side is in reset by the edge at
   // which the write pointer's synchronizer can show the jump to zero. The ring crossing's core
-  // side takes a ring reset only through its request synchronizer, to apply settings whole.
+  // side takes a ring reset only through its request synchronizer, to apply settings whole,
+  // and clears the telemetry that the ring node reads only once it has seen, through a
+  // synchronizer, that the ring side is in reset.
   logic core_rst_n;
   logic adc_rst_n;
   logic fifo_write_rst_n;
@@ -753,6 +755,7 @@ module loddon_tbb #(
   ) u_config_regs (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .ring_side_rst_n      (ring_crossing_rst_n),
     .test_enable          (scan_en),
     .boundary             (boundary),
     .apply_request        (apply_request),

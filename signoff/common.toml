@@ -104,7 +104,7 @@ reason = "settings held stable by the ring node while its apply request is up, t
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.snapshot_words"]
-reason = "telemetry held stable by the core until the ring node has seen the acknowledge through its synchronizer"
+reason = "telemetry held stable by the core until the ring node has seen the acknowledge through its synchronizer; a core reset clears it only once the core has seen the ring side of the crossing in reset through u_config_regs.u_sync_ring_side, so never while the ring node can serve it"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,6 +155,12 @@ scheme = "synchroniser"
 from = ["rst_core_n"]
 to = ["u_rst_fifo_wr.stage1", "u_rst_ring_crossing.stage1"]
 reason = "a core reset enters the reset synchronizers of the FIFO's write side and of the ring crossing's ring side as data, so it asserts there on clk_adc and clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ring_crossing.stage2"]
+to = ["u_config_regs.u_sync_ring_side.stage1"]
+reason = "the reset of the ring crossing's ring side enters a two-flop synchronizer on clk_core, which times the clearing of the telemetry after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

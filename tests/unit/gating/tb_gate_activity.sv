@@ -51,7 +51,9 @@ module tb;
   // Edges each gate may pass in the fill and while idle
   // The dechirp gate stays open for the whole fill, and the transform gates (the second
   // butterfly's too, on the same enable) and the twiddle table's write port for each of the
-  // 256 twiddle writes. A gate in an SRAM wrapper goes by its instance and port.
+  // 256 twiddle writes. A gate in an SRAM wrapper goes by its instance and port. The telemetry
+  // gate passes the clear of the snapshot words after the core reset: the two edges before the
+  // core is released, while the ring side is also in reset, and the first edge after it.
   typedef struct {
     string group;
     int    fill_low;
@@ -75,7 +77,7 @@ module tb;
     '{"filter",           0,   0,            0, 0},
     '{"product",          0,   PRODUCT_FILL, 1, PRODUCT_IDLE},
     '{"settings",         0,   0,            0, 0},
-    '{"telemetry",        0,   0,            0, 0},
+    '{"telemetry",        3,   3,            0, 0},
     '{"capture0_port0",   0,   0,            0, 0},
     '{"capture0_port1",   0,   0,            0, 0},
     '{"capture1_port0",   0,   0,            0, 0},

@@ -169,6 +169,7 @@ module tb;
   config_regs #(.BUTTERFLIES(BUTTERFLIES)) u_config_regs (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .ring_side_rst_n      (ring_crossing_rst_n),
     .boundary             (boundary),
     .apply_request        (apply_request),
     .apply_command        (apply_command),
@@ -414,8 +415,75 @@ module tb;
     end
   end
 
+  // A telemetry read with rst_core_n falling offset_ps after the clk_ring edge that samples
+  // byte 0 (edge m - 1, edges = 1) or byte 1 (edge m, edges = 2), or after byte 0 is driven
+  // (edges = 0, before edge m - 1), and held low for low_ps. The node decides the status at
+  // edge m + 1. The frame must be answered not-ready with its data bytes passed on, or be
+  // acknowledged with the last snapshot taken before the reset. Telemetry reads 0 once the ring
+  // side is released, and a new snapshot restores the value for the next case.
+  int reset_read_acks = 0;
+  int reset_read_not_ready = 0;
+
+  task automatic read_across_core_reset(input logic [6:0] address, input logic [31:0] expected,
+                                        input int edges, input int offset_ps, input int low_ps);
+    frame_t      frame;
+    frame_t      reply;
+    logic [31:0] value;
+    gap_percent = 0;
+    frame = make_frame(8'd0, 1'b0, address, 8'h5A, 32'hDEAD_BEEF);
+    put_byte(frame[0], 1'b1);
+    fork
+      begin
+        repeat (edges) @(posedge clk_ring);
+        #(offset_ps);
+        rst_core_n = 1'b0;
+        #(low_ps);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    for (int index = 1; index < 7; index++) begin
+      put_byte(frame[index], 1'b0);
+    end
+    idle_ring(3);
+    frames++;
+    for (int index = 0; index < 7; index++) begin
+      reply[index] = received.size() > index ? received[index] : 8'hXX;
+    end
+    value = {reply[3], reply[4], reply[5], reply[6]};
+    if (received.size() != 7 || reply[0] !== 8'hFF || reply[1] !== frame[1]) begin
+      $error("read 0x%h across a core reset: %0d bytes, header %h %h", address, received.size(),
+             reply[0], reply[1]);
+      errors++;
+    end
+    if (reply[2] === NOT_READY) begin
+      reset_read_not_ready++;
+      if (value !== 32'hDEAD_BEEF) begin
+        $error("read 0x%h across a core reset: not ready, but data changed to %h", address, value);
+        errors++;
+      end
+    end else if (reply[2] === ACK) begin
+      reset_read_acks++;
+      if (value !== expected) begin
+        $error("read 0x%h, core reset %0d ps after edge %s: acknowledged with %h, expected %h",
+               address, offset_ps, edges == 2 ? "m" : edges == 1 ? "m - 1" : "m - 2", value, expected);
+        errors++;
+      end
+    end else begin
+      $error("read 0x%h across a core reset: status %h", address, reply[2]);
+      errors++;
+    end
+    wait (rst_core_n);
+    idle_ring(4);
+    gap_percent = 30;
+    check_read(address, 32'h0);
+    write_register(7'h03, 32'h0);
+    wait_idle();
+    check_read(address, expected);
+  endtask
+
   initial begin
     int          seed;
+    int          reset_offsets [4] = '{1000, 25000, 60000, 95000};
     logic [31:0] value;
     frame_t      frame;
     frame_t      reply;
@@ -599,6 +667,40 @@ module tb;
       $error("apply after the ring reset wrong");
       errors++;
     end
+
+    // Telemetry reads with a core reset falling just before the status is decided: each is
+    // either not ready or carries the last snapshot before the reset, at FREQ_LO and FREQ_HI,
+    // for falls after edge m - 1 and after edge m, held for 250 ns and for the shortest 200 ns.
+    // The ring side enters reset at the second edge that samples the fall, so each of these is
+    // acknowledged
+    loop_freq = 48'h1234_672E_2ED3;
+    write_register(7'h03, 32'h0);
+    wait_idle();
+    check_read(7'h21, 32'h672E_2ED3);
+    foreach (reset_offsets[index]) begin
+      for (int edges = 1; edges < 3; edges++) begin
+        read_across_core_reset(7'h21, 32'h672E_2ED3, edges, reset_offsets[index], 250000);
+        read_across_core_reset(7'h22, 32'h0000_1234, edges, reset_offsets[index], 250000);
+      end
+    end
+    read_across_core_reset(7'h21, 32'h672E_2ED3, 1, 60000, 200000);
+    read_across_core_reset(7'h21, 32'h672E_2ED3, 2, 60000, 200000);
+    // A fall two edges before the deciding one is seen by the ring side in time
+    read_across_core_reset(7'h21, 32'h672E_2ED3, 0, 25000, 250000);
+    if (reset_read_not_ready != 1) begin
+      $error("reads across a core reset: %0d not ready, expected only the earliest fall",
+             reset_read_not_ready);
+      errors++;
+    end
+    $display("ring: reads across a core reset, %0d acknowledged, %0d not ready", reset_read_acks,
+             reset_read_not_ready);
+
+    // A ring reset alone leaves the telemetry as it is
+    rst_ring_n = 1'b0;
+    idle_ring(3);
+    rst_ring_n = 1'b1;
+    idle_ring(4);
+    check_read(7'h21, 32'h672E_2ED3);
 
     // Random reads, writes and applies with random gaps
     for (int round = 0; round < 60; round++) begin
