@@ -109,97 +109,97 @@ set_input_delay 2.0000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports 
 set_input_delay 23.0000 -clock [get_clocks {clk_adc}] -max -add_delay [get_ports {adc_q[9]}]
 set_input_delay 2.0000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports {adc_valid}]
 set_input_delay 23.0000 -clock [get_clocks {clk_adc}] -max -add_delay [get_ports {adc_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_sof}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_sof}]
-set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_sof}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_sof}]
+set_input_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_valid}]
 set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay [get_ports {clk_core_mon}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
-set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[6]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_sof}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_sof}]
-set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.gains_wide[1]$_DFFE_PP1P_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_cos[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_sin[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_dac}] -min -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
+set_output_delay 9.6000 -clock [get_clocks {clk_dac}] -max -add_delay -reference_pin [get_pins {u_downlink_nco.dl_sin[9]$_DFF_PP0_/CLK}] [get_ports {dl_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_sof}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_sof}]
+set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 40.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring_node.turn_ratio[23]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_valid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_adc}]\
     -to [get_clocks {clk_core}] 12.8200
@@ -1986,487 +1986,488 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_config_regs.rate_step[9]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_config_regs.settings_applied$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.snapshot_acknowledge$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[0]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[100]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[101]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[102]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[103]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[104]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[105]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[106]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[107]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[108]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[109]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[10]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[110]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[111]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[112]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[113]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[114]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[115]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[116]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[117]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[118]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[119]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[11]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[120]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[121]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[122]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[123]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[124]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[125]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[126]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[127]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[128]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[129]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[12]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[130]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[131]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[132]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[133]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[134]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[135]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[136]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[137]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[138]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[139]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[13]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[140]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[141]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[142]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[143]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[144]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[145]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[146]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[147]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[148]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[149]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[14]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[150]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[151]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[152]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[153]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[154]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[155]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[156]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[157]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[158]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[159]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[15]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[160]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[161]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[162]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[163]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[164]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[165]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[166]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[167]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[168]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[169]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[16]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[170]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[171]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[172]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[173]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[174]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[175]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[176]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[177]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[178]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[179]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[17]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[180]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[181]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[182]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[183]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[184]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[185]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[186]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[187]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[188]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[189]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[18]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[190]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[191]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[192]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[193]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[194]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[195]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[196]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[197]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[198]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[199]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[19]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[1]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[200]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[201]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[202]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[203]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[204]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[205]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[206]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[207]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[208]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[209]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[20]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[210]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[211]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[212]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[213]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[214]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[215]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[216]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[217]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[218]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[219]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[21]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[220]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[221]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[222]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[223]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[224]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[225]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[226]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[227]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[228]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[229]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[22]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[230]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[231]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[232]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[233]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[234]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[235]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[236]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[237]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[238]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[239]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[23]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[240]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[241]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[242]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[243]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[244]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[245]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[246]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[247]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[248]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[249]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[24]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[250]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[251]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[252]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[253]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[254]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[255]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[256]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[257]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[258]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[259]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[25]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[260]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[261]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[262]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[263]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[264]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[265]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[266]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[267]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[268]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[269]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[26]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[270]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[271]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[272]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[273]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[274]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[275]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[276]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[277]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[278]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[279]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[27]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[280]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[281]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[282]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[283]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[284]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[285]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[286]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[287]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[288]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[289]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[28]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[290]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[291]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[292]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[293]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[294]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[295]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[296]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[297]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[298]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[299]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[29]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[2]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[300]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[301]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[302]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[303]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[304]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[305]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[306]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[307]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[308]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[309]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[30]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[310]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[311]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[312]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[313]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[314]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[315]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[316]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[317]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[318]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[319]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[31]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[320]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[321]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[322]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[323]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[324]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[325]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[326]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[327]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[328]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[329]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[32]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[330]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[331]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[332]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[333]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[334]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[335]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[336]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[337]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[338]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[339]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[33]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[340]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[341]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[342]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[343]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[344]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[345]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[346]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[347]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[348]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[349]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[34]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[350]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[351]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[352]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[353]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[354]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[355]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[356]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[357]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[358]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[359]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[35]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[360]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[361]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[362]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[363]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[364]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[365]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[366]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[367]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[368]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[369]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[36]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[370]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[371]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[372]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[373]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[374]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[375]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[376]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[377]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[378]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[379]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[37]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[380]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[381]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[382]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[383]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[384]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[385]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[386]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[387]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[388]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[389]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[38]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[390]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[391]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[392]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[393]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[394]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[395]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[396]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[397]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[398]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[399]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[39]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[3]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[400]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[401]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[402]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[403]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[404]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[405]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[406]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[407]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[408]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[409]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[40]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[410]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[411]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[412]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[413]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[414]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[415]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[416]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[417]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[418]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[419]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[41]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[420]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[421]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[422]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[423]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[424]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[425]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[426]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[427]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[428]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[429]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[42]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[430]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[431]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[432]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[433]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[434]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[435]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[436]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[437]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[438]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[439]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[43]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[440]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[441]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[442]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[443]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[444]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[445]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[446]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[447]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[448]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[449]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[44]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[450]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[451]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[452]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[453]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[454]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[455]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[456]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[457]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[458]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[459]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[45]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[460]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[461]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[462]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[463]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[464]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[465]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[466]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[467]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[468]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[469]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[46]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[470]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[471]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[472]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[473]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[474]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[475]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[476]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[477]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[478]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[479]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[47]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[48]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[49]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[4]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[50]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[51]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[52]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[53]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[54]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[55]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[56]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[57]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[58]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[59]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[5]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[60]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[61]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[62]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[63]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[64]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[65]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[66]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[67]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[68]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[69]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[6]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[70]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[71]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[72]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[73]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[74]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[75]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[76]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[77]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[78]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[79]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[7]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[80]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[81]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[82]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[83]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[84]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[85]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[86]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[87]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[88]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[89]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[8]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[90]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[91]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[92]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[93]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[94]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[95]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[96]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[97]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[98]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[99]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[9]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[0]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[100]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[101]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[102]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[103]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[104]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[105]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[106]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[107]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[108]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[109]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[10]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[110]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[111]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[112]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[113]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[114]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[115]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[116]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[117]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[118]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[119]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[11]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[120]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[121]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[122]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[123]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[124]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[125]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[126]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[127]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[128]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[129]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[12]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[130]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[131]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[132]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[133]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[134]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[135]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[136]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[137]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[138]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[139]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[13]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[140]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[141]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[142]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[143]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[144]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[145]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[146]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[147]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[148]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[149]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[14]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[150]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[151]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[152]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[153]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[154]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[155]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[156]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[157]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[158]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[159]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[15]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[160]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[161]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[162]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[163]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[164]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[165]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[166]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[167]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[168]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[169]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[16]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[170]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[171]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[172]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[173]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[174]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[175]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[176]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[177]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[178]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[179]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[17]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[180]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[181]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[182]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[183]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[184]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[185]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[186]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[187]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[188]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[189]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[18]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[190]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[191]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[192]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[193]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[194]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[195]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[196]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[197]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[198]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[199]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[19]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[1]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[200]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[201]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[202]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[203]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[204]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[205]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[206]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[207]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[208]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[209]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[20]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[210]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[211]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[212]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[213]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[214]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[215]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[216]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[217]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[218]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[219]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[21]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[220]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[221]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[222]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[223]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[224]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[225]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[226]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[227]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[228]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[229]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[22]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[230]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[231]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[232]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[233]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[234]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[235]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[236]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[237]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[238]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[239]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[23]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[240]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[241]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[242]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[243]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[244]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[245]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[246]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[247]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[248]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[249]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[24]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[250]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[251]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[252]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[253]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[254]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[255]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[256]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[257]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[258]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[259]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[25]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[260]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[261]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[262]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[263]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[264]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[265]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[266]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[267]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[268]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[269]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[26]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[270]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[271]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[272]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[273]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[274]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[275]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[276]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[277]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[278]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[279]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[27]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[280]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[281]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[282]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[283]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[284]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[285]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[286]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[287]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[288]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[289]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[28]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[290]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[291]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[292]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[293]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[294]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[295]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[296]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[297]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[298]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[299]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[29]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[2]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[300]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[301]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[302]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[303]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[304]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[305]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[306]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[307]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[308]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[309]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[30]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[310]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[311]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[312]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[313]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[314]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[315]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[316]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[317]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[318]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[319]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[31]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[320]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[321]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[322]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[323]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[324]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[325]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[326]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[327]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[328]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[329]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[32]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[330]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[331]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[332]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[333]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[334]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[335]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[336]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[337]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[338]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[339]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[33]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[340]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[341]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[342]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[343]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[344]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[345]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[346]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[347]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[348]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[349]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[34]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[350]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[351]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[352]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[353]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[354]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[355]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[356]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[357]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[358]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[359]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[35]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[360]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[361]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[362]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[363]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[364]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[365]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[366]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[367]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[368]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[369]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[36]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[370]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[371]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[372]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[373]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[374]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[375]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[376]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[377]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[378]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[379]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[37]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[380]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[381]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[382]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[383]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[384]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[385]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[386]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[387]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[388]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[389]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[38]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[390]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[391]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[392]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[393]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[394]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[395]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[396]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[397]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[398]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[399]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[39]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[3]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[400]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[401]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[402]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[403]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[404]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[405]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[406]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[407]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[408]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[409]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[40]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[410]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[411]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[412]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[413]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[414]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[415]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[416]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[417]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[418]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[419]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[41]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[420]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[421]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[422]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[423]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[424]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[425]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[426]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[427]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[428]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[429]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[42]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[430]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[431]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[432]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[433]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[434]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[435]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[436]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[437]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[438]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[439]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[43]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[440]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[441]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[442]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[443]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[444]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[445]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[446]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[447]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[448]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[449]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[44]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[450]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[451]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[452]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[453]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[454]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[455]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[456]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[457]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[458]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[459]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[45]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[460]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[461]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[462]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[463]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[464]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[465]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[466]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[467]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[468]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[469]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[46]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[470]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[471]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[472]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[473]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[474]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[475]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[476]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[477]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[478]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[479]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[47]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[48]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[49]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[4]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[50]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[51]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[52]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[53]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[54]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[55]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[56]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[57]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[58]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[59]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[5]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[60]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[61]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[62]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[63]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[64]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[65]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[66]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[67]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[68]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[69]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[6]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[70]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[71]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[72]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[73]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[74]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[75]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[76]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[77]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[78]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[79]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[7]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[80]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[81]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[82]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[83]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[84]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[85]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[86]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[87]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[88]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[89]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[8]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[90]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[91]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[92]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[93]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[94]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[95]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[96]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[97]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[98]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[99]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[9]$_DFFE_PP_/SCD}]\
            [get_pins {u_config_regs.state_load$_DFF_PP0_/SCD}]\
+           [get_pins {u_config_regs.telemetry_stale$_DFFE_PP1P_/SCD}]\
            [get_pins {u_config_regs.threshold[0]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_config_regs.threshold[10]$_DFFE_PP1P_/SCD}]\
            [get_pins {u_config_regs.threshold[11]$_DFFE_PP0P_/SCD}]\
@@ -2535,6 +2536,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_config_regs.u_sync_drops.stage2[9]$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.u_sync_request.stage2[0]$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.u_sync_request.stage2[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_config_regs.u_sync_ring_side.stage2$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[0]$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[10]$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[11]$_DFF_P_/SCD}]\
@@ -9503,487 +9505,488 @@ set_false_path -hold\
            [get_pins {u_config_regs.rate_step[9]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_config_regs.settings_applied$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.snapshot_acknowledge$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[0]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[100]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[101]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[102]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[103]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[104]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[105]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[106]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[107]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[108]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[109]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[10]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[110]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[111]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[112]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[113]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[114]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[115]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[116]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[117]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[118]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[119]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[11]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[120]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[121]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[122]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[123]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[124]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[125]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[126]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[127]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[128]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[129]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[12]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[130]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[131]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[132]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[133]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[134]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[135]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[136]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[137]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[138]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[139]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[13]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[140]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[141]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[142]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[143]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[144]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[145]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[146]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[147]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[148]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[149]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[14]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[150]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[151]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[152]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[153]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[154]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[155]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[156]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[157]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[158]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[159]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[15]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[160]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[161]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[162]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[163]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[164]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[165]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[166]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[167]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[168]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[169]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[16]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[170]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[171]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[172]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[173]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[174]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[175]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[176]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[177]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[178]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[179]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[17]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[180]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[181]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[182]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[183]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[184]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[185]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[186]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[187]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[188]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[189]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[18]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[190]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[191]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[192]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[193]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[194]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[195]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[196]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[197]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[198]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[199]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[19]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[1]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[200]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[201]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[202]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[203]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[204]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[205]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[206]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[207]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[208]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[209]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[20]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[210]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[211]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[212]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[213]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[214]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[215]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[216]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[217]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[218]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[219]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[21]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[220]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[221]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[222]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[223]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[224]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[225]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[226]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[227]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[228]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[229]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[22]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[230]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[231]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[232]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[233]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[234]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[235]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[236]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[237]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[238]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[239]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[23]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[240]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[241]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[242]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[243]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[244]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[245]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[246]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[247]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[248]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[249]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[24]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[250]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[251]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[252]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[253]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[254]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[255]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[256]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[257]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[258]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[259]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[25]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[260]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[261]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[262]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[263]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[264]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[265]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[266]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[267]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[268]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[269]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[26]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[270]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[271]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[272]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[273]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[274]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[275]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[276]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[277]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[278]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[279]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[27]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[280]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[281]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[282]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[283]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[284]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[285]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[286]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[287]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[288]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[289]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[28]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[290]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[291]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[292]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[293]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[294]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[295]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[296]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[297]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[298]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[299]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[29]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[2]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[300]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[301]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[302]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[303]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[304]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[305]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[306]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[307]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[308]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[309]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[30]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[310]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[311]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[312]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[313]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[314]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[315]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[316]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[317]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[318]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[319]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[31]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[320]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[321]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[322]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[323]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[324]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[325]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[326]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[327]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[328]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[329]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[32]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[330]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[331]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[332]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[333]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[334]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[335]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[336]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[337]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[338]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[339]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[33]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[340]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[341]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[342]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[343]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[344]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[345]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[346]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[347]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[348]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[349]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[34]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[350]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[351]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[352]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[353]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[354]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[355]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[356]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[357]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[358]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[359]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[35]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[360]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[361]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[362]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[363]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[364]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[365]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[366]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[367]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[368]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[369]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[36]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[370]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[371]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[372]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[373]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[374]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[375]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[376]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[377]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[378]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[379]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[37]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[380]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[381]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[382]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[383]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[384]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[385]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[386]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[387]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[388]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[389]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[38]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[390]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[391]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[392]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[393]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[394]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[395]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[396]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[397]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[398]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[399]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[39]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[3]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[400]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[401]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[402]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[403]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[404]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[405]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[406]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[407]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[408]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[409]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[40]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[410]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[411]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[412]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[413]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[414]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[415]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[416]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[417]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[418]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[419]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[41]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[420]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[421]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[422]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[423]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[424]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[425]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[426]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[427]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[428]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[429]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[42]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[430]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[431]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[432]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[433]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[434]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[435]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[436]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[437]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[438]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[439]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[43]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[440]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[441]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[442]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[443]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[444]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[445]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[446]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[447]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[448]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[449]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[44]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[450]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[451]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[452]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[453]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[454]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[455]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[456]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[457]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[458]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[459]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[45]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[460]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[461]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[462]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[463]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[464]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[465]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[466]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[467]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[468]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[469]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[46]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[470]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[471]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[472]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[473]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[474]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[475]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[476]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[477]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[478]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[479]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[47]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[48]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[49]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[4]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[50]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[51]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[52]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[53]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[54]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[55]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[56]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[57]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[58]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[59]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[5]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[60]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[61]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[62]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[63]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[64]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[65]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[66]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[67]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[68]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[69]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[6]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[70]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[71]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[72]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[73]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[74]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[75]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[76]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[77]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[78]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[79]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[7]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[80]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[81]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[82]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[83]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[84]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[85]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[86]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[87]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[88]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[89]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[8]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[90]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[91]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[92]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[93]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[94]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[95]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[96]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[97]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[98]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[99]$_DFFE_PP0P_/SCD}]\
-           [get_pins {u_config_regs.snapshot_words[9]$_DFFE_PP0P_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[0]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[100]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[101]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[102]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[103]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[104]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[105]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[106]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[107]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[108]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[109]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[10]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[110]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[111]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[112]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[113]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[114]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[115]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[116]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[117]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[118]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[119]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[11]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[120]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[121]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[122]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[123]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[124]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[125]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[126]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[127]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[128]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[129]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[12]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[130]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[131]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[132]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[133]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[134]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[135]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[136]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[137]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[138]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[139]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[13]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[140]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[141]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[142]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[143]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[144]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[145]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[146]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[147]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[148]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[149]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[14]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[150]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[151]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[152]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[153]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[154]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[155]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[156]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[157]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[158]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[159]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[15]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[160]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[161]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[162]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[163]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[164]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[165]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[166]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[167]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[168]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[169]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[16]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[170]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[171]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[172]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[173]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[174]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[175]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[176]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[177]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[178]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[179]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[17]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[180]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[181]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[182]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[183]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[184]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[185]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[186]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[187]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[188]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[189]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[18]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[190]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[191]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[192]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[193]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[194]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[195]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[196]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[197]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[198]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[199]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[19]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[1]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[200]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[201]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[202]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[203]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[204]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[205]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[206]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[207]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[208]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[209]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[20]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[210]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[211]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[212]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[213]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[214]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[215]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[216]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[217]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[218]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[219]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[21]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[220]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[221]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[222]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[223]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[224]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[225]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[226]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[227]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[228]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[229]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[22]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[230]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[231]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[232]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[233]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[234]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[235]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[236]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[237]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[238]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[239]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[23]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[240]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[241]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[242]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[243]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[244]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[245]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[246]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[247]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[248]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[249]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[24]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[250]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[251]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[252]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[253]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[254]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[255]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[256]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[257]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[258]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[259]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[25]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[260]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[261]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[262]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[263]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[264]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[265]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[266]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[267]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[268]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[269]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[26]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[270]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[271]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[272]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[273]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[274]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[275]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[276]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[277]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[278]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[279]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[27]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[280]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[281]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[282]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[283]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[284]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[285]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[286]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[287]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[288]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[289]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[28]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[290]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[291]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[292]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[293]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[294]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[295]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[296]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[297]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[298]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[299]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[29]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[2]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[300]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[301]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[302]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[303]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[304]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[305]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[306]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[307]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[308]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[309]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[30]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[310]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[311]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[312]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[313]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[314]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[315]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[316]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[317]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[318]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[319]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[31]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[320]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[321]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[322]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[323]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[324]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[325]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[326]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[327]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[328]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[329]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[32]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[330]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[331]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[332]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[333]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[334]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[335]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[336]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[337]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[338]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[339]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[33]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[340]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[341]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[342]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[343]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[344]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[345]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[346]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[347]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[348]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[349]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[34]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[350]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[351]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[352]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[353]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[354]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[355]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[356]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[357]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[358]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[359]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[35]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[360]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[361]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[362]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[363]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[364]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[365]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[366]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[367]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[368]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[369]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[36]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[370]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[371]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[372]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[373]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[374]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[375]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[376]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[377]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[378]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[379]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[37]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[380]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[381]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[382]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[383]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[384]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[385]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[386]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[387]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[388]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[389]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[38]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[390]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[391]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[392]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[393]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[394]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[395]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[396]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[397]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[398]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[399]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[39]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[3]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[400]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[401]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[402]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[403]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[404]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[405]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[406]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[407]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[408]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[409]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[40]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[410]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[411]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[412]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[413]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[414]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[415]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[416]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[417]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[418]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[419]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[41]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[420]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[421]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[422]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[423]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[424]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[425]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[426]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[427]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[428]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[429]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[42]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[430]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[431]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[432]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[433]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[434]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[435]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[436]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[437]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[438]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[439]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[43]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[440]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[441]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[442]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[443]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[444]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[445]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[446]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[447]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[448]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[449]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[44]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[450]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[451]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[452]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[453]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[454]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[455]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[456]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[457]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[458]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[459]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[45]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[460]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[461]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[462]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[463]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[464]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[465]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[466]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[467]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[468]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[469]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[46]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[470]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[471]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[472]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[473]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[474]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[475]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[476]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[477]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[478]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[479]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[47]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[48]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[49]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[4]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[50]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[51]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[52]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[53]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[54]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[55]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[56]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[57]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[58]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[59]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[5]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[60]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[61]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[62]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[63]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[64]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[65]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[66]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[67]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[68]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[69]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[6]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[70]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[71]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[72]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[73]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[74]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[75]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[76]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[77]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[78]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[79]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[7]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[80]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[81]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[82]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[83]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[84]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[85]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[86]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[87]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[88]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[89]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[8]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[90]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[91]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[92]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[93]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[94]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[95]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[96]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[97]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[98]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[99]$_DFFE_PP_/SCD}]\
+           [get_pins {u_config_regs.snapshot_words[9]$_DFFE_PP_/SCD}]\
            [get_pins {u_config_regs.state_load$_DFF_PP0_/SCD}]\
+           [get_pins {u_config_regs.telemetry_stale$_DFFE_PP1P_/SCD}]\
            [get_pins {u_config_regs.threshold[0]$_DFFE_PP0P_/SCD}]\
            [get_pins {u_config_regs.threshold[10]$_DFFE_PP1P_/SCD}]\
            [get_pins {u_config_regs.threshold[11]$_DFFE_PP0P_/SCD}]\
@@ -10052,6 +10055,7 @@ set_false_path -hold\
            [get_pins {u_config_regs.u_sync_drops.stage2[9]$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.u_sync_request.stage2[0]$_DFF_PP0_/SCD}]\
            [get_pins {u_config_regs.u_sync_request.stage2[1]$_DFF_PP0_/SCD}]\
+           [get_pins {u_config_regs.u_sync_ring_side.stage2$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[0]$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[10]$_DFF_P_/SCD}]\
            [get_pins {u_dechirp.a_i_cos_hi[11]$_DFF_P_/SCD}]\
