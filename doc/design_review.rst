@@ -942,3 +942,15 @@ run has passed is recorded in runs/, not here.
        clears entirely, and synchroniser entries take the other sides'.
      - sign-off's crossings check, seen to fail on release 2.2's layout
        (runs/release_2.3.rst)
+   * - 96
+     - A core reset cleared the telemetry words at once, while the ring
+       node learnt of the reset two or three ``clk_ring`` edges later
+       through the ring side's synchronizer, so a telemetry read decided
+       in that window was acknowledged with words that the reset was
+       clearing, and the qualified crossing's reason did not hold.
+     - medium
+     - The words have no reset. A core reset marks them stale, and they
+       are cleared once the core sees the ring side in reset through a
+       synchronizer. The qualified entry gives that reason.
+     - register ring unit testbench, reads across a core reset (fails on
+       the 2.3 RTL at both butterfly counts); sign-off's crossings check

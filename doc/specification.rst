@@ -1098,6 +1098,20 @@ point of their clock cycle. The core side of the ring crossing is the
 exception. A ring reset reaches it only as a request that falls through
 the request synchronizer, so that an apply is made whole or not at all.
 
+No reset clears data that another domain reads while that domain can
+still serve them. The held settings, the FIFO words and the downlink word
+have no reset. The telemetry words are the core's, but the ring node reads
+them until the core reset has passed the ring side's synchronizer, so a
+core reset only marks them stale. They are cleared once the core sees the
+ring side's reset through a two-flop synchronizer on ``clk_core``
+(``u_config_regs.u_sync_ring_side``, without a reset of its own). The ring
+side enters reset at least one ``clk_ring`` cycle after ``rst_core_n``
+falls and stays there at least one more, and the core needs about 103 ns
+to switch back to ``clk_hi`` and three of its cycles to see and clear, so
+the clear always falls while the ring side is in reset. A frame decided
+before then is acknowledged with the last snapshot. A ring reset alone
+leaves the telemetry.
+
 An ADC reset clears the FIFO's write pointer at once. The read side's
 synchronizer has its first stage on the falling edge of ``clk_core``,
 so the read side is in reset by the rising edge at which the pointer's
@@ -1860,10 +1874,6 @@ short test can reach.
   *e2* or later.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
   snapshot within a few core cycles of it can read a wrong DROPS[15:0].
-* A frame whose status is decided in the two or three ``clk_ring`` cycles
-  after ``rst_core_n`` falls, before the ring side of the crossing is in
-  reset, is acknowledged. A read in it returns telemetry that the core
-  reset is clearing at that moment, so it can read any value.
 * A ring reset can never tear an apply because an APPLY frame lasts at
   least nine ring cycles, while the core's request synchronizer falls
   within three core cycles. This rests on the clock ratio, with a wide
