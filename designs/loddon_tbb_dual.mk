@@ -7,4 +7,4 @@ POWER_SOURCES := signoff/loddon_tbb_dual.power_sources.toml
 POWER_TARGETS := tracking_wide=19.15 tracking_cruise=11.04
 DESIGN_CI_STEPS := ci-bench ci-synth ci-early
 DESIGN_VIEWS_DIR := views/loddon_tbb_dual
-TREE_BREAKDOWN_RECORD := runs/tree_2.3_dual.rst
+TREE_BREAKDOWN_RECORD := runs/tree_2.4_dual.rst

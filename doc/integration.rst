@@ -172,7 +172,7 @@ west and on the east edge, because those points are the sources for
 which the block's IR drop is signed off.
 
 Within the block the static drop is at most 2.5% on each rail, with
-8 mW taken for each SRAM. In release 2.3 sign-off measures at most 0.26%
+8 mW taken for each SRAM. In release 2.4 sign-off measures at most 0.26%
 on each rail (0.27% on the derivative) with ideal supplies at the strap
 ends, in acquisition, the activity that draws the most; release 2.0
 measured 0.37%, when the views' clock energy of the ungated SRAMs counted
@@ -182,8 +182,8 @@ at 1.80 V) on each rail from its supply to the ends of the block's straps,
 as in 2.0, so that a later release may take back the difference.
 
 Sign-off's power analysis at tt_025C_1v80 gives these figures by
-activity for release 2.3 (``make check-power`` in the clean sign-off run,
-runs/release_2.3.rst; the method is in runs/power_2.1.rst). Acquisition is the workload run in wide,
+activity for release 2.4 (``make check-power`` in the clean sign-off run,
+runs/release_2.4.rst; the method is in runs/power_2.1.rst). Acquisition is the workload run in wide,
 and tracking the mode-switch run's windows with the loop locked and
 acquisition idle. The SRAM part holds the fixed 8 mW per SRAM that the
 IR budget assumes and the views' clock-pin energy, which they charge on
@@ -207,12 +207,12 @@ power is the rest.
      - 0.26% / 0.26%
    * - tracking, wide
      - 68.6
-     - 12.5
+     - 12.6
      - 56.1
      - 38
      - 0.24% / 0.25%
    * - tracking, cruise
-     - 65.3
+     - 65.4
      - 9.3
      - 56.1
      - 36
@@ -400,8 +400,8 @@ sections above holds for it, except what this section gives.
        - Current at 1.80 V (mA)
        - IR drop, VPWR / VGND
      * - acquisition, wide
-       - 82.5
-       - 22.1
+       - 82.4
+       - 22.0
        - 60.4
        - 46
        - 0.27% / 0.27%
@@ -412,24 +412,51 @@ sections above holds for it, except what this section gives.
        - 38
        - 0.24% / 0.24%
      * - tracking, cruise
-       - 65.4
+       - 65.3
        - 9.3
        - 56.1
        - 36
        - 0.24% / 0.24%
 
-  These are release 2.3's figures (runs/release_2.3.rst). In tracking the
+  These are release 2.4's figures (runs/release_2.4.rst). In tracking the
   second butterfly's gates are shut with the rest of the acquisition
-  engine, so the cells' power equals ``loddon_tbb``'s to within 0.01 mW
-  (12.5 and 9.3 mW). In acquisition it is 22.1 mW against
-  ``loddon_tbb``'s 19.1 mW, and the SRAM part by the views is larger (4.3
+  engine, so the cells' power equals ``loddon_tbb``'s to within 0.06 mW
+  (12.5 and 9.3 mW). In acquisition it is 22.0 mW against
+  ``loddon_tbb``'s 19.1 mW, and the SRAM part by the views is larger (4.4
   against 2.5 mW above the fixed part); the same
   accesses fall in fewer cycles with two butterflies, which is the likely
   cause, not checked against the power check's window.
 
 * The spare groups are those of section Spare cells, 170 of them on the
-  derivative's grid, and 69 hold a spare flip-flop on a gated leaf by the
-  same rules in release 2.3 (62 in 2.1 and 2.2, 61 in 2.0).
+  derivative's grid, and 76 hold a spare flip-flop on a gated leaf by the
+  same rules in release 2.4 (69 in 2.3, 62 in 2.1 and 2.2, 61 in 2.0).
+
+Release 2.4
+===========
+
+Release 2.4 mends one fault of the 2.3 RTL at the register ring, in both
+designs, and lays each design out again from ``rtl/``. Ports, pin shapes,
+pin order, the outlines and the power feed points are unchanged, so each
+design is a drop-in replacement for its release 2.3.
+
+* A core reset clears the telemetry only once the core has seen the ring
+  side of the crossing in reset. A frame decided in the two or three
+  ``clk_ring`` cycles after ``rst_core_n`` falls is served as before the
+  reset, and a telemetry read in it returns the last snapshot taken before
+  the reset; in 2.3 it was acknowledged with the words that the reset was
+  clearing. Frames decided once the ring side is in reset are answered
+  not-ready, and telemetry reads 0 after the reset until the first
+  snapshot, as before. No reset asserts into registers that it does not
+  clear, and none clears data that another domain can still read.
+* The GDS, netlists, SPEF files, LEF abstracts (antenna figures only),
+  Liberty models and the hand-off SDCs' reference pins are new, and
+  ``make check-model`` gives 280 of 280 port timings on each design.
+* Setup in wide at ss is +1.422 ns on ``loddon_tbb`` (2.3: +1.197 ns) and
+  +1.460 ns on the derivative (+1.386 ns), and hold at ff +0.123 and
+  +0.128 ns (+0.114 and +0.107 ns). ``clk_core`` insertion at ss is 3.425
+  and 3.412 ns (3.378 and 3.453 ns) with 0.385 and 0.423 ns of skew.
+  Power by activity differs from 2.3's by at most 0.08 mW
+  (runs/release_2.4.rst).
 
 Release 2.3
 ===========
@@ -452,7 +479,9 @@ so each design is a drop-in replacement for its release 2.2.
   two core cycles, and a downlink reset the core side of the downlink
   crossing at the second or third core edge. Frames whose status is
   decided in the first two or three ``clk_ring`` cycles after
-  ``rst_core_n`` falls are answered as before the reset, and the samples
+  ``rst_core_n`` falls are acknowledged, and in release 2.3 a telemetry
+  read in them returns words that the reset is clearing (mended in 2.4),
+  and the samples
   stored in the two ``clk_adc`` cycles after a core reset falls are
   counted as drops. The shortest low times of the reset table are
   unchanged.
@@ -623,7 +652,7 @@ Spare cells
 The routed layout carries 169 spare-cell groups for metal-only ECOs,
 placed and fixed before global placement. Each group holds two
 nand2_2, two nor2_2, two inv_2, a mux2_2, a buf_4 and a conb_1 tie
-cell, in two rows, and 54 of them also a dfxtp_1 flip-flop (release 2.3).
+cell, in two rows, and 65 of them also a dfxtp_1 flip-flop (release 2.4).
 
 Groups on the 150 um grid are named by grid column and row,
 ``spare_C_R_ROLE`` (for example ``spare_7_3_nand_a``), and the 17 groups
@@ -643,15 +672,15 @@ Spare flip-flops
 
 A spare flop's D is on the tie net and its Q is open. Its clock pin is on
 a ``clk_core`` leaf under a clock gate, chosen by the tree trial: the
-nearest leaf within 120 um under a gate that is shut in tracking (36
-flops in release 2.3, below the acquisition engine's gates), or else under
-a loop gate (18 flops, below the loop's gates). Each such leaf leads the
+nearest leaf within 120 um under a gate that is shut in tracking (44
+flops in release 2.4, below the acquisition engine's gates), or else under
+a loop gate (21 flops, below the loop's gates). Each such leaf leads the
 latest sink by 0.2 ns or more at the trial, so the flop's load moves no
 insertion figure. A flop under a shut gate sees no edge in tracking;
 release 1.3's 50 flops took about 13 uW together in tracking in wide
 (runs/spare_flops.rst). The spare flops are off the scan chains.
 
-The 115 groups where no such leaf was in reach have no flop, which is
+The 104 groups where no such leaf was in reach have no flop, which is
 most of the west and east edges and the row above the SRAMs. The flow's
 ``reports/clock_trunk.txt`` gives the map of each layout, and
 runs/spare_flops.rst that of release 1.3.

@@ -1812,9 +1812,9 @@ derivative has 28 gates (section Gates).
    * - Figure
      - ``loddon_tbb``
      - ``loddon_tbb_dual``
-   * - synthesized cells, registers (release 2.3)
-     - 42,485, 7,537
-     - 47,747, 8,198
+   * - synthesized cells, registers (release 2.4)
+     - 42,958, 7,540
+     - 47,785, 8,201
    * - cells, taps and SRAMs at placement (mm2)
      - 2.084
      - 2.139
@@ -1824,9 +1824,9 @@ derivative has 28 gates (section Gates).
    * - die (mm2)
      - 4.754
      - 4.844
-   * - ``clk_core`` sinks (release 2.3)
-     - 6,002
-     - 6,678
+   * - ``clk_core`` sinks (release 2.4)
+     - 6,016
+     - 6,688
 
 The outline was derived from the first placement's measured area at 45%
 and 3:2 and then fixed (runs/placement_2.0_dual.rst). The macro rows and
@@ -1874,6 +1874,15 @@ short test can reach.
   *e2* or later.
 * An ADC reset clears the drop counter in one step, not in Gray code, so a
   snapshot within a few core cycles of it can read a wrong DROPS[15:0].
+* The telemetry clear after a core reset falls while the ring side of the
+  crossing is in reset because of the clock ratios: the ring side stays in
+  reset for at least one ``clk_ring`` cycle, and the core sees it and
+  clears within three ``clk_core`` cycles once the mux is back on
+  ``clk_hi``. The register ring unit testbench shows it with the core on
+  78 MHz throughout; a core reset in cruise, with the mux's switch back to
+  ``clk_hi`` in the window, is argued, not simulated there. If the ring
+  side never entered reset (``clk_ring`` stopped through the whole core
+  reset), the words would keep the last snapshot until it did.
 * A ring reset can never tear an apply because an APPLY frame lasts at
   least nine ring cycles, while the core's request synchronizer falls
   within three core cycles. This rests on the clock ratio, with a wide
@@ -1899,20 +1908,23 @@ short test can reach.
   That run lets the new rate start at a step up to 16 cycles before the
   first edge of the new clock, so a step gained that close before a
   switch would pass as an early rate change. It tries one switch timing.
-* Only 54 of the 169 spare groups keep their flip-flop in release 2.3 (69
+* Only 65 of the 169 spare groups keep their flip-flop in release 2.4 (76
   of 170 on the derivative), since a spare flop needs a gated leaf 0.2 ns ahead of the
   latest sink within 120 um. The west and east edges and the row above the
   SRAMs have none.
-* The clock-tree insertion margin at ss is 0.12 ns in ``loddon_tbb`` in
-  release 2.3 (3.378 ns, at the configuration settings registers), and
-  about 0.07 ns of it moves with the placement. A change that moves flops
-  under a gate in place of a tap, or the gate, needs ``make check-tree``
-  before anything else. The derivative keeps 47 ps (3.453 ns, at a leaf of
-  the transform gate on a long branch net from the gate at the trunk
-  place), missing its goal of 3.407 ns. Its first layout of release 2.3's
-  RTL, with the pad threshold of 0.30 ns, reached 3.592 ns, so the margin
-  depends on the trial's pads as much as on the placement
-  (runs/clock_tree_2.3.rst, runs/clock_tree_2.1.rst).
+* The clock-tree insertion margin at ss is 75 ps in ``loddon_tbb`` in
+  release 2.4 (3.425 ns, at the clock pin of an SRAM bank behind its port
+  gate), missing its goal of 3.407 ns in wide, and about 0.07 ns of it
+  moves with the placement: release 2.3's layout had 3.378 ns, at the
+  configuration settings registers. A change that moves flops under a gate
+  in place of a tap, or the gate, needs ``make check-tree`` before anything
+  else. The derivative keeps 88 ps (3.412 ns, at a leaf of the transform
+  gate on a long branch net from the gate at the trunk place), missing the
+  same goal in wide. Its first layout of release 2.3's RTL, with the pad
+  threshold of 0.30 ns, reached 3.592 ns, so the margin depends on the
+  trial's pads as much as on the placement (runs/tree_2.4.rst,
+  runs/tree_2.4_dual.rst, runs/clock_tree_2.3.rst,
+  runs/clock_tree_2.1.rst).
 * An ADC reset reaches the FIFO's read side through a first stage on the
   falling edge of ``clk_core``, so that the read side is in reset by the
   rising edge at which the write pointer's synchronizer can show the jump

@@ -21,69 +21,72 @@ derivative in `build/dual`.
 
 ![Routed layout of loddon_tbb](runs/pictures/routed.png)
 
-**Release 2.3 mends four faults at the pins and registers of both
-designs** and lays each out again from `rtl/`: an APPLY with load and abort
-no longer loads, TRANSPORT stays at 13 cycles across a mode switch while
-tracking, a start in a dechirp pass sets FREQ and RATE at its boundary, and
-each side of a crossing takes the other side's reset through its
-synchronizer, so that no reset asserts into registers that it does not clear
-at an arbitrary point of their clock cycle. The crossing waiver names each
-reset pin's synchronizers, and sign-off's crossings check failed on release
-2.2's layout with it. The derivative's clock tree pads fewer leaves
-(runs/clock_tree_2.3.rst). One `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout at c4f93f8 gave SIGNOFF PASS for each design (31 checks each),
-and every own check passed on both; in the same checkout `signoff run
-signoff/NAME.toml --release` gave SIGNOFF PASS for each, with 32 checks
-(runs/release_2.3.rst). Release 2.3 is tagged `v2.3`. `signoff/pending` is
-empty.
+**Release 2.4 mends the register ring's telemetry across a core reset in
+both designs** and lays each out again from `rtl/`: a core reset clears the
+telemetry only once the core has seen the ring side of the crossing in
+reset, so a read acknowledged in the cycles after `rst_core_n` falls carries
+the last snapshot, never a value that the reset is clearing. Each side of a
+crossing takes the other side's reset through its synchronizer, so that no
+reset asserts into registers that it does not clear at an arbitrary point of
+their clock cycle, and no reset clears data that another domain can still
+read and serve. The register ring's unit bench reads telemetry across a core
+reset and fails on release 2.3's RTL. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at a7bdcc3 gave SIGNOFF PASS
+for each design (31 checks each), and every own check passed on both; in
+the same checkout `signoff run signoff/NAME.toml --release` gave SIGNOFF
+PASS for each, with 32 checks (runs/release_2.4.rst). Release 2.4 is tagged
+`v2.4`. `signoff/pending` is empty.
 
-Release 2.2 (tag `v2.2`, commit f0b3cc5) re-laid out the derivative with a
-0.15 ns hold margin, and release 2.1 (tag `v2.1`, commit 8c309d9) gated the
-clock of each SRAM port in both designs (runs/release_2.2.rst,
-runs/release_2.1.rst). The RTL of record is `rtl/`, with `rtl/config/`
-setting the butterfly count of each design.
+Release 2.3 (tag `v2.3`, commit e4b7b94) mended four faults at the pins and
+registers, release 2.2 (tag `v2.2`, commit f0b3cc5) re-laid out the
+derivative with a 0.15 ns hold margin, and release 2.1 (tag `v2.1`, commit
+8c309d9) gated the clock of each SRAM port in both designs
+(runs/release_2.3.rst, runs/release_2.2.rst, runs/release_2.1.rst). The RTL
+of record is `rtl/`, with `rtl/config/` setting the butterfly count of each
+design.
 
-### Release 2.3 figures
+### Release 2.4 figures
 
-From the clean sign-off run at c4f93f8 and `make goals` in its checkout,
-with release 2.2's in runs/release_2.3.rst beside them. Timing and power
+From the clean sign-off run at a7bdcc3 and `make goals` in its checkout,
+with release 2.3's in runs/release_2.4.rst beside them. Timing and power
 through the SRAMs are estimates (typical-only views; the SRAM energy from
 the kit's netlists without parasitics).
 
 | target | specification | `loddon_tbb` | `loddon_tbb_dual` |
 |---|---|---|---|
-| setup at ss, wide / cruise / shift | met | +1.197 / +2.701 / +11.349 ns | +1.386 / +2.665 / +11.323 ns |
-| hold, worst at ss / at ff | met | +0.486 / +0.114 ns (shift) | +0.498 / +0.107 ns (shift) |
-| clk_core insertion at ss (wide, cruise, shift) and ff | at most 3.5 ns | 3.378, 3.341, 3.294; 1.222 ns | 3.453, 3.411, 3.367; 1.246 ns |
-| clk_core skew at ss / ff, every sink and mode | at most 0.6 ns | 0.369 / 0.133 ns | 0.376 / 0.143 ns |
-| clock-pin slew at tt | at most 150 ps | 126 ps | 127 ps |
-| clock gates, setup / hold at ss and ff (make check-gating) | met | 26 gates, at least +4.367 / +0.321 ns | 28 gates, at least +4.372 / +0.251 ns |
-| SRAM input setup / hold (derated 10%), bank reads at ss (make sram-timing) | met | 8.507 / 0.152 ns; 3.898 ns | 8.724 / 0.191 ns; 4.441 ns |
-| SRAM input slew at ss | at most 0.5 ns | 0.340 ns | 0.326 ns |
+| setup at ss, wide / cruise / shift | met | +1.422 / +2.336 / +11.537 ns | +1.460 / +2.869 / +11.543 ns |
+| hold, worst at ss / at ff | met | +0.514 / +0.123 ns (shift) | +0.537 / +0.128 ns (shift) |
+| clk_core insertion at ss (wide, cruise, shift) and ff | at most 3.5 ns | 3.425, 3.407, 3.346; 1.238 ns | 3.412, 3.386, 3.327; 1.217 ns |
+| clk_core skew at ss / ff, every sink and mode | at most 0.6 ns | 0.385 / 0.151 ns | 0.423 / 0.149 ns |
+| clock-pin slew at tt | at most 150 ps | 129 ps | 127 ps |
+| clock gates, setup / hold at ss and ff (make check-gating) | met | 26 gates, at least +4.889 / +0.335 ns | 28 gates, at least +5.166 / +0.229 ns |
+| SRAM input setup / hold (derated 10%), bank reads at ss (make sram-timing) | met | 8.693 / 0.159 ns; 4.386 ns | 8.781 / 0.183 ns; 4.004 ns |
+| SRAM input slew at ss | at most 0.5 ns | 0.331 ns | 0.351 ns |
 | static IR drop | at most 2.5% per rail | 0.26% at most | 0.27% at most |
 | timing model | within 10 ps | 280 of 280 | 280 of 280 |
 | scan | balanced within 2% | 935 to 936 flops | 1,018 to 1,019 flops |
-| reset crossings (sign-off's crossings check, narrowed waiver) | listed and structured | 20 of 20 | 20 of 20 |
-| goals (make goals) | reported | 16 of 16 met | 14 of 16 met |
+| crossings (sign-off's crossings check) | listed and structured | 21 of 21 | 21 of 21 |
+| goals (make goals) | reported | 15 of 16 met | 15 of 16 met |
 
 Power by activity at tt (make check-power):
 
 | activity | `loddon_tbb` cells / total | `loddon_tbb_dual` cells / total |
 |---|---|---|
-| acquisition, wide | 19.09 / 77.62 mW | 22.12 / 82.51 mW |
-| tracking, wide | 12.51 / 68.59 mW | 12.51 / 68.60 mW |
-| tracking, cruise | 9.25 / 65.33 mW | 9.26 / 65.35 mW |
+| acquisition, wide | 19.10 / 77.63 mW | 22.04 / 82.43 mW |
+| tracking, wide | 12.57 / 68.65 mW | 12.54 / 68.63 mW |
+| tracking, cruise | 9.30 / 65.39 mW | 9.25 / 65.34 mW |
 
 The totals hold the fixed 8 mW per SRAM of the IR budget and the views'
 clock energy, which the views charge on every edge. By the SRAM energy
-estimate the saving of the SRAM clock gates in tracking in wide is 3.95 mW
-on `loddon_tbb` and 3.82 mW on the derivative (goal 3.52 mW).
+estimate the saving of the SRAM clock gates in tracking in wide is 3.89 mW
+on `loddon_tbb` and 3.79 mW on the derivative (goal 3.52 mW).
 
-The derivative misses two of its 16 goals: insertion at ss in wide and
-cruise (3.453 and 3.411 ns against 3.407). Its latest sink is a transform
-leaf on a long branch net below the gate at the trunk place. CI passed at
-02f1183 in 442 s, started with a bare environment and an empty home folder
-(runs/release_2.3.rst).
+Each design misses one of its 16 goals: insertion at ss in wide against
+3.407 ns, with 3.425 ns on `loddon_tbb` (latest sink an SRAM bank's clock pin
+behind its port gate) and 3.412 ns on the derivative (a transform leaf on a
+long branch net below the gate at the trunk place). Release 2.3 met all 16 on
+`loddon_tbb` and 14 on the derivative (runs/tree_2.4.rst,
+runs/tree_2.4_dual.rst).
 
 The table below is release 2.0's record, kept for comparison.
 
@@ -308,12 +311,14 @@ both designs with its checksums at c8e2ad2, and releases 1.3 and 2.0 at
 
 ## Known limitations
 
-Release 2.3: the derivative's insertion goal is missed (above); an ADC reset
-reaches the FIFO's read side on a falling first stage, so its ordering with
-the write pointer's synchronizer rests on reasoning, since no zero-delay
-simulation can show the race; a read frame decided in the two or three ring
-cycles after a core reset falls is acknowledged with telemetry that the reset
-is clearing; SRAM reads and writes were not simulated at transistor level, so
+Release 2.4: each design misses its insertion goal in wide (above); an ADC
+reset reaches the FIFO's read side on a falling first stage, so its ordering
+with the write pointer's synchronizer rests on reasoning, since no zero-delay
+simulation can show the race; the telemetry clear after a core reset lands
+while the ring side is in reset because of the clock ratios (the ring side
+stays in reset for at least one 100 ns ring cycle, the core sees it within
+three core cycles once back on `clk_hi`), which the unit bench shows at one
+pair of clock periods; SRAM reads and writes were not simulated at transistor level, so
 the SRAM part in acquisition rests on the views; the SRAM hold requirement's
 10% derate is written as hold uncertainty at the SRAM clock pins, because
 sign-off's constraint check reads an early check derate below one as a
@@ -323,9 +328,9 @@ They are listed in the specification (section Known limitations). The main
 ones are that SRAM timing and power rest on typical-only views and are
 estimates, and that the twelve testbench runs take 80 to 90 s under load (56 s
 on a quiet machine) against sign-off's aim of 40 s, at either butterfly
-count. `loddon_tbb` keeps 0.12 ns of insertion margin at ss (3.378 ns) and
-`loddon_tbb_dual` 0.05 ns (3.453 ns). Only 54 of `loddon_tbb`'s 169 spare
-groups and 69 of the derivative's 170 have a clocked flip-flop. Metal fill
+count. `loddon_tbb` keeps 75 ps of insertion margin at ss (3.425 ns) and
+`loddon_tbb_dual` 88 ps (3.412 ns). Only 65 of `loddon_tbb`'s 169 spare
+groups and 76 of the derivative's 170 have a clocked flip-flop. Metal fill
 and the layout deck's density checks were not run and are left to the chip,
 and the SRAMs are black boxes in DRC and LVS.
 
