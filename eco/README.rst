@@ -19,11 +19,11 @@ Variable            Meaning
 ``ECO_SCOPE``       The instance that the patch changes
 ==================  =======================================================
 
-The start is release 2.3 for either design unless the command names
-another, so that ``make start`` alone rebuilds release 2.3 from its commit
-(e4b7b94, tag ``v2.3``) and checks its DEF against
-``runs/release_2.3.def.sha256``; with ``DESIGN=loddon_tbb_dual`` it checks
-against ``runs/release_2.3_loddon_tbb_dual.def.sha256``. From release 1.3
+The start is release 2.4 for either design unless the command names
+another, so that ``make start`` alone rebuilds release 2.4 from its commit
+(bee35f5, tag ``v2.4``) and checks its DEF against
+``runs/release_2.4.def.sha256``; with ``DESIGN=loddon_tbb_dual`` it checks
+against ``runs/release_2.4_loddon_tbb_dual.def.sha256``. From release 1.3
 some spare groups hold a clocked flip-flop, and the integration notes
 (section Spare cells) say how an ECO uses one. The one ECO so far is release 1.1's ramp change on
 release 1.0 (commit dd98091, tag ``v1.0``). It is kept as the flow's worked example,

@@ -2,11 +2,11 @@
 #
 # ECO_START names the commit, and runs/release_NAME.def.sha256 holds its DEF checksum,
 # where NAME is ECO_START_NAME (runs/release_NAME_loddon_tbb_dual.def.sha256 for the
-# derivative). make start rebuilds it and compares. By default the start is release 2.3
-# (tag v2.3) for either design.
+# derivative). make start rebuilds it and compares. By default the start is release 2.4
+# (tag v2.4) for either design.
 
-ECO_START ?= e4b7b9477374c347f3336edffa1af6bf7678b371
-ECO_START_NAME ?= 2.3
+ECO_START ?= bee35f599e7d920fbe909385acb9ee967f9a647d
+ECO_START_NAME ?= 2.4
 RELEASE_COMMIT := $(ECO_START)
 RELEASE_DIR := $(BUILD)/release_$(ECO_START_NAME)
 RELEASE_SRC := $(RELEASE_DIR)/src

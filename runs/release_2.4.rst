@@ -217,3 +217,16 @@ The final DEFs of that run have the checksums in
 ``runs/release_2.4_loddon_tbb_dual.def.sha256``. The pictures
 runs/pictures/routed.png and runs/pictures/routed_dual.png are that run's
 ``layout_routed.png``.
+
+Release 2.4 as the ECO start
+----------------------------
+
+With the ECO flow's default start set to release 2.4 (commit bee35f5, tag
+``v2.4``), ``make start`` and ``make DESIGN=loddon_tbb_dual start`` side by
+side in the working checkout each rebuilt that commit and gave
+``loddon_tbb/final.def: OK`` against ``runs/release_2.4.def.sha256`` and
+``runs/release_2.4_loddon_tbb_dual.def.sha256``, and ``compare: 23 of 23
+figures within tolerance, 23 equal at the record's precision``. The builds
+took 140 and 162 s, the sign-off figures 253 and 271 s. Release 2.3 stays
+available as a start with ``ECO_START`` and ``ECO_START_NAME=2.3``, with its
+checksums.

@@ -300,11 +300,13 @@ release 1.0's layout with the ramp ECO, signed off at 845c8cf
 (runs/release_1.1.rst). Its `make signoff` rebuilds 1.0 from that commit's
 history first, so it needs a full clone. Release 1.0 is commit dd98091 (tag
 `v1.0`), signed off at a36ba54 (runs/release_1.0.rst). In this tree
-`make start` rebuilds release 2.3 (commit e4b7b94, tag `v2.3`) from its
+`make start` rebuilds release 2.4 (commit bee35f5, tag `v2.4`) from its
 commit and compares its DEF with the checksum in
-`runs/release_2.3.def.sha256` (`runs/release_2.3_loddon_tbb_dual.def.sha256`
+`runs/release_2.4.def.sha256` (`runs/release_2.4_loddon_tbb_dual.def.sha256`
 with `DESIGN=loddon_tbb_dual`); `ECO_START=COMMIT ECO_START_NAME=NAME` names
-another release. Release 2.2 (commit f0b3cc5, tag `v2.2`) was rebuilt for
+another release. Release 2.3 (commit e4b7b94, tag `v2.3`) is the start with
+`ECO_START=e4b7b9477374c347f3336edffa1af6bf7678b371 ECO_START_NAME=2.3`, and
+its checksums are kept. Release 2.2 (commit f0b3cc5, tag `v2.2`) was rebuilt for
 both designs with its checksums at e100824 (runs/release_2.2.rst). Release 2.1 (commit 8c309d9, tag `v2.1`) was rebuilt for
 both designs with its checksums at c8e2ad2, and releases 1.3 and 2.0 at
 35019dd (runs/release_2.1.rst).
