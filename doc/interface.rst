@@ -701,12 +701,14 @@ side within two core cycles of ``rst_adc_n`` falling).
        included. Frames whose status is decided once the ring side of
        the crossing is in reset are answered not-ready. A frame decided
        before that, in the two or three ``clk_ring`` cycles after the
-       fall, is served as before the reset: a telemetry read in it is
+       fall, is answered as before the reset. A telemetry read in it is
        acknowledged with the last snapshot taken before the reset, since
        the telemetry is cleared only once the core has seen the ring side
-       in reset. A pending apply or snapshot is dropped. The staged settings keep their values, so
-       a host that wants them back in the core writes APPLY again. The
-       downlink outputs zero with ``dl_valid`` low.
+       in reset, and an APPLY or SNAPSHOT in it is acknowledged but
+       dropped if its byte 6 arrives once the ring side is in reset. A
+       pending apply or snapshot is dropped. The staged settings keep
+       their values, so a host that wants them back in the core writes
+       APPLY again. The downlink outputs zero with ``dl_valid`` low.
    * - ``rst_adc_n``
      - The ADC port, the FIFO and DROPS[15:0] are cleared. Samples
        offered meanwhile are neither stored nor counted. A sample stored

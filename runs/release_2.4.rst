@@ -230,3 +230,10 @@ figures within tolerance, 23 equal at the record's precision``. The builds
 took 140 and 162 s, the sign-off figures 253 and 271 s. Release 2.3 stays
 available as a start with ``ECO_START`` and ``ECO_START_NAME=2.3``, with its
 checksums.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at 7a15c57, started by ``env -i`` with only
+``PATH`` and an empty ``HOME``, passed every step (``loddon_tbb: 6 passed,
+0 failed``, ``loddon_tbb_dual: 3 passed, 0 failed``) in 417 s on 15 cores.

@@ -86,7 +86,8 @@ Each design misses one of its 16 goals: insertion at ss in wide against
 behind its port gate) and 3.412 ns on the derivative (a transform leaf on a
 long branch net below the gate at the trunk place). Release 2.3 met all 16 on
 `loddon_tbb` and 14 on the derivative (runs/tree_2.4.rst,
-runs/tree_2.4_dual.rst).
+runs/tree_2.4_dual.rst). CI passed at 7a15c57 in 417 s, started with a bare
+environment and an empty home folder (runs/release_2.4.rst).
 
 The table below is release 2.0's record, kept for comparison.
 
